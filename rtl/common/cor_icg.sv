@@ -1,0 +1,19 @@
+// ============================================================================
+// cor_icg.sv : integrated clock gate wrapper
+// ============================================================================
+
+module cor_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
