@@ -225,7 +225,7 @@ cycles.
 Bit            Meaning
 ============== =============================================================
 CORE_READY     both domains are out of reset and the crossings are in use
-CFG_PENDING    a commit has not yet reached the core
+CFG_PENDING    a commit has not yet been broadcast to the partitions
 TABLE_LOCK     a frame or its cancellation is running in the partitions
 CFG_VALID      the core holds a committed configuration
 TABLE_PENDING  the crossing FIFO or the table loader holds a table write
@@ -236,9 +236,10 @@ TABLE_PENDING  the crossing FIFO or the table loader holds a table write
 
 The registers from ``PERIODS`` to ``DSTEP3`` are a fabric-domain copy. A
 write to ``COMMIT`` captures all of them at once and sends them to the core
-by a request and acknowledge handshake. ``CFG_PENDING`` is 1 from the
-``COMMIT`` write until the core has taken the copy. The core then broadcasts
-the values to every partition and sets ``CFG_VALID``. Register writes after
+by a request and acknowledge handshake. The core broadcasts the values to every partition and then sets
+``CFG_VALID``. ``CFG_PENDING`` is 1 from the ``COMMIT`` write until the
+broadcast has ended, so a frame sync issued after ``CFG_PENDING`` is seen at
+0 uses the new configuration. Register writes after
 the ``COMMIT`` write do not change the copy in flight. A partition latches
 its configuration at the start of each frame, so a commit during a frame
 applies from the next frame on.
@@ -254,10 +255,11 @@ frame is the ``CODE_SET`` value of the commit in force when the frame
 starts.
 
 The slave answers ERROR to a write to the set that ``CODE_SET`` names at the
-time of the write. The core also drops, without a response, a code write
-that reaches it for the set of the running frame or for the set of the
-configuration in force. To change codes, software writes the other set,
-then writes ``CODE_SET`` and ``COMMIT``.
+time of the write. A partition also drops, without a response, a code write
+that reaches it for the set of its running frame. To change codes, software
+writes the other set, then writes ``CODE_SET`` and ``COMMIT``. After a reset
+``CODE_SET`` is 0, so set 1 can be loaded at once, and set 0 is loaded by
+writing ``CODE_SET`` to 1 first.
 
 3.5 Sidelobe table
 ------------------
@@ -293,8 +295,8 @@ Case                                     Outcome
 ======================================== =====================================
 Code write to the inactive set during a  The write is stored. The frame and
 frame                                    the next, on either set, are exact.
-Code write to the set of the running     Dropped by the core, even when
-frame after ``CODE_SET`` has changed     ``CODE_SET`` no longer names it.
+Code write to the set of the running     Dropped by the partitions, even
+frame after ``CODE_SET`` has changed     when ``CODE_SET`` no longer names it.
 Sidelobe write while ``TABLE_LOCK`` = 1  ERROR, no effect.
 Sidelobe write that leaves the crossing  Dropped. Software waits for
 after a frame has started                ``TABLE_PENDING = 0`` before a sync.
@@ -448,12 +450,13 @@ For a plane value ``v`` with ``PSHIFT = h``, the rounded component is
 equal powers the one of lowest index. ``SUM`` is the sum of the powers of all
 ``32 LANES`` bins of the four planes, exact.
 
-A cancellation step is taken while fewer than ``STEPS + 1`` steps have run
-and
+A cancellation step is taken while fewer than ``STEPS + 1`` steps have run,
+the peak power is above zero, and
 
     512 LANES x peak power >= FA_CONST x SUM
 
-(the peak is at least the mean power times ``FA_CONST / 16``).
+(the peak is at least the mean power times ``FA_CONST / 16``). The test on
+zero keeps a silent frame from recording empty targets.
 
 5.4 Cancellation step
 ---------------------
