@@ -11,7 +11,7 @@ binary codes of four transmitters, sums each code period into four Doppler
 hypotheses, removes the sidelobes of the strongest targets and streams each
 frame out. This document gives everything that is seen at the ports of the
 top, ``goshenite_cor``, and of its partition, ``cor_rx``, with the arithmetic
-that fixes every output bit. The figures assume the planned ``LANES = 64``.
+that fixes every output bit. The figures assume ``LANES = 48``, the value chosen from the first synthesis.
 Where a figure depends on ``LANES`` the formula is given.
 
 1. Clocks and resets
@@ -154,7 +154,7 @@ least ``N + 4`` periods (``8192 (N + 4)`` cycles) apart.
 ----------------------
 
 Each frame gives eight packets, one per receiver, in receiver order. Each
-packet has ``9 + 16 LANES`` words (1,033 at ``LANES = 64``) in the format of
+packet has ``9 + 16 LANES`` words (777 at ``LANES = 48``) in the format of
 section 6, with ``m_axis_tlast`` on its last word. A word is transferred in
 a cycle in which ``m_axis_tvalid`` and ``m_axis_tready`` are both high.
 ``m_axis_tready`` may be low for any number of cycles and no word is lost.
@@ -216,6 +216,8 @@ Offset Name        Type Reset     Fields
 0x1000 CODE        WO   -         code table, 256 words (section 3.4)
 0x2000 SIDELOBE    WO   -         sidelobe table, 1,024 words (section 3.5)
 ====== =========== ==== ========= ============================================
+
+``ID`` reads 0x47C00030 with ``LANES = 48``.
 
 The status bits are defined in the following table. Bits from the core domain
 are synchronized into ``fab_clk`` and lag the core by up to four ``hclk``

@@ -18,6 +18,7 @@ import goshenite_model as model  # noqa: E402
 CASES_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 PERIOD       = 8192
 SEED         = 0x47C0
+BINS         = 2 * model.LANES
 
 # ============================================================================
 # Signal model
@@ -146,7 +147,7 @@ def single_target_frame(attempt):
     chips = random_chips(rng)
     periods = 1
     noise = 0.5
-    echo = Echo(transmitter=1, range_bin=int(rng.integers(20, 108)),
+    echo = Echo(transmitter=1, range_bin=int(rng.integers(20, BINS - 20)),
                 amplitude=amplitude_for(70, periods, noise), doppler=0, phase=rng.random())
     samples = receive(rng, model.code_signs(chips), [echo], periods, noise)
     dsteps = hypotheses(0x0000)
@@ -195,8 +196,8 @@ def rx_strong_weak():
     chips = random_chips(rng)
     periods, noise = 2, 0.8
     dsteps = hypotheses(0x0B40)
-    strong = Echo(1, 37, amplitude_for(72, periods, noise), dsteps[2], rng.random())
-    weak = Echo(3, 90, amplitude_for(40, periods, noise), dsteps[2], rng.random())
+    strong = Echo(1, model.LANES - 11, amplitude_for(72, periods, noise), dsteps[2], rng.random())
+    weak = Echo(3, BINS - 6, amplitude_for(40, periods, noise), dsteps[2], rng.random())
     samples = receive(rng, model.code_signs(chips), [strong, weak], periods, noise)
     registers = base_registers(periods, 1, dsteps, SL_SCALE=1)
     registers["PSHIFT"] = fitting_pshift([(samples, chips, dsteps)])
@@ -204,7 +205,7 @@ def rx_strong_weak():
 
     def check(targets):
         found = [(t.plane, t.transmitter, t.range_bin) for t in targets[0][0]]
-        assert found == [(2, 1, 37), (2, 3, 90)], found
+        assert found == [(2, 1, strong.range_bin), (2, 3, weak.range_bin)], found
 
     return Case("rx_strong_weak", "72 dB and 40 dB echoes in plane 2, both recorded", 1, periods,
                 PERIOD * (periods + 4), [Frame([samples], writes)], check=check)
@@ -215,8 +216,8 @@ def rx_straddle():
     chips = random_chips(rng)
     periods, noise = 4, 2.0
     dsteps = hypotheses(0x0B40)
-    straddling = Echo(2, 45, amplitude_for(60, periods, noise), dsteps[1] + 0x2000, rng.random())
-    other = Echo(0, 100, amplitude_for(36, periods, noise), dsteps[3], rng.random())
+    straddling = Echo(2, model.LANES - 3, amplitude_for(60, periods, noise), dsteps[1] + 0x2000, rng.random())
+    other = Echo(0, BINS - 20, amplitude_for(36, periods, noise), dsteps[3], rng.random())
     samples = receive(rng, model.code_signs(chips), [straddling, other], periods, noise)
     registers = base_registers(periods, 1, dsteps, SL_SCALE=2)
     registers["PSHIFT"] = fitting_pshift([(samples, chips, dsteps)])
@@ -224,8 +225,9 @@ def rx_straddle():
 
     def check(targets):
         found = [(t.plane, t.transmitter, t.range_bin) for t in targets[0][0]]
-        assert len(found) == 2 and found[0][0] in (1, 2) and found[0][1:] == (2, 45), found
-        assert found[1] == (3, 0, 100), found
+        assert len(found) == 2 and found[0][0] in (1, 2), found
+        assert found[0][1:] == (2, straddling.range_bin), found
+        assert found[1] == (3, 0, other.range_bin), found
 
     return Case("rx_straddle", "echo between hypotheses 1 and 2 cancelled in one step", 1, periods,
                 PERIOD * (periods + 4), [Frame([samples], writes)], check=check)
@@ -235,10 +237,9 @@ def rx_last_bin():
     rng = np.random.default_rng([SEED, 5])
     chips = random_chips(rng)
     periods, noise = 2, 1.5
-    bins = 2 * model.LANES
     dsteps = hypotheses(0x1C80)
     first = Echo(1, 30, amplitude_for(62, periods, noise), dsteps[0], rng.random())
-    last = Echo(3, bins - 1, amplitude_for(45, periods, noise), dsteps[3], rng.random())
+    last = Echo(3, BINS - 1, amplitude_for(45, periods, noise), dsteps[3], rng.random())
     samples = receive(rng, model.code_signs(chips), [first, last], periods, noise)
     registers = base_registers(periods, 1, dsteps, SL_SCALE=1)
     registers["PSHIFT"] = fitting_pshift([(samples, chips, dsteps)])
@@ -247,7 +248,7 @@ def rx_last_bin():
     def check(targets):
         found = [(t.plane, t.transmitter, t.range_bin) for t in targets[0][0]]
         assert len(found) >= 2 and found[0] == (0, 1, 30), found
-        assert found[1][0] == model.HYPOTHESES - 1 and found[1][2] == bins - 1, found
+        assert found[1] == (model.HYPOTHESES - 1, model.TRANSMITTERS - 1, BINS - 1), found
 
     return Case("rx_last_bin", "step 2 peak at plane 3, range 2 LANES - 1", 1, periods,
                 PERIOD * (periods + 4), [Frame([samples], writes)], check=check)
@@ -281,9 +282,9 @@ def rx_code_swap():
 
     first = receive(rng, model.code_signs(first_chips),
                     [Echo(0, 12, amplitude_for(55, periods, noise), 0, rng.random()),
-                     Echo(2, 77, amplitude_for(45, periods, noise), 0, rng.random())], periods, noise)
+                     Echo(2, BINS - 19, amplitude_for(45, periods, noise), 0, rng.random())], periods, noise)
     second = receive(rng, model.code_signs(second_chips),
-                     [Echo(3, 64, amplitude_for(60, periods, noise), 0, rng.random()),
+                     [Echo(3, model.LANES + 16, amplitude_for(60, periods, noise), 0, rng.random()),
                       Echo(1, 5, amplitude_for(42, periods, noise), 0, rng.random())], periods, noise)
 
     registers = base_registers(periods, 0, dsteps, SL_SCALE=1)
@@ -296,8 +297,8 @@ def rx_code_swap():
     swap = model.sidelobe_writes(table_for(second_chips, 1)) + [(model.REGISTER_ADDRESS["CODE_SET"], 1)]
 
     def check(targets):
-        assert [(t.transmitter, t.range_bin) for t in targets[0][0]] == [(0, 12), (2, 77)]
-        assert [(t.transmitter, t.range_bin) for t in targets[1][0]] == [(3, 64), (1, 5)]
+        assert [(t.transmitter, t.range_bin) for t in targets[0][0]] == [(0, 12), (2, BINS - 19)]
+        assert [(t.transmitter, t.range_bin) for t in targets[1][0]] == [(3, model.LANES + 16), (1, 5)]
 
     return Case("rx_code_swap", "set 1 loaded during a frame on set 0, then used", 1, periods,
                 PERIOD * (periods + 7), [Frame([first], writes, mid), Frame([second], swap)], check=check)
@@ -307,7 +308,7 @@ def random_echoes(rng, count, periods, noise, dsteps, snr=(30, 60)):
     echoes = []
     for _ in range(count):
         doppler = dsteps[int(rng.integers(0, 4))] + float(rng.uniform(-0x800, 0x800))
-        echoes.append(Echo(int(rng.integers(0, 4)), int(rng.integers(0, 2 * model.LANES)),
+        echoes.append(Echo(int(rng.integers(0, 4)), int(rng.integers(0, BINS)),
                            amplitude_for(float(rng.uniform(*snr)), periods, noise),
                            doppler, float(rng.random()), float(rng.uniform(-0.5, 0.5))))
     return echoes
@@ -386,8 +387,11 @@ def top_basic():
     dsteps = hypotheses(0x0000)
     shared = Echo(0, 20, amplitude_for(50, periods, noise), 0, rng.random(), 0.13)
 
+    def own_range(receiver):
+        return 26 + receiver * (BINS - 32) // RECEIVERS
+
     def echoes(receiver):
-        own = Echo(receiver % 4, 40 + 9 * receiver, amplitude_for(40 + 2 * receiver, periods, noise), 0,
+        own = Echo(receiver % 4, own_range(receiver), amplitude_for(40 + 2 * receiver, periods, noise), 0,
                    float(rng.random()))
         return [shared, own]
 
@@ -401,7 +405,7 @@ def top_basic():
     def check(targets):
         for receiver, found in enumerate(targets[0]):
             places = {(t.transmitter, t.range_bin) for t in found}
-            assert {(0, 20), (receiver % 4, 40 + 9 * receiver)} <= places, (receiver, places)
+            assert {(0, 20), (receiver % 4, own_range(receiver))} <= places, (receiver, places)
 
     return Case("top_basic", "a shared and an own echo per receiver, RX_DELAY set", RECEIVERS, periods,
                 PERIOD * (periods + 4), [Frame(samples, writes)], rx_delay=rx_delay, check=check)
@@ -429,9 +433,9 @@ def top_code_swap():
     periods, noise = 1, 2.0
     dsteps = hypotheses(0x0000)
     first_echoes = [Echo(1, 33, amplitude_for(52, periods, noise), 0, rng.random(), 0.21),
-                    Echo(3, 98, amplitude_for(44, periods, noise), 0, rng.random(), -0.08)]
+                    Echo(3, BINS - 30, amplitude_for(44, periods, noise), 0, rng.random(), -0.08)]
     second_echoes = [Echo(2, 7, amplitude_for(56, periods, noise), 0, rng.random(), 0.31),
-                     Echo(0, 120, amplitude_for(41, periods, noise), 0, rng.random(), 0.05)]
+                     Echo(0, BINS - 8, amplitude_for(41, periods, noise), 0, rng.random(), 0.05)]
     first = scene(rng, model.code_signs(first_chips), lambda receiver: first_echoes, periods, noise)
     second = scene(rng, model.code_signs(second_chips), lambda receiver: second_echoes, periods, noise)
     registers = base_registers(periods, 1, dsteps, SL_SCALE=1)
@@ -443,9 +447,9 @@ def top_code_swap():
 
     def check(targets):
         for found in targets[0]:
-            assert [(t.transmitter, t.range_bin) for t in found[:2]] == [(1, 33), (3, 98)]
+            assert [(t.transmitter, t.range_bin) for t in found[:2]] == [(1, 33), (3, BINS - 30)]
         for found in targets[1]:
-            assert [(t.transmitter, t.range_bin) for t in found[:2]] == [(2, 7), (0, 120)]
+            assert [(t.transmitter, t.range_bin) for t in found[:2]] == [(2, 7), (0, BINS - 8)]
 
     return Case("top_code_swap", "set 0 loaded during a frame on set 1, then used", RECEIVERS, periods,
                 PERIOD * (periods + 7), [Frame(first, writes, mid), Frame(second, swap)], rx_delay=0o76543210,

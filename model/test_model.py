@@ -80,22 +80,25 @@ def test_sidelobe_table_definition():
 
 
 def test_cancellation_brute_force():
-    planes = RNG.integers(-(1 << 24), 1 << 24, size=(4, 4, 2 * model.LANES, 2))
+    bins = 2 * model.LANES
+    planes = RNG.integers(-(1 << 24), 1 << 24, size=(4, 4, bins, 2))
     table = RNG.integers(-128, 128, size=(4, 4, 256))
-    t_peak, r_peak, sl_scale = 2, 101, 1
+    sl_scale = 1
     k = sl_scale + 7
-    result = model.cancellation_step(planes, table, t_peak, r_peak, sl_scale)
-    for d in range(4):
-        for t in range(4):
-            for r in range(0, 2 * model.LANES, 5):
-                for part in range(2):
-                    if (t, r) == (t_peak, r_peak):
-                        expected = 0
-                    else:
-                        product = int(planes[d, t_peak, r_peak, part]) * int(table[t_peak, t, r - r_peak + 128])
-                        expected = int(planes[d, t, r, part]) - (product + (1 << (k - 1))) // (1 << k)
-                    assert result[d, t, r, part] == expected
-    assert (result[:, t_peak, r_peak] == 0).all()
+    for t_peak, r_peak in [(2, bins - 27), (0, 0), (3, bins - 1)]:
+        result = model.cancellation_step(planes, table, t_peak, r_peak, sl_scale)
+        for d in range(4):
+            for t in range(4):
+                for r in list(range(0, bins, 5)) + [bins - 1]:
+                    for part in range(2):
+                        if (t, r) == (t_peak, r_peak):
+                            expected = 0
+                        else:
+                            sidelobe = int(table[t_peak, t, r - r_peak + 128])
+                            product = int(planes[d, t_peak, r_peak, part]) * sidelobe
+                            expected = int(planes[d, t, r, part]) - (product + (1 << (k - 1))) // (1 << k)
+                        assert result[d, t, r, part] == expected, (t_peak, r_peak, d, t, r, part)
+        assert (result[:, t_peak, r_peak] == 0).all()
 
 
 def test_power_rounding_and_saturation():
@@ -105,8 +108,9 @@ def test_power_rounding_and_saturation():
 
 
 def test_peak_tie_lowest_index():
-    powers = np.zeros((4, 4, 2 * model.LANES), dtype=np.int64)
-    powers[3, 0, 5] = powers[1, 2, 9] = powers[1, 2, 100] = 50
+    last = 2 * model.LANES - 1
+    powers = np.zeros((4, 4, last + 1), dtype=np.int64)
+    powers[3, 0, 5] = powers[1, 2, 9] = powers[1, 2, last] = 50
     assert model.peak_and_sum(powers) == ((1, 2, 9), 50, 150)
 
 
@@ -119,11 +123,12 @@ def test_single_target_at_planted_bin():
     signs = model.code_signs(chips)
     periods, noise = 4, 2.0
     dsteps = gen_cases.hypotheses(0x0B40)
-    echo = gen_cases.Echo(3, 77, gen_cases.amplitude_for(45, periods, noise), dsteps[2], 0.3)
+    range_bin = 2 * model.LANES - 19
+    echo = gen_cases.Echo(3, range_bin, gen_cases.amplitude_for(45, periods, noise), dsteps[2], 0.3)
     samples = gen_cases.receive(RNG, signs, [echo], periods, noise)
     planes = model.doppler_planes(samples, signs, dsteps)
     peak, _, _ = model.peak_and_sum(model.bin_powers(planes, 3))
-    assert peak == (2, 3, 77), peak
+    assert peak == (2, 3, range_bin), peak
 
 
 def test_mirrored_table_fails_single_target():
@@ -146,16 +151,20 @@ def test_mirrored_table_fails_single_target():
 def test_packet_fields():
     registers = model.reset_registers()
     registers["PERIODS"] = 5
-    planes = np.zeros((4, 4, 2 * model.LANES, 2), dtype=np.int64)
-    planes[2, 3, 127] = [-1, 0x7FFFFFFF]
+    bins = 2 * model.LANES
+    last = bins - 1
+    planes = np.zeros((4, 4, bins, 2), dtype=np.int64)
+    planes[2, 3, last] = [-1, 0x7FFFFFFF]
+    planes[3, 0, last] = [7, -7]
     planes[0, 0, 0] = [-2, 3]
-    target = model.Target(3, 2, 127, 0x80000000, -5, 1234)
+    target = model.Target(3, 2, last, 0x80000000, -5, 1234)
     words = model.packet_words(0x12345, registers, planes, [target], (1 << 43) - 1)
     assert len(words) == 9 + 16 * model.LANES
     assert words[0] == 0x2345 | 5 << 16 | 1 << 24 | model.LANES << 32 | ((1 << 43) - 1) << 64
     assert model.unpack_target(words[1]) == target and words[2:9] == [0] * 7
     assert words[9] == 0xFFFFFFFE | 3 << 32
-    assert words[9 + 2 * (2 * model.LANES * 2 + 127) + 1] == 0xFFFFFFFF << 64 | 0x7FFFFFFF << 96
+    assert words[9 + 2 * (2 * bins + last) + 1] == 0xFFFFFFFF << 64 | 0x7FFFFFFF << 96
+    assert words[-2] == 7 | 0xFFFFFFF9 << 32
 
 
 def test_partition_write_rules():

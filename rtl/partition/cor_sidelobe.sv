@@ -1,0 +1,88 @@
+// ============================================================================
+// cor_sidelobe.sv : sidelobe table memories and write pairing
+// ============================================================================
+
+module cor_sidelobe (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               lock,
+
+  input  logic               slt_write,
+  input  logic [9:0]         slt_addr,
+  input  logic [31:0]        slt_data,
+
+  input  logic               read,
+  input  logic [6:0]         read_address,
+  output logic [3:0][63:0]   read_data
+);
+
+  // Word 64 (4 a + b) + w of the table is half w % 2 of the 64-bit word at
+  // address 32 a + w / 2 of macro b.
+
+  // --------------------------------------------------------------------------
+  // Write pairing
+  // --------------------------------------------------------------------------
+
+  logic        accept;
+  logic [31:0] even_word;
+  logic [31:0] odd_word;
+
+  assign accept = slt_write && !lock;
+
+  always_ff @(posedge clk) begin
+    if (accept && !slt_addr[0]) begin
+      even_word <= slt_data;
+    end
+    if (accept && slt_addr[0]) begin
+      odd_word <= slt_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Access registers
+  // --------------------------------------------------------------------------
+
+  logic [3:0] enable_q;
+  logic       write_q;
+  logic [6:0] address_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= '0;
+      write_q  <= 1'b0;
+    end else if (read) begin
+      enable_q <= 4'b1111;
+      write_q  <= 1'b0;
+    end else if (accept && slt_addr[0]) begin
+      enable_q <= 4'b0001 << slt_addr[7:6];
+      write_q  <= 1'b1;
+    end else begin
+      enable_q <= '0;
+      write_q  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      address_q <= read_address;
+    end else begin
+      address_q <= {slt_addr[9:8], slt_addr[5:1]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Macros, macro b holds the pairs (a, b)
+  // --------------------------------------------------------------------------
+
+  for (genvar b = 0; b < 4; b++) begin : g_table
+    cor_sram_128x64 u_sram (
+      .clk    (clk),
+      .enable (enable_q[b]),
+      .write  (write_q),
+      .addr   (address_q),
+      .wdata  ({odd_word, even_word}),
+      .rdata  (read_data[b])
+    );
+  end
+
+endmodule
