@@ -3,6 +3,7 @@
   "files": [
     "rtl/partition/cor_back.sv",
     "rtl/partition/cor_canceller.sv",
+    "rtl/partition/cor_carry_save.sv",
     "rtl/partition/cor_cfg.sv",
     "rtl/partition/cor_code_gen.sv",
     "rtl/partition/cor_ctrl.sv",
@@ -46,7 +47,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=frames +case=rx_single +corrupt=1",
+      "+test=frames +case=rx_strong_weak",
+      "+test=frames +case=rx_straddle",
+      "+test=frames +case=rx_last_bin",
+      "+test=frames +case=rx_fullscale",
+      "+test=frames +case=rx_code_swap +corrupt=1",
+      "+test=frames +case=rx_noise",
+      "+test=credit +case=rx_noise",
+      "+test=reset +case=rx_single"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,7 @@
     "rtl/common/cor_reset_sync.sv",
     "rtl/partition/cor_back.sv",
     "rtl/partition/cor_canceller.sv",
+    "rtl/partition/cor_carry_save.sv",
     "rtl/partition/cor_cfg.sv",
     "rtl/partition/cor_code_gen.sv",
     "rtl/partition/cor_ctrl.sv",
@@ -67,7 +68,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=frames +case=top_basic +tready=stress",
+      "+test=frames +case=top_code_swap +early_commit=1 +tready=stress",
+      "+test=errors +case=top_basic",
+      "+test=resets +case=top_code_swap",
+      "+test=overrun +case=top_basic"
     ]
   },
   "spec": "doc/specification.rst",

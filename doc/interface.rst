@@ -69,9 +69,11 @@ Reset asserted alone        Effect
 =========================== ================================================
 
 Neither side uses a crossing again until both domains are out of reset and
-each has seen the other leave reset. While this is not so, ``STATUS.CORE_READY``
-reads 0 and an access to a core-domain resource (``COMMIT``, either table)
-receives an ERROR response.
+each has seen the other leave reset. While this is not so,
+``STATUS.CORE_READY`` reads 0. An access to a core-domain resource
+(``COMMIT``, either table) then receives an ERROR response while the core
+domain is in reset, and waits while the crossing is being brought back into
+use.
 
 2. Top ports
 ============
@@ -174,18 +176,25 @@ wait state. Every NONSEQ or SEQ transfer must be a 32-bit access
 cycles, as AHB-Lite requires, and a transfer that receives ERROR has no
 effect. The following cases receive ERROR:
 
-- an access with ``hsize`` other than 2
+- an access with ``hsize`` other than 2, or to an address that is not
+  word-aligned
 - an address that no register or table occupies
 - a write to a read-only register, or a read of a table
 - a write to the code set that ``CODE_SET`` currently names
 - a write to the sidelobe table while ``STATUS.TABLE_LOCK`` is 1
-- an access to ``COMMIT`` or a table while ``STATUS.CORE_READY`` is 0
+- an access to ``COMMIT`` or a table while the core domain is in reset
 
-A table write waits with ``hreadyout`` low while the crossing FIFO (8
-entries) is full. A write to ``COMMIT`` waits while the previous commit is
-in flight. A wait ends with ERROR if the core enters reset meanwhile.
-Transfers in the first cycles after ``hresetn`` rises wait until the logic
-behind the bus interface has left reset, and then complete normally.
+Every NONSEQ or SEQ transfer takes one wait state, so that ``hrdata``,
+``hresp`` and ``hreadyout`` come straight from flip-flops. A table write
+also waits with ``hreadyout`` low while the crossing FIFO (8 entries) is
+full or a commit is in flight, so table writes and commits reach the
+partitions in the order of the bus. A write to ``COMMIT`` waits until the
+table writes before it have left the FIFO and the previous commit has been
+broadcast. ``COMMIT`` reads 0. Transfers in the first cycles after
+``hresetn`` rises wait until the logic behind the bus interface has left
+reset, and an access to ``COMMIT`` or a table then waits until the crossing
+is in use again (``CORE_READY``). A wait ends with ERROR if the core domain
+is in reset or enters it.
 
 3.2 Register map
 ----------------
@@ -201,7 +210,7 @@ Offset Name        Type Reset     Fields
                                   [2] TABLE_LOCK, [3] CFG_VALID,
                                   [4] TABLE_PENDING
 0x00C  COMMIT      WO   -         any value starts a configuration transfer
-0x010  OVERRUNS    RO   0         [7:0] frame syncs ignored since core reset
+0x010  OVERRUNS    RO   0         [7:0] frame syncs ignored, wrapping
 0x020  PERIODS     RW   0         [5:0] periods per frame minus one
 0x024  STEPS       RW   7         [2:0] maximum cancellation steps minus one
 0x028  PSHIFT      RW   0         [4:0] right shift before the power
@@ -228,7 +237,7 @@ Bit            Meaning
 ============== =============================================================
 CORE_READY     both domains are out of reset and the crossings are in use
 CFG_PENDING    a commit has not yet been broadcast to the partitions
-TABLE_LOCK     a frame or its cancellation is running in the partitions
+TABLE_LOCK     a frame has been accepted and its cancellation has not ended
 CFG_VALID      the core holds a committed configuration
 TABLE_PENDING  the crossing FIFO or the table loader holds a table write
 ============== =============================================================
@@ -359,8 +368,9 @@ Port                 Dir   Function
 together with the ``smp_valid`` that carries sample 0 of period 0 and is
 ignored while ``sts_busy`` is 1. Sample ``n`` of period ``p`` is the
 ``(1024 p + n)``-th sample from that one. ``smp_valid`` must keep its
-eight-cycle rhythm for the whole frame. Outside a frame the samples are not
-used.
+eight-cycle rhythm for the whole frame, and may change its phase between
+frames. Outside a frame the samples are not used. ``sts_busy`` and
+``sts_lock`` rise within three cycles of ``frm_start``.
 
 4.2 Configuration bus
 ---------------------
@@ -383,7 +393,11 @@ one every four cycles. The address map is given in the following table.
 ================= ============================================================
 
 The configuration registers have the fields and reset values of section 3.2
-and are latched at ``frm_start``. Writes to other addresses are ignored.
+and are latched at ``frm_start``. A code write for the set of the running
+frame is dropped, and a sidelobe write is dropped while ``sts_lock`` is 1.
+A sidelobe write in the cycle of ``frm_start`` is still stored, since the
+top never issues one that late. A register written in the cycle of
+``frm_start`` takes effect from the next frame. Writes to other addresses are ignored.
 ``sts_lock`` is 1 from ``frm_start`` until the cancellation ends.
 ``sts_busy`` is 1 from ``frm_start`` until the last word of the packet has
 left on ``ro_data``.
@@ -392,8 +406,8 @@ left on ``ro_data``.
 -----------------------
 
 The partition sends a word only while it holds a credit, and each
-``ro_credit`` cycle while ``sts_busy`` is 1 gives one credit. It may hold up
-to 31. The packet is the format of section 6, sent from the end of the
+``ro_credit`` cycle in which ``sts_busy`` is 1 at the port gives one credit.
+The giver never lets the partition hold more than 31. The packet is the format of section 6, sent from the end of the
 cancellation on, with ``ro_last`` on its last word. Credits left when the
 packet ends, and ``ro_credit`` cycles while ``sts_busy`` is 0, are
 discarded. The top gives credits to one partition at a time, in receiver

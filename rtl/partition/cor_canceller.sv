@@ -180,12 +180,16 @@ module cor_canceller #(
     .gated_clk (test_clk)
   );
 
+  logic [15:0] factor;
+
   always_ff @(posedge test_clk) begin
     if (state == DRAIN) begin
       threshold   <= '0;
       peak_scaled <= 47'(peak_power) * 47'(512 * LANES);
+      factor      <= cfg_fa_const;
     end else begin
-      threshold <= (threshold << 1) + (cfg_fa_const[~test_count[3:0]] ? 59'(power_sum) : 59'd0);
+      threshold <= (threshold << 1) + (factor[15] ? 59'(power_sum) : 59'd0);
+      factor    <= factor << 1;
     end
   end
 
@@ -208,6 +212,8 @@ module cor_canceller #(
   logic        value_clk;
   logic [31:0] value_i;
   logic [31:0] value_q;
+  logic [33:0] triple_i;
+  logic [33:0] triple_q;
 
   assign value_load   = state == STEP && cycle == CYCLE_W'(3);
   assign target_push  = value_load && plane == target_plane;
@@ -221,8 +227,10 @@ module cor_canceller #(
   );
 
   always_ff @(posedge value_clk) begin
-    value_i <= plane_data[target_tx][31:0];
-    value_q <= plane_data[target_tx][63:32];
+    value_i  <= target_value[31:0];
+    value_q  <= target_value[63:32];
+    triple_i <= 34'($signed(target_value[31:0])) + (34'($signed(target_value[31:0])) << 1);
+    triple_q <= 34'($signed(target_value[63:32])) + (34'($signed(target_value[63:32])) << 1);
   end
 
   // --------------------------------------------------------------------------
@@ -336,17 +344,37 @@ module cor_canceller #(
   end
 
   // --------------------------------------------------------------------------
-  // Multiplier, partial products
+  // Multiplier, carry-save stage
   // --------------------------------------------------------------------------
 
-  // A_d x S for a pair of transmitters per cycle, 0-1 then 2-3. Each 32x8
-  // product is split at bit 4 of S and added in the next stage.
-  logic               arith_clk;
-  logic [1:0][7:0]    pair;
-  logic [1:0][1:0][35:0] part_high;
-  logic [1:0][1:0][35:0] part_low;
+  // A_d x S for a pair of transmitters per cycle, 0-1 then 2-3. S is taken
+  // in radix-4 digits, the top one signed, so every row is 0, A, 2A or 3A
+  // shifted, or its complement with +64 in a correction row.
+  localparam int WIDTH = 40;
 
-  assign pair = token_valid[3] ? sidelobe[3:2] : sidelobe[1:0];
+  logic                        arith_clk;
+  logic [1:0][7:0]             pair;
+  logic [1:0][WIDTH-1:0]       single;
+  logic [1:0][WIDTH-1:0]       treble;
+  logic [1:0][1:0][WIDTH-1:0]  held_sum;
+  logic [1:0][1:0][WIDTH-1:0]  held_carry;
+
+  assign pair      = token_valid[3] ? sidelobe[3:2] : sidelobe[1:0];
+  assign single[0] = WIDTH'($signed(value_i));
+  assign single[1] = WIDTH'($signed(value_q));
+  assign treble[0] = WIDTH'($signed(triple_i));
+  assign treble[1] = WIDTH'($signed(triple_q));
+
+  function automatic logic [WIDTH-1:0] multiple(input logic [1:0]       magnitude,
+                                                input logic [WIDTH-1:0] one,
+                                                input logic [WIDTH-1:0] three);
+    case (magnitude)
+      2'd0:    multiple = '0;
+      2'd1:    multiple = one;
+      2'd2:    multiple = one << 1;
+      default: multiple = three;
+    endcase
+  endfunction
 
   cor_icg u_arith_icg (
     .clk       (clk),
@@ -356,25 +384,38 @@ module cor_canceller #(
   );
 
   for (genvar k = 0; k < 2; k++) begin : g_pair
-    logic signed [3:0] high;
-    logic signed [4:0] low;
-    logic signed [35:0] high_i;
-    logic signed [35:0] low_i;
-    logic signed [35:0] high_q;
-    logic signed [35:0] low_q;
+    logic [1:0] top_magnitude;
+    logic       top_negative;
 
-    assign high   = pair[k][7:4];
-    assign low    = {1'b0, pair[k][3:0]};
-    assign high_i = $signed(value_i) * high;
-    assign low_i  = $signed(value_i) * low;
-    assign high_q = $signed(value_q) * high;
-    assign low_q  = $signed(value_q) * low;
+    assign top_negative  = pair[k][7];
+    assign top_magnitude = pair[k][6] ? 2'd1 : {pair[k][7], 1'b0};
 
-    always_ff @(posedge arith_clk) begin
-      part_high[k][0] <= high_i;
-      part_low[k][0]  <= low_i;
-      part_high[k][1] <= high_q;
-      part_low[k][1]  <= low_q;
+    for (genvar c = 0; c < 2; c++) begin : g_component
+      logic [4:0][WIDTH-1:0] rows;
+      logic [WIDTH-1:0]      partial_sum;
+      logic [WIDTH-1:0]      partial_carry;
+
+      for (genvar j = 0; j < 3; j++) begin : g_digit
+        assign rows[j] = multiple(pair[k][2*j+1:2*j], single[c], treble[c]) << (2 * j);
+      end
+
+      assign rows[3] = (top_negative ? ~multiple(top_magnitude, single[c], treble[c])
+                                     :  multiple(top_magnitude, single[c], treble[c])) << 6;
+      assign rows[4] = WIDTH'({top_negative, 6'd0});
+
+      cor_carry_save #(
+        .ROWS  (5),
+        .WIDTH (WIDTH)
+      ) u_tree (
+        .rows  (rows),
+        .sum   (partial_sum),
+        .carry (partial_carry)
+      );
+
+      always_ff @(posedge arith_clk) begin
+        held_sum[k][c]   <= partial_sum;
+        held_carry[k][c] <= partial_carry;
+      end
     end
   end
 
@@ -384,16 +425,15 @@ module cor_canceller #(
 
   // Bits 39:7 of A_d S + 2^(k-1) are kept, k = SL_SCALE + 7 being at
   // least 7.
-  logic [39:0]           rounding;
+  logic [WIDTH-1:0]      rounding;
   logic [1:0][1:0][32:0] product;
 
-  assign rounding = 40'd64 << cfg_sl_scale;
+  assign rounding = WIDTH'(64) << cfg_sl_scale;
 
   always_ff @(posedge arith_clk) begin
     for (int k = 0; k < 2; k++) begin
       for (int c = 0; c < 2; c++) begin
-        product[k][c] <= 33'(((40'($signed(part_high[k][c])) << 4)
-                              + 40'($signed(part_low[k][c])) + rounding) >> 7);
+        product[k][c] <= 33'((held_sum[k][c] + held_carry[k][c] + rounding) >> 7);
       end
     end
   end

@@ -44,6 +44,8 @@ module cor_doppler #(
   logic                      capture_clk;
   logic signed [18:0]        sample_i;
   logic signed [18:0]        sample_q;
+  logic signed [20:0]        triple_i;
+  logic signed [20:0]        triple_q;
   logic [1:0]                tx;
   logic                      first;
   logic                      last;
@@ -63,6 +65,8 @@ module cor_doppler #(
   always_ff @(posedge capture_clk) begin
     sample_i      <= bin_i;
     sample_q      <= bin_q;
+    triple_i      <= 21'(bin_i) + (21'(bin_i) <<< 1);
+    triple_q      <= 21'(bin_q) + (21'(bin_q) <<< 1);
     tx            <= bin_tx;
     plane_address <= bin_range;
     first         <= bin_first;
@@ -149,49 +153,120 @@ module cor_doppler #(
   );
 
   // --------------------------------------------------------------------------
-  // Complex multiplier, partial products
+  // Complex multiplier, carry-save stage
   // --------------------------------------------------------------------------
 
-  // Each 19x16 product is split at bit 8 of the twiddle, so the stage holds
-  // two 19x8 products and the next stage adds them.
-  logic signed [7:0]  cosine_high;
-  logic signed [8:0]  cosine_low;
-  logic signed [7:0]  sine_high;
-  logic signed [8:0]  sine_low;
-  logic signed [26:0] i_cos_high;
-  logic signed [26:0] i_cos_low;
-  logic signed [26:0] q_sin_high;
-  logic signed [26:0] q_sin_low;
-  logic signed [26:0] q_cos_high;
-  logic signed [26:0] q_cos_low;
-  logic signed [26:0] i_sin_high;
-  logic signed [26:0] i_sin_low;
+  // The twiddles are taken in radix-4 digits, the top one signed, so every
+  // row is 0, z, 2z or 3z shifted, or its complement. Each complemented row
+  // needs +4^k, which goes into a correction row. The rounding constant
+  // 8192 takes bit 13, which no correction uses.
+  localparam int WIDTH = 35;
 
-  assign cosine_high = cosine[15:8];
-  assign cosine_low  = {1'b0, cosine[7:0]};
-  assign sine_high   = sine[15:8];
-  assign sine_low    = {1'b0, sine[7:0]};
+  logic [WIDTH-1:0]             single_i;
+  logic [WIDTH-1:0]             single_q;
+  logic [WIDTH-1:0]             treble_i;
+  logic [WIDTH-1:0]             treble_q;
+  logic [7:0]                   cos_negative;
+  logic [7:0]                   sin_negative;
+  logic [17:0][WIDTH-1:0]       rows_i;
+  logic [17:0][WIDTH-1:0]       rows_q;
+
+  assign single_i = WIDTH'(sample_i);
+  assign single_q = WIDTH'(sample_q);
+  assign treble_i = WIDTH'(triple_i);
+  assign treble_q = WIDTH'(triple_q);
+
+  function automatic logic [WIDTH-1:0] multiple(input logic [1:0]       magnitude,
+                                                input logic [WIDTH-1:0] single,
+                                                input logic [WIDTH-1:0] treble);
+    case (magnitude)
+      2'd0:    multiple = '0;
+      2'd1:    multiple = single;
+      2'd2:    multiple = single << 1;
+      default: multiple = treble;
+    endcase
+  endfunction
+
+  for (genvar k = 0; k < 8; k++) begin : g_digit
+    logic [1:0] cos_digit;
+    logic [1:0] sin_digit;
+    logic [1:0] cos_magnitude;
+    logic [1:0] sin_magnitude;
+
+    assign cos_digit = cosine[2*k+1:2*k];
+    assign sin_digit = sine[2*k+1:2*k];
+
+    if (k == 7) begin : g_top
+      assign cos_negative[k] = cos_digit[1];
+      assign sin_negative[k] = sin_digit[1];
+      assign cos_magnitude   = cos_digit[0] ? 2'd1 : {cos_digit[1], 1'b0};
+      assign sin_magnitude   = sin_digit[0] ? 2'd1 : {sin_digit[1], 1'b0};
+    end else begin : g_low
+      assign cos_negative[k] = 1'b0;
+      assign sin_negative[k] = 1'b0;
+      assign cos_magnitude   = cos_digit;
+      assign sin_magnitude   = sin_digit;
+    end
+
+    // z_I c + z_Q s
+    assign rows_i[k]   = (cos_negative[k] ? ~multiple(cos_magnitude, single_i, treble_i)
+                                          :  multiple(cos_magnitude, single_i, treble_i)) << (2 * k);
+    assign rows_i[8+k] = (sin_negative[k] ? ~multiple(sin_magnitude, single_q, treble_q)
+                                          :  multiple(sin_magnitude, single_q, treble_q)) << (2 * k);
+
+    // z_Q c - z_I s
+    assign rows_q[k]   = (cos_negative[k] ? ~multiple(cos_magnitude, single_q, treble_q)
+                                          :  multiple(cos_magnitude, single_q, treble_q)) << (2 * k);
+    assign rows_q[8+k] = (sin_negative[k] ?  multiple(sin_magnitude, single_i, treble_i)
+                                          : ~multiple(sin_magnitude, single_i, treble_i)) << (2 * k);
+  end
+
+  assign rows_i[16] = WIDTH'({cos_negative[7], 14'h2000});
+  assign rows_i[17] = WIDTH'({sin_negative[7], 14'h0000});
+  assign rows_q[16] = WIDTH'({cos_negative[7], 14'h2000});
+  assign rows_q[17] = WIDTH'({!sin_negative[7], 14'h1555});
+
+  logic [WIDTH-1:0] partial_sum_i;
+  logic [WIDTH-1:0] partial_carry_i;
+  logic [WIDTH-1:0] partial_sum_q;
+  logic [WIDTH-1:0] partial_carry_q;
+  logic [WIDTH-1:0] held_sum_i;
+  logic [WIDTH-1:0] held_carry_i;
+  logic [WIDTH-1:0] held_sum_q;
+  logic [WIDTH-1:0] held_carry_q;
+
+  cor_carry_save #(
+    .ROWS  (18),
+    .WIDTH (WIDTH)
+  ) u_tree_i (
+    .rows  (rows_i),
+    .sum   (partial_sum_i),
+    .carry (partial_carry_i)
+  );
+
+  cor_carry_save #(
+    .ROWS  (18),
+    .WIDTH (WIDTH)
+  ) u_tree_q (
+    .rows  (rows_q),
+    .sum   (partial_sum_q),
+    .carry (partial_carry_q)
+  );
 
   always_ff @(posedge arith_clk) begin
-    i_cos_high <= sample_i * cosine_high;
-    i_cos_low  <= sample_i * cosine_low;
-    q_sin_high <= sample_q * sine_high;
-    q_sin_low  <= sample_q * sine_low;
-    q_cos_high <= sample_q * cosine_high;
-    q_cos_low  <= sample_q * cosine_low;
-    i_sin_high <= sample_i * sine_high;
-    i_sin_low  <= sample_i * sine_low;
+    held_sum_i   <= partial_sum_i;
+    held_carry_i <= partial_carry_i;
+    held_sum_q   <= partial_sum_q;
+    held_carry_q <= partial_carry_q;
   end
 
   // --------------------------------------------------------------------------
-  // Complex multiplier, sum and rounding
+  // Complex multiplier, final sum
   // --------------------------------------------------------------------------
 
   always_ff @(posedge arith_clk) begin
-    rotated_i <= 20'(((35'(i_cos_high) <<< 8) + 35'(i_cos_low)
-                      + (35'(q_sin_high) <<< 8) + 35'(q_sin_low) + 35'sd8192) >>> 14);
-    rotated_q <= 20'(((35'(q_cos_high) <<< 8) + 35'(q_cos_low)
-                      - (35'(i_sin_high) <<< 8) - 35'(i_sin_low) + 35'sd8192) >>> 14);
+    rotated_i <= 20'($signed(held_sum_i + held_carry_i) >>> 14);
+    rotated_q <= 20'($signed(held_sum_q + held_carry_q) >>> 14);
   end
 
 endmodule

@@ -175,8 +175,9 @@ module cor_planes #(
 
     assign base    = (subtract || dop_accumulate) ? read_data[t] : '0;
     assign operand = subtract ? ~can_subtract[t%2] : rotated;
-    assign sum_i   = base[31:0] + operand[31:0] + 32'(subtract);
-    assign sum_q   = base[63:32] + operand[63:32] + 32'(subtract);
+    // The carry-in rides on an extra low bit, so each sum is one adder.
+    assign sum_i   = 32'(({base[31:0], 1'b1} + {operand[31:0], subtract}) >> 1);
+    assign sum_q   = 32'(({base[63:32], 1'b1} + {operand[63:32], subtract}) >> 1);
 
     cor_icg u_write_icg (
       .clk       (clk),

@@ -64,6 +64,22 @@ module cor_rx #(
     in_ro_credit <= ro_credit;
   end
 
+  // A credit counts only when sts_busy was 1 at the port in the same cycle,
+  // so credits given around the start of a frame are judged as the giver
+  // saw them.
+  logic busy_seen;
+  logic credit;
+
+  assign credit = in_ro_credit && busy_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      busy_seen <= 1'b0;
+    end else begin
+      busy_seen <= sts_busy;
+    end
+  end
+
   // ==========================================================================
   // Configuration
   // ==========================================================================
@@ -285,7 +301,7 @@ module cor_rx #(
     .ro_data      (back_ro_data),
     .ro_valid     (back_ro_valid),
     .ro_last      (back_ro_last),
-    .ro_credit    (in_ro_credit),
+    .ro_credit    (credit),
     .lock         (back_lock),
     .busy         (back_busy)
   );

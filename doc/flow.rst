@@ -1,0 +1,217 @@
+.. ============================================================================
+.. flow.rst : implementation flow, stages and settings
+.. ============================================================================
+
+==========================
+Goshenite-COR flow
+==========================
+
+The partition ``cor_rx`` and the top ``goshenite_cor`` are built by the
+project's own Yosys and OpenROAD scripts in ``flow/``, one script per stage,
+each ending in a checkpoint under ``build/<design>/``. ``make`` runs the
+stages in order and reruns a stage when its script, settings or inputs
+change. The top is built from the placed partition's abstract and timing
+models, so the partition comes first.
+
+1. Stages
+=========
+
+The stages of both designs are listed in the following table.
+
+============== ========================== ================== ==================
+Target         Script                     Input              Checkpoint
+============== ========================== ================== ==================
+``kit``        ``flow/setup.sh``          ASAP7 platform     ``build/kit/``
+``synth-D``    ``flow/synth.tcl``         RTL                ``1_synth.v``
+``floorplan-D`` ``flow/floorplan.tcl``,   ``1_synth.v``      ``2_floorplan.odb``
+               ``flow/floorplan_top.tcl``
+``pdn-D``      ``flow/pdn.tcl``,          ``2_floorplan.odb`` ``3_pdn.odb``
+               ``flow/pdn_top.tcl``
+``gplace-D``   ``flow/global_place.tcl``  ``3_pdn.odb``      ``4_gplace.odb``
+``place-D``    ``flow/detail_place.tcl``  ``4_gplace.odb``   ``5_place.odb``
+``abstract-cor_rx`` ``flow/abstract.tcl`` ``5_place.odb``    ``cor_rx.lef``, ``cor_rx_<corner>.lib``
+============== ========================== ================== ==================
+
+``D`` is ``cor_rx`` or ``goshenite_cor``. ``make ci`` builds the partition
+through global placement and runs ``flow/check_floorplan.tcl`` on it.
+``make check-floorplan-D`` runs the same check on the latest placed
+database, or on ``ODB=...``. ``make early-D`` runs sign-off's early checks
+once the level's sign-off configuration exists.
+
+Every stage appends one line to ``build/flow_notes.txt`` with its setup
+slack at the slow corner, utilization, cell count, SLVT share and run time,
+and writes the same figures to ``build/<design>/reports/<stage>.txt``.
+
+2. Kit and repeatability
+========================
+
+``flow/setup.sh`` copies the ASAP7 views that the flow reads at run time
+(technology and cell LEF, LVT and SLVT Liberty at SS, TT and FF, the SRAM
+views, extraction rules and the KLayout layer table) to ``build/kit/``. It
+leaves out every view of the withdrawn ``fakeram_256x64`` and fails if one
+is found afterwards, so a netlist that still uses it cannot link.
+
+The thread count of every OpenROAD run is ``THREADS`` (8 unless given on
+the command line), set by ``set_thread_count`` before any other command.
+No stage uses a random seed or the wall clock, so a rerun with the same
+inputs and thread count gives the same databases.
+
+3. Synthesis
+============
+
+Synthesis reads the RTL with ``read_slang`` and the SRAMs and the clock gate
+cell as black boxes from their Liberty, flattens the design and maps it as
+follows.
+
+- The generic pass runs without ABC and without the kit's adder map.
+  ABC then maps each cone for delay against the 1,000 ps period
+  (``strash; dch; map -B 0.9`` followed by buffering and sizing).
+- Flip-flops map to ``DFFHQN`` only. ``DFFHQx4`` has no scan twin, and the
+  ``SDFH`` scan flops that replace ``DFFHQN`` later have the same QN output.
+- Mapping uses LVT cells. SLVT is loaded in OpenROAD and is left to timing
+  repair.
+- Registers are renamed after the signal they drive (``<name>_reg``), so
+  equivalence can match them by name.
+
+The partition is synthesized alone. The top is synthesized with ``cor_rx``
+as a black box, so its count is the top's own logic.
+``build/<design>/reports/synth_count.txt`` gives the standard cells, flops,
+clock gates and cell area.
+
+4. Constraints
+==============
+
+The constraints are in ``constraints/<design>.<mode>.sdc``, in ps and fF,
+for the modes ``func`` and ``shift``. Their clocks are given in the
+following table.
+
+============ ======= ========== ========== ================ ==========
+Clock        Port    ``func``   ``shift``  Setup uncertainty Hold
+============ ======= ========== ========== ================ ==========
+``core_clk`` ``clk``  1,000 ps  10,000 ps  30 ps            8 ps
+``fab_clk``  ``hclk`` 2,500 ps  10,000 ps  75 ps            8 ps
+============ ======= ========== ========== ================ ==========
+
+``fab_clk`` exists at the top only. Cells and nets carry a 5% derate early
+and late, and the SRAMs 10%, since they have a typical view only. Inputs
+are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF. Port delays
+count from the mean clock arrival at the registers (``at_mean_arrival``),
+which is the clock edge itself until the clock tree is built. In ``func``
+``scan_en`` and ``test_mode`` are held at 0, in ``shift`` at 1.
+
+The partition's port budgets are its own. Every partition input goes
+straight to a flop and every output comes straight from one, so 600 ps of
+the cycle is given to the spine on each side in ``func``, and 3,000 ps in
+``shift``. The top's budgets are those of the specification.
+
+The crossings between ``core_clk`` and ``fab_clk`` are bounded by
+``set_max_delay 1000 -ignore_clock_latency`` in both directions, with hold
+removed between the two clocks. There are no clock groups and no other
+false paths.
+
+5. Partition floorplan
+======================
+
+.. The figures in this section follow the first placement.
+
+The partition's outline and placement settings are given in the following
+table (``flow/config/cor_rx.tcl``).
+
+======================== ==============================================
+Setting                  Value
+======================== ==============================================
+Die                      311.04 x 92.34 um
+Core margins             2.16 south, 0.54 north and west, 1.62 east
+Pin channel              13.0 um between the pin edges of a pair
+Spine end                30.0 um for the code macro, control and ports
+Macro halo               1.08 um (rows cut, no cells)
+Routing layers           M2 to M6, clock M4 to M6
+Pins                     east edge, M4 and M6
+======================== ==============================================
+
+The 24 ``fakeram7_128x64`` macros stand in two rows of twelve, flush with
+the south and north core edges. Each row is six pairs, whose pin edges face
+a shared 13 um channel. From the spine end westward a row holds a pair of
+sample macros, a pair of sidelobe macros and four pairs of Doppler macros
+(planes 0 and 1 in the south row, 2 and 3 in the north row). The macros are
+found by master and instance path, sorted by name. The north row is flipped
+top to bottom (``MX`` and ``R180``) and the south row is not (``R0`` and
+``MY``). The code macro ``fakeram7_256x32`` stands flush with the north
+edge at the spine end with its pins facing west, and an 8 um column of
+rows between it and the east edge holds the port flops.
+
+The core starts 2.16 um up and is a multiple of 8 rows plus 4, so that the
+SRAM pins of both rows fall on M4 tracks. Soft blockages cover every pin
+channel and 2.16 um of its mouth, so that the placer leaves them to the SRAM
+wiring and only repair buffers go there.
+
+The 208 ports are spread evenly along the east edge, alternating between M4
+and M6 tracks, from north to south: samples, configuration bus, clock,
+reset and test, status, then readout (each bus LSB first).
+
+6. Partition power grid
+=======================
+
+M1 and M2 rails follow the rows. M5 straps (0.12 um, 2.7 um pitch) run
+north over the macros, where they meet the SRAMs' M4 supply bars, and M6
+straps (0.288 um, 5.4 um pitch) run east and carry the partition's supply
+pins for the top's M7 straps. The M5 pitch is half the kit's, for the
+partition's 1.0% share of static drop with 1.5 mW per SRAM. Every supply
+pin must be connected and each net must pass ``check_power_grid``.
+
+7. Placement
+============
+
+Global placement is timing- and routability-driven at a target density of
+0.60, with one site of padding on each side of a cell. The detailed
+placement stage repairs slew, capacitance and fanout, then setup at the
+slow corner with the derates (hold waits for the clock tree), and legalizes.
+It writes ``5_place.odb``, its DEF and a picture
+(``build/<design>/images/5_place.png``, drawn by KLayout, since the
+OpenROAD GUI has no display here).
+
+8. Top floorplan
+================
+
+The top is 634.07 x 401.76 um. The partitions stand in two columns of four,
+``u_rx0`` to ``u_rx3`` in the west column from south to north (``R0``) and
+``u_rx4`` to ``u_rx7`` in the east column, mirrored (``MY``), so that every
+partition's pins face the 11.99 um spine between the columns. The rows of
+partitions are 4.044 um apart above a 20.16 um south strip. The partitions
+are placed from their abstract (``write_abstract_lef``) and timing models
+(``write_timing_model``, one session per corner, from the SDC without its
+drivers).
+
+All top ports are on the south edge, at a 0.48 um pitch on M5 and M7
+tracks, centred on the foot of the spine, in the frozen order: receivers 0
+to 7 (``i``, ``q``, ``valid``), ``frame_sync``, the AHB-Lite ports, the
+AXI4-Stream ports, then clock, reset, scan and test.
+
+The top's grid adds M7 straps (0.544 um, 10.8 um pitch) over the partitions,
+which join their M6 straps, and an M8 and M9 mesh (1.6 um, 24 um pitch) for
+the bumps. The vias from M6 to M7 and from M8 to M9 use cut pitches of
+0.078 um and 0.114 um, which the default arrays break. Top signals route on
+M2 to M7.
+
+9. Checks that stop a run
+=========================
+
+A stage fails, and make stops, in the following cases.
+
+- Any warning or error while the SDC is read, which is how OpenSTA reports
+  a name that matches nothing.
+- ``check_setup -verbose`` reports anything (unconstrained endpoints, ports
+  without delays, unclocked registers, loops), or an unconstrained path
+  remains.
+- A macro lies outside the core, off the site grid, overlaps another or is
+  not fixed.
+- A supply pin is unconnected, or ``check_power_grid`` fails on VDD or VSS.
+- ``check_placement`` fails after detailed placement.
+
+``flow/check_floorplan.tcl`` holds a placed database to the floorplan
+targets: utilization under the target, no row (and, once legal, no cell)
+inside a macro halo, row macros flush with their edge and in their row's
+orientations with a partner across the pin channel, the code macro's pins
+facing the logic, partition orientations at the top, every pin on the
+design's edge and pin layers, and no signal wire above the top routing
+layer. It exits with 1 on any violation.
