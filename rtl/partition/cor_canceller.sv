@@ -93,7 +93,8 @@ module cor_canceller #(
 
   assign settled = power_idle && !doppler_active && !(|token_valid);
   assign limit   = target_count == {1'b0, cfg_steps} + 4'd1;
-  assign pass    = {12'd0, peak_scaled} >= threshold;
+  // A silent frame (peak power zero) takes no step, though 0 >= 0.
+  assign pass    = (peak_scaled != '0) && ({12'd0, peak_scaled} >= threshold);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -354,16 +355,16 @@ module cor_canceller #(
 
   logic                        arith_clk;
   logic [1:0][7:0]             pair;
-  logic [1:0][WIDTH-1:0]       single;
-  logic [1:0][WIDTH-1:0]       treble;
+  logic [1:0][WIDTH-1:0]       times_one;
+  logic [1:0][WIDTH-1:0]       times_three;
   logic [1:0][1:0][WIDTH-1:0]  held_sum;
   logic [1:0][1:0][WIDTH-1:0]  held_carry;
 
-  assign pair      = token_valid[3] ? sidelobe[3:2] : sidelobe[1:0];
-  assign single[0] = WIDTH'($signed(value_i));
-  assign single[1] = WIDTH'($signed(value_q));
-  assign treble[0] = WIDTH'($signed(triple_i));
-  assign treble[1] = WIDTH'($signed(triple_q));
+  assign pair           = token_valid[3] ? sidelobe[3:2] : sidelobe[1:0];
+  assign times_one[0]   = WIDTH'($signed(value_i));
+  assign times_one[1]   = WIDTH'($signed(value_q));
+  assign times_three[0] = WIDTH'($signed(triple_i));
+  assign times_three[1] = WIDTH'($signed(triple_q));
 
   function automatic logic [WIDTH-1:0] multiple(input logic [1:0]       magnitude,
                                                 input logic [WIDTH-1:0] one,
@@ -396,11 +397,11 @@ module cor_canceller #(
       logic [WIDTH-1:0]      partial_carry;
 
       for (genvar j = 0; j < 3; j++) begin : g_digit
-        assign rows[j] = multiple(pair[k][2*j+1:2*j], single[c], treble[c]) << (2 * j);
+        assign rows[j] = multiple(pair[k][2*j+1:2*j], times_one[c], times_three[c]) << (2 * j);
       end
 
-      assign rows[3] = (top_negative ? ~multiple(top_magnitude, single[c], treble[c])
-                                     :  multiple(top_magnitude, single[c], treble[c])) << 6;
+      assign rows[3] = (top_negative ? ~multiple(top_magnitude, times_one[c], times_three[c])
+                                     :  multiple(top_magnitude, times_one[c], times_three[c])) << 6;
       assign rows[4] = WIDTH'({top_negative, 6'd0});
 
       cor_carry_save #(

@@ -162,28 +162,28 @@ module cor_doppler #(
   // 8192 takes bit 13, which no correction uses.
   localparam int WIDTH = 35;
 
-  logic [WIDTH-1:0]             single_i;
-  logic [WIDTH-1:0]             single_q;
-  logic [WIDTH-1:0]             treble_i;
-  logic [WIDTH-1:0]             treble_q;
+  logic [WIDTH-1:0]             times_one_i;
+  logic [WIDTH-1:0]             times_one_q;
+  logic [WIDTH-1:0]             times_three_i;
+  logic [WIDTH-1:0]             times_three_q;
   logic [7:0]                   cos_negative;
   logic [7:0]                   sin_negative;
   logic [17:0][WIDTH-1:0]       rows_i;
   logic [17:0][WIDTH-1:0]       rows_q;
 
-  assign single_i = WIDTH'(sample_i);
-  assign single_q = WIDTH'(sample_q);
-  assign treble_i = WIDTH'(triple_i);
-  assign treble_q = WIDTH'(triple_q);
+  assign times_one_i   = WIDTH'(sample_i);
+  assign times_one_q   = WIDTH'(sample_q);
+  assign times_three_i = WIDTH'(triple_i);
+  assign times_three_q = WIDTH'(triple_q);
 
   function automatic logic [WIDTH-1:0] multiple(input logic [1:0]       magnitude,
-                                                input logic [WIDTH-1:0] single,
-                                                input logic [WIDTH-1:0] treble);
+                                                input logic [WIDTH-1:0] one,
+                                                input logic [WIDTH-1:0] three);
     case (magnitude)
       2'd0:    multiple = '0;
-      2'd1:    multiple = single;
-      2'd2:    multiple = single << 1;
-      default: multiple = treble;
+      2'd1:    multiple = one;
+      2'd2:    multiple = one << 1;
+      default: multiple = three;
     endcase
   endfunction
 
@@ -209,16 +209,16 @@ module cor_doppler #(
     end
 
     // z_I c + z_Q s
-    assign rows_i[k]   = (cos_negative[k] ? ~multiple(cos_magnitude, single_i, treble_i)
-                                          :  multiple(cos_magnitude, single_i, treble_i)) << (2 * k);
-    assign rows_i[8+k] = (sin_negative[k] ? ~multiple(sin_magnitude, single_q, treble_q)
-                                          :  multiple(sin_magnitude, single_q, treble_q)) << (2 * k);
+    assign rows_i[k]   = (cos_negative[k] ? ~multiple(cos_magnitude, times_one_i, times_three_i)
+                                          :  multiple(cos_magnitude, times_one_i, times_three_i)) << (2 * k);
+    assign rows_i[8+k] = (sin_negative[k] ? ~multiple(sin_magnitude, times_one_q, times_three_q)
+                                          :  multiple(sin_magnitude, times_one_q, times_three_q)) << (2 * k);
 
     // z_Q c - z_I s
-    assign rows_q[k]   = (cos_negative[k] ? ~multiple(cos_magnitude, single_q, treble_q)
-                                          :  multiple(cos_magnitude, single_q, treble_q)) << (2 * k);
-    assign rows_q[8+k] = (sin_negative[k] ?  multiple(sin_magnitude, single_i, treble_i)
-                                          : ~multiple(sin_magnitude, single_i, treble_i)) << (2 * k);
+    assign rows_q[k]   = (cos_negative[k] ? ~multiple(cos_magnitude, times_one_q, times_three_q)
+                                          :  multiple(cos_magnitude, times_one_q, times_three_q)) << (2 * k);
+    assign rows_q[8+k] = (sin_negative[k] ?  multiple(sin_magnitude, times_one_i, times_three_i)
+                                          : ~multiple(sin_magnitude, times_one_i, times_three_i)) << (2 * k);
   end
 
   assign rows_i[16] = WIDTH'({cos_negative[7], 14'h2000});

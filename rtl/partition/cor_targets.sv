@@ -47,10 +47,10 @@ module cor_targets #(
   // Target word
   // --------------------------------------------------------------------------
 
-  logic       head_valid;
-  logic [1:0] head_plane;
-  logic [1:0] head_tx;
-  logic [6:0] head_range;
+  logic        head_valid;
+  logic [1:0]  head_plane;
+  logic [1:0]  head_tx;
+  logic [6:0]  head_range;
   logic [31:0] head_power;
   logic [63:0] head_value;
 

@@ -1,0 +1,144 @@
+# ============================================================================
+# Makefile : implementation flow, test cases and lint
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Tools and settings
+# ----------------------------------------------------------------------------
+THREADS   ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     := build
+KIT       := $(BUILD)/kit
+YOSYS     ?= yosys
+OPENROAD  ?= openroad
+VERILATOR ?= verilator
+PYTHON    ?= python3
+SIGNOFF   ?= signoff
+
+export TMPDIR    := /tmp
+export FLOW_HOME
+
+DESIGNS := cor_rx goshenite_cor
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# The SRAM models stay out of synthesis, which reads the macros' Liberty.
+COMMON_RTL    := $(sort $(wildcard rtl/common/*.sv)) rtl/sram/cor_sram_128x64.sv rtl/sram/cor_sram_256x32.sv
+PARTITION_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/partition/*.sv))
+TOP_RTL       := $(PARTITION_RTL) $(sort $(wildcard rtl/top/*.sv))
+SRAM_MODELS   := rtl/sram/fakeram7_128x64.sv rtl/sram/fakeram7_256x32.sv
+CELL_MODELS   := $(sort $(wildcard tb/cells/*.sv))
+
+include flow/config/cor_rx.mk flow/config/goshenite_cor.mk
+
+.PHONY: all kit ci cases lint clean-kit
+all: place-cor_rx place-goshenite_cor
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+kit: $(KIT)/.done
+
+$(KIT)/.done: flow/setup.sh
+	bash flow/setup.sh $(KIT)
+	touch $@
+
+clean-kit:
+	rm -rf $(KIT)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# run_openroad DESIGN SCRIPT LOG
+define run_openroad
+	mkdir -p $(BUILD)/$(1)/logs
+	DESIGN=$(1) KIT=$(KIT) OUT=$(BUILD)/$(1) THREADS=$(THREADS) \
+	  $(OPENROAD) -no_init -no_splash -exit $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
+endef
+
+
+define design_stages
+$(BUILD)/$(1)/1_synth.v: $$($(1)_RTL) flow/synth.tcl $(KIT)/.done
+	mkdir -p $(BUILD)/$(1)/logs
+	DESIGN=$(1) KIT=$(KIT) OUT=$(BUILD)/$(1) CLOCK_PERIOD_PS=$$($(1)_PERIOD_PS) \
+	  RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" PARAMETERS="$$($(1)_PARAMETERS)" \
+	  $(YOSYS) -q -l $(BUILD)/$(1)/logs/1_synth.log -c flow/synth.tcl > /dev/null
+	cat $(BUILD)/$(1)/reports/synth_count.txt
+	echo "$$$$(date '+%Y-%m-%d %H:%M') $(1) synth $$$$(tr -s ' \n' '  ' < $(BUILD)/$(1)/reports/synth_count.txt)" >> $(BUILD)/flow_notes.txt
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $$($(1)_FLOORPLAN) $$($(1)_FLOORPLAN_INPUTS) flow/load.tcl flow/config/$(1).tcl constraints/$(1).func.sdc
+	$$(call run_openroad,$(1),$$($(1)_FLOORPLAN),2_floorplan)
+
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_floorplan.odb $$($(1)_PDN) flow/load.tcl
+	$$(call run_openroad,$(1),$$($(1)_PDN),3_pdn)
+
+$(BUILD)/$(1)/4_gplace.odb: $(BUILD)/$(1)/3_pdn.odb flow/global_place.tcl flow/load.tcl
+	$$(call run_openroad,$(1),flow/global_place.tcl,4_gplace)
+
+$(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/4_gplace.odb flow/detail_place.tcl flow/load.tcl flow/layout_image.sh
+	$$(call run_openroad,$(1),flow/detail_place.tcl,5_place)
+	bash flow/layout_image.sh $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/images/5_place.png $(KIT) $$($(1)_IMAGE_LEFS)
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) check-floorplan-$(1) early-$(1) clean-$(1)
+synth-$(1):     $(BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+pdn-$(1):       $(BUILD)/$(1)/3_pdn.odb
+gplace-$(1):    $(BUILD)/$(1)/4_gplace.odb
+place-$(1):     $(BUILD)/$(1)/5_place.odb
+
+# The floorplan targets, on the latest placed database or on ODB=...
+check-floorplan-$(1): $(BUILD)/$(1)/4_gplace.odb
+	DESIGN=$(1) KIT=$(KIT) OUT=$(BUILD)/$(1) THREADS=$(THREADS) \
+	  CHECK_ODB=$$(or $$(ODB),$$(if $$(wildcard $(BUILD)/$(1)/5_place.odb),$(BUILD)/$(1)/5_place.odb,$(BUILD)/$(1)/4_gplace.odb)) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# Sign-off's early checks, once its configuration exists
+early-$(1): $(BUILD)/$(1)/4_gplace.odb
+	test -f signoff/$(1).toml
+	$(SIGNOFF) run signoff/$(1).toml --early $$(or $$(ODB),$(BUILD)/$(1)/4_gplace.odb) --out $(BUILD)/signoff_early_$(1)
+
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+endef
+
+$(foreach design,$(DESIGNS),$(eval $(call design_stages,$(design))))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+# One session for each corner, so that no view takes another's delays.
+ABSTRACT_CORNERS := slow fast typ
+
+$(BUILD)/cor_rx/cor_rx_%.lib: $(BUILD)/cor_rx/5_place.odb flow/abstract.tcl constraints/cor_rx.func.sdc
+	mkdir -p $(BUILD)/cor_rx/logs
+	DESIGN=cor_rx KIT=$(KIT) OUT=$(BUILD)/cor_rx THREADS=$(THREADS) VIEW_CORNER=$* \
+	  $(OPENROAD) -no_init -no_splash -exit flow/abstract.tcl 2>&1 | tee $(BUILD)/cor_rx/logs/abstract_$*.log
+
+$(BUILD)/cor_rx/cor_rx.lef: $(BUILD)/cor_rx/cor_rx_slow.lib
+
+.PHONY: abstract-cor_rx
+abstract-cor_rx: $(BUILD)/cor_rx/cor_rx.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/cor_rx/cor_rx_$(corner).lib)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The partition through global placement, held to its floorplan targets
+ci: gplace-cor_rx
+	$(MAKE) check-floorplan-cor_rx ODB=$(BUILD)/cor_rx/4_gplace.odb
+
+# ----------------------------------------------------------------------------
+# Test cases and lint
+# ----------------------------------------------------------------------------
+cases:
+	$(PYTHON) model/gen_cases.py
+
+LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM
+
+lint:
+	$(VERILATOR) $(LINT_FLAGS) --top-module cor_rx $(PARTITION_RTL) $(SRAM_MODELS) $(CELL_MODELS)
+	$(VERILATOR) $(LINT_FLAGS) --top-module goshenite_cor $(TOP_RTL) $(SRAM_MODELS) $(CELL_MODELS)

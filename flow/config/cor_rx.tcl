@@ -1,0 +1,46 @@
+# ============================================================================
+# cor_rx.tcl : receiver partition settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+set macro_lefs [list $kit/lef/fakeram7_128x64.lef $kit/lef/fakeram7_256x32.lef]
+set macro_libs [list $kit/lib/fakeram7_128x64.lib $kit/lib/fakeram7_256x32.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Outline in um, margins bottom, top, west, east. The core is 396 rows
+# from 2.16 um up, which puts the SRAM pins of both rows on M4 tracks.
+# The east margin keeps the M6 straps clear of the pins. The first
+# placement of the 72,500-cell netlist in 311.04 x 92.34 um needed 86% of
+# the free area, so the outline was grown for 52% once routed, keeping the
+# top at 1.6 to 1.
+set die_width       370.008
+set die_height      109.62
+set core_margins    {2.16 0.54 0.54 1.62}
+set site            asap7sc7p5t
+
+set row_macro       fakeram7_128x64
+set code_macro      fakeram7_256x32
+set pin_channel     14.0
+set spine_end       40.0
+set port_column     8.0
+set macro_halo      1.08
+set pin_layers      {M4 M6}
+set pin_edge        east
+
+# Macro roles by instance path. Doppler planes 0 and 1 take the south row,
+# 2 and 3 the north row.
+set sample_macros   u_sample_buf.*
+set sidelobe_macros u_back.u_sidelobe.*
+set doppler_macros  u_back.u_planes.*
+
+# ----------------------------------------------------------------------------
+# Routing and placement
+# ----------------------------------------------------------------------------
+set min_route_layer M2
+set max_route_layer M6
+set place_density   0.60
+set target_util     52.0

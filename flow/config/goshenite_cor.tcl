@@ -1,0 +1,60 @@
+# ============================================================================
+# goshenite_cor.tcl : correlator top settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The partition comes in as its abstract and one timing model per corner,
+# from its own build unless PARTITION_VIEWS names another folder.
+set partition_out [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : [file join [file dirname $kit] cor_rx]}]
+set macro_lefs    [list $partition_out/cor_rx.lef]
+set macro_libs    [list $partition_out/cor_rx_%CORNER%.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Partition outline as built, then the top's strips in um. Partition rows
+# step by a multiple of 0.192 um, so the partitions' M4 and M6 pins stay on
+# the top's tracks. The spine is 222 sites wide.
+set partition_width  370.008
+set partition_height 109.62
+set south_strip      20.16
+set row_channel      4.044
+set spine_width      11.988
+set site             asap7sc7p5t
+
+set die_width        [expr {2 * $partition_width + $spine_width}]
+set die_height       470.88
+set core_bottom      0.54
+
+# West column R0 from south to north, east column mirrored so that every
+# partition's ports face the spine
+set partition_master cor_rx
+set block_orientations {
+  u_rx0 R0 u_rx1 R0 u_rx2 R0 u_rx3 R0
+  u_rx4 MY u_rx5 MY u_rx6 MY u_rx7 MY
+}
+set macro_halo       1.08
+set row_macro        fakeram7_128x64
+set code_macro       fakeram7_256x32
+set pin_channel      13.0
+
+set pin_layers       {M5 M7}
+
+# The partitions' scan outputs are tied low until their chains are stitched,
+# so the top's chain outputs 0 to 31 have no timed path before that stage.
+set unconstrained_allowed {{^scan_out\[([0-9]|[12][0-9]|3[01])\]$}}
+set pin_edge         south
+set pin_pitch        0.48
+
+# ----------------------------------------------------------------------------
+# Routing and placement
+# ----------------------------------------------------------------------------
+set min_route_layer  M2
+set max_route_layer  M7
+set place_density    0.60
+
+# The partitions fill about nine tenths of the top's core, so its own bound
+# only catches an outline that has lost its strips.
+set target_util      95.0

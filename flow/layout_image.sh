@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# ============================================================================
+# layout_image.sh : layout picture of a placed design
+# ============================================================================
+# The GUI can't draw without a display here, so KLayout renders the DEF.
+set -euo pipefail
+
+def=${1:?usage: layout_image.sh DEF PNG KIT [LEF...]}
+png=${2:?usage: layout_image.sh DEF PNG KIT [LEF...]}
+kit=${3:?usage: layout_image.sh DEF PNG KIT [LEF...]}
+shift 3
+
+"${PYTHON_EXE:?PYTHON_EXE must name the Python with KLayout}" - "$def" "$png" "$kit" "$@" <<'PYTHON'
+import glob
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+def_file, png_file, kit = sys.argv[1:4]
+extra_lefs = sys.argv[4:]
+
+options = db.LoadLayoutOptions()
+options.lefdef_config.lef_files = (
+    [f"{kit}/lef/asap7_tech_1x_201209.lef"]
+    + sorted(glob.glob(f"{kit}/lef/asap7sc7p5t_28_*.lef"))
+    + [f"{kit}/lef/fakeram7_128x64.lef", f"{kit}/lef/fakeram7_256x32.lef"]
+    + extra_lefs
+)
+options.lefdef_config.macro_resolution_mode = 1
+
+view = lay.LayoutView()
+view.load_layout(def_file, options, True)
+view.load_layer_props(f"{kit}/klayout/asap7.lyp")
+view.max_hier()
+view.zoom_fit()
+box = view.box()
+width = 1600
+height = max(200, int(width * box.height() / box.width()))
+view.save_image(png_file, width, height)
+PYTHON
+echo "layout_image: $png"

@@ -1,0 +1,1261 @@
+// ============================================================================
+// goshenite_cor_tb.sv : self-checking testbench of the correlator top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module goshenite_cor_tb;
+
+  // ==========================================================================
+  // Sizes and addresses
+  // ==========================================================================
+  localparam int RECEIVERS    = 8;
+  localparam int MAX_FRAMES   = 4;
+  localparam int MAX_WORDS    = 1033;
+  localparam int MAX_SAMPLES  = 8192;
+  localparam int MAX_WRITES   = 4096;
+  localparam int MAX_LISTS    = 2 * MAX_FRAMES;
+  localparam int PERIOD_SLOTS = 1024;
+
+  localparam logic [32:0]  META_EMPTY   = 33'h1_0000_0000;
+  localparam logic [16:0]  SAMPLE_EMPTY = 17'h1_0000;
+  localparam logic [128:0] WORD_EMPTY   = {1'b1, 128'h0};
+  localparam logic [44:0]  WRITE_EMPTY  = {1'b1, 44'h0};
+
+  localparam logic [31:0] ID_ADDR       = 32'h000;
+  localparam logic [31:0] STATUS_ADDR   = 32'h004;
+  localparam logic [31:0] COMMIT_ADDR   = 32'h00C;
+  localparam logic [31:0] OVERRUNS_ADDR = 32'h010;
+  localparam logic [31:0] PERIODS_ADDR  = 32'h020;
+  localparam logic [31:0] STEPS_ADDR    = 32'h024;
+  localparam logic [31:0] FA_CONST_ADDR = 32'h030;
+  localparam logic [31:0] CODE_SET_ADDR = 32'h034;
+  localparam logic [31:0] RX_DELAY_ADDR = 32'h038;
+  localparam logic [31:0] CODE_ADDR     = 32'h1000;
+  localparam logic [31:0] SIDELOBE_ADDR = 32'h2000;
+
+  localparam logic [31:0] CORE_READY    = 32'h01;
+  localparam logic [31:0] CFG_PENDING   = 32'h02;
+  localparam logic [31:0] TABLE_LOCK    = 32'h04;
+  localparam logic [31:0] CFG_VALID     = 32'h08;
+  localparam logic [31:0] TABLE_PENDING = 32'h10;
+
+  localparam int OKAY      = 0;
+  localparam int ERROR     = 1;
+  localparam int EITHER    = 2;
+  localparam int ABANDONED = 3;
+
+  localparam logic [1:0] IDLE   = 2'b00;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
+  // ==========================================================================
+  // Clocks and cycle counts
+  // ==========================================================================
+  // At a rising edge of clk, cycle holds the index of the core cycle whose
+  // values are sampled there; values driven at that edge belong to cycle + 1.
+  real    period_ns = 1.0;
+  logic   clk       = 1'b0;
+  logic   hclk      = 1'b0;
+  longint cycle     = 0;
+  longint hcycle    = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The fabric clock starts off the core clock's edges.
+  initial begin
+    #0.37;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  always @(posedge clk)  cycle  <= cycle + 1;
+  always @(posedge hclk) hcycle <= hcycle + 1;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic [7:0]   rx_i     [RECEIVERS];
+  logic [7:0]   rx_q     [RECEIVERS];
+  logic         rx_valid [RECEIVERS];
+  logic         frame_sync    = 1'b0;
+  logic         hresetn       = 1'b0;
+  logic         hsel          = 1'b0;
+  logic [31:0]  haddr         = '0;
+  logic [1:0]   htrans        = IDLE;
+  logic         hwrite        = 1'b0;
+  logic [2:0]   hsize         = 3'd2;
+  logic [31:0]  hwdata        = '0;
+  logic         hready;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+  logic [127:0] m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic         m_axis_tlast;
+  logic         rst_n         = 1'b0;
+  logic [33:0]  scan_out;
+
+  initial begin
+    for (int n = 0; n < RECEIVERS; n++) begin
+      rx_i[n]     = '0;
+      rx_q[n]     = '0;
+      rx_valid[n] = 1'b0;
+    end
+  end
+
+  // A single slave, so the bus ready is its own.
+  assign hready = hreadyout;
+
+  goshenite_cor dut (
+    .rx0_i         (rx_i[0]),
+    .rx0_q         (rx_q[0]),
+    .rx0_valid     (rx_valid[0]),
+    .rx1_i         (rx_i[1]),
+    .rx1_q         (rx_q[1]),
+    .rx1_valid     (rx_valid[1]),
+    .rx2_i         (rx_i[2]),
+    .rx2_q         (rx_q[2]),
+    .rx2_valid     (rx_valid[2]),
+    .rx3_i         (rx_i[3]),
+    .rx3_q         (rx_q[3]),
+    .rx3_valid     (rx_valid[3]),
+    .rx4_i         (rx_i[4]),
+    .rx4_q         (rx_q[4]),
+    .rx4_valid     (rx_valid[4]),
+    .rx5_i         (rx_i[5]),
+    .rx5_q         (rx_q[5]),
+    .rx5_valid     (rx_valid[5]),
+    .rx6_i         (rx_i[6]),
+    .rx6_q         (rx_q[6]),
+    .rx6_valid     (rx_valid[6]),
+    .rx7_i         (rx_i[7]),
+    .rx7_q         (rx_q[7]),
+    .rx7_valid     (rx_valid[7]),
+    .frame_sync    (frame_sync),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hburst        (3'b000),
+    .hprot         (4'b0011),
+    .hmastlock     (1'b0),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hreadyout     (hreadyout),
+    .hrdata        (hrdata),
+    .hresp         (hresp),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (34'b0),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Run options
+  // ==========================================================================
+  string test_name   = "frames";
+  string case_name   = "";
+  string ready_name  = "random";
+  int    seed        = 1;
+  bit    workload    = 1'b0;
+  int    ready_mode  = 1;        // 0 always, 1 random, 2 scripted stalls
+  bit    verbose     = 1'b0;
+  bit    early_commit = 1'b0;    // registers of the next frame committed inside this one
+
+  // ==========================================================================
+  // Failure
+  // ==========================================================================
+  bit failed = 1'b0;
+
+  task automatic fail(input string reason);
+    if (!failed) $display("BENCH FAIL %s (core cycle %0d)", reason, cycle);
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+  logic [32:0]  meta     [16];
+  logic [16:0]  samples  [RECEIVERS * MAX_SAMPLES];
+  logic [128:0] expected [RECEIVERS * MAX_FRAMES * MAX_WORDS];
+  logic [44:0]  lists    [MAX_LISTS * MAX_WRITES];
+  int           list_length [MAX_LISTS];
+
+  int          frames;
+  int          periods;
+  int          spacing;
+  int          lanes;
+  int          words;
+  int          frame_samples;
+  logic [31:0] rx_delay;
+  int          delay [RECEIVERS];
+
+  task automatic read_list(input string file, input int list);
+    int base;
+    base = list * MAX_WRITES;
+    for (int n = 0; n < MAX_WRITES; n++) lists[base + n] = WRITE_EMPTY;
+    $readmemh(file, lists, base);
+    list_length[list] = -1;
+    for (int n = 0; n < MAX_WRITES; n++) begin
+      if (lists[base + n] === WRITE_EMPTY) break;
+      if (lists[base + n][43:32] == 12'hFFF) begin
+        list_length[list] = n;
+        break;
+      end
+    end
+    if (list_length[list] < 0) fail({"write list missing or not ended: ", file});
+  endtask
+
+  task automatic load_case();
+    string dir;
+    int    count;
+    int    base;
+    dir = {"tests/cases/", case_name, "/"};
+    for (int n = 0; n < 16; n++) meta[n] = META_EMPTY;
+    $readmemh({dir, "meta.hex"}, meta);
+    for (int n = 0; n < 7; n++) begin
+      if (meta[n] === META_EMPTY) fail({"meta.hex missing or short in ", dir});
+    end
+    frames   = int'(meta[0][31:0]);
+    periods  = int'(meta[1][31:0]);
+    spacing  = int'(meta[2][31:0]);
+    lanes    = int'(meta[3][31:0]);
+    rx_delay = meta[5][31:0];
+    words    = int'(meta[6][31:0]);
+    if (frames < 1 || frames > MAX_FRAMES) fail($sformatf("case has %0d frames", frames));
+    frame_samples = periods * PERIOD_SLOTS;
+    if (periods < 1 || frames * frame_samples > MAX_SAMPLES) fail($sformatf("case has %0d periods", periods));
+    if (words != 9 + 16 * lanes || words > MAX_WORDS) fail($sformatf("case has %0d words for %0d lanes", words, lanes));
+    if (meta[4][31:0] != RECEIVERS) fail("case is not a top case");
+    if (spacing < 8192 * (periods + 4)) fail($sformatf("case sync spacing %0d below the minimum", spacing));
+    spacing = (spacing + 7) / 8 * 8;
+    for (int n = 0; n < RECEIVERS; n++) delay[n] = int'(rx_delay[3 * n +: 3]);
+
+    for (int n = 0; n < RECEIVERS * MAX_SAMPLES; n++) samples[n] = SAMPLE_EMPTY;
+    for (int n = 0; n < RECEIVERS * MAX_FRAMES * MAX_WORDS; n++) expected[n] = WORD_EMPTY;
+    for (int r = 0; r < RECEIVERS; r++) begin
+      base  = r * MAX_SAMPLES;
+      count = frames * frame_samples;
+      $readmemh($sformatf("%ssamples_rx%0d.hex", dir, r), samples, base);
+      if (samples[base + count - 1] === SAMPLE_EMPTY) fail($sformatf("samples_rx%0d.hex missing or short", r));
+      if (count < MAX_SAMPLES && samples[base + count] !== SAMPLE_EMPTY) fail($sformatf("samples_rx%0d.hex too long", r));
+      base  = r * MAX_FRAMES * MAX_WORDS;
+      count = frames * words;
+      $readmemh($sformatf("%sexpect_rx%0d.hex", dir, r), expected, base);
+      if (expected[base + count - 1] === WORD_EMPTY) fail($sformatf("expect_rx%0d.hex missing or short", r));
+      if (count < MAX_FRAMES * MAX_WORDS && expected[base + count] !== WORD_EMPTY) fail($sformatf("expect_rx%0d.hex too long", r));
+    end
+
+    for (int k = 0; k < frames; k++) begin
+      read_list($sformatf("%swrites_%0d.hex", dir, k), 2 * k);
+      read_list($sformatf("%smid_%0d.hex", dir, k), 2 * k + 1);
+    end
+  endtask
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+  // Single NONSEQ transfers, each address phase overlapping the data phase
+  // of the one before. The master also owns hresetn, so that a transfer can
+  // be put on the bus in the first cycle after its release.
+  typedef struct {
+    int          id;
+    bit          write;
+    logic [31:0] addr;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    bit          select;
+    int          expect_response;
+    realtime     not_before;
+  } ahb_request_t;
+
+  ahb_request_t ahb_queue [$];
+  int           ahb_next_id      = 0;
+  int           ahb_status [int];
+  logic [31:0]  ahb_rdata  [int];
+  bit           bus_reset_request = 1'b0;
+  bit           bus_release       = 1'b0;
+  ahb_request_t address_request;
+  ahb_request_t data_request;
+  bit           address_valid    = 1'b0;
+  bit           data_valid       = 1'b0;
+  bit           error_first      = 1'b0;
+  int           wait_count       = 0;
+  bit           bus_judge        = 1'b0;
+  bit           bus_was_running  = 1'b0;
+
+  task automatic finish_transfer(input ahb_request_t request, input int response, input logic [31:0] data);
+    if (verbose && (response == ERROR || !request.write) && request.addr != STATUS_ADDR) begin
+      $display("%0d: AHB %s 0x%05h size %0d: %s 0x%08h", cycle, request.write ? "write" : "read", request.addr,
+               request.size, response == ERROR ? "ERROR" : "OKAY", data);
+    end
+    ahb_status[request.id] = response;
+    ahb_rdata[request.id]  = data;
+    if (request.expect_response != EITHER && response != request.expect_response) begin
+      fail($sformatf("AHB %s 0x%05h size %0d: %s where %s was due", request.write ? "write" : "read",
+                     request.addr, request.size, response == ERROR ? "ERROR" : "OKAY",
+                     request.expect_response == ERROR ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic present_next();
+    if (ahb_queue.size() > 0 && $realtime >= ahb_queue[0].not_before) begin
+      address_request = ahb_queue.pop_front();
+      address_valid   = 1'b1;
+      hsel   <= address_request.select;
+      haddr  <= address_request.addr;
+      htrans <= NONSEQ;
+      hwrite <= address_request.write;
+      hsize  <= address_request.size;
+    end else begin
+      hsel   <= 1'($urandom);
+      haddr  <= $urandom;
+      htrans <= IDLE;
+      hwrite <= 1'($urandom);
+      hsize  <= 3'($urandom);
+    end
+  endtask
+
+  task automatic abandon_all();
+    if (address_valid) ahb_status[address_request.id] = ABANDONED;
+    if (data_valid) ahb_status[data_request.id] = ABANDONED;
+    address_valid = 1'b0;
+    data_valid    = 1'b0;
+    error_first   = 1'b0;
+  endtask
+
+  always @(posedge hclk) begin
+    if (bus_reset_request) begin
+      bus_reset_request = 1'b0;
+      hresetn <= 1'b0;
+      foreach (ahb_queue[n]) ahb_status[ahb_queue[n].id] = ABANDONED;
+      ahb_queue.delete();
+    end
+
+    if (!hresetn) begin
+      abandon_all();
+      bus_judge       = 1'b1;
+      bus_was_running = 1'b0;
+      hsel   <= 1'b0;
+      htrans <= IDLE;
+      hwdata <= $urandom;
+      if (bus_release) begin
+        bus_release = 1'b0;
+        hresetn <= 1'b1;
+        present_next();
+      end
+    end else begin
+      // Data phase of the cycle that ended
+      if (data_valid) begin
+        if (hreadyout) begin
+          if (hresp && !error_first) fail($sformatf("ERROR of one cycle for 0x%05h", data_request.addr));
+          if (!hresp && error_first) fail($sformatf("ERROR for 0x%05h ended with OKAY", data_request.addr));
+          finish_transfer(data_request, hresp ? ERROR : OKAY, hrdata);
+          data_valid  = 1'b0;
+          error_first = 1'b0;
+          wait_count  = 0;
+        end else begin
+          if (error_first) fail($sformatf("ERROR for 0x%05h longer than two cycles", data_request.addr));
+          error_first = hresp;
+          wait_count++;
+          if (wait_count > 20000) fail($sformatf("AHB transfer 0x%05h waits forever", data_request.addr));
+        end
+      end else if (bus_judge && bus_was_running && (!hreadyout || hresp)) begin
+        fail("wait state or ERROR with no transfer in its data phase");
+      end
+
+      // Address phase
+      if (hreadyout && address_valid) begin
+        data_request  = address_request;
+        data_valid    = address_request.select;
+        address_valid = 1'b0;
+        hwdata <= address_request.write ? address_request.wdata : $urandom;
+      end
+      if (!address_valid) present_next();
+      bus_was_running = 1'b1;
+    end
+  end
+
+  task automatic ahb_post(input bit write, input logic [31:0] addr, input logic [31:0] data,
+                          input int expect_response, input logic [2:0] size, input bit select,
+                          input realtime not_before, output int id);
+    ahb_request_t request;
+    request.id              = ahb_next_id;
+    request.write           = write;
+    request.addr            = addr;
+    request.wdata           = data;
+    request.size            = size;
+    request.select          = select;
+    request.expect_response = expect_response;
+    request.not_before      = not_before;
+    ahb_next_id++;
+    if (!select) begin
+      ahb_status[request.id] = OKAY;
+      ahb_rdata[request.id]  = '0;
+    end
+    ahb_queue.push_back(request);
+    id = request.id;
+  endtask
+
+  task automatic ahb_write(input logic [31:0] addr, input logic [31:0] data, input int expect_response);
+    int id;
+    ahb_post(1'b1, addr, data, expect_response, 3'd2, 1'b1, 0, id);
+  endtask
+
+  task automatic ahb_wait(input int id);
+    while (!ahb_status.exists(id)) @(posedge hclk);
+  endtask
+
+  task automatic ahb_read(input logic [31:0] addr, output logic [31:0] data, input int expect_response);
+    int id;
+    ahb_post(1'b0, addr, '0, expect_response, 3'd2, 1'b1, 0, id);
+    ahb_wait(id);
+    data = ahb_rdata[id];
+  endtask
+
+  task automatic ahb_drain();
+    int id;
+    id = ahb_next_id - 1;
+    if (id >= 0) ahb_wait(id);
+  endtask
+
+  task automatic read_check(input logic [31:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    ahb_read(addr, data, OKAY);
+    if (data !== value) fail($sformatf("%s reads 0x%08h, expected 0x%08h", what, data, value));
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] status;
+    for (int n = 0; n < 4000; n++) begin
+      ahb_read(STATUS_ADDR, status, OKAY);
+      if ((status & mask) == value) return;
+      repeat (8) @(posedge hclk);
+    end
+    fail({"STATUS never showed ", what});
+  endtask
+
+  // ==========================================================================
+  // Fabric registers and case writes
+  // ==========================================================================
+  logic [31:0] fabric [20];
+  logic [31:0] fabric_frame [MAX_FRAMES][20];
+  bit          lock_expected = 1'b0;
+
+  function automatic logic [31:0] fabric_mask(input int index);
+    case (index)
+      8:       return 32'h0000_003F;
+      9:       return 32'h0000_0007;
+      10:      return 32'h0000_001F;
+      11:      return 32'h0000_0003;
+      12:      return 32'h0000_FFFF;
+      13:      return 32'h0000_0001;
+      14:      return 32'h00FF_FFFF;
+      16, 17, 18, 19: return 32'h0000_FFFF;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
+  task automatic fabric_to_reset();
+    for (int n = 0; n < 20; n++) fabric[n] = '0;
+    fabric[9]  = 32'd7;
+    fabric[12] = 32'h0140;
+  endtask
+
+  task automatic register_write(input logic [31:0] addr, input logic [31:0] data);
+    int index;
+    index = int'(addr[7:2]);
+    fabric[index] = data & fabric_mask(index);
+    ahb_write(addr, data, OKAY);
+  endtask
+
+  // Issues one write of a case list at its AHB address, with the response
+  // that the slave owes it at that moment.
+  task automatic case_write(input logic [11:0] addr, input logic [31:0] data);
+    if (addr < 12'h100) begin
+      ahb_write(CODE_ADDR + 32'(addr) * 4, data, (addr[7] == fabric[13][0]) ? ERROR : OKAY);
+    end else if (addr >= 12'h400 && addr < 12'h800) begin
+      ahb_write(SIDELOBE_ADDR + 32'(addr - 12'h400) * 4, data, lock_expected ? ERROR : OKAY);
+    end else if (addr >= 12'h800 && addr <= 12'h80B && addr != 12'h806 && addr != 12'h807) begin
+      register_write(32'h020 + 32'(addr - 12'h800) * 4, data);
+    end else begin
+      fail($sformatf("case write to 0x%03h has no AHB address", addr));
+    end
+  endtask
+
+  task automatic issue_list(input int list, input longint to_cycle);
+    int     base;
+    int     count;
+    longint step;
+    base  = list * MAX_WRITES;
+    count = list_length[list];
+    step  = 0;
+    if (count > 0 && to_cycle > cycle) step = (to_cycle - cycle) / count;
+    for (int n = 0; n < count; n++) begin
+      case_write(lists[base + n][43:32], lists[base + n][31:0]);
+      if (step > 0) begin
+        longint until_cycle;
+        until_cycle = cycle + step;
+        while (cycle < until_cycle) @(posedge clk);
+      end else if (ahb_queue.size() > 16) begin
+        while (ahb_queue.size() > 4) @(posedge hclk);
+      end
+    end
+  endtask
+
+  function automatic bit has_code_writes(input int list);
+    for (int n = 0; n < list_length[list]; n++) begin
+      if (lists[list * MAX_WRITES + n][43:32] < 12'h100) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The register writes of a list and a COMMIT, which must not reach the
+  // frame that is running.
+  task automatic issue_registers(input int list);
+    for (int n = 0; n < list_length[list]; n++) begin
+      if (lists[list * MAX_WRITES + n][43:32] >= 12'h800) begin
+        case_write(lists[list * MAX_WRITES + n][43:32], lists[list * MAX_WRITES + n][31:0]);
+      end
+    end
+    commit_config();
+  endtask
+
+  task automatic commit_config();
+    register_write(RX_DELAY_ADDR, rx_delay);
+    ahb_write(COMMIT_ADDR, $urandom, OKAY);
+  endtask
+
+  task automatic rewrite_fabric(input int frame);
+    for (int n = 8; n < 20; n++) begin
+      if (n == 15) continue;
+      register_write(32'(4 * n), fabric_frame[frame][n]);
+    end
+  endtask
+
+  // The sync must not meet the configuration broadcast, which follows the
+  // commit's arrival in the core by a few dozen cycles.
+  task automatic settle_config();
+    ahb_drain();
+    wait_status(CORE_READY | CFG_PENDING | CFG_VALID | TABLE_PENDING, CORE_READY | CFG_VALID,
+                "a settled configuration");
+    repeat (256) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Receivers and frame sync
+  // ==========================================================================
+  typedef struct {
+    int     frame;
+    longint base [RECEIVERS];
+  } stream_plan_t;
+
+  typedef struct {
+    longint at;
+    bit     accepted;
+    int     frame;
+  } sync_t;
+
+  typedef struct {
+    int frame;
+    int number;
+  } packet_frame_t;
+
+  bit            receivers_on = 1'b0;
+  longint        receivers_start = 0;
+  longint        receivers_stop  = -1;
+  longint        first_valid [RECEIVERS];
+  stream_plan_t  plans [$];
+  sync_t         sync_queue [$];
+  packet_frame_t frame_queue [$];
+  int            frames_since_reset = 0;
+  int            overruns_expected  = 0;
+  longint        samples_driven     = 0;
+  longint        first_sample       = -1;
+  longint        last_sample        = -1;
+  longint        last_sync          = -1;
+
+  always @(posedge clk) begin
+    longint      now;
+    longint      index;
+    logic [15:0] value;
+    now = cycle + 1;
+    for (int n = 0; n < RECEIVERS; n++) begin
+      rx_valid[n] <= 1'b0;
+      rx_i[n]     <= 8'($urandom);
+      rx_q[n]     <= 8'($urandom);
+      if (receivers_on && now >= first_valid[n] && (now - first_valid[n]) % 8 == 0
+          && (receivers_stop < 0 || now < receivers_stop)) begin
+        index = (now - first_valid[n]) / 8;
+        value = 16'($urandom);
+        foreach (plans[p]) begin
+          if (index >= plans[p].base[n] && index < plans[p].base[n] + frame_samples) begin
+            value = samples[n * MAX_SAMPLES + plans[p].frame * frame_samples + int'(index - plans[p].base[n])][15:0];
+          end
+        end
+        rx_valid[n] <= 1'b1;
+        rx_i[n]     <= value[7:0];
+        rx_q[n]     <= value[15:8];
+        if (first_sample < 0) first_sample = now;
+        last_sample = now;
+        if (n == 0) samples_driven++;
+      end
+    end
+
+    frame_sync <= 1'b0;
+    if (sync_queue.size() > 0 && sync_queue[0].at < now) fail("frame sync planned too late");
+    if (sync_queue.size() > 0 && sync_queue[0].at == now) begin
+      sync_t entry;
+      packet_frame_t packet;
+      entry = sync_queue.pop_front();
+      frame_sync <= 1'b1;
+      last_sync = now;
+      if (verbose) $display("%0d: frame sync, %s", now, entry.accepted ? $sformatf("frame %0d", entry.frame) : "to be refused");
+      if (entry.accepted) begin
+        packet.frame  = entry.frame;
+        packet.number = frames_since_reset;
+        frames_since_reset++;
+        frame_queue.push_back(packet);
+      end else begin
+        overruns_expected++;
+      end
+    end
+  end
+
+  // Places the case's samples so that the slot of cycle target + 8 + 8 k
+  // releases sample k of the frame on every receiver. The release takes the
+  // newest sample whose valid was at the pins by two cycles before the slot,
+  // delayed by the receiver's own count.
+  task automatic plan_sync(input int frame, input longint target);
+    stream_plan_t plan;
+    sync_t        entry;
+    longint       newest;
+    plan.frame = frame;
+    for (int n = 0; n < RECEIVERS; n++) begin
+      newest = (target + 8 - 2 - first_valid[n]) / 8;
+      plan.base[n] = newest - delay[n];
+      if (first_valid[n] + 8 * plan.base[n] <= cycle + 8) fail("frame planned too late for its samples");
+    end
+    if (plans.size() > 1) void'(plans.pop_front());
+    plans.push_back(plan);
+    entry.at       = target;
+    entry.accepted = 1'b1;
+    entry.frame    = frame;
+    queue_sync(entry);
+  endtask
+
+  task automatic extra_sync(input longint target);
+    sync_t entry;
+    entry.at       = target;
+    entry.accepted = 1'b0;
+    entry.frame    = -1;
+    queue_sync(entry);
+  endtask
+
+  task automatic queue_sync(input sync_t entry);
+    int place;
+    place = sync_queue.size();
+    while (place > 0 && sync_queue[place - 1].at > entry.at) place--;
+    sync_queue.insert(place, entry);
+  endtask
+
+  task automatic wait_cycle(input longint target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // AXI4-Stream check
+  // ==========================================================================
+  bit           stream_judge   = 1'b0;
+  int           out_receiver   = 0;
+  int           out_index      = 0;
+  int           frames_done    = 0;
+  bit           hold_pending   = 1'b0;
+  logic [127:0] hold_data;
+  logic         hold_last;
+  logic         reset_previous = 1'b1;
+  longint       core_reset_cycle = -1;
+  longint       last_word_cycle  = 0;
+  int           ready_low      = 0;
+  int           ready_run      = 0;
+  bit           ready_level    = 1'b1;
+  bit           trigger_fired [16];
+
+  function automatic string word_name(input int index);
+    int plane;
+    if (index == 0) return "header";
+    if (index < 9) return $sformatf("target %0d", index - 1);
+    plane = index - 9;
+    return $sformatf("plane d%0d r%0d e%0d", plane / (4 * lanes), (plane / 2) % (2 * lanes), plane % 2);
+  endfunction
+
+  task automatic check_word();
+    logic [127:0]  want;
+    packet_frame_t packet;
+    packet = frame_queue[0];
+    want = expected[out_receiver * MAX_FRAMES * MAX_WORDS + packet.frame * words + out_index][127:0];
+    if (out_index == 0) want[15:0] = 16'(packet.number);
+    if (m_axis_tdata !== want) begin
+      fail($sformatf("frame %0d receiver %0d word %0d (%s): expected %032h got %032h",
+                     packet.frame, out_receiver, out_index, word_name(out_index), want, m_axis_tdata));
+    end
+    if (m_axis_tlast !== (out_index == words - 1)) begin
+      fail($sformatf("frame %0d receiver %0d word %0d: m_axis_tlast %0b", packet.frame, out_receiver,
+                     out_index, m_axis_tlast));
+    end
+  endtask
+
+  // Stalls keyed to the next word: packet edges, the first words after a
+  // switch between receivers, and long stalls, on receivers 3 and 7.
+  function automatic int scripted_stall(output int slot);
+    slot = -1;
+    if (out_receiver == 3 && out_index == 0)         begin slot = 0;  return 10;   end
+    if (out_receiver == 3 && out_index == 1)         begin slot = 1;  return 1;    end
+    if (out_receiver == 3 && out_index == 2)         begin slot = 2;  return 2;    end
+    if (out_receiver == 3 && out_index == 517)       begin slot = 3;  return 4000; end
+    if (out_receiver == 3 && out_index == words - 2) begin slot = 4;  return 1;    end
+    if (out_receiver == 3 && out_index == words - 1) begin slot = 5;  return 2;    end
+    if (out_receiver == 4 && out_index == 0)         begin slot = 6;  return 1;    end
+    if (out_receiver == 7 && out_index == 0)         begin slot = 7;  return 2;    end
+    if (out_receiver == 7 && out_index == 1)         begin slot = 8;  return 10;   end
+    if (out_receiver == 7 && out_index == 300)       begin slot = 9;  return 1;    end
+    if (out_receiver == 7 && out_index == words - 2) begin slot = 10; return 10;   end
+    if (out_receiver == 7 && out_index == words - 1) begin slot = 11; return 3000; end
+    if (out_receiver == 0 && out_index == 0)         begin slot = 12; return 5;    end
+    return 0;
+  endfunction
+
+  function automatic bit next_ready();
+    int stall;
+    int slot;
+    if (ready_mode == 0) return 1'b1;
+    if (ready_low > 0) begin
+      ready_low--;
+      return 1'b0;
+    end
+    if (ready_mode == 2) begin
+      stall = scripted_stall(slot);
+      if (slot >= 0 && !trigger_fired[slot] && frame_queue.size() > 0) begin
+        trigger_fired[slot] = 1'b1;
+        ready_low = stall - 1;
+        if (verbose) $display("%0d: m_axis_tready low for %0d before receiver %0d word %0d", cycle, stall, out_receiver, out_index);
+        return 1'b0;
+      end
+    end
+    if (ready_run == 0) begin
+      ready_level = ~ready_level;
+      ready_run   = ready_level ? $urandom_range(60, 1) : $urandom_range(4, 1);
+      if (!ready_level && $urandom_range(99, 0) == 0) ready_run = $urandom_range(600, 100);
+    end
+    ready_run--;
+    return ready_level;
+  endfunction
+
+  always @(posedge clk) begin
+    longint c;
+    c = cycle;
+    if (!rst_n) begin
+      if (reset_previous) core_reset_cycle = c;
+      if (c > core_reset_cycle && m_axis_tvalid) fail("m_axis_tvalid high after the first edge of a core reset");
+      stream_judge = 1'b1;
+      frame_queue.delete();
+      out_receiver = 0;
+      out_index    = 0;
+      hold_pending = 1'b0;
+      frames_since_reset = 0;
+    end else if (stream_judge) begin
+      if (hold_pending) begin
+        if (!m_axis_tvalid) fail("m_axis_tvalid fell before its word was taken");
+        if (m_axis_tdata !== hold_data || m_axis_tlast !== hold_last) fail("stream word changed while stalled");
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (frame_queue.size() == 0) fail("stream word with no frame running");
+        check_word();
+        last_word_cycle = c;
+        out_index++;
+        if (out_index == words) begin
+          if (verbose) $display("%0d: frame %0d receiver %0d packet done", c, frame_queue[0].frame, out_receiver);
+          out_index = 0;
+          out_receiver++;
+          if (out_receiver == RECEIVERS) begin
+            out_receiver = 0;
+            void'(frame_queue.pop_front());
+            frames_done++;
+            for (int n = 0; n < 16; n++) trigger_fired[n] = 1'b0;
+          end
+        end
+      end
+      hold_pending = m_axis_tvalid && !m_axis_tready;
+      hold_data    = m_axis_tdata;
+      hold_last    = m_axis_tlast;
+    end
+    reset_previous = rst_n;
+    m_axis_tready <= next_ready();
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  longint cycle_limit = 64'd3_000_000;
+
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) fail("watchdog: run too long");
+    if (frame_queue.size() > 0 && cycle - last_word_cycle > 8 * PERIOD_SLOTS * (periods + 5) + 20000
+        && cycle - last_sync > 8 * PERIOD_SLOTS * (periods + 5) + 20000) begin
+      fail($sformatf("watchdog: no stream word for frame %0d receiver %0d word %0d",
+                     frame_queue[0].frame, out_receiver, out_index));
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic bus_reset(input int length);
+    bus_reset_request = 1'b1;
+    while (hresetn) @(posedge hclk);
+    repeat (length) @(posedge hclk);
+    fabric_to_reset();
+  endtask
+
+  // Releases hresetn with the queued transfers starting in the first cycle.
+  task automatic bus_release_now();
+    bus_release = 1'b1;
+    while (!hresetn) @(posedge hclk);
+  endtask
+
+  task automatic core_reset_assert();
+    @(posedge clk);
+    rst_n <= 1'b0;
+    @(posedge clk);
+    frames_since_reset = 0;
+    sync_queue.delete();
+    plans.delete();
+    overruns_expected = 0;
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+  endtask
+
+  // Releases rst_n with a frame sync in the same first cycle and a transfer
+  // in the first fabric cycle after it.
+  task automatic core_release_with(input bit with_sync, input bit write, input logic [31:0] addr,
+                                   input int expect_response, output int id);
+    longint release_cycle;
+    release_cycle = cycle + 4;
+    if (with_sync) extra_sync(release_cycle);
+    while (cycle + 1 < release_cycle) @(posedge clk);
+    rst_n <= 1'b1;
+    ahb_post(write, addr, $urandom, expect_response, 3'd2, 1'b1, $realtime, id);
+    @(posedge clk);
+  endtask
+
+  task automatic start_receivers();
+    int     phase [RECEIVERS];
+    int     swap;
+    longint start;
+    int     other;
+    for (int n = 0; n < RECEIVERS; n++) phase[n] = n;
+    for (int n = RECEIVERS - 1; n > 0; n--) begin
+      other = $urandom_range(n, 0);
+      swap = phase[n];
+      phase[n] = phase[other];
+      phase[other] = swap;
+    end
+    start = cycle + 16;
+    receivers_start = start;
+    for (int n = 0; n < RECEIVERS; n++) first_valid[n] = start + phase[n];
+    receivers_on = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Sequences
+  // ==========================================================================
+  task automatic check_reset_registers();
+    read_check(ID_ADDR, {24'h47C000, 8'(lanes)}, "ID");
+    read_check(PERIODS_ADDR, 32'h0, "PERIODS");
+    read_check(STEPS_ADDR, 32'h7, "STEPS");
+    read_check(32'h028, 32'h0, "PSHIFT");
+    read_check(32'h02C, 32'h0, "SL_SCALE");
+    read_check(FA_CONST_ADDR, 32'h140, "FA_CONST");
+    read_check(CODE_SET_ADDR, 32'h0, "CODE_SET");
+    read_check(RX_DELAY_ADDR, 32'h0, "RX_DELAY");
+    for (int d = 0; d < 4; d++) read_check(32'h040 + 32'(4 * d), 32'h0, $sformatf("DSTEP%0d", d));
+  endtask
+
+  task automatic wait_frames(input int count);
+    while (frames_done < count) @(posedge clk);
+  endtask
+
+  task automatic wait_unlocked(input longint sync_cycle);
+    wait_cycle(sync_cycle + 8 * frame_samples + 64);
+    wait_status(TABLE_LOCK, 32'h0, "TABLE_LOCK low after the frame");
+    lock_expected = 1'b0;
+  endtask
+
+  // Runs frames first to last of the case. The workload keeps the case's
+  // sync spacing; other runs sync once the previous frame is out.
+  task automatic run_frames(input int first, input int last, input bit load_first);
+    longint previous;
+    longint target;
+    previous = -1;
+    if (load_first) begin
+      issue_list(2 * first, 0);
+      commit_config();
+      settle_config();
+    end
+    for (int k = first; k <= last; k++) begin
+      if (previous < 0) begin
+        target = cycle + 256;
+      end else if (workload) begin
+        target = previous + spacing;
+        if (target < cycle + 128) fail($sformatf("frame %0d not configured by its sync", k));
+      end else begin
+        wait_frames(frames_done + frame_queue.size());
+        target = cycle + 128 + $urandom_range(7, 0);
+      end
+      for (int n = 0; n < 20; n++) fabric_frame[k][n] = fabric[n];
+      plan_sync(k, target);
+      wait_cycle(target + 64);
+      lock_expected = 1'b1;
+      if (list_length[2 * k + 1] > 0) begin
+        issue_list(2 * k + 1, target + 8 * frame_samples - 2048);
+        commit_config();
+      end
+      if (early_commit && k < last && !has_code_writes(2 * k + 2)) issue_registers(2 * k + 2);
+      previous = target;
+      wait_unlocked(target);
+      if (k < last) begin
+        issue_list(2 * k + 2, 0);
+        commit_config();
+        settle_config();
+      end
+    end
+    wait_frames(frames_done + frame_queue.size());
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] data;
+    repeat (200) @(posedge clk);
+    if (frame_queue.size() > 0) fail("a frame is unfinished");
+    ahb_drain();
+    read_check(OVERRUNS_ADDR, 32'(overruns_expected), "OVERRUNS");
+    // Every receiver stops after the same number of samples.
+    receivers_stop = receivers_start + (cycle + 16 - receivers_start + 7) / 8 * 8;
+    wait_cycle(receivers_stop + 8);
+    receivers_on = 1'b0;
+    if (workload) begin
+      $display("FIGURE cycles_per_sample %0.4f", real'(last_sample - first_sample) / real'(samples_driven));
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Error responses
+  // --------------------------------------------------------------------------
+  task automatic sized_write(input logic [31:0] addr, input logic [31:0] data, input logic [2:0] size,
+                             input int expect_response);
+    int id;
+    ahb_post(1'b1, addr, data, expect_response, size, 1'b1, 0, id);
+  endtask
+
+  task automatic sized_read(input logic [31:0] addr, input logic [2:0] size, input int expect_response);
+    int id;
+    ahb_post(1'b0, addr, '0, expect_response, size, 1'b1, 0, id);
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] unmapped [14] = '{32'h008, 32'h014, 32'h018, 32'h01C, 32'h03C, 32'h050, 32'h07C,
+                                   32'h100, 32'h800, 32'hFFC, 32'h1400, 32'h1FFC, 32'h3000, 32'h3FFC};
+    logic [31:0] status;
+    int          active;
+    int          id;
+
+    // Reset values, and a sync before any commit
+    check_reset_registers();
+    read_check(OVERRUNS_ADDR, 32'h0, "OVERRUNS after reset");
+    wait_status(CFG_VALID | TABLE_LOCK | CFG_PENDING, 32'h0, "an idle core before the first commit");
+    read_check(32'hFFFF_C000, {24'h47C000, 8'(lanes)}, "ID through undecoded address bits");
+    extra_sync(cycle + 16);
+    wait_cycle(cycle + 64);
+
+    // Sizes other than a word, unmapped addresses, read-only registers and
+    // table reads, none of which may change anything
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      sized_write(PERIODS_ADDR, 32'h3F, 3'(size), ERROR);
+      sized_read(ID_ADDR, 3'(size), ERROR);
+      sized_write(CODE_ADDR + 32'h200 + 32'(4 * size), $urandom, 3'(size), ERROR);
+      sized_write(SIDELOBE_ADDR + 32'(4 * size), $urandom, 3'(size), ERROR);
+    end
+    foreach (unmapped[n]) begin
+      ahb_write(unmapped[n], $urandom, ERROR);
+      sized_read(unmapped[n], 3'd2, ERROR);
+    end
+    ahb_write(ID_ADDR, $urandom, ERROR);
+    ahb_write(STATUS_ADDR, 32'hFFFF_FFFF, ERROR);
+    ahb_write(OVERRUNS_ADDR, 32'h0, ERROR);
+    sized_read(CODE_ADDR, 3'd2, ERROR);
+    sized_read(CODE_ADDR + 32'h3FC, 3'd2, ERROR);
+    sized_read(SIDELOBE_ADDR, 3'd2, ERROR);
+    sized_read(SIDELOBE_ADDR + 32'hFFC, 3'd2, ERROR);
+    ahb_post(1'b1, STEPS_ADDR, 32'h2, OKAY, 3'd2, 1'b0, 0, id);
+    read_check(PERIODS_ADDR, 32'h0, "PERIODS after refused writes");
+    read_check(STEPS_ADDR, 32'h7, "STEPS after an unselected write");
+    read_check(OVERRUNS_ADDR, 32'h1, "OVERRUNS after a sync before any commit and a refused write");
+
+    // Reserved bits read 0
+    for (int n = 8; n < 20; n++) begin
+      if (n == 15) continue;
+      register_write(32'(4 * n), 32'hFFFF_FFFF);
+      read_check(32'(4 * n), fabric_mask(n), $sformatf("register 0x%03h with every bit written", 4 * n));
+    end
+    fabric_to_reset();
+    for (int n = 8; n < 20; n++) begin
+      if (n != 15) register_write(32'(4 * n), fabric[n]);
+    end
+
+    // Case configuration with a second COMMIT that waits for the first, and
+    // register writes while it is in flight, which stay out of its copy
+    issue_list(0, 0);
+    commit_config();
+    ahb_write(COMMIT_ADDR, $urandom, OKAY);
+    ahb_write(PERIODS_ADDR, fabric[8] ^ 32'h3, OKAY);
+    ahb_write(32'h040, fabric[16] ^ 32'h1234, OKAY);
+    read_check(PERIODS_ADDR, fabric[8] ^ 32'h3, "PERIODS written during a commit in flight");
+    register_write(PERIODS_ADDR, fabric[8]);
+    register_write(32'h040, fabric[16]);
+    settle_config();
+    active = int'(fabric[13][0]);
+    for (int w = 0; w < 128; w += 9) ahb_write(CODE_ADDR + 32'(4 * (128 * active + w)), $urandom, ERROR);
+    for (int w = 0; w < 1024; w += 37) begin
+      sized_write(SIDELOBE_ADDR + 32'(4 * w), $urandom, 3'd1, ERROR);
+      sized_write(SIDELOBE_ADDR + 32'(4 * w) + 2, $urandom, 3'd0, ERROR);
+    end
+
+    // The frame, with refused sidelobe writes and a second sync inside it
+    for (int n = 0; n < 20; n++) fabric_frame[0][n] = fabric[n];
+    plan_sync(0, cycle + 256);
+    wait_cycle(cycle + 256 + 2000);
+    wait_status(TABLE_LOCK, TABLE_LOCK, "TABLE_LOCK during the frame");
+    for (int w = 0; w < 1024; w += 5) ahb_write(SIDELOBE_ADDR + 32'(4 * w), $urandom, ERROR);
+    extra_sync(cycle + 40);
+
+    // Writes to the set of the running frame are dropped even after a commit
+    // has moved CODE_SET to the other set. The frame after the core reset
+    // below uses that set again without reloading it.
+    register_write(CODE_SET_ADDR, 32'(1 - active));
+    ahb_write(COMMIT_ADDR, $urandom, OKAY);
+    wait_status(CFG_PENDING, 32'h0, "the commit inside the frame taken");
+    for (int w = 3; w < 128; w += 7) ahb_write(CODE_ADDR + 32'(4 * (128 * active + w)), $urandom, OKAY);
+    wait_status(TABLE_PENDING | TABLE_LOCK, TABLE_LOCK, "the code writes taken inside the frame");
+    register_write(CODE_SET_ADDR, 32'(active));
+    ahb_drain();
+    wait_frames(1);
+    wait_status(TABLE_LOCK, 32'h0, "TABLE_LOCK low after the frame");
+    commit_config();
+    settle_config();
+
+    // Core reset in the middle of a load of wrong sidelobe values, which the
+    // reload after it must replace entirely
+    begin
+      int first;
+      ahb_post(1'b1, SIDELOBE_ADDR, $urandom, EITHER, 3'd2, 1'b1, 0, first);
+      for (int w = 1; w < 600; w++) ahb_post(1'b1, SIDELOBE_ADDR + 32'(4 * w), $urandom, EITHER, 3'd2, 1'b1, 0, id);
+      ahb_wait(first + 150);
+    end
+
+    // Core held in reset: core-domain resources refuse, registers answer
+    core_reset_assert();
+    ahb_drain();
+    wait_status(CORE_READY | CFG_VALID, 32'h0, "CORE_READY low in a core reset");
+    ahb_write(COMMIT_ADDR, 32'h1, ERROR);
+    ahb_write(CODE_ADDR + 32'(4 * (128 * (1 - active))), $urandom, ERROR);
+    ahb_write(SIDELOBE_ADDR, $urandom, ERROR);
+    register_write(PERIODS_ADDR, 32'h5);
+    read_check(PERIODS_ADDR, 32'h5, "PERIODS during a core reset");
+    read_check(OVERRUNS_ADDR, 32'h0, "OVERRUNS during a core reset");
+    core_reset_release();
+    wait_status(CORE_READY | CFG_VALID, CORE_READY, "CORE_READY after a core reset");
+
+    // The configuration is gone, so a sync is an overrun until the commit
+    extra_sync(cycle + 64);
+    wait_cycle(cycle + 128);
+    issue_list(0, 0);
+    rewrite_fabric(0);
+    commit_config();
+    settle_config();
+    plan_sync(0, cycle + 256);
+    wait_frames(2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Overruns
+  // --------------------------------------------------------------------------
+  task automatic run_overrun();
+    longint start;
+    extra_sync(cycle + 32);
+    wait_cycle(cycle + 64);
+    issue_list(0, 0);
+    commit_config();
+    settle_config();
+    for (int n = 0; n < 20; n++) fabric_frame[0][n] = fabric[n];
+
+    // Syncs while the frame runs: in its samples, its cancellation and its
+    // readout
+    start = cycle + 256;
+    plan_sync(0, start);
+    extra_sync(start + 64);
+    extra_sync(start + 8 * frame_samples / 2 + 3);
+    wait_cycle(start + 8 * frame_samples + 8192 + 4000);
+    extra_sync(cycle + 16);
+    while (!(out_receiver == 3 && out_index > 100)) @(posedge clk);
+    extra_sync(cycle + 16);
+    wait_frames(1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets of one domain alone
+  // --------------------------------------------------------------------------
+  task automatic run_resets();
+    int          id;
+    longint      start;
+    logic [31:0] data;
+
+    // Fabric reset in the middle of the table load, a write and then a read
+    // in the first cycles after it, and the whole load again
+    for (int n = 0; n < list_length[0]; n++) begin
+      case_write(lists[n][43:32], lists[n][31:0]);
+      if (ahb_queue.size() > 16) begin
+        while (ahb_queue.size() > 4) @(posedge hclk);
+      end
+      if (n == 400) break;
+    end
+    bus_reset(6);
+    ahb_post(1'b1, PERIODS_ADDR, 32'h15, OKAY, 3'd2, 1'b1, 0, id);
+    ahb_post(1'b0, PERIODS_ADDR, '0, OKAY, 3'd2, 1'b1, 0, id);
+    bus_release_now();
+    ahb_wait(id);
+    if (ahb_rdata[id] !== 32'h15) fail($sformatf("PERIODS written in the first cycle after hresetn reads 0x%08h", ahb_rdata[id]));
+    fabric[8] = 32'h15;
+    read_check(STEPS_ADDR, 32'h7, "STEPS after hresetn");
+    read_check(FA_CONST_ADDR, 32'h140, "FA_CONST after hresetn");
+    wait_status(CORE_READY, CORE_READY, "CORE_READY after hresetn");
+    issue_list(0, 0);
+    commit_config();
+    settle_config();
+    for (int n = 0; n < 20; n++) fabric_frame[0][n] = fabric[n];
+
+    // Fabric reset in the middle of frame 0, which completes as latched, and
+    // a read in the first cycle after it
+    start = cycle + 256;
+    plan_sync(0, start);
+    wait_cycle(start + 64);
+    lock_expected = 1'b1;
+    issue_list(1, start + 8 * frame_samples / 2);
+    bus_reset(5);
+    ahb_post(1'b0, ID_ADDR, '0, OKAY, 3'd2, 1'b1, 0, id);
+    bus_release_now();
+    ahb_wait(id);
+    if (ahb_rdata[id] !== {24'h47C000, 8'(lanes)}) fail($sformatf("ID read in the first cycle after hresetn gives 0x%08h", ahb_rdata[id]));
+    wait_status(CORE_READY, CORE_READY, "CORE_READY after hresetn in a frame");
+    ahb_read(STATUS_ADDR, data, OKAY);
+    if (!data[3]) fail("CFG_VALID lost through hresetn");
+    rewrite_fabric(0);
+    issue_list(1, start + 8 * frame_samples - 1024);
+    commit_config();
+    wait_unlocked(start);
+    issue_list(2, 0);
+    commit_config();
+    settle_config();
+    wait_frames(1);
+    for (int n = 0; n < 20; n++) fabric_frame[1][n] = fabric[n];
+
+    // Core reset while frame 1 is sent, then a sync and a COMMIT in the
+    // first cycles after it
+    start = cycle + 256;
+    plan_sync(1, start);
+    while (!(out_receiver == 2 && out_index >= 200)) @(posedge clk);
+    core_reset_assert();
+    repeat (20) @(posedge clk);
+    core_release_with(1'b1, 1'b1, COMMIT_ADDR, ERROR, id);
+    ahb_wait(id);
+    read_check(PERIODS_ADDR, fabric[8], "PERIODS after a core reset");
+    wait_status(CORE_READY, CORE_READY, "CORE_READY after a core reset");
+    read_check(OVERRUNS_ADDR, 32'h1, "OVERRUNS after a sync in the first cycle after rst_n");
+
+    // A second core reset with a read in the first cycle after it
+    core_reset_assert();
+    repeat (10) @(posedge clk);
+    core_release_with(1'b0, 1'b0, PERIODS_ADDR, OKAY, id);
+    ahb_wait(id);
+    if (ahb_rdata[id] !== fabric[8]) fail($sformatf("PERIODS read in the first cycle after rst_n gives 0x%08h", ahb_rdata[id]));
+    wait_status(CORE_READY | CFG_VALID, CORE_READY, "CORE_READY after a second core reset");
+
+    // Frame 1 again, numbered 0
+    rewrite_fabric(1);
+    commit_config();
+    settle_config();
+    plan_sync(1, cycle + 256);
+    wait_frames(2);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("tready=%s", ready_name));
+    void'($value$plusargs("verbose=%d", verbose));
+    void'($value$plusargs("early_commit=%d", early_commit));
+    void'($urandom(seed));
+    workload = (test_name == "workload");
+    if (workload) case_name = "top_workload";
+    void'($value$plusargs("case=%s", case_name));
+    if (case_name == "") fail("no case given");
+    ready_mode = workload ? 0 : (ready_name == "stress") ? 2 : 1;
+    for (int n = 0; n < 16; n++) trigger_fired[n] = 1'b0;
+
+    load_case();
+    cycle_limit = longint'(frames + 3) * 8 * PERIOD_SLOTS * (periods + 8) + 400000;
+    fabric_to_reset();
+
+    // Both resets from the start, released apart
+    repeat (24) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (8) @(posedge hclk);
+    bus_release_now();
+    start_receivers();
+    wait_status(CORE_READY, CORE_READY, "CORE_READY after power-up");
+
+    case (test_name)
+      "workload", "frames": begin
+        read_check(ID_ADDR, {24'h47C000, 8'(lanes)}, "ID");
+        run_frames(0, frames - 1, 1'b1);
+      end
+      "errors":  run_errors();
+      "overrun": run_overrun();
+      "resets":  run_resets();
+      default:   fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
