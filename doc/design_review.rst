@@ -106,9 +106,9 @@ each.
        write by about 5 cycles, so a step started at the last write-back
        uses a stale peak.
      - medium
-     - 5 cycles from read to write-back. The next step starts after the
-       last written value has passed the peak search and the threshold
-       test.
+     - An odd read-to-write latency (3 cycles in the RTL). The next step
+       starts after the last written value has passed the peak search and
+       the threshold test.
      - ``cor_rx_tb`` ``case=rx_last_bin``, with the second step's peak at
        the last bin written (plane 3, range ``2 LANES - 1``).
    * - 7
@@ -218,8 +218,10 @@ each.
      - Frames run on code set 1 when ``hresetn`` pulses alone. ``CODE_SET``
        then reads 0 while the core keeps set 1 in force. Software loads the
        other set, set 1, as the interface specification, section 3.4,
-       describes. Its writes are answered OKAY and the core drops them all,
-       so later frames run on the old codes with no error.
+       describes. Its writes are answered OKAY. Those that reach the
+       partitions while a frame runs on set 1 are dropped, and the others
+       change the set in force under the next frame, with no error either
+       way.
      - medium
      - After a reset of either domain alone, software writes ``CODE_SET``
        and ``COMMIT``, waits for ``CFG_PENDING = 0`` and then for
@@ -228,3 +230,16 @@ each.
      - ``goshenite_cor_tb`` run with ``hresetn`` alone in mid-frame,
        followed by this sequence, a code load and a frame on the new codes
        checked bit-exact.
+   * - 15
+     - Two strong targets in one plane. Step 1 zeroes the first target's
+       bin, and step 2 subtracts the second target's sidelobe from it, so
+       the bin holds ``-A_2 S / 2^k`` again. When that residue is above the
+       threshold, a later step records the first target's bin a second
+       time (seen in the model's top_basic and top_code_swap cases).
+     - low
+     - None in the design. The specification's step zeroes only the peak
+       of its own step, so a repeated bin is the defined outcome and the
+       target list is exact against the model. Software that merges the
+       list discards repeated (plane, transmitter, range) entries.
+     - ``goshenite_cor_tb`` top_basic and top_code_swap compare every
+       target word with the model, repeats included.

@@ -2,9 +2,9 @@
 .. flow.rst : implementation flow, stages and settings
 .. ============================================================================
 
-==========================
+==================
 Goshenite-COR flow
-==========================
+==================
 
 The partition ``cor_rx`` and the top ``goshenite_cor`` are built by the
 project's own Yosys and OpenROAD scripts in ``flow/``, one script per stage,
@@ -18,21 +18,23 @@ models, so the partition comes first.
 
 The stages of both designs are listed in the following table.
 
-============== ========================== ================== ==================
-Target         Script                     Input              Checkpoint
-============== ========================== ================== ==================
-``kit``        ``flow/setup.sh``          ASAP7 platform     ``build/kit/``
-``synth-D``    ``flow/synth.tcl``         RTL                ``1_synth.v``
-``floorplan-D`` ``flow/floorplan.tcl``,   ``1_synth.v``      ``2_floorplan.odb``
-               ``flow/floorplan_top.tcl``
-``pdn-D``      ``flow/pdn.tcl``,          ``2_floorplan.odb`` ``3_pdn.odb``
-               ``flow/pdn_top.tcl``
-``gplace-D``   ``flow/global_place.tcl``  ``3_pdn.odb``      ``4_gplace.odb``
-``place-D``    ``flow/detail_place.tcl``  ``4_gplace.odb``   ``5_place.odb``
-``abstract-cor_rx`` ``flow/abstract.tcl`` ``5_place.odb``    ``cor_rx.lef``, ``cor_rx_<corner>.lib``
-============== ========================== ================== ==================
+===================== ============================ ======================
+Target                Script                       Checkpoint
+===================== ============================ ======================
+``kit``               ``flow/setup.sh``            ``build/kit/``
+``synth-D``           ``flow/synth.tcl``           ``1_synth.v``
+``floorplan-cor_rx``  ``flow/floorplan.tcl``       ``2_floorplan.odb``
+``floorplan-top``     ``flow/floorplan_top.tcl``   ``2_floorplan.odb``
+``pdn-cor_rx``        ``flow/pdn.tcl``             ``3_pdn.odb``
+``pdn-top``           ``flow/pdn_top.tcl``         ``3_pdn.odb``
+``gplace-D``          ``flow/global_place.tcl``    ``4_gplace.odb``
+``place-D``           ``flow/detail_place.tcl``    ``5_place.odb``
+``abstract-cor_rx``   ``flow/abstract.tcl``        ``cor_rx.lef``, ``cor_rx_SS.lib``
+===================== ============================ ======================
 
-``D`` is ``cor_rx`` or ``goshenite_cor``. ``make ci`` builds the partition
+``D`` is ``cor_rx`` or ``goshenite_cor``, and ``top`` stands for
+``goshenite_cor``. Each stage reads the checkpoint of the one before.
+``make ci`` builds the partition
 through global placement and runs ``flow/check_floorplan.tcl`` on it.
 ``make check-floorplan-D`` runs the same check on the latest placed
 database, or on ``ODB=...``. ``make early-D`` runs sign-off's early checks
@@ -85,19 +87,23 @@ The constraints are in ``constraints/<design>.<mode>.sdc``, in ps and fF,
 for the modes ``func`` and ``shift``. Their clocks are given in the
 following table.
 
-============ ======= ========== ========== ================ ==========
-Clock        Port    ``func``   ``shift``  Setup uncertainty Hold
-============ ======= ========== ========== ================ ==========
-``core_clk`` ``clk``  1,000 ps  10,000 ps  30 ps            8 ps
-``fab_clk``  ``hclk`` 2,500 ps  10,000 ps  75 ps            8 ps
-============ ======= ========== ========== ================ ==========
+============ ========= ========== =========== ================= ======
+Clock        Port      ``func``   ``shift``   Setup uncertainty Hold
+============ ========= ========== =========== ================= ======
+``core_clk`` ``clk``   1,000 ps   10,000 ps   30 ps             8 ps
+``fab_clk``  ``hclk``  2,500 ps   10,000 ps   75 ps             8 ps
+============ ========= ========== =========== ================= ======
 
 ``fab_clk`` exists at the top only. Cells and nets carry a 5% derate early
 and late, and the SRAMs 10%, since they have a typical view only. Inputs
 are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF. Port delays
 count from the mean clock arrival at the registers (``at_mean_arrival``),
 which is the clock edge itself until the clock tree is built. In ``func``
-``scan_en`` and ``test_mode`` are held at 0, in ``shift`` at 1.
+``scan_en`` and ``test_mode`` are held at 0, in ``shift`` at 1. The placement
+and repair stages lift that case analysis after reading the SDC, because
+repair skips a net held constant (``scan_en`` reached 17 ns of slew at the
+clock gates of the top), and the shift paths are then timed at the
+functional period in the same run.
 
 The partition's port budgets are its own. Every partition input goes
 straight to a flop and every output comes straight from one, so 600 ps of
@@ -112,22 +118,37 @@ false paths.
 5. Partition floorplan
 ======================
 
-.. The figures in this section follow the first placement.
-
 The partition's outline and placement settings are given in the following
 table (``flow/config/cor_rx.tcl``).
 
 ======================== ==============================================
 Setting                  Value
 ======================== ==============================================
-Die                      311.04 x 92.34 um
+Die                      356.562 x 105.3 um
+Core                     354.402 x 102.6 um (380 rows), 36,362 um2
 Core margins             2.16 south, 0.54 north and west, 1.62 east
-Pin channel              13.0 um between the pin edges of a pair
-Spine end                30.0 um for the code macro, control and ports
+Pin channel              14.0 um between the pin edges of a pair
+Spine end                40.0 um for the code macro, control and ports
 Macro halo               1.08 um (rows cut, no cells)
 Routing layers           M2 to M6, clock M4 to M6
 Pins                     east edge, M4 and M6
 ======================== ==============================================
+
+The outline was first drawn at 311.04 x 92.34 um, sized for 25,000 cells.
+The first netlist had 72,500 cells (9,110 um2 of cells), which with one
+site of padding per cell needed 86% of the free area at that size, so
+global placement did not converge. The outline was then grown to 370.008 x
+109.62 um for that netlist, and corrected to the present one for the
+netlist of 62,900 cells (7,764 um2) that followed, which placed at 43.4% in
+the larger outline. The core is sized for 52% at routing, allowing about a
+fifth of growth for repair, scan flops, the clock tree and hold buffers,
+with the top kept at 1.6 to 1. The sizing follows from the following
+relations, with ``A`` the synthesized cell area and the partition ``W`` by
+``H``:
+
+- routed core area = (1.21 ``A`` + 290 um2 of taps + 9,019 um2 of SRAMs) / 0.52
+- top width 2 ``W`` + 12 um, top height 20.16 um + 4 ``H`` + 3 x 4.14 um,
+  in the ratio 1.6
 
 The 24 ``fakeram7_128x64`` macros stand in two rows of twelve, flush with
 the south and north core edges. Each row is six pairs, whose pin edges face
@@ -162,8 +183,10 @@ pin must be connected and each net must pass ``check_power_grid``.
 7. Placement
 ============
 
-Global placement is timing- and routability-driven at a target density of
-0.60, with one site of padding on each side of a cell. The detailed
+Global placement is timing- and routability-driven, at a target density of
+0.52 in the partition and 0.60 at the top, with one site of padding on each
+side of a cell. Repair may fill the partition to 80%, and the top to 99%,
+since its partitions alone take nine tenths of its core. The detailed
 placement stage repairs slew, capacitance and fanout, then setup at the
 slow corner with the derates (hold waits for the clock tree), and legalizes.
 It writes ``5_place.odb``, its DEF and a picture
@@ -173,14 +196,20 @@ OpenROAD GUI has no display here).
 8. Top floorplan
 ================
 
-The top is 634.07 x 401.76 um. The partitions stand in two columns of four,
+The top is 725.112 x 453.87 um, with its core 0.54 um above the south edge
+so that the lowest rail is not cut by the die edge. The partitions stand in two columns of four,
 ``u_rx0`` to ``u_rx3`` in the west column from south to north (``R0``) and
 ``u_rx4`` to ``u_rx7`` in the east column, mirrored (``MY``), so that every
 partition's pins face the 11.99 um spine between the columns. The rows of
-partitions are 4.044 um apart above a 20.16 um south strip. The partitions
+partitions are 4.14 um apart above a 20.16 um south strip, so that they
+step by a multiple of 0.192 um and the partitions' M4 and M6 pins stay on
+the top's tracks. The partitions
 are placed from their abstract (``write_abstract_lef``) and timing models
+``cor_rx_SS.lib``, ``cor_rx_FF.lib`` and ``cor_rx_TT.lib``
 (``write_timing_model``, one session per corner, from the SDC without its
-drivers).
+drivers). These are written from the placed partition with ideal clocks,
+so they carry no clock insertion delay yet, and figures at the top that
+rest on them are estimates.
 
 All top ports are on the south edge, at a 0.48 um pitch on M5 and M7
 tracks, centred on the foot of the spine, in the frozen order: receivers 0
@@ -189,7 +218,7 @@ AXI4-Stream ports, then clock, reset, scan and test.
 
 The top's grid adds M7 straps (0.544 um, 10.8 um pitch) over the partitions,
 which join their M6 straps, and an M8 and M9 mesh (1.6 um, 24 um pitch) for
-the bumps. The vias from M6 to M7 and from M8 to M9 use cut pitches of
+the bumps, each rail's M9 straps 48 um apart. The vias from M6 to M7 and from M8 to M9 use cut pitches of
 0.078 um and 0.114 um, which the default arrays break. Top signals route on
 M2 to M7.
 
@@ -207,6 +236,11 @@ A stage fails, and make stops, in the following cases.
   not fixed.
 - A supply pin is unconnected, or ``check_power_grid`` fails on VDD or VSS.
 - ``check_placement`` fails after detailed placement.
+
+The top's chain outputs ``scan_out[0]`` to ``scan_out[31]`` come from the
+partitions' chains, which are tied low until scan is stitched. Until then
+they are the only endpoints that ``check_setup`` may leave unconstrained
+(``unconstrained_allowed`` in ``flow/config/goshenite_cor.tcl``).
 
 ``flow/check_floorplan.tcl`` holds a placed database to the floorplan
 targets: utilization under the target, no row (and, once legal, no cell)

@@ -91,7 +91,7 @@ Doppler accumulator  Twiddle from a 16-bit phase accumulator and   four planes p
                      a quarter-wave sine table, one time-shared    cycles
                      pipelined multiplier, read-modify-write of
                      each plane. Period 0 writes instead of adding
-Canceller            Up to 8 steps after the frame's last write,   5 cycles from read to
+Canceller            Up to 8 steps after the frame's last write,   3 cycles from read to
                      each over the four planes in turn, with the   write-back
                      four transmitters of a plane in parallel
 Readout              Header, target list and the four planes, two  one word per cycle
@@ -165,9 +165,14 @@ sums run on the written-back values, so the noise estimate falls as targets
 are removed.
 
 Each plane macro alternates read and write slots, so the read-to-write
-latency must be odd. It is 5 cycles. One plane takes ``4 LANES + 8`` cycles
-(128 ranges, each read and written, and the pipeline) and one step takes
-``4 (4 LANES + 8) + 10`` cycles, 1,066 at ``LANES = 64``. The next step
+latency must be odd. It is 3 cycles, from the read request to the write
+request of the same bin, with the sidelobe table read issued 3 cycles ahead
+of the plane read. One plane takes ``4 LANES + 8`` cycles (``2 LANES``
+ranges, each read and written, and the pipeline), and one step takes
+``4 (4 LANES + 8)`` cycles plus the drain of the pipeline and an 18-cycle
+threshold test, about 830 cycles at ``LANES = 48``. The plan's latency of 5
+cycles was cut to 3 when the multiplier and the write-back add were
+pipelined, because the sidelobe read moved ahead of the plane read instead. The next step
 starts only after the last written value has passed the peak search and the
 threshold test. Its reads of the plane values may hit a bin written in the
 last cycles of the previous step, which the SRAM returns new because the

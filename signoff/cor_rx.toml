@@ -25,6 +25,27 @@ name = "shift"
 sdc  = ["constraints/cor_rx.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The partition's own budgets: every input goes to a flop and every output
+# comes from one, so the spine wire outside takes 600 ps of each side.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -43,3 +64,10 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+[[mutants.keep]]
+module = "cor_icg"
+reason = "the clock gate cell must stay behind its wrapper: flattened into the zero-delay netlist, the simulator raises the gated clock after the edge's register updates, and the back end's gated pipelines then take data a cycle early"

@@ -58,13 +58,14 @@ module cor_canceller #(
   output logic                      done
 );
 
-  // A plane pass reads A_d at cycle 0, issues range r at cycle 2 r + 1 and
-  // writes its last range back at cycle 4 LANES + 6. The pass length keeps
-  // the next pass's A_d read off the address registers of the last writes.
-  localparam int PASS_CYCLES = 4 * LANES + 6;
+  // A plane pass reads A_d at cycle 0, issues range r at cycle 2 r + 3 and
+  // requests its last write at cycle 4 LANES + 7. The pass length keeps the
+  // next pass's A_d read off the address registers of the last writes.
+  localparam int PASS_CYCLES = 4 * LANES + 8;
   localparam int CYCLE_W     = $clog2(PASS_CYCLES);
-  localparam int ISSUE_END   = 4 * LANES;
-  localparam int STAGES      = 7;
+  localparam int ISSUE_FIRST = 3;
+  localparam int ISSUE_END   = 4 * LANES + 2;
+  localparam int STAGES      = 6;
 
   // --------------------------------------------------------------------------
   // Sequence
@@ -93,8 +94,6 @@ module cor_canceller #(
 
   assign settled = power_idle && !doppler_active && !(|token_valid);
   assign limit   = target_count == {1'b0, cfg_steps} + 4'd1;
-  // A silent frame (peak power zero) takes no step, though 0 >= 0.
-  assign pass    = (peak_scaled != '0) && ({12'd0, peak_scaled} >= threshold);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,7 +123,7 @@ module cor_canceller #(
           end
         end
         TEST: begin
-          if (test_count != 5'd16) begin
+          if (test_count != 5'd17) begin
             test_count <= test_count + 5'd1;
           end else if (pass) begin
             state <= STEP;
@@ -164,19 +163,20 @@ module cor_canceller #(
   assign running     = state != IDLE;
   assign done        = state == PAD && pad_count == 4'd8;
   assign target_pad  = state == PAD && pad_count != 4'd8;
-  assign power_clear = state == TEST && test_count == 5'd16 && pass;
+  assign power_clear = state == TEST && test_count == 5'd17 && pass;
 
   // --------------------------------------------------------------------------
   // Threshold test, 512 LANES peak >= FA_CONST SUM
   // --------------------------------------------------------------------------
 
   // FA_CONST x SUM is formed one bit of FA_CONST per cycle, most
-  // significant first.
+  // significant first, in test cycles 0-15. The compare is registered in
+  // cycle 16 and decides in cycle 17.
   logic test_clk;
 
   cor_icg u_test_icg (
     .clk       (clk),
-    .enable    (state == DRAIN || (state == TEST && test_count != 5'd16)),
+    .enable    (state == DRAIN || (state == TEST && test_count < 5'd16)),
     .scan_en   (scan_en),
     .gated_clk (test_clk)
   );
@@ -194,6 +194,11 @@ module cor_canceller #(
     end
   end
 
+  // A silent frame (peak power zero) takes no step, though 0 >= 0.
+  always_ff @(posedge clk) begin
+    pass <= (peak_scaled != '0) && ({12'd0, peak_scaled} >= threshold);
+  end
+
   // --------------------------------------------------------------------------
   // Target of the step
   // --------------------------------------------------------------------------
@@ -208,8 +213,9 @@ module cor_canceller #(
   end
 
   // A_d is read when the pass of plane d starts, since plane d is not yet
-  // changed by the step at that time.
+  // changed by the step at that time. Its triple follows a cycle later.
   logic        value_load;
+  logic        triple_load;
   logic        value_clk;
   logic [31:0] value_i;
   logic [31:0] value_q;
@@ -217,42 +223,56 @@ module cor_canceller #(
   logic [33:0] triple_q;
 
   assign value_load   = state == STEP && cycle == CYCLE_W'(3);
+  assign triple_load  = state == STEP && cycle == CYCLE_W'(4);
   assign target_push  = value_load && plane == target_plane;
   assign target_value = plane_data[target_tx];
 
   cor_icg u_value_icg (
     .clk       (clk),
-    .enable    (value_load),
+    .enable    (value_load || triple_load),
     .scan_en   (scan_en),
     .gated_clk (value_clk)
   );
 
   always_ff @(posedge value_clk) begin
-    value_i  <= target_value[31:0];
-    value_q  <= target_value[63:32];
-    triple_i <= 34'($signed(target_value[31:0])) + (34'($signed(target_value[31:0])) << 1);
-    triple_q <= 34'($signed(target_value[63:32])) + (34'($signed(target_value[63:32])) << 1);
+    if (value_load) begin
+      value_i <= target_value[31:0];
+      value_q <= target_value[63:32];
+    end else begin
+      triple_i <= 34'($signed(value_i)) + (34'($signed(value_i)) << 1);
+      triple_q <= 34'($signed(value_q)) + (34'($signed(value_q)) << 1);
+    end
   end
 
   // --------------------------------------------------------------------------
   // Range tokens
   // --------------------------------------------------------------------------
 
-  // Stage 0 reads the sidelobe word, stage 1 takes its byte and requests the
+  // Stage 0 reads the sidelobe word, stage 1 takes its bytes and requests the
   // reads of transmitters 0-1, stage 2 those of 2-3. Stages 4 and 5 write
-  // back, stages 5 and 6 feed the power unit.
+  // back and feed the power unit.
   logic                            issue;
   logic [RANGE_W-1:0]              issue_range;
   logic [7:0]                      offset;
   logic [STAGES-1:0][RANGE_W-1:0]  token_range;
   logic [STAGES-1:0][1:0]          token_plane;
-  logic [1:0][2:0]                 token_byte;
+  logic [2:0]                      token_byte;
 
-  assign issue         = state == STEP && cycle[0] && cycle < CYCLE_W'(ISSUE_END);
-  assign issue_range   = RANGE_W'(cycle >> 1);
-  assign offset        = 8'(issue_range) + 8'd128 - 8'(target_range);
+  assign issue         = state == STEP && cycle[0] && cycle >= CYCLE_W'(ISSUE_FIRST)
+                         && cycle < CYCLE_W'(ISSUE_END);
   assign table_read    = issue;
   assign table_address = {target_tx, offset[7:3]};
+
+  // The range and its table offset count up with the issues.
+  always_ff @(posedge clk) begin
+    if (state != STEP || cycle == '0) begin
+      issue_range <= '0;
+      offset      <= 8'd128 - 8'(target_range);
+    end else if (issue) begin
+      issue_range <= issue_range + 1'b1;
+      offset      <= offset + 8'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,7 +285,7 @@ module cor_canceller #(
   always_ff @(posedge clk) begin
     token_range <= {token_range[STAGES-2:0], issue_range};
     token_plane <= {token_plane[STAGES-2:0], plane};
-    token_byte  <= {token_byte[0], offset[2:0]};
+    token_byte  <= offset[2:0];
   end
 
   // --------------------------------------------------------------------------
@@ -276,34 +296,60 @@ module cor_canceller #(
 
   assign peak_column = 4'b0001 << target_tx;
 
+  // The plane is matched against each constant index instead of being
+  // used as a variable part-select base on the left-hand side, which the
+  // word-level netlist that Yosys writes for simulation gets wrong.
   always_comb begin
     plane_read  = '0;
     plane_write = '0;
-    update      = '0;
-    zero        = '0;
-    if (state == STEP && cycle == '0) begin
-      plane_read[4*plane +: 4] = peak_column;
-    end
-    if (token_valid[1]) begin
-      plane_read[4*token_plane[1] +: 4] = 4'b0011;
-    end
-    if (token_valid[2]) begin
-      plane_read[4*token_plane[2] +: 4] = 4'b1100;
-    end
-    if (token_valid[4]) begin
-      plane_write[4*token_plane[4] +: 4] = 4'b0011;
-      update                             = 4'b0011;
-      if (token_range[4] == target_range) begin
-        zero = peak_column & 4'b0011;
+    for (int d = 0; d < 4; d++) begin
+      if (state == STEP && cycle == '0 && plane == 2'(d)) begin
+        plane_read[4*d +: 4] = peak_column;
       end
     end
-    if (token_valid[5]) begin
-      plane_write[4*token_plane[5] +: 4] = 4'b1100;
-      update                             = 4'b1100;
-      if (token_range[5] == target_range) begin
-        zero = peak_column & 4'b1100;
+    for (int d = 0; d < 4; d++) begin
+      if (token_valid[1] && token_plane[1] == 2'(d)) begin
+        plane_read[4*d +: 4] = 4'b0011;
       end
     end
+    for (int d = 0; d < 4; d++) begin
+      if (token_valid[2] && token_plane[2] == 2'(d)) begin
+        plane_read[4*d +: 4] = 4'b1100;
+      end
+    end
+    for (int d = 0; d < 4; d++) begin
+      if (token_valid[4] && token_plane[4] == 2'(d)) begin
+        plane_write[4*d +: 4] = 4'b0011;
+      end
+    end
+    for (int d = 0; d < 4; d++) begin
+      if (token_valid[5] && token_plane[5] == 2'(d)) begin
+        plane_write[4*d +: 4] = 4'b1100;
+      end
+    end
+  end
+
+  // Each transmitter's write register takes its update and zero from flops
+  // of its own, one stage ahead of the write.
+  for (genvar t = 0; t < 4; t++) begin : g_update
+    localparam int STAGE = t < 2 ? 3 : 4;
+
+    logic writing;
+    logic peak;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        writing <= 1'b0;
+        peak    <= 1'b0;
+      end else begin
+        writing <= token_valid[STAGE];
+        peak    <= token_valid[STAGE] && token_range[STAGE] == target_range && target_tx == 2'(t);
+      end
+    end
+
+    assign update[t] = writing;
+    assign zero[t]   = peak;
   end
 
   // Tokens occupy stages of one parity only, so stages 1 and 4 (or 2 and 5)
@@ -325,21 +371,54 @@ module cor_canceller #(
     end
   end
 
-  assign feed_valid = token_valid[5] || token_valid[6];
-  assign feed_high  = token_valid[6];
-  assign feed_plane = token_valid[6] ? token_plane[6] : token_plane[5];
-  assign feed_range = token_valid[6] ? token_range[6] : token_range[5];
+  // The power unit takes its feed one cycle ahead of the written values.
+  assign feed_valid = token_valid[4] || token_valid[5];
+  assign feed_high  = token_valid[5];
+  assign feed_plane = token_valid[5] ? token_plane[5] : token_plane[4];
+  assign feed_range = token_valid[5] ? token_range[5] : token_range[4];
 
   // --------------------------------------------------------------------------
-  // Sidelobe bytes
+  // Multiplier, digit selects
   // --------------------------------------------------------------------------
 
-  logic [3:0][7:0] sidelobe;
+  // A_d x S for a pair of transmitters per cycle, 0-1 then 2-3. S is taken
+  // in radix-4 digits, the top one signed, so every row is 0, A, 2A or 3A
+  // shifted, or its complement with +64 in a correction row. The digits are
+  // held as {negative, four magnitudes}, one copy per component.
+  localparam int WIDTH = 40;
 
-  always_ff @(posedge clk) begin
+  function automatic logic [8:0] digits(input logic [7:0] sidelobe);
+    digits = {sidelobe[7], sidelobe[6] ? 2'd1 : {sidelobe[7], 1'b0}, sidelobe[5:0]};
+  endfunction
+
+  logic            arith_clk;
+  logic [1:0][7:0] high_bytes;
+
+  cor_icg u_arith_icg (
+    .clk       (clk),
+    .enable    (|token_valid[4:1]),
+    .scan_en   (scan_en),
+    .gated_clk (arith_clk)
+  );
+
+  // One byte select per table macro, each driving its own 64 bits
+  logic [3:0][2:0] byte_select;
+
+  for (genvar t = 0; t < 4; t++) begin : g_byte
+    logic [2:0] select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select <= token_byte;
+    end
+
+    assign byte_select[t] = select;
+  end
+
+  always_ff @(posedge arith_clk) begin
     if (token_valid[1]) begin
-      for (int t = 0; t < 4; t++) begin
-        sidelobe[t] <= table_data[t][8*token_byte[1] +: 8];
+      for (int k = 0; k < 2; k++) begin
+        high_bytes[k] <= table_data[2+k][8*byte_select[2+k] +: 8];
       end
     end
   end
@@ -348,23 +427,19 @@ module cor_canceller #(
   // Multiplier, carry-save stage
   // --------------------------------------------------------------------------
 
-  // A_d x S for a pair of transmitters per cycle, 0-1 then 2-3. S is taken
-  // in radix-4 digits, the top one signed, so every row is 0, A, 2A or 3A
-  // shifted, or its complement with +64 in a correction row.
-  localparam int WIDTH = 40;
-
-  logic                        arith_clk;
-  logic [1:0][7:0]             pair;
+  // Bits 39:7 of A_d S + 2^(k-1) are kept, k = SL_SCALE + 7 being at
+  // least 7, so the rounding constant is a row of the tree.
   logic [1:0][WIDTH-1:0]       times_one;
   logic [1:0][WIDTH-1:0]       times_three;
+  logic [WIDTH-1:0]            rounding;
   logic [1:0][1:0][WIDTH-1:0]  held_sum;
   logic [1:0][1:0][WIDTH-1:0]  held_carry;
 
-  assign pair           = token_valid[3] ? sidelobe[3:2] : sidelobe[1:0];
   assign times_one[0]   = WIDTH'($signed(value_i));
   assign times_one[1]   = WIDTH'($signed(value_q));
   assign times_three[0] = WIDTH'($signed(triple_i));
   assign times_three[1] = WIDTH'($signed(triple_q));
+  assign rounding       = WIDTH'(64) << cfg_sl_scale;
 
   function automatic logic [WIDTH-1:0] multiple(input logic [1:0]       magnitude,
                                                 input logic [WIDTH-1:0] one,
@@ -377,35 +452,44 @@ module cor_canceller #(
     endcase
   endfunction
 
-  cor_icg u_arith_icg (
-    .clk       (clk),
-    .enable    (|token_valid[4:2]),
-    .scan_en   (scan_en),
-    .gated_clk (arith_clk)
-  );
-
   for (genvar k = 0; k < 2; k++) begin : g_pair
-    logic [1:0] top_magnitude;
-    logic       top_negative;
-
-    assign top_negative  = pair[k][7];
-    assign top_magnitude = pair[k][6] ? 2'd1 : {pair[k][7], 1'b0};
-
     for (genvar c = 0; c < 2; c++) begin : g_component
-      logic [4:0][WIDTH-1:0] rows;
+      logic                  fresh;
+      logic [8:0]            pick;
+      logic                  negative;
+      logic [WIDTH-1:0]      top;
+      logic [5:0][WIDTH-1:0] rows;
       logic [WIDTH-1:0]      partial_sum;
       logic [WIDTH-1:0]      partial_carry;
 
-      for (genvar j = 0; j < 3; j++) begin : g_digit
-        assign rows[j] = multiple(pair[k][2*j+1:2*j], times_one[c], times_three[c]) << (2 * j);
+      // Digits of transmitter k of the pair, a copy for each component
+      (* keep *)
+      always_ff @(posedge clk) begin
+        fresh <= token_valid[0];
       end
 
-      assign rows[3] = (top_negative ? ~multiple(top_magnitude, times_one[c], times_three[c])
-                                     :  multiple(top_magnitude, times_one[c], times_three[c])) << 6;
-      assign rows[4] = WIDTH'({top_negative, 6'd0});
+      (* keep *)
+      always_ff @(posedge arith_clk) begin
+        if (fresh) begin
+          pick <= digits(table_data[k][8*byte_select[k] +: 8]);
+        end else begin
+          pick <= digits(high_bytes[k]);
+        end
+      end
+
+      assign negative = pick[8];
+      assign top      = multiple(pick[7:6], times_one[c], times_three[c]);
+
+      for (genvar j = 0; j < 3; j++) begin : g_digit
+        assign rows[j] = multiple(pick[2*j+1:2*j], times_one[c], times_three[c]) << (2 * j);
+      end
+
+      assign rows[3] = (negative ? ~top : top) << 6;
+      assign rows[4] = WIDTH'({negative, 6'd0});
+      assign rows[5] = rounding;
 
       cor_carry_save #(
-        .ROWS  (5),
+        .ROWS  (6),
         .WIDTH (WIDTH)
       ) u_tree (
         .rows  (rows),
@@ -421,27 +505,20 @@ module cor_canceller #(
   end
 
   // --------------------------------------------------------------------------
-  // Multiplier, sum and rounding
+  // Multiplier, sum and scaling
   // --------------------------------------------------------------------------
 
-  // Bits 39:7 of A_d S + 2^(k-1) are kept, k = SL_SCALE + 7 being at
-  // least 7.
-  logic [WIDTH-1:0]      rounding;
   logic [1:0][1:0][32:0] product;
 
-  assign rounding = WIDTH'(64) << cfg_sl_scale;
-
-  always_ff @(posedge arith_clk) begin
-    for (int k = 0; k < 2; k++) begin
-      for (int c = 0; c < 2; c++) begin
-        product[k][c] <= 33'((held_sum[k][c] + held_carry[k][c] + rounding) >> 7);
-      end
-    end
-  end
-
   for (genvar k = 0; k < 2; k++) begin : g_subtract
-    assign subtract[k] = {32'($signed(product[k][1]) >>> cfg_sl_scale),
-                          32'($signed(product[k][0]) >>> cfg_sl_scale)};
+    for (genvar c = 0; c < 2; c++) begin : g_component
+      assign product[k][c] = 33'((held_sum[k][c] + held_carry[k][c]) >> 7);
+    end
+
+    always_ff @(posedge arith_clk) begin
+      subtract[k] <= {32'($signed(product[k][1]) >>> cfg_sl_scale),
+                      32'($signed(product[k][0]) >>> cfg_sl_scale)};
+    end
   end
 
 endmodule

@@ -26,6 +26,7 @@ module cor_code_gen #(
   // at least three cycles from the stream reads for every legal LANES.
   localparam int PRELOAD_LAST  = 1020;
   localparam int PRELOAD_FIRST = PRELOAD_LAST - LANES + 1;
+  localparam int GROUPS        = LANES / 8;
 
   // ==========================================================================
   // Chip schedule
@@ -45,7 +46,16 @@ module cor_code_gen #(
   logic        preload_read;
   logic [7:0]  read_addr;
 
-  assign target    = count - 13'd1;
+  // Count of the previous cycle, which is count - 1 while the lanes run.
+  // Taking it from a register keeps the decrement off the request path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target <= 13'd0;
+    end else begin
+      target <= count;
+    end
+  end
+
   assign position  = target[9:0];
   assign pass      = target[12:10];
   assign next_pass = pass + 3'd1;
@@ -184,25 +194,49 @@ module cor_code_gen #(
   // Chip control pipeline
   // ==========================================================================
 
-  logic [2:0]      reload_pipe;
+  logic [1:0]      reload_pipe;
   logic [2:0]      shift_pipe;
-  logic [2:0][4:0] stream_bit_pipe;
-  logic [2:0][4:0] preload_bit_pipe;
+  logic [1:0][4:0] stream_bit_pipe;
+  logic [1:0][4:0] preload_bit_pipe;
+  logic [3:0]      stream_bit_low;
+  logic [7:0]      stream_bit_high;
+  logic [3:0]      preload_bit_low;
+  logic [7:0]      preload_bit_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reload_pipe <= 3'b000;
+      reload_pipe <= 2'b00;
       shift_pipe  <= 3'b000;
     end else begin
-      reload_pipe <= {reload_pipe[1:0], position == 10'd0};
+      reload_pipe <= {reload_pipe[0], position == 10'd0};
       shift_pipe  <= {shift_pipe[1:0], in_window};
     end
   end
 
+  // The last stage holds the bit index decoded one-hot in two parts, which
+  // keeps the select fanout of the 32-to-1 multiplexers small.
   always_ff @(posedge clk) begin
-    stream_bit_pipe  <= {stream_bit_pipe[1:0], stream_index[4:0]};
-    preload_bit_pipe <= {preload_bit_pipe[1:0], preload_index[4:0]};
+    stream_bit_pipe  <= {stream_bit_pipe[0], stream_index[4:0]};
+    preload_bit_pipe <= {preload_bit_pipe[0], preload_index[4:0]};
+    stream_bit_low   <= 4'd1 << stream_bit_pipe[1][1:0];
+    stream_bit_high  <= 8'd1 << stream_bit_pipe[1][4:2];
+    preload_bit_low  <= 4'd1 << preload_bit_pipe[1][1:0];
+    preload_bit_high <= 8'd1 << preload_bit_pipe[1][4:2];
   end
+
+  function automatic logic pick(
+    input logic [31:0] word,
+    input logic [3:0]  low,
+    input logic [7:0]  high
+  );
+    logic [7:0] quarter;
+
+    for (int h = 0; h < 8; h++) begin
+      quarter[h] = |(word[4 * h +: 4] & low);
+    end
+
+    return |(quarter & high);
+  endfunction
 
   // ==========================================================================
   // Preload and chip shift registers
@@ -222,15 +256,44 @@ module cor_code_gen #(
   );
 
   always_ff @(posedge preload_chips_clk) begin
-    preload_chips <= {preload_chips[LANES-2:0], preload_word[preload_bit_pipe[2]]};
+    preload_chips <= {preload_chips[LANES-2:0], pick(preload_word, preload_bit_low, preload_bit_high)};
   end
 
-  always_ff @(posedge clk) begin
-    if (reload_pipe[2]) begin
-      chips <= preload_chips;
-    end else begin
-      chips <= {chips[LANES-2:0], stream_word[stream_bit_pipe[2]]};
+  logic stream_chip;
+
+  assign stream_chip = pick(stream_word, stream_bit_low, stream_bit_high);
+
+  // The last reload stage is kept once per group of eight lanes, so no flop
+  // drives the whole shift register across the lane band.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_chips
+    logic       reload;
+    logic       chip_in;
+    logic [7:0] group_chips;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reload <= 1'b0;
+      end else begin
+        reload <= reload_pipe[1];
+      end
     end
+
+    if (g == 0) begin : g_first
+      assign chip_in = stream_chip;
+    end else begin : g_next
+      assign chip_in = chips[8 * g - 1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reload) begin
+        group_chips <= preload_chips[8 * g +: 8];
+      end else begin
+        group_chips <= {group_chips[6:0], chip_in};
+      end
+    end
+
+    assign chips[8 * g +: 8] = group_chips;
   end
 
 endmodule

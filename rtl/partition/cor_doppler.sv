@@ -44,8 +44,8 @@ module cor_doppler #(
   logic                      capture_clk;
   logic signed [18:0]        sample_i;
   logic signed [18:0]        sample_q;
-  logic signed [20:0]        triple_i;
-  logic signed [20:0]        triple_q;
+  logic [20:0]               triple_i;
+  logic [20:0]               triple_q;
   logic [1:0]                tx;
   logic                      first;
   logic                      last;
@@ -86,8 +86,9 @@ module cor_doppler #(
   // Sequence, one hypothesis per cycle
   // --------------------------------------------------------------------------
 
-  // Cycles after the capture: twiddle index 1-4, plane read 2-5,
-  // write-back 5-8, final value to the power unit 6-9.
+  // Cycles after the capture: twiddle index 1-4, plane read 4-7, write-back
+  // and power feed 7-10. The power unit takes its feed one cycle ahead of
+  // the written value.
   logic [3:0] step;
 
   always_ff @(posedge clk) begin
@@ -95,7 +96,7 @@ module cor_doppler #(
       step <= '0;
     end else if (bin_valid) begin
       step <= 4'd1;
-    end else if (step == 4'd9) begin
+    end else if (step == 4'd10) begin
       step <= '0;
     end else if (step != '0) begin
       step <= step + 4'd1;
@@ -105,36 +106,49 @@ module cor_doppler #(
   logic [1:0] twiddle_plane;
   logic [1:0] read_plane;
   logic [1:0] write_plane;
+  logic       writing;
 
   assign twiddle_plane = 2'(step - 4'd1);
-  assign read_plane    = 2'(step - 4'd2);
-  assign write_plane   = 2'(step - 4'd5);
-  assign final_plane   = 2'(step - 4'd6);
+  assign read_plane    = 2'(step - 4'd4);
+  assign write_plane   = 2'(step - 4'd7);
+  assign writing       = step >= 4'd7 && step <= 4'd10;
 
   always_comb begin
     plane_read  = '0;
     plane_write = '0;
-    update      = '0;
-    if (step >= 4'd2 && step <= 4'd5 && !first) begin
+    if (step >= 4'd4 && step <= 4'd7 && !first) begin
       plane_read[{read_plane, tx}] = 1'b1;
     end
-    if (step >= 4'd5 && step <= 4'd8) begin
+    if (writing) begin
       plane_write[{write_plane, tx}] = 1'b1;
-      update[tx]                     = 1'b1;
+    end
+  end
+
+  // The write-back enables drive a whole 64-bit write register each, so
+  // they come straight from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        update[t] <= step >= 4'd6 && step <= 4'd9 && tx == 2'(t);
+      end
     end
   end
 
   assign accumulate    = !first;
-  assign final_valid   = step >= 4'd6 && last;
+  assign final_valid   = writing && last;
+  assign final_plane   = write_plane;
   assign final_tx      = tx;
   assign active        = step != '0;
-  assign frame_written = step == 4'd9 && frame_end;
+  assign frame_written = step == 4'd10 && frame_end;
 
   // --------------------------------------------------------------------------
   // Twiddle
   // --------------------------------------------------------------------------
 
   logic               arith_clk;
+  logic [7:0]         twiddle_index;
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
 
@@ -145,40 +159,31 @@ module cor_doppler #(
     .gated_clk (arith_clk)
   );
 
+  always_ff @(posedge arith_clk) begin
+    twiddle_index <= phase[twiddle_plane][15:8];
+  end
+
   cor_twiddle u_twiddle (
     .clk    (arith_clk),
-    .index  (phase[twiddle_plane][15:8]),
+    .index  (twiddle_index),
     .cosine (cosine),
     .sine   (sine)
   );
 
   // --------------------------------------------------------------------------
-  // Complex multiplier, carry-save stage
+  // Complex multiplier, partial products
   // --------------------------------------------------------------------------
 
   // The twiddles are taken in radix-4 digits, the top one signed, so every
   // row is 0, z, 2z or 3z shifted, or its complement. Each complemented row
   // needs +4^k, which goes into a correction row. The rounding constant
   // 8192 takes bit 13, which no correction uses.
-  localparam int WIDTH = 35;
+  localparam int PART_W = 21;
+  localparam int WIDTH  = 35;
 
-  logic [WIDTH-1:0]             times_one_i;
-  logic [WIDTH-1:0]             times_one_q;
-  logic [WIDTH-1:0]             times_three_i;
-  logic [WIDTH-1:0]             times_three_q;
-  logic [7:0]                   cos_negative;
-  logic [7:0]                   sin_negative;
-  logic [17:0][WIDTH-1:0]       rows_i;
-  logic [17:0][WIDTH-1:0]       rows_q;
-
-  assign times_one_i   = WIDTH'(sample_i);
-  assign times_one_q   = WIDTH'(sample_q);
-  assign times_three_i = WIDTH'(triple_i);
-  assign times_three_q = WIDTH'(triple_q);
-
-  function automatic logic [WIDTH-1:0] multiple(input logic [1:0]       magnitude,
-                                                input logic [WIDTH-1:0] one,
-                                                input logic [WIDTH-1:0] three);
+  function automatic logic [PART_W-1:0] multiple(input logic [1:0]        magnitude,
+                                                 input logic [PART_W-1:0] one,
+                                                 input logic [PART_W-1:0] three);
     case (magnitude)
       2'd0:    multiple = '0;
       2'd1:    multiple = one;
@@ -187,44 +192,69 @@ module cor_doppler #(
     endcase
   endfunction
 
-  for (genvar k = 0; k < 8; k++) begin : g_digit
-    logic [1:0] cos_digit;
-    logic [1:0] sin_digit;
-    logic [1:0] cos_magnitude;
-    logic [1:0] sin_magnitude;
+  logic [PART_W-1:0]          times_one_i;
+  logic [PART_W-1:0]          times_one_q;
+  logic [7:0][1:0]            cos_magnitude;
+  logic [7:0][1:0]            sin_magnitude;
+  logic                       cos_negative;
+  logic                       sin_negative;
+  logic [15:0][PART_W-1:0]    part_i;
+  logic [15:0][PART_W-1:0]    part_q;
+  logic                       part_cos_negative;
+  logic                       part_sin_negative;
 
-    assign cos_digit = cosine[2*k+1:2*k];
-    assign sin_digit = sine[2*k+1:2*k];
+  assign times_one_i  = PART_W'(sample_i);
+  assign times_one_q  = PART_W'(sample_q);
+  assign cos_negative = cosine[15];
+  assign sin_negative = sine[15];
 
-    if (k == 7) begin : g_top
-      assign cos_negative[k] = cos_digit[1];
-      assign sin_negative[k] = sin_digit[1];
-      assign cos_magnitude   = cos_digit[0] ? 2'd1 : {cos_digit[1], 1'b0};
-      assign sin_magnitude   = sin_digit[0] ? 2'd1 : {sin_digit[1], 1'b0};
-    end else begin : g_low
-      assign cos_negative[k] = 1'b0;
-      assign sin_negative[k] = 1'b0;
-      assign cos_magnitude   = cos_digit;
-      assign sin_magnitude   = sin_digit;
-    end
-
-    // z_I c + z_Q s
-    assign rows_i[k]   = (cos_negative[k] ? ~multiple(cos_magnitude, times_one_i, times_three_i)
-                                          :  multiple(cos_magnitude, times_one_i, times_three_i)) << (2 * k);
-    assign rows_i[8+k] = (sin_negative[k] ? ~multiple(sin_magnitude, times_one_q, times_three_q)
-                                          :  multiple(sin_magnitude, times_one_q, times_three_q)) << (2 * k);
-
-    // z_Q c - z_I s
-    assign rows_q[k]   = (cos_negative[k] ? ~multiple(cos_magnitude, times_one_q, times_three_q)
-                                          :  multiple(cos_magnitude, times_one_q, times_three_q)) << (2 * k);
-    assign rows_q[8+k] = (sin_negative[k] ?  multiple(sin_magnitude, times_one_i, times_three_i)
-                                          : ~multiple(sin_magnitude, times_one_i, times_three_i)) << (2 * k);
+  for (genvar k = 0; k < 7; k++) begin : g_digit
+    assign cos_magnitude[k] = cosine[2*k+1:2*k];
+    assign sin_magnitude[k] = sine[2*k+1:2*k];
   end
 
-  assign rows_i[16] = WIDTH'({cos_negative[7], 14'h2000});
-  assign rows_i[17] = WIDTH'({sin_negative[7], 14'h0000});
-  assign rows_q[16] = WIDTH'({cos_negative[7], 14'h2000});
-  assign rows_q[17] = WIDTH'({!sin_negative[7], 14'h1555});
+  assign cos_magnitude[7] = cosine[14] ? 2'd1 : {cosine[15], 1'b0};
+  assign sin_magnitude[7] = sine[14] ? 2'd1 : {sine[15], 1'b0};
+
+  // Rows 0-7 take the cosine digits, rows 8-15 the sine digits. Only the
+  // top digit can be negative.
+  always_ff @(posedge arith_clk) begin
+    for (int k = 0; k < 7; k++) begin
+      part_i[k]   <= multiple(cos_magnitude[k], times_one_i, triple_i);
+      part_i[8+k] <= multiple(sin_magnitude[k], times_one_q, triple_q);
+      part_q[k]   <= multiple(cos_magnitude[k], times_one_q, triple_q);
+      part_q[8+k] <= ~multiple(sin_magnitude[k], times_one_i, triple_i);
+    end
+    part_i[7]         <= cos_negative ? ~multiple(cos_magnitude[7], times_one_i, triple_i)
+                                      :  multiple(cos_magnitude[7], times_one_i, triple_i);
+    part_i[15]        <= sin_negative ? ~multiple(sin_magnitude[7], times_one_q, triple_q)
+                                      :  multiple(sin_magnitude[7], times_one_q, triple_q);
+    part_q[7]         <= cos_negative ? ~multiple(cos_magnitude[7], times_one_q, triple_q)
+                                      :  multiple(cos_magnitude[7], times_one_q, triple_q);
+    part_q[15]        <= sin_negative ?  multiple(sin_magnitude[7], times_one_i, triple_i)
+                                      : ~multiple(sin_magnitude[7], times_one_i, triple_i);
+    part_cos_negative <= cos_negative;
+    part_sin_negative <= sin_negative;
+  end
+
+  // --------------------------------------------------------------------------
+  // Complex multiplier, carry-save stage
+  // --------------------------------------------------------------------------
+
+  logic [17:0][WIDTH-1:0] rows_i;
+  logic [17:0][WIDTH-1:0] rows_q;
+
+  for (genvar k = 0; k < 8; k++) begin : g_row
+    assign rows_i[k]   = WIDTH'($signed(part_i[k])) << (2 * k);
+    assign rows_i[8+k] = WIDTH'($signed(part_i[8+k])) << (2 * k);
+    assign rows_q[k]   = WIDTH'($signed(part_q[k])) << (2 * k);
+    assign rows_q[8+k] = WIDTH'($signed(part_q[8+k])) << (2 * k);
+  end
+
+  assign rows_i[16] = WIDTH'({part_cos_negative, 14'h2000});
+  assign rows_i[17] = WIDTH'({part_sin_negative, 14'h0000});
+  assign rows_q[16] = WIDTH'({part_cos_negative, 14'h2000});
+  assign rows_q[17] = WIDTH'({!part_sin_negative, 14'h1555});
 
   logic [WIDTH-1:0] partial_sum_i;
   logic [WIDTH-1:0] partial_carry_i;

@@ -20,33 +20,13 @@ module cor_lane (
   // Accumulate step
   // ==========================================================================
 
-  // Adds x, or -x as the inverted sample plus a carry in. The sample is a
-  // sign-extended byte, so only the low byte needs a full adder and the
-  // upper eleven bits step by -1, 0 or +1.
-  function automatic logic [18:0] accumulate(
-    input logic [18:0] base,
-    input logic [7:0]  sample,
-    input logic        negate
-  );
-    logic [7:0]  operand;
-    logic        extension;
-    logic [8:0]  low;
-    logic [10:0] high;
+  // A set chip negates the sample as its inverse plus a carry in, so the
+  // accumulate is one add whose operands come straight from registers.
+  logic [18:0] term_i;
+  logic [18:0] term_q;
 
-    operand   = sample ^ {8{negate}};
-    extension = sample[7] ^ negate;
-    low       = {1'b0, base[7:0]} + {1'b0, operand} + {8'd0, negate};
-
-    if (low[8] && !extension) begin
-      high = base[18:8] + 11'd1;
-    end else if (!low[8] && extension) begin
-      high = base[18:8] - 11'd1;
-    end else begin
-      high = base[18:8];
-    end
-
-    return {high, low[7:0]};
-  endfunction
+  assign term_i = {{11{sample_i[7]}}, sample_i} ^ {19{chip}};
+  assign term_q = {{11{sample_q[7]}}, sample_q} ^ {19{chip}};
 
   // ==========================================================================
   // Accumulators
@@ -57,8 +37,8 @@ module cor_lane (
   logic [18:0] total_i;
   logic [18:0] total_q;
 
-  assign total_i = accumulate(acc_i, sample_i, chip);
-  assign total_q = accumulate(acc_q, sample_q, chip);
+  assign total_i = acc_i + term_i + 19'(chip);
+  assign total_q = acc_q + term_q + 19'(chip);
 
   // The accumulator is cleared as the last sum of a pass goes to the shadow
   // register, so the next pass starts without a bubble and the clear stays

@@ -106,8 +106,7 @@ module cor_planes #(
 
   // At most one macro of a transmitter is read in a cycle, so each read
   // register takes a 4:1 choice of plane straight after the macros.
-  logic [3:0]      capture;
-  logic [3:0][1:0] capture_plane;
+  logic [3:0] capture;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,19 +123,10 @@ module cor_planes #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
-      for (int d = 0; d < 4; d++) begin
-        if (enable_q[4*d+t] && !write_q[4*d+t]) begin
-          capture_plane[t] <= 2'(d);
-        end
-      end
-    end
-  end
-
+  // The plane select of each read register is held in four copies, one
+  // per 16-bit slice, to keep its fanout low.
   for (genvar t = 0; t < 4; t++) begin : g_read
-    logic        read_clk;
-    logic [63:0] held;
+    logic read_clk;
 
     cor_icg u_read_icg (
       .clk       (clk),
@@ -145,11 +135,25 @@ module cor_planes #(
       .gated_clk (read_clk)
     );
 
-    always_ff @(posedge read_clk) begin
-      held <= macro_data[capture_plane[t]][t];
-    end
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      logic [1:0]  plane;
+      logic [15:0] held;
 
-    assign read_data[t] = held;
+      (* keep *)
+      always_ff @(posedge clk) begin
+        for (int d = 0; d < 4; d++) begin
+          if (enable_q[4*d+t] && !write_q[4*d+t]) begin
+            plane <= 2'(d);
+          end
+        end
+      end
+
+      always_ff @(posedge read_clk) begin
+        held <= macro_data[plane][t][16*s +: 16];
+      end
+
+      assign read_data[t][16*s +: 16] = held;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -158,26 +162,27 @@ module cor_planes #(
 
   // The Doppler accumulator adds its rotated bin to the value read (or to
   // zero in period 0). The canceller subtracts its scaled sidelobe, or
-  // clears the bin of the peak.
-  logic        subtract;
+  // clears the bin of the peak. Each transmitter's selects come from its
+  // own update flop, so no single net spans the four write registers.
   logic [63:0] rotated;
 
-  assign subtract = |can_update;
-  assign rotated  = {32'(dop_add_q), 32'(dop_add_i)};
+  assign rotated = {32'(dop_add_q), 32'(dop_add_i)};
 
   for (genvar t = 0; t < 4; t++) begin : g_write
     logic        write_clk;
+    logic        subtract;
     logic [63:0] held;
     logic [63:0] base;
     logic [63:0] operand;
     logic [31:0] sum_i;
     logic [31:0] sum_q;
 
-    assign base    = (subtract || dop_accumulate) ? read_data[t] : '0;
-    assign operand = subtract ? ~can_subtract[t%2] : rotated;
+    assign subtract = can_update[t];
+    assign base     = (subtract || dop_accumulate) ? read_data[t] : '0;
+    assign operand  = subtract ? ~can_subtract[t%2] : rotated;
     // The carry-in rides on an extra low bit, so each sum is one adder.
-    assign sum_i   = 32'(({base[31:0], 1'b1} + {operand[31:0], subtract}) >> 1);
-    assign sum_q   = 32'(({base[63:32], 1'b1} + {operand[63:32], subtract}) >> 1);
+    assign sum_i    = 32'(({base[31:0], 1'b1} + {operand[31:0], subtract}) >> 1);
+    assign sum_q    = 32'(({base[63:32], 1'b1} + {operand[63:32], subtract}) >> 1);
 
     cor_icg u_write_icg (
       .clk       (clk),

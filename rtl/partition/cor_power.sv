@@ -11,7 +11,8 @@ module cor_power #(
   input  logic                      clear,
   input  logic [4:0]                cfg_pshift,
 
-  // lane 0 takes an even transmitter, lane 1 the odd one beside it
+  // lane 0 takes an even transmitter, lane 1 the odd one beside it, and
+  // the values follow their feed by one cycle
   input  logic [1:0]                feed_valid,
   input  logic                      feed_high,
   input  logic [1:0]                feed_plane,
@@ -33,26 +34,24 @@ module cor_power #(
   // Helpers
   // --------------------------------------------------------------------------
 
-  // Component rounded at bit PSHIFT and saturated to 16 bits. The rounding
-  // constant is replaced by the bit below the shift, which gives the same
-  // floor((v + 2^(h-1)) / 2^h).
-  function automatic logic [15:0] scale(input logic [31:0] value, input logic [4:0] shift);
-    logic signed [32:0] shifted;
-    logic signed [31:0] whole;
-    logic               round_bit;
-    logic               above;
-    logic               below;
-    shifted   = $signed({value, 1'b0}) >>> shift;
+  // Component rounded at bit PSHIFT and saturated to 16 bits, from the value
+  // shifted with one guard bit. The rounding constant is replaced by the
+  // guard bit, which gives the same floor((v + 2^(h-1)) / 2^h).
+  function automatic logic [15:0] saturate(input logic [32:0] shifted);
+    logic [31:0] whole;
+    logic        round_bit;
+    logic        above;
+    logic        below;
     whole     = shifted[32:1];
     round_bit = shifted[0];
     above     = !whole[31] && (|whole[30:15] || (&whole[14:0] && round_bit));
     below     = whole[31] && !(&whole[30:15]);
     if (above) begin
-      scale = 16'h7FFF;
+      saturate = 16'h7FFF;
     end else if (below) begin
-      scale = 16'h8000;
+      saturate = 16'h8000;
     end else begin
-      scale = whole[15:0] + 16'(round_bit);
+      saturate = whole[15:0] + 16'(round_bit);
     end
   endfunction
 
@@ -67,6 +66,10 @@ module cor_power #(
   // Pipeline control
   // --------------------------------------------------------------------------
 
+  // The feed comes one cycle ahead of its values, so the lane selects are
+  // flops of their own.
+  logic [1:0] take_valid;
+  logic [1:0] shift_valid;
   logic [1:0] scaled_valid;
   logic [1:0] square_valid;
   logic [1:0] power_valid;
@@ -74,38 +77,46 @@ module cor_power #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      take_valid   <= '0;
+      shift_valid  <= '0;
       scaled_valid <= '0;
       square_valid <= '0;
       power_valid  <= '0;
       pair_valid   <= '0;
     end else begin
-      scaled_valid <= feed_valid;
+      take_valid   <= feed_valid;
+      shift_valid  <= take_valid;
+      scaled_valid <= shift_valid;
       square_valid <= scaled_valid;
       power_valid  <= square_valid;
       pair_valid   <= power_valid;
     end
   end
 
-  assign idle = !(|{scaled_valid, square_valid, power_valid, pair_valid});
+  assign idle = !(|{take_valid, shift_valid, scaled_valid, square_valid, power_valid, pair_valid});
 
   logic pipe_clk;
 
   cor_icg u_pipe_icg (
     .clk       (clk),
-    .enable    (|{feed_valid, scaled_valid, square_valid, power_valid}),
+    .enable    (|{feed_valid, take_valid, shift_valid, scaled_valid, square_valid, power_valid}),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
   );
 
   // --------------------------------------------------------------------------
-  // Lanes: scaling, partial squares, power
+  // Lanes: shift, saturation, partial squares, power
   // --------------------------------------------------------------------------
 
   logic [1:0][31:0]        lane_power;
   logic [1:0][INDEX_W-1:0] lane_index;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic                     take_high;
     logic [63:0]              value;
+    logic [INDEX_W-1:0]       take_index;
+    logic [1:0][32:0]         shifted;
+    logic [INDEX_W-1:0]       shift_index;
     logic [1:0][15:0]         scaled;
     logic [INDEX_W-1:0]       scaled_index;
     logic [1:0][14:0]         high_high;
@@ -114,12 +125,22 @@ module cor_power #(
     logic [INDEX_W-1:0]       square_index;
     logic [31:0]              total;
 
-    assign value = values[{feed_high, 1'(lane)}];
+    // One select copy per lane, kept apart by synthesis
+    (* keep *)
+    always_ff @(posedge pipe_clk) begin
+      take_high <= feed_high;
+    end
+
+    assign value = values[{take_high, 1'(lane)}];
 
     always_ff @(posedge pipe_clk) begin
-      scaled[0]    <= scale(value[31:0], cfg_pshift);
-      scaled[1]    <= scale(value[63:32], cfg_pshift);
-      scaled_index <= {feed_plane, feed_high, 1'(lane), feed_range};
+      take_index   <= {feed_plane, feed_high, 1'(lane), feed_range};
+      shifted[0]   <= 33'($signed({value[31:0], 1'b0}) >>> cfg_pshift);
+      shifted[1]   <= 33'($signed({value[63:32], 1'b0}) >>> cfg_pshift);
+      shift_index  <= take_index;
+      scaled[0]    <= saturate(shifted[0]);
+      scaled[1]    <= saturate(shifted[1]);
+      scaled_index <= shift_index;
     end
 
     // Each square is split into bytes, u = 256 h + l with h signed.

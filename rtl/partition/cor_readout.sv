@@ -123,8 +123,12 @@ module cor_readout #(
   // Word (d, r, e) reads macros (d, 2e) and (d, 2e + 1) at address r.
   always_comb begin
     plane_read = '0;
-    if (issue && kind == PLANE) begin
-      plane_read[4*plane + 2*pair +: 2] = 2'b11;
+    for (int d = 0; d < 4; d++) begin
+      for (int e = 0; e < 2; e++) begin
+        if (issue && kind == PLANE && plane == 2'(d) && pair == 1'(e)) begin
+          plane_read[4*d + 2*e +: 2] = 2'b11;
+        end
+      end
     end
   end
 

@@ -104,10 +104,9 @@ module cor_sample_buf #(
   logic       read_p1;
   logic       read_p2;
   logic [1:0] macro_p1;
-  logic [1:0] macro_p2;
   logic [1:0] select_p1;
   logic [1:0] select_p2;
-  logic [1:0] select_p3;
+  logic [3:0] select_p3;
   logic [3:0] clear_pipe;
   logic [3:0] last_pipe;
 
@@ -125,17 +124,38 @@ module cor_sample_buf #(
     end
   end
 
+  // The sample select is kept one-hot
   always_ff @(posedge clk) begin
     macro_p1  <= {replay_bank, position[9]};
-    macro_p2  <= macro_p1;
     select_p1 <= position[1:0];
     select_p2 <= select_p1;
-    select_p3 <= select_p2;
+    select_p3 <= 4'd1 << select_p2;
+  end
+
+  // Each 16-bit slice of the word keeps its own one-hot macro select, so
+  // no select flop drives the whole 64-bit multiplexer.
+  logic [3:0][15:0] word_next;
+
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    logic [3:0] macro_select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      macro_select <= 4'd1 << macro_p1;
+    end
+
+    always_comb begin
+      word_next[s] = '0;
+      for (int m = 0; m < 4; m++) begin
+        word_next[s] = word_next[s] | (mem_rdata[m][16 * s +: 16] & {16{macro_select[m]}});
+      end
+    end
   end
 
   // Word register, loaded once every four cycles
   logic             word_clk;
   logic [3:0][15:0] word;
+  logic [15:0]      sample_next;
   logic [15:0]      sample;
 
   cor_icg u_word_icg (
@@ -146,11 +166,18 @@ module cor_sample_buf #(
   );
 
   always_ff @(posedge word_clk) begin
-    word <= mem_rdata[macro_p2];
+    word <= word_next;
+  end
+
+  always_comb begin
+    sample_next = '0;
+    for (int s = 0; s < 4; s++) begin
+      sample_next = sample_next | (word[s] & {16{select_p3[s]}});
+    end
   end
 
   always_ff @(posedge clk) begin
-    sample <= word[select_p3];
+    sample <= sample_next;
   end
 
   // ==========================================================================

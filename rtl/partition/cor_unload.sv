@@ -38,36 +38,34 @@ module cor_unload #(
   // most 1024.
   logic       active;
   logic [5:0] lane;
-  logic [7:0] lane_select;
   logic [3:0] slot;
   logic [2:0] pass;
   logic [5:0] period;
   logic       capture;
   logic       emit;
   logic       pass_done;
+  logic       lane_step;
+  logic       group_step;
 
-  assign capture   = active && (slot == 4'd0);
-  assign emit      = active && (slot == 4'd1);
-  assign pass_done = emit && (lane == 6'(LANES - 1));
+  assign capture    = active && (slot == 4'd0);
+  assign emit       = active && (slot == 4'd1);
+  assign pass_done  = emit && (lane == 6'(LANES - 1));
+  assign lane_step  = active && (slot == 4'd15);
+  assign group_step = lane_step && (lane[2:0] == 3'd7);
 
-  // lane_select is the one-hot copy of lane[2:0], kept in flops because
-  // it fans out to every shadow register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active      <= 1'b0;
-      lane        <= 6'd0;
-      lane_select <= 8'd1;
-      slot        <= 4'd0;
+      active <= 1'b0;
+      lane   <= 6'd0;
+      slot   <= 4'd0;
     end else if (pass_end) begin
-      active      <= 1'b1;
-      lane        <= 6'd0;
-      lane_select <= 8'd1;
-      slot        <= 4'd0;
+      active <= 1'b1;
+      lane   <= 6'd0;
+      slot   <= 4'd0;
     end else if (active) begin
       slot <= slot + 4'd1;
       if (slot == 4'd15) begin
-        lane        <= lane + 6'd1;
-        lane_select <= {lane_select[6:0], lane_select[7]};
+        lane <= lane + 6'd1;
         if (lane == 6'(LANES - 1)) begin
           active <= 1'b0;
         end
@@ -107,11 +105,25 @@ module cor_unload #(
     .gated_clk (group_clk)
   );
 
-  // AND-OR multiplexers on a one-hot select map better than an indexed read
-  always_comb begin
-    group_next_i = '0;
-    group_next_q = '0;
-    for (int g = 0; g < GROUPS; g++) begin
+  // Each group keeps its own one-hot copy of lane[2:0], so a select flop
+  // drives the shadows of one group only.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [7:0] lane_select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_select <= 8'd1;
+      end else if (pass_end) begin
+        lane_select <= 8'd1;
+      end else if (lane_step) begin
+        lane_select <= {lane_select[6:0], lane_select[7]};
+      end
+    end
+
+    always_comb begin
+      group_next_i[g] = '0;
+      group_next_q[g] = '0;
       for (int k = 0; k < 8; k++) begin
         group_next_i[g] = group_next_i[g] | (sum_i[8 * g + k] & {19{lane_select[k]}});
         group_next_q[g] = group_next_q[g] | (sum_q[8 * g + k] & {19{lane_select[k]}});
@@ -133,9 +145,14 @@ module cor_unload #(
   logic [18:0]       bin_next_i;
   logic [18:0]       bin_next_q;
 
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_select[g] = (lane[5:3] == 3'(g));
+  // One-hot copy of lane[5:3]
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_select <= GROUPS'(1);
+    end else if (pass_end) begin
+      group_select <= GROUPS'(1);
+    end else if (group_step) begin
+      group_select <= {group_select[GROUPS-2:0], group_select[GROUPS-1]};
     end
   end
 
