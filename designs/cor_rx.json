@@ -55,6 +55,7 @@
       "+test=frames +case=rx_fullscale",
       "+test=frames +case=rx_code_swap +corrupt=1",
       "+test=frames +case=rx_noise",
+      "+test=frames +case=rx_ties",
       "+test=credit +case=rx_noise",
       "+test=reset +case=rx_single"
     ]

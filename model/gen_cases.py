@@ -369,6 +369,39 @@ def rx_noise():
                 [Frame([frames[0]], writes), Frame([frames[1]], lower)], check=check)
 
 
+def rx_ties():
+    rng = np.random.default_rng([SEED, 13])
+    chips = random_chips(rng)
+    periods = 4
+    dsteps = hypotheses(0x00AC)
+    magnitude = math.sqrt(2)
+    echoes = [Echo(0, 12, magnitude, 0, 0.125), Echo(1, 37, magnitude, 0, 0.375), Echo(0, 81, magnitude, 0, 0.875)]
+    samples = receive(rng, model.code_signs(chips), echoes, periods, 0.0)
+    registers = base_registers(periods, 1, dsteps, PSHIFT=11, SL_SCALE=1)
+    writes = first_writes(with_inactive(chips, 13), table_for(chips, registers["SL_SCALE"]), registers)
+
+    # PSHIFT 11 rounds every echo bin of plane 0 to (2, 2) in magnitude and
+    # every other bin to zero, so the three bins tie at a power of 8. The
+    # rebuild after the first step meets d0 t1 r37 before d0 t0 r81, and
+    # the tie must still go to the lower index.
+    planes = model.doppler_planes(samples, model.code_signs(chips), dsteps)
+    powers = model.bin_powers(planes, registers["PSHIFT"])
+    assert sorted(map(tuple, np.argwhere(powers).tolist())) == [(0, 0, 12), (0, 0, 81), (0, 1, 37)]
+    assert (powers[powers != 0] == 8).all()
+
+    # The low byte 0xAC of the phase steps moves the twiddle index by carries
+    # in periods 2 and 3. The phase of period 3 is only 4 above the index
+    # boundary, so a lost low phase bit changes the planes.
+    assert [(p * dsteps[0]) % 256 for p in range(periods)] == [0, 0xAC, 0x58, 0x04]
+
+    def check(targets):
+        found = [(t.plane, t.transmitter, t.range_bin) for t in targets[0][0]]
+        assert found == [(0, 0, 12), (0, 0, 81), (0, 1, 37)], found
+
+    return Case("rx_ties", "equal powers below 2^20 and a phase step with a low byte", 1, periods,
+                PERIOD * (periods + 4), [Frame([samples], writes)], check=check)
+
+
 # ============================================================================
 # Top cases
 # ============================================================================
@@ -457,7 +490,7 @@ def top_code_swap():
 
 
 CASES = [rx_single, rx_strong_weak, rx_straddle, rx_last_bin, rx_fullscale, rx_code_swap, rx_workload,
-         rx_noise, top_basic, top_workload, top_code_swap]
+         rx_noise, rx_ties, top_basic, top_workload, top_code_swap]
 
 
 # ============================================================================
