@@ -13,10 +13,11 @@ THREADS   ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     := build
 KIT       := $(BUILD)/kit
+STAMPS    := $(BUILD)/stamps
 YOSYS     ?= yosys
 OPENROAD  ?= openroad
 VERILATOR ?= verilator
-PYTHON    ?= python3
+PYTHON    ?= /usr/bin/python3
 SIGNOFF   ?= signoff
 
 export TMPDIR    := /tmp
@@ -36,7 +37,7 @@ CELL_MODELS   := $(sort $(wildcard tb/cells/*.sv))
 
 include flow/config/cor_rx.mk flow/config/goshenite_cor.mk
 
-.PHONY: all kit ci cases lint clean-kit
+.PHONY: all kit cases lint clean-kit
 all: place-cor_rx place-goshenite_cor
 
 # ----------------------------------------------------------------------------
@@ -44,9 +45,12 @@ all: place-cor_rx place-goshenite_cor
 # ----------------------------------------------------------------------------
 kit: $(KIT)/.done
 
-$(KIT)/.done: flow/setup.sh
+$(KIT)/.done: $(STAMPS)/kit
 	bash flow/setup.sh $(KIT)
 	touch $@
+
+$(STAMPS)/kit: FORCE
+	@bash flow/stamp.sh $@ flow/setup.sh
 
 clean-kit:
 	rm -rf $(KIT)
@@ -62,8 +66,25 @@ define run_openroad
 endef
 
 
+# Each stage depends on a content stamp of its sources and on the
+# checkpoint before it, so new file dates alone rerun nothing.
 define design_stages
-$(BUILD)/$(1)/1_synth.v: $$($(1)_RTL) flow/synth.tcl $(KIT)/.done
+$(STAMPS)/$(1)_synth: FORCE
+	@bash flow/stamp.sh $$@ $$($(1)_RTL) flow/synth.tcl flow/config/$(1).mk
+
+$(STAMPS)/$(1)_floorplan: FORCE
+	@bash flow/stamp.sh $$@ $$($(1)_FLOORPLAN) flow/load.tcl flow/config/$(1).tcl constraints/$(1).func.sdc
+
+$(STAMPS)/$(1)_pdn: FORCE
+	@bash flow/stamp.sh $$@ $$($(1)_PDN) flow/load.tcl flow/config/$(1).tcl
+
+$(STAMPS)/$(1)_gplace: FORCE
+	@bash flow/stamp.sh $$@ flow/global_place.tcl flow/load.tcl flow/config/$(1).tcl
+
+$(STAMPS)/$(1)_place: FORCE
+	@bash flow/stamp.sh $$@ flow/detail_place.tcl flow/load.tcl flow/config/$(1).tcl flow/layout_image.sh
+
+$(BUILD)/$(1)/1_synth.v: $(STAMPS)/$(1)_synth $(KIT)/.done
 	mkdir -p $(BUILD)/$(1)/logs
 	DESIGN=$(1) KIT=$(KIT) OUT=$(BUILD)/$(1) CLOCK_PERIOD_PS=$$($(1)_PERIOD_PS) \
 	  RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" PARAMETERS="$$($(1)_PARAMETERS)" \
@@ -71,16 +92,16 @@ $(BUILD)/$(1)/1_synth.v: $$($(1)_RTL) flow/synth.tcl $(KIT)/.done
 	cat $(BUILD)/$(1)/reports/synth_count.txt
 	echo "$$$$(date '+%Y-%m-%d %H:%M') $(1) synth $$$$(tr -s ' \n' '  ' < $(BUILD)/$(1)/reports/synth_count.txt)" >> $(BUILD)/flow_notes.txt
 
-$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $$($(1)_FLOORPLAN) $$($(1)_FLOORPLAN_INPUTS) flow/load.tcl flow/config/$(1).tcl constraints/$(1).func.sdc
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(STAMPS)/$(1)_floorplan $$($(1)_FLOORPLAN_INPUTS)
 	$$(call run_openroad,$(1),$$($(1)_FLOORPLAN),2_floorplan)
 
-$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_floorplan.odb $$($(1)_PDN) flow/load.tcl
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_floorplan.odb $(STAMPS)/$(1)_pdn
 	$$(call run_openroad,$(1),$$($(1)_PDN),3_pdn)
 
-$(BUILD)/$(1)/4_gplace.odb: $(BUILD)/$(1)/3_pdn.odb flow/global_place.tcl flow/load.tcl
+$(BUILD)/$(1)/4_gplace.odb: $(BUILD)/$(1)/3_pdn.odb $(STAMPS)/$(1)_gplace
 	$$(call run_openroad,$(1),flow/global_place.tcl,4_gplace)
 
-$(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/4_gplace.odb flow/detail_place.tcl flow/load.tcl flow/layout_image.sh
+$(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/4_gplace.odb $(STAMPS)/$(1)_place
 	$$(call run_openroad,$(1),flow/detail_place.tcl,5_place)
 	bash flow/layout_image.sh $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/images/5_place.png $(KIT) $$($(1)_IMAGE_LEFS)
 
@@ -91,14 +112,15 @@ pdn-$(1):       $(BUILD)/$(1)/3_pdn.odb
 gplace-$(1):    $(BUILD)/$(1)/4_gplace.odb
 place-$(1):     $(BUILD)/$(1)/5_place.odb
 
-# The floorplan targets, on the latest placed database or on ODB=...
-check-floorplan-$(1): $(BUILD)/$(1)/4_gplace.odb
+# The floorplan targets, on the latest placed database or on ODB=...; a
+# missing database fails the check rather than rebuilding it
+check-floorplan-$(1):
 	DESIGN=$(1) KIT=$(KIT) OUT=$(BUILD)/$(1) THREADS=$(THREADS) \
 	  CHECK_ODB=$$(or $$(ODB),$$(if $$(wildcard $(BUILD)/$(1)/5_place.odb),$(BUILD)/$(1)/5_place.odb,$(BUILD)/$(1)/4_gplace.odb)) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
 # Sign-off's early checks, once its configuration exists
-early-$(1): $(BUILD)/$(1)/4_gplace.odb
+early-$(1):
 	test -f signoff/$(1).toml
 	$(SIGNOFF) run signoff/$(1).toml --early $$(or $$(ODB),$(BUILD)/$(1)/4_gplace.odb) --out $(BUILD)/signoff_early_$(1)
 
@@ -112,24 +134,48 @@ $(foreach design,$(DESIGNS),$(eval $(call design_stages,$(design))))
 # Partition views for the top
 # ----------------------------------------------------------------------------
 # One session for each corner, so that no view takes another's delays.
-ABSTRACT_CORNERS := slow fast typ
+ABSTRACT_PROCESSES := SS FF TT
 
-$(BUILD)/cor_rx/cor_rx_%.lib: $(BUILD)/cor_rx/5_place.odb flow/abstract.tcl constraints/cor_rx.func.sdc
+$(STAMPS)/cor_rx_abstract: FORCE
+	@bash flow/stamp.sh $@ flow/abstract.tcl flow/load.tcl constraints/cor_rx.func.sdc
+
+$(BUILD)/cor_rx/cor_rx_%.lib: $(BUILD)/cor_rx/5_place.odb $(STAMPS)/cor_rx_abstract
 	mkdir -p $(BUILD)/cor_rx/logs
-	DESIGN=cor_rx KIT=$(KIT) OUT=$(BUILD)/cor_rx THREADS=$(THREADS) VIEW_CORNER=$* \
+	DESIGN=cor_rx KIT=$(KIT) OUT=$(BUILD)/cor_rx THREADS=$(THREADS) VIEW_PROCESS=$* \
 	  $(OPENROAD) -no_init -no_splash -exit flow/abstract.tcl 2>&1 | tee $(BUILD)/cor_rx/logs/abstract_$*.log
 
-$(BUILD)/cor_rx/cor_rx.lef: $(BUILD)/cor_rx/cor_rx_slow.lib
+$(BUILD)/cor_rx/cor_rx.lef: $(BUILD)/cor_rx/cor_rx_SS.lib
 
 .PHONY: abstract-cor_rx
-abstract-cor_rx: $(BUILD)/cor_rx/cor_rx.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/cor_rx/cor_rx_$(corner).lib)
+abstract-cor_rx: $(BUILD)/cor_rx/cor_rx.lef $(foreach process,$(ABSTRACT_PROCESSES),$(BUILD)/cor_rx/cor_rx_$(process).lib)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The partition through global placement, held to its floorplan targets
-ci: gplace-cor_rx
+# Four independent parts, run side by side: the model and its cases, the
+# function checks of each level, and the partition through global placement
+# with the floorplan check and sign-off's early checks on both levels.
+CI_CORES := 4
+
+.PHONY: ci ci-model ci-function-cor_rx ci-function-goshenite_cor ci-layout FORCE
+ci:
+	$(MAKE) -j 4 ci-model ci-function-cor_rx ci-function-goshenite_cor ci-layout
+
+ci-model:
+	$(PYTHON) model/test_model.py
+	rm -rf $(BUILD)/cases_check
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases_check
+	diff -r -x README.rst tests/cases $(BUILD)/cases_check
+
+ci-function-cor_rx ci-function-goshenite_cor:
+	$(SIGNOFF) run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/signoff/$@
+
+ci-layout: gplace-cor_rx synth-goshenite_cor
 	$(MAKE) check-floorplan-cor_rx ODB=$(BUILD)/cor_rx/4_gplace.odb
+	$(SIGNOFF) run signoff/cor_rx.toml --early $(BUILD)/cor_rx/4_gplace.odb -j $(CI_CORES) --out $(BUILD)/signoff/ci_early_cor_rx
+	$(SIGNOFF) run signoff/goshenite_cor.toml --early $(BUILD)/goshenite_cor/1_synth.v -j $(CI_CORES) --out $(BUILD)/signoff/ci_early_goshenite_cor
+
+FORCE:
 
 # ----------------------------------------------------------------------------
 # Test cases and lint
@@ -137,7 +183,9 @@ ci: gplace-cor_rx
 cases:
 	$(PYTHON) model/gen_cases.py
 
-LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM
+# Unused signals, parameters and deliberately open output pins are left to
+# review; every other warning stops the target.
+LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY
 
 lint:
 	$(VERILATOR) $(LINT_FLAGS) --top-module cor_rx $(PARTITION_RTL) $(SRAM_MODELS) $(CELL_MODELS)

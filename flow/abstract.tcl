@@ -6,7 +6,8 @@ source [file join [pwd] flow load.tcl]
 # One corner a session, so that no view takes another corner's delays. The
 # model is written without the port drivers, which it would otherwise count
 # into every arc.
-set corner $::env(VIEW_CORNER)
+set process $::env(VIEW_PROCESS)
+set corner  [dict get {SS slow FF fast TT typ} $process]
 set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "5_place"}]
 set ::timing_model_view 1
 
@@ -18,8 +19,8 @@ estimate_parasitics -placement
 
 # The model carries no source latency; the top gives its own
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$process -cell_name $design $out/${design}_$process.lib
 
-if {$corner eq "slow"} {
+if {$process eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }

@@ -6,6 +6,10 @@ set kit    $::env(KIT)
 set odb    $::env(CHECK_ODB)
 source [file join [pwd] flow config $design.tcl]
 
+if {![file exists $odb]} {
+  puts "check_floorplan: $odb does not exist"
+  exit 1
+}
 read_db $odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -175,7 +179,7 @@ foreach bterm [$block getBTerms] {
     violation "pin $name is not placed"
   }
 }
-puts "pins             $pins signal pins on the $pin_edge edge, layers $pin_layers"
+puts "pins             $pins signal pins checked for the $pin_edge edge and layers $pin_layers"
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -11,14 +11,14 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization $repair_max_util
 detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $repair_max_util
 detailed_placement
 optimize_mirroring
 check_placement -verbose

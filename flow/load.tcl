@@ -27,7 +27,7 @@ proc corner_libs {corner} {
     }
   }
   foreach macro $macro_libs {
-    lappend libs [string map [list %CORNER% $corner] $macro]
+    lappend libs [string map [list %PROCESS% $process] $macro]
   }
   return $libs
 }
@@ -89,12 +89,23 @@ proc set_parasitic_layers {} {
 # ----------------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------------
+# The flow leaves the scan enable and test mode free, so that repair
+# buffers their nets (a net under case analysis is skipped, and scan_en
+# reached 17 ns of slew) and the shift paths are timed in the same run.
+# Sign-off holds them by each mode's case analysis.
+proc free_test_ports {} {
+  foreach port {scan_en test_mode} {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
 proc load_checkpoint {name {corners {slow fast}} {mode func}} {
   global out
   read_db $out/$name.odb
   read_libraries $corners
   apply_dont_use
   read_constraints $mode
+  free_test_ports
   set_parasitic_layers
 }
 

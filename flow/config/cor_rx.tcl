@@ -11,14 +11,13 @@ set macro_libs [list $kit/lib/fakeram7_128x64.lib $kit/lib/fakeram7_256x32.lib]
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline in um, margins bottom, top, west, east. The core is 396 rows
-# from 2.16 um up, which puts the SRAM pins of both rows on M4 tracks.
-# The east margin keeps the M6 straps clear of the pins. The first
-# placement of the 72,500-cell netlist in 311.04 x 92.34 um needed 86% of
-# the free area, so the outline was grown for 52% once routed, keeping the
-# top at 1.6 to 1.
-set die_width       370.008
-set die_height      109.62
+# Outline in um, margins bottom, top, west, east. The core is 380 rows
+# from 2.16 um up, a multiple of 8 rows plus 4, which puts the SRAM pins of
+# both rows on M4 tracks. The east margin keeps the M6 straps clear of the
+# pins. The outline is sized for 52% once routed, with the top at 1.6 to 1
+# (see the flow document for the relations).
+set die_width       356.562
+set die_height      105.3
 set core_margins    {2.16 0.54 0.54 1.62}
 set site            asap7sc7p5t
 
@@ -42,5 +41,9 @@ set doppler_macros  u_back.u_planes.*
 # ----------------------------------------------------------------------------
 set min_route_layer M2
 set max_route_layer M6
-set place_density   0.60
+# Global routing of the first placement overflowed between the Doppler
+# macros, where their 2,048 data pins meet the plane logic, so cells are
+# spread close to the average density instead of packed at 0.60.
+set place_density   0.52
 set target_util     52.0
+set repair_max_util 80

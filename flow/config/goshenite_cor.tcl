@@ -9,7 +9,7 @@
 # from its own build unless PARTITION_VIEWS names another folder.
 set partition_out [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : [file join [file dirname $kit] cor_rx]}]
 set macro_lefs    [list $partition_out/cor_rx.lef]
-set macro_libs    [list $partition_out/cor_rx_%CORNER%.lib]
+set macro_libs    [list $partition_out/cor_rx_%PROCESS%.lib]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -17,15 +17,15 @@ set macro_libs    [list $partition_out/cor_rx_%CORNER%.lib]
 # Partition outline as built, then the top's strips in um. Partition rows
 # step by a multiple of 0.192 um, so the partitions' M4 and M6 pins stay on
 # the top's tracks. The spine is 222 sites wide.
-set partition_width  370.008
-set partition_height 109.62
+set partition_width  356.562
+set partition_height 105.3
 set south_strip      20.16
-set row_channel      4.044
+set row_channel      4.14
 set spine_width      11.988
 set site             asap7sc7p5t
 
 set die_width        [expr {2 * $partition_width + $spine_width}]
-set die_height       470.88
+set die_height       453.87
 set core_bottom      0.54
 
 # West column R0 from south to north, east column mirrored so that every
@@ -58,3 +58,4 @@ set place_density    0.60
 # The partitions fill about nine tenths of the top's core, so its own bound
 # only catches an outline that has lost its strips.
 set target_util      95.0
+set repair_max_util  99
