@@ -82,7 +82,7 @@ $(STAMPS)/$(1)_gplace: FORCE
 	@bash flow/stamp.sh $$@ flow/global_place.tcl flow/load.tcl flow/config/$(1).tcl
 
 $(STAMPS)/$(1)_place: FORCE
-	@bash flow/stamp.sh $$@ flow/detail_place.tcl flow/load.tcl flow/config/$(1).tcl flow/layout_image.sh
+	@bash flow/stamp.sh $$@ flow/detail_place.tcl flow/load.tcl flow/config/$(1).tcl flow/layout_picture.py
 
 $(BUILD)/$(1)/1_synth.v: $(STAMPS)/$(1)_synth $(KIT)/.done
 	mkdir -p $(BUILD)/$(1)/logs
@@ -103,7 +103,7 @@ $(BUILD)/$(1)/4_gplace.odb: $(BUILD)/$(1)/3_pdn.odb $(STAMPS)/$(1)_gplace
 
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/4_gplace.odb $(STAMPS)/$(1)_place
 	$$(call run_openroad,$(1),flow/detail_place.tcl,5_place)
-	bash flow/layout_image.sh $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/images/5_place.png $(KIT) $$($(1)_IMAGE_LEFS)
+	$(PYTHON) flow/layout_picture.py $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/images/5_place.png $(KIT) $$($(1)_IMAGE_LEFS)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) check-floorplan-$(1) early-$(1) clean-$(1)
 synth-$(1):     $(BUILD)/$(1)/1_synth.v

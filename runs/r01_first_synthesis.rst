@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst : first synthesis count and the choice of LANES
 .. ============================================================================
 
-==========================================
+===========================================
 R01 First synthesis and the choice of LANES
-==========================================
+===========================================
 
 The first synthesis of ``cor_rx`` (``make synth-cor_rx``, RTL of
 2026-12-19, ABC mapped for delay at 1,000 ps, LVT) was run at all three

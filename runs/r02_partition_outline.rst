@@ -2,9 +2,9 @@
 .. r02_partition_outline.rst : global placement in the planned outline
 .. ============================================================================
 
-=======================================
+==========================================
 R02 Global placement in the plan's outline
-=======================================
+==========================================
 
 The first global placement of ``cor_rx`` used the plan's outline of
 311.04 x 92.34 um with the 72,507-cell netlist (LANES = 64). It was

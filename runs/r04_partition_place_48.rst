@@ -2,9 +2,9 @@
 .. r04_partition_place_48.rst : partition placed at 48 lanes
 .. ============================================================================
 
-=================================
+================================
 R04 Partition placed at 48 lanes
-=================================
+================================
 
 With ``LANES = 48`` and the carry-save back end (RTL of 2026-12-20 00:49),
 ``cor_rx`` was placed again in 370.008 x 109.62 um with a placement

@@ -2,9 +2,9 @@
 .. r05_rtl_timing.rst : pipelining for the placed paths of R03
 .. ============================================================================
 
-============================================
+=======================================
 R05 RTL pipelining for the paths of R03
-============================================
+=======================================
 
 The paths of R03 were fixed in the RTL, not by the tools. Each unit was
 synthesized with the flow's settings and timed unplaced at SS (LVT and SLVT,

@@ -64,10 +64,3 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis"
-
-# ----------------------------------------------------------------------------
-# Mutants
-# ----------------------------------------------------------------------------
-[[mutants.keep]]
-module = "cor_icg"
-reason = "the clock gate cell must stay behind its wrapper: flattened into the zero-delay netlist, the simulator raises the gated clock after the edge's register updates, and the back end's gated pipelines then take data a cycle early"

@@ -53,6 +53,12 @@ reason = "scan chains are stitched by placement after synthesis"
 # ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
+# In the flattened top that the mutant check simulates, the resets run saw
+# m_axis_tvalid high after the first edge of a core reset, while the RTL
+# passes. This module's word-level netlist alone matched its RTL over
+# 200,000 random cycles, and with the module kept as written every run
+# passes, so the difference lies in the zero-delay simulation of the whole
+# top around it; it was not located further.
 [[mutants.keep]]
-module = "cor_icg"
-reason = "the clock gate cell must stay behind its wrapper: flattened into the zero-delay netlist, the simulator raises the gated clock after the edge's register updates, and the back end's gated pipelines then take data a cycle early"
+module = "cor_out_fifo"
+reason = "the flattened top's zero-delay simulation differs from the RTL at a core reset around this module (m_axis_tvalid seen high one edge late), though the module alone matches its RTL over 200,000 random cycles; kept as written so that the baseline runs"

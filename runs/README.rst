@@ -1,0 +1,33 @@
+.. ============================================================================
+.. README.rst : run table of Goshenite-COR
+.. ============================================================================
+
+====
+Runs
+====
+
+Every run that decided something has a record here. The runs are listed in
+the following table. Slack is setup at SS with the 5% derates and ideal
+clocks; hold, DRC and routed figures are given once the stage has run.
+
+===== ================ ============= ========== ========== ======= ========== ====== ============================
+Run   Date             Design, stage WNS (ps)   TNS (ps)   Hold    Overflow   DRC    Area
+===== ================ ============= ========== ========== ======= ========== ====== ============================
+R01   2026-12-19 23:25 cor_rx synth  n/a        n/a        n/a     n/a        n/a    72,679 cells, 9,120.9 um2
+R02   2026-12-19 23:55 cor_rx gplace stopped    stopped    n/a     not run    n/a    311 x 92 um, 86% of free area
+R03   2026-12-20 00:30 cor_rx place  -512.3     -143,733.7 not run 2,993      n/a    74,829 cells, 47.7%
+R04   2026-12-20 01:08 cor_rx place  +47.1      0.0        not run not run    n/a    62,921 cells, 43.4%
+R05   2026-12-20 01:10 RTL timing    +383 unpl. n/a        n/a     n/a        n/a    56,127 cells at synthesis
+R06   2026-12-20 01:31 cor_rx place  +13.3      0.0        not run 0          n/a    56,417 cells, 46.0%
+R07   2026-12-20 01:51 top place     +17.2      0.0        not run not run    n/a    16,880 cells, 92.2% of die
+===== ================ ============= ========== ========== ======= ========== ====== ============================
+
+The records are:
+
+- ``r01_first_synthesis.rst``: first synthesis count and the choice of ``LANES = 48``
+- ``r02_partition_outline.rst``: global placement in the plan's outline, which did not converge
+- ``r03_partition_place_64.rst``: first placed partition, half a period short, and its causes
+- ``r04_partition_place_48.rst``: 48 lanes, setup met, outline corrected for 52%
+- ``r05_rtl_timing.rst``: RTL pipelining unit by unit, and the mutant baseline fix
+- ``r06_partition_place.rst``: the pipelined partition placed, global route without overflow
+- ``r07_top_place.rst``: the top placed with the partition's views

@@ -19,9 +19,9 @@ output. Every partition holds 25 SRAM macros of the new release (24
 
 ![Placed partition cor_rx](runs/images/cor_rx_place.png)
 
-The placed partition (run R06): 24 SRAMs in two rows along the north and
+The placed partition (run R06): 24 SRAMs (dark blue) in two rows along the north and
 south edges, the code SRAM and the ports at the east end facing the spine,
-the lanes and the plane logic in the band between the rows.
+the lanes (orange) and the Doppler, plane and canceller logic in the band between the rows. Flip-flops are coloured by unit, other cells are grey.
 
 **Status: not signed off.** The RTL, benches, model, constraints and the
 flow through detailed placement of both levels are in place. Clock trees,
@@ -46,7 +46,8 @@ lists the runs).
 | SLVT share | at most 32% of cells | 0.0% placed | R06 |
 | Partition utilization | 52% routed | 46.0% placed | R06 |
 | Macro area per partition | rebanked | 9,018.8 um2 (old banking 8,778.0 um2) | doc/memory_map.rst |
-| Mutants caught (partition) | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | mut_after |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | mut_rx_nokeep |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 (output FIFO simulated as written) | mut_top_keep |
 | Hold at FF, IR drop, DRC, LVS | pass | not run yet | |
 
 ## Repository
