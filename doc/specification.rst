@@ -14,7 +14,8 @@ transmitters and eight receivers. Each receiver delivers one complex sample
 (8-bit I and Q) every eighth cycle of the 1.0 GHz core clock, without stall.
 For each code period of 1,024 chips the block correlates the samples against
 the binary codes of the four transmitters, which gives ``2 LANES`` range bins
-per transmitter (128 at the planned ``LANES = 64``). A Doppler accumulator
+per transmitter (96 at ``LANES = 48``, the value set from the first
+synthesis). A Doppler accumulator
 rotates each period's bins by four Doppler hypotheses and sums up to 64
 periods coherently into a frame. Between frames a sidelobe canceller removes
 the auto- and cross-correlation sidelobes of the strongest targets, and the
@@ -119,8 +120,8 @@ which holds with no margin at ``LANES = 64``. Pass 7 of a period is unloaded
 during pass 0 of the next period, which is why each bin carries its period
 flags.
 
-The cycle budget of a frame is derived in the following table, at
-``LANES = 64``.
+The cycle budget of a frame is derived in the following table at
+``LANES = 64``, the largest legal value, which bounds the other two.
 
 ===================================== =================================== ===============
 Interval                              Derivation                          Periods
@@ -296,9 +297,13 @@ Readout of 8 packets (periods)        0.76      0.88      1.01
 ===================================== ========= ========= =========
 
 The first synthesis is counted, and ``LANES`` is set to the value whose
-partition count comes nearest 25,000 cells. The lanes with their shadow
-registers are about two thirds of the partition (planned). The placed count
-is checked against the same estimate.
+partition count comes nearest 25,000 cells. The first synthesis gave 72,679
+cells at 64 lanes, 69,284 at 56 and 65,583 at 48, so ``LANES`` is 48 (run
+R01). Every count is far above the estimate, because the Doppler
+multiplier, the power squares, the canceller and the inverters on the QN
+outputs of the scan-ready flops cost more than planned, while 16 lanes are
+about 3,500 cells. The placed count of each run is recorded against the same
+estimate.
 
 5. Top
 ======
