@@ -73,7 +73,8 @@
       "+test=frames +case=top_code_swap +early_commit=1 +tready=stress",
       "+test=errors +case=top_basic",
       "+test=resets +case=top_code_swap",
-      "+test=overrun +case=top_basic"
+      "+test=overrun +case=top_basic",
+      "+test=frames +case=top_long"
     ]
   },
   "spec": "doc/specification.rst",

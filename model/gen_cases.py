@@ -489,8 +489,48 @@ def top_code_swap():
                 check=check)
 
 
+def top_long():
+    rng = np.random.default_rng([SEED, 14])
+    chips = random_chips(rng)
+    periods, noise, quiet = 8, 2.0, 2
+    dsteps = hypotheses(0x1CA0)
+    strong = Echo(1, 41, 60.0, dsteps[2], rng.random(), 0.17)
+    weak = Echo(3, BINS - 13, 20.0, dsteps[3], rng.random(), -0.11)
+
+    def echoes(receiver):
+        return [] if receiver == quiet else [strong, weak]
+
+    samples = scene(rng, model.code_signs(chips), echoes, periods, noise)
+    registers = base_registers(periods, 1, dsteps, PSHIFT=13, SL_SCALE=1)
+    writes = first_writes({1: chips}, table_for(chips, registers["SL_SCALE"]), registers)
+
+    # Every hypothesis reaches every quadrant off the octant boundary.
+    for dstep in dsteps:
+        indices = [(p * dstep) % 65536 // 256 for p in range(periods)]
+        assert {i // 64 for i in indices if i % 64 != 32} == {0, 1, 2, 3}, hex(dstep)
+
+    # The quiet receiver's planes stay inside the rounding interval of
+    # PSHIFT, so every power and SUM are zero although the planes are not.
+    planes = model.doppler_planes(samples[quiet], model.code_signs(chips), dsteps)
+    half = 1 << (registers["PSHIFT"] - 1)
+    assert planes.min() >= -half and planes.max() < half
+    assert np.abs(planes).max() > half // 8
+
+    def check(targets):
+        for receiver, found in enumerate(targets[0]):
+            if receiver == quiet:
+                assert not found, found
+            else:
+                places = [(t.plane, t.transmitter, t.range_bin) for t in found]
+                assert places[:1] == [(2, 1, strong.range_bin)], (receiver, places)
+                assert (3, 3, weak.range_bin) in places, (receiver, places)
+
+    return Case("top_long", "eight periods, every quadrant, receiver 2 silent in power", RECEIVERS, periods,
+                PERIOD * (periods + 4), [Frame(samples, writes)], rx_delay=0o25613047, check=check)
+
+
 CASES = [rx_single, rx_strong_weak, rx_straddle, rx_last_bin, rx_fullscale, rx_code_swap, rx_workload,
-         rx_noise, rx_ties, top_basic, top_workload, top_code_swap]
+         rx_noise, rx_ties, top_basic, top_workload, top_code_swap, top_long]
 
 
 # ============================================================================
