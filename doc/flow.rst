@@ -33,9 +33,13 @@ Target                Script                       Checkpoint
 ===================== ============================ ======================
 
 ``D`` is ``cor_rx`` or ``goshenite_cor``, and ``top`` stands for
-``goshenite_cor``. Each stage reads the checkpoint of the one before.
-``make ci`` builds the partition
-through global placement and runs ``flow/check_floorplan.tcl`` on it.
+``goshenite_cor``. Each stage reads the checkpoint of the one before, and
+depends on a content stamp of its own scripts, settings and sources
+(``flow/stamp.sh``), so a checkout with new file dates reruns no stage whose
+inputs are unchanged. ``make ci`` runs the model's checks, the function and
+mutant checks of both levels, and the partition through global placement
+with ``flow/check_floorplan.tcl`` and sign-off's early checks on both
+levels.
 ``make check-floorplan-D`` runs the same check on the latest placed
 database, or on ``ODB=...``. ``make early-D`` runs sign-off's early checks
 once the level's sign-off configuration exists.
@@ -190,8 +194,9 @@ since its partitions alone take nine tenths of its core. The detailed
 placement stage repairs slew, capacitance and fanout, then setup at the
 slow corner with the derates (hold waits for the clock tree), and legalizes.
 It writes ``5_place.odb``, its DEF and a picture
-(``build/<design>/images/5_place.png``, drawn by KLayout, since the
-OpenROAD GUI has no display here).
+(``build/<design>/images/5_place.png``, drawn by ``flow/layout_picture.py``
+from the DEF and the LEF sizes, with macros, cells and each unit's
+flip-flops in colour, since the OpenROAD GUI has no display here).
 
 8. Top floorplan
 ================

@@ -47,7 +47,7 @@ lists the runs).
 | Partition utilization | 52% routed | 46.0% placed | R06 |
 | Macro area per partition | rebanked | 9,018.8 um2 (old banking 8,778.0 um2) | doc/memory_map.rst |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | mut_rx_nokeep |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 (output FIFO simulated as written) | mut_top_keep |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (output FIFO simulated as written) | mut_top_long |
 | Hold at FF, IR drop, DRC, LVS | pass | not run yet | |
 
 ## Repository
