@@ -38,6 +38,23 @@ Global route overflow  2,993       not run     0
 SLVT share             3.3%        0.0%        0.0%
 ====================== =========== =========== ===========
 
+The flow's figure of +13.3 ps is timed with the case analysis on
+``scan_en`` and ``test_mode`` lifted, so that repair buffers those nets, and
+its worst paths start at those ports. Read with the functional SDC, in which
+``scan_en`` is 0, the same database has +184.0 ps:
+
+.. code-block:: text
+
+   worst slack max 184.0
+   u_back.u_planes.g_write[0].held[60]_reg/D  954.08  770.12  183.97 (MET)
+
+Scan flops are not in the flow yet. A scratch run outside the flow replaced
+all 9,351 ``DFFHQN`` flops of this database by ``SDFH`` (``SE`` on
+``scan_en``, ``SI`` on the flop's own ``D`` net, chains not stitched),
+legalized and timed it with the functional SDC: +160.3 ps, so the scan
+flops' input mux costs about 24 ps here, and the design area became
+17,405 um2 (48% of the core).
+
 The slack is with ideal clocks. Hold, the clock tree, routing and the
 routed utilization are not measured yet; the routed utilization is
 estimated at about 50% from a growth of about 21% for scan, the clock tree

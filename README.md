@@ -36,7 +36,7 @@ lists the runs).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.000 ns | setup +13.3 ps placed (ideal clock, 5% derate) | R06 |
+| Core clock, SS 0.63 V 100 C | 1.000 ns | setup +184.0 ps placed in `func` (+13.3 ps with `scan_en` paths timed too; +160.3 ps with scan flops swapped in a scratch run), ideal clock, 5% derate | R06 |
 | Fabric clock | 2.500 ns | placed with the top, +4.3 ps worst over both clocks | R07 |
 | Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top) | bench workload |
 | Partition cells, planned | about 25,000 | 56,278 at synthesis, 56,417 placed | R06 |
