@@ -22,12 +22,12 @@ R06   2026-12-20 01:31 cor_rx place  +13.3      0.0        not run 0          n/
 R07   2026-12-20 01:51 top place     +17.2      0.0        not run not run    n/a    16,880 cells, 92.2% of die
 ===== ================ ============= ========== ========== ======= ========== ====== ============================
 
-The records are:
+Each run has a record of its own, titled by its run number:
 
-- ``r01_first_synthesis.rst``: first synthesis count and the choice of ``LANES = 48``
-- ``r02_partition_outline.rst``: global placement in the plan's outline, which did not converge
-- ``r03_partition_place_64.rst``: first placed partition, half a period short, and its causes
-- ``r04_partition_place_48.rst``: 48 lanes, setup met, outline corrected for 52%
-- ``r05_rtl_timing.rst``: RTL pipelining unit by unit, and the mutant baseline fix
-- ``r06_partition_place.rst``: the pipelined partition placed, global route without overflow
-- ``r07_top_place.rst``: the top placed with the partition's views
+- R01 First synthesis and the choice of LANES
+- R02 Global placement in the plan's outline
+- R03 First placed partition (64 lanes)
+- R04 Partition placed at 48 lanes
+- R05 RTL pipelining for the paths of R03
+- R06 Partition placed on the pipelined RTL
+- R07 Top placed with partition views

@@ -31,8 +31,8 @@ every sign-off check beyond function, constraints and placement is open.
 ## Targets and results
 
 The targets of the specification are compared with the measured results in
-the following table. Each figure names the run that gave it (runs/README.rst
-lists the runs).
+the following table. Each figure names the run that gave it (the run table
+under runs/ lists the runs).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ lists the runs).
 | `fakeram_256x64` instances | none | none (synthesis asserts it) | R06, R07 |
 | SLVT share | at most 32% of cells | 0.0% placed | R06 |
 | Partition utilization | 52% routed | 46.0% placed | R06 |
-| Macro area per partition | rebanked | 9,018.8 um2 (old banking 8,778.0 um2) | doc/memory_map.rst |
+| Macro area per partition | rebanked | 9,018.8 um2 (old banking 8,778.0 um2) | memory map, from LEF sizes |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | mut_rx_nokeep |
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (output FIFO simulated as written) | mut_top_long |
 | Hold at FF, IR drop, DRC, LVS | pass | not run yet | |
