@@ -26,7 +26,20 @@ the lanes (orange) and the Doppler, plane and canceller logic in the band betwee
 **Status: not signed off.** The RTL, benches, model, constraints and the
 flow through detailed placement of both levels are in place. Clock trees,
 routing, GDS and the full sign-off run are the next stage; until then
-every sign-off check beyond function, constraints and placement is open.
+every sign-off check beyond function, mutants, constraints and placement is
+open, and no `signoff/pending` list exists yet because no full run has been
+made. The project's own checks that the sign-off command does not make are
+not written yet: the scan shift simulation through every chain (the chains
+are not stitched), the four-state simulation after reset, flat timing of the
+top with all eight partitions, and the routed utilization, channel width and
+SLVT share checks on a routed database. Scan flops are not in the flow yet.
+
+The cell counts are far above the plan's estimates (partition 56,278 against
+about 25,000, top 16,834 against about 12,000): the Doppler multiplier, the
+power squares, the canceller and the inverters on the scan-ready flops'
+QN outputs cost more than planned. The partition outline was grown from the
+plan's 311 x 91 um to 356.562 x 105.3 um, and the block to 725.112 x 453.87
+um, keeping 1.6 to 1.
 
 ## Targets and results
 
@@ -37,7 +50,7 @@ under runs/ lists the runs).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.000 ns | setup +184.0 ps placed in `func` (+13.3 ps with `scan_en` paths timed too; +160.3 ps with scan flops swapped in a scratch run), ideal clock, 5% derate | R06 |
-| Fabric clock | 2.500 ns | placed with the top, +4.3 ps worst over both clocks | R07 |
+| Fabric clock | 2.500 ns | placed with the top, +17.2 ps worst over both clocks (partition views from the placed partition, an estimate) | R07 |
 | Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top) | bench workload |
 | Partition cells, planned | about 25,000 | 56,278 at synthesis, 56,417 placed | R06 |
 | Top's own cells, planned | about 12,000 | 16,834 at synthesis | R07 |
