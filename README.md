@@ -81,8 +81,8 @@ under runs/ lists the runs).
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
-Yosys with `read_slang`, OpenROAD, Verilator, KLayout's Python module
-(`$PYTHON_EXE`), GNU make and Python 3 with NumPy, and the ASAP7 platform of
+Yosys with `read_slang`, OpenROAD, Verilator, GNU make and Python 3 with
+NumPy (`/usr/bin/python3`, which `.ci/run` provides), and the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME`. `make kit` copies the kit's views
 that the flow reads to `build/kit/`, without any `fakeram_256x64` view.
 
