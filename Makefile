@@ -131,6 +131,36 @@ endef
 $(foreach design,$(DESIGNS),$(eval $(call design_stages,$(design))))
 
 # ----------------------------------------------------------------------------
+# Partition clock tree and routing
+# ----------------------------------------------------------------------------
+define route_stages
+$(STAMPS)/$(1)_cts: FORCE
+	@bash flow/stamp.sh $$@ flow/cts.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl constraints/$(1).func.sdc
+
+$(STAMPS)/$(1)_groute: FORCE
+	@bash flow/stamp.sh $$@ flow/route_global.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
+
+$(STAMPS)/$(1)_droute: FORCE
+	@bash flow/stamp.sh $$@ flow/route_detail.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
+
+$(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/5_place.odb $(STAMPS)/$(1)_cts
+	$$(call run_openroad,$(1),flow/cts.tcl,6_cts)
+
+$(BUILD)/$(1)/7_groute.odb: $(BUILD)/$(1)/6_cts.odb $(STAMPS)/$(1)_groute
+	$$(call run_openroad,$(1),flow/route_global.tcl,7_groute)
+
+$(BUILD)/$(1)/8_droute.odb: $(BUILD)/$(1)/7_groute.odb $(STAMPS)/$(1)_droute
+	$$(call run_openroad,$(1),flow/route_detail.tcl,8_droute)
+
+.PHONY: cts-$(1) groute-$(1) droute-$(1)
+cts-$(1):    $(BUILD)/$(1)/6_cts.odb
+groute-$(1): $(BUILD)/$(1)/7_groute.odb
+droute-$(1): $(BUILD)/$(1)/8_droute.odb
+endef
+
+$(eval $(call route_stages,cor_rx))
+
+# ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
 # One session for each corner, so that no view takes another's delays.

@@ -47,3 +47,25 @@ set max_route_layer M6
 set place_density   0.52
 set target_util     52.0
 set repair_max_util 80
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Each SRAM clock pin gets its own buffer, driven from a register tree net
+# within sram_tap_reach um, so that the SRAM is clocked sram_clock_lead ps
+# ahead of the flops that drive it. tap_buffer_delay is the buffer's delay
+# at the slow corner, and the choice of net is corrected for tap_rounds.
+set cts_root_buffer  BUFx12_ASAP7_75t_L
+set cts_buffers      {BUFx12_ASAP7_75t_L}
+set sram_clock_pin   clk
+set sram_clock_lead  40.0
+set sram_tap_buffer  BUFx4_ASAP7_75t_L
+set sram_tap_reach   150.0
+set tap_buffer_delay 20.0
+set tap_rounds       4
+set hold_margin      15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment 0.3

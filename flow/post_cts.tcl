@@ -1,0 +1,81 @@
+# ============================================================================
+# post_cts.tcl : sessions and figures after the clock tree
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Session
+# ----------------------------------------------------------------------------
+# The flow leaves scan_en and test_mode free, but their paths only switch
+# in shift, at 10,000 ps, and once the tree stands the clock gates they
+# reach are clocked about 200 ps ahead of the mean, which the 600 ps port
+# budget cannot meet at 1,000 ps. Setup from them gets the ten cycles of
+# the shift period, and hold stays on the launch edge.
+proc relax_test_ports {} {
+  set ports [get_ports {scan_en test_mode}]
+  set_multicycle_path -setup 10 -from $ports
+  set_multicycle_path -hold 9 -from $ports
+}
+
+# Port delays count from the built tree's mean arrival.
+proc load_clocked_checkpoint {name} {
+  set ::clock_tree_built 1
+  load_checkpoint $name {slow fast}
+  set_propagated_clock [all_clocks]
+  relax_test_ports
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+# Worst slack of one corner in ps, from the slack summary of its paths
+proc corner_slack {corner path_delay} {
+  tee -quiet -variable text "report_checks -path_delay $path_delay -scenes $corner -format slack_only"
+  set worst ""
+  foreach {match value} [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)\s*$} $text] {
+    if {$worst eq "" || $value < $worst} { set worst $value }
+  }
+  return [expr {$worst eq "" ? 0.0 : $worst}]
+}
+
+# Mean, least and greatest register clock latency in ps, by corner
+proc register_latency {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set figures {}
+  dict for {corner mean} $means {
+    set times {}
+    dict for {pin corners} $pins {
+      if {[dict exists $corners $corner]} { lappend times [dict get $corners $corner] }
+    }
+    dict set figures $corner [list [expr {$mean * 1e12}] \
+      [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}]]
+  }
+  return $figures
+}
+
+# Hold at both corners and the tree's latency, to the stage report and one
+# line of the run log after the line of report_stage
+proc report_clock_stage {stage {extra ""}} {
+  global out design root
+  set hold_slow [corner_slack slow min]
+  set hold_fast [corner_slack fast min]
+  set setup_fast [corner_slack fast max]
+  lassign [dict get [register_latency core_clk] slow] latency early late
+  set spread [expr {$late - $early}]
+
+  set handle [open $out/reports/$stage.txt a]
+  puts $handle [format "%-18s %.1f" hold_ss_ps $hold_slow]
+  puts $handle [format "%-18s %.1f" hold_ff_ps $hold_fast]
+  puts $handle [format "%-18s %.1f" setup_ff_ps $setup_fast]
+  puts $handle [format "%-18s %.1f" latency_ss_ps $latency]
+  puts $handle [format "%-18s %.1f" spread_ss_ps $spread]
+  foreach {key value} $extra {
+    puts $handle [format "%-18s %s" $key $value]
+  }
+  close $handle
+
+  set notes [open [expr {[info exists ::env(NOTES)] ? $::env(NOTES) : "$root/build/flow_notes.txt"}] a]
+  puts $notes [format "%s %-14s %-10s hold ss %6.1f ff %6.1f ps  latency %5.1f ps  spread %5.1f ps  %s" \
+    [clock format [clock seconds] -format "%Y-%m-%d %H:%M"] $design $stage $hold_slow $hold_fast \
+    $latency $spread $extra]
+  close $notes
+}
