@@ -20,6 +20,7 @@ R04   2026-12-20 01:08 cor_rx place  +47.1      0.0        not run not run    n/
 R05   2026-12-20 01:10 RTL timing    +383 unpl. n/a        n/a     n/a        n/a    56,127 cells at synthesis
 R06   2026-12-20 01:31 cor_rx place  +13.3      0.0        not run 0          n/a    56,417 cells, 46.0%
 R07   2026-12-20 01:51 top place     +17.2      0.0        not run not run    n/a    16,880 cells, 92.2% of die
+R08   2026-12-20 03:00 cor_rx groute -7.1       -7.1       +7.2 FF 0          n/a    63,477 cells, 47.9%
 ===== ================ ============= ========== ========== ======= ========== ====== ============================
 
 Each run has a record of its own, titled by its run number:
@@ -31,3 +32,4 @@ Each run has a record of its own, titled by its run number:
 - R05 RTL pipelining for the paths of R03
 - R06 Partition placed on the pipelined RTL
 - R07 Top placed with partition views
+- R08 Partition clock tree and global route

@@ -24,8 +24,10 @@ south edges, the code SRAM and the ports at the east end facing the spine,
 the lanes (orange) and the Doppler, plane and canceller logic in the band between the rows. Flip-flops are coloured by unit, other cells are grey.
 
 **Status: not signed off.** The RTL, benches, model, constraints and the
-flow through detailed placement of both levels are in place. Clock trees,
-routing, GDS and the full sign-off run are the next stage; until then
+flow through detailed placement of both levels are in place, and the
+partition has its clock tree and global route (run R08: hold +7.2 ps at FF,
+no overflow). Detailed routing, the top's tree and routing, GDS and the full
+sign-off run are the next stage; until then
 every sign-off check beyond function, mutants, constraints and placement is
 open, and no `signoff/pending` list exists yet because no full run has been
 made. The project's own checks that the sign-off command does not make are
@@ -61,7 +63,8 @@ under runs/ lists the runs).
 | Macro area per partition | rebanked | 9,018.8 um2 (old banking 8,778.0 um2) | memory map, from LEF sizes |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | mut_rx_nokeep |
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (output FIFO simulated as written) | mut_top_long |
-| Hold at FF, IR drop, DRC, LVS | pass | not run yet | |
+| Hold at FF | not negative | +7.2 ps after global route, partition (estimated parasitics) | R08 |
+| IR drop, DRC, LVS | pass | not run yet | |
 
 ## Repository
 
