@@ -30,6 +30,9 @@ Target                Script                       Checkpoint
 ``gplace-D``          ``flow/global_place.tcl``    ``4_gplace.odb``
 ``place-D``           ``flow/detail_place.tcl``    ``5_place.odb``
 ``abstract-cor_rx``   ``flow/abstract.tcl``        ``cor_rx.lef``, ``cor_rx_SS.lib``
+``cts-cor_rx``        ``flow/cts.tcl``             ``6_cts.odb``
+``groute-cor_rx``     ``flow/route_global.tcl``    ``7_groute.odb``
+``droute-cor_rx``     ``flow/route_detail.tcl``    ``8_droute.odb``
 ===================== ============================ ======================
 
 ``D`` is ``cor_rx`` or ``goshenite_cor``, and ``top`` stands for
@@ -254,3 +257,30 @@ orientations with a partner across the pin channel, the code macro's pins
 facing the logic, partition orientations at the top, every pin on the
 design's edge and pin layers, and no signal wire above the top routing
 layer. It exits with 1 on any violation.
+
+10. Clock tree and routing of the partition
+===========================================
+
+``flow/cts.tcl`` takes the SRAM clock pins off the net, builds the register
+tree with ``BUFx12`` buffers on wires estimated on M5, and then feeds each
+SRAM from a ``BUFx4`` of its own on the nearest ungated tree net that
+clocks it about 40 ps ahead of the flops that drive it, correcting the
+choice from measured arrivals in four rounds. The tree builder runs without
+dummy loads (it stopped on CTS-0118) and without non-default rules (repair
+stops on ODB-0445 with them). The SDC is then read again with
+``::clock_tree_built`` set, and setup and hold are repaired at the slow and
+fast corners with a 15 ps hold margin. ``flow/post_cts.tcl`` holds the
+session set-up of the later stages and their figures.
+
+Inside the flow only, setup from ``scan_en`` and ``test_mode`` gets a
+ten-cycle multicycle once the tree exists. These ports switch only in scan
+shift, whose period is 10,000 ps, and sign-off holds them constant in the
+functional mode by case analysis, so the multicycle only keeps the flow's
+repair from chasing paths that no mode times at 1,000 ps. The sign-off SDC
+carries no such exception.
+
+``flow/route_global.tcl`` routes M2 to M6 with a 0.3 adjustment, repairs on
+global-route parasitics with incremental routing, and stops on overflow.
+``flow/route_detail.tcl`` runs the detailed router on 8 threads, stops
+unless the log gives a violation count and a wire length, and writes the
+checkpoint and the DEF.

@@ -10,8 +10,8 @@ load_clocked_checkpoint 7_groute
 # Detailed route
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
-tee -variable route_log {detailed_route -output_drc $out/reports/droute_drc.rpt \
-  -save_guide_updates -verbose 1}
+tee -variable route_log "detailed_route -output_drc $out/reports/droute_drc.rpt \
+  -save_guide_updates -verbose 1"
 
 set violations [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
 set lengths    [regexp -all -inline {Total wire length = ([0-9]+) um} $route_log]

@@ -24,7 +24,7 @@ proc route_figures {text} {
   return [list usage_pct $usage overflow $overflow wire_um $length]
 }
 
-tee -variable route_log {global_route -congestion_report_file $out/reports/groute_congestion.rpt -verbose}
+tee -variable route_log "global_route -congestion_report_file $out/reports/groute_congestion.rpt -verbose"
 set route [route_figures $route_log]
 estimate_parasitics -global_routing
 
@@ -47,7 +47,7 @@ if {$setup_before < 0 || $hold_before < 0 || [corner_slack slow min] < 0} {
     -max_buffer_percent 20
   detailed_placement
   check_placement -verbose
-  tee -variable route_log {global_route -end_incremental -congestion_report_file $out/reports/groute_congestion_repair.rpt -verbose}
+  tee -variable route_log "global_route -end_incremental -congestion_report_file $out/reports/groute_congestion_repair.rpt -verbose"
   # The incremental route may print no congestion table; it stops on
   # overflow all the same.
   if {[catch {route_figures $route_log} figures]} {

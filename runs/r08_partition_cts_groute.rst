@@ -33,10 +33,26 @@ from measured arrivals in four rounds, gave leads from -139 to +100 ps with
 a mean of about +20 ps, and was kept. The spread of the SRAM leads is wider
 than the plan's 40 ps and is the first thing to improve.
 
-The tree added 6,656 cells (buffers, hold buffers and repair), 11.8% over
-the placed count, and the global route has no overflow, so the partition is
-ready for detailed routing. Detailed routing was started and its result is
-not part of this record.
+The tree added 6,656 cells, 5,486 of them hold buffers, which is 11.8% over
+the placed count, and the global route has no overflow. The one path left
+at -7.1 ps is the enable of the target list's clock gate
+(``u_back.u_targets.u_list_icg``), whose gated clock arrives about 280 ps
+before the launching flop's clock; the next path has +92 ps.
+
+Detailed routing (``make droute-cor_rx``, 8 threads, 45 minutes, 12.4 GB)
+converged to no violation:
+
+.. code-block:: text
+
+   violations by pass  14,000 -> 2,451 -> 1,653 -> 48 -> 6 -> 0
+   [INFO DRT-0199]   Number of violations = 0.
+   wire 523,530 um, 609,226 vias
+   [ERROR ODB-0269] Unable to open $out/reports/droute_drc.rpt to write markers
+
+The stage then stopped before writing its checkpoint, because the command
+was passed to ``tee`` in braces and the report path was never substituted.
+The quoting is fixed in both routing scripts, but the 45-minute rerun did not
+fit this session, so no routed database, DEF or routed timing exists yet.
 
 ============================ ========= ========= =========
 Figure                       Placed    Tree      Global route

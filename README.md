@@ -26,7 +26,9 @@ the lanes (orange) and the Doppler, plane and canceller logic in the band betwee
 **Status: not signed off.** The RTL, benches, model, constraints and the
 flow through detailed placement of both levels are in place, and the
 partition has its clock tree and global route (run R08: hold +7.2 ps at FF,
-no overflow). Detailed routing, the top's tree and routing, GDS and the full
+no overflow). Its detailed route reached no violation but stopped before
+saving on a script fault, since fixed. The saved detailed route, the top's
+tree and routing, GDS and the full
 sign-off run are the next stage; until then
 every sign-off check beyond function, mutants, constraints and placement is
 open, and no `signoff/pending` list exists yet because no full run has been
