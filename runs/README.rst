@@ -21,7 +21,7 @@ R05   2026-12-20 01:10 RTL timing    +383 unpl. n/a        n/a     n/a        n/
 R06   2026-12-20 01:31 cor_rx place  +13.3      0.0        not run 0          n/a    56,417 cells, 46.0%
 R07   2026-12-20 01:51 top place     +17.2      0.0        not run not run    n/a    16,880 cells, 92.2% of die
 R08   2026-12-20 03:00 cor_rx groute -7.1       -7.1       +7.2 FF 0          n/a    63,477 cells, 47.9%
-R08   2026-12-20 03:49 cor_rx droute no ckpt    no ckpt    no ckpt 0          0      523,530 um wire, stopped unsaved
+R08   2026-12-20 04:38 cor_rx droute +58.2      0.0        -5.0 FF 0          0      17,423 um2, 48% routed
 ===== ================ ============= ========== ========== ======= ========== ====== ============================
 
 Each run has a record of its own, titled by its run number:

@@ -51,8 +51,25 @@ converged to no violation:
 
 The stage then stopped before writing its checkpoint, because the command
 was passed to ``tee`` in braces and the report path was never substituted.
-The quoting is fixed in both routing scripts, but the 45-minute rerun did not
-fit this session, so no routed database, DEF or routed timing exists yet.
+With the quoting fixed in both routing scripts, the stage was run again from
+the same global route (``flow/route_detail.tcl``, 8 threads, 04:00 to 04:38)
+and took the same passes to no violation. It saved the routed database, the
+DEF and the extracted SPEF, and timed them at both corners:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 523530 um.
+   wns max 0.00   tns max 0.00   worst setup path  58.2 slack (MET)
+   worst slack min -5.00
+   Design area 17423 um^2 48% utilization.
+
+Setup is met by 58.2 ps at SS on extracted parasitics with the 5% derates.
+Hold misses by 5.0 ps at FF after extraction, which is the first item for
+an ECO on the routed database. The SPEF names the SRAM tap buffers' nets in
+a form that OpenSTA does not match (STA-1652), so those few nets are timed
+from estimates in this report. The 48% is cells and macros over the core;
+the 52% target on the routed database is not met.
 
 ============================ ========= ========= =========
 Figure                       Placed    Tree      Global route

@@ -26,9 +26,9 @@ the lanes (orange) and the Doppler, plane and canceller logic in the band betwee
 **Status: not signed off.** The RTL, benches, model, constraints and the
 flow through detailed placement of both levels are in place, and the
 partition has its clock tree and global route (run R08: hold +7.2 ps at FF,
-no overflow). Its detailed route reached no violation but stopped before
-saving on a script fault, since fixed. The saved detailed route, the top's
-tree and routing, GDS and the full
+no overflow) and its detailed route (no violation, setup +58.2 ps at SS and
+hold -5.0 ps at FF on extracted parasitics). The hold ECO, the top's tree
+and routing, GDS and the full
 sign-off run are the next stage; until then
 every sign-off check beyond function, mutants, constraints and placement is
 open, and no `signoff/pending` list exists yet because no full run has been
@@ -65,7 +65,8 @@ under runs/ lists the runs).
 | Macro area per partition | rebanked | 9,018.8 um2 (old banking 8,778.0 um2) | memory map, from LEF sizes |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | mut_rx_nokeep |
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (output FIFO simulated as written) | mut_top_long |
-| Hold at FF | not negative | +7.2 ps after global route, partition (estimated parasitics) | R08 |
+| Hold at FF | not negative | -5.0 ps routed, partition (extracted, flow's own timing) | R08 |
+| Partition utilization, routed | 52% | 48% | R08 |
 | IR drop, DRC, LVS | pass | not run yet | |
 
 ## Repository
