@@ -222,6 +222,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Pipeline flops of the partitions' chains, with SI on their own D
+set pipe_flops [dict create]
+if {[info exists scan_pipe_pattern]} {
+  foreach inst $flops {
+    if {[string match $scan_pipe_pattern [$inst getName]]} {
+      dict set pipe_flops $inst none
+    }
+  }
+}
+
 # Scan enable and the link into each SI
 set next [dict create]
 foreach inst $flops {
@@ -229,6 +239,12 @@ foreach inst $flops {
   lassign [scan_source [[$inst findITerm SE] getNet]] kind object inversions
   if {$kind ne "bterm" || [$object getName] ne "scan_en" || $inversions % 2} {
     violation "$name/SE is not on scan_en"
+  }
+  if {[dict exists $pipe_flops $inst]} {
+    if {[[$inst findITerm SI] getNet] ne [[$inst findITerm D] getNet]} {
+      violation "$name/SI is not on the pipeline flop's own D"
+    }
+    continue
   }
   lassign [scan_source [[$inst findITerm SI] getNet]] kind object
   if {$kind eq "bterm" && [scan_port_chain [$object getName]] ne ""} {
@@ -247,7 +263,35 @@ foreach bterm [$block getBTerms] {
   set chain [scan_port_chain [$bterm getName]]
   if {$chain eq "" || [$bterm getIoType] ne "OUTPUT"} continue
   lassign [scan_source [$bterm getNet]] kind object
-  if {$kind eq "iterm" && [scan_is_flop [$object getInst]]} {
+  if {$kind eq "iterm" && [dict exists $pipe_flops [$object getInst]]} {
+    # A partition's chain between a pipeline flop at each end
+    set pipe_out [$object getInst]
+    lassign [scan_source [[$pipe_out findITerm D] getNet]] out_kind out_object
+    set pipe_in ""
+    set pin_chain ""
+    if {$out_kind eq "iterm" && [[[$out_object getInst] getMaster] isBlock]} {
+      set partition [$out_object getInst]
+      set pin_chain [scan_port_chain [[$out_object getMTerm] getName]]
+      lassign [scan_source [[$partition findITerm "scan_in\[$pin_chain\]"] getNet]] in_kind in_object
+      if {$in_kind eq "iterm" && [dict exists $pipe_flops [$in_object getInst]]} {
+        set pipe_in [$in_object getInst]
+      }
+    }
+    set port_in ""
+    if {$pipe_in ne ""} {
+      lassign [scan_source [[$pipe_in findITerm D] getNet]] port_kind port_object
+      if {$port_kind eq "bterm"} {
+        set port_in [$port_object getName]
+      }
+    }
+    if {$pin_chain eq "" || $pin_chain != $chain % 4 || $port_in ne "scan_in\[$chain\]"} {
+      violation "scan_out\[$chain\] does not pass through a pipeline flop, one partition chain and a pipeline flop from scan_in\[$chain\]"
+    }
+    dict set pipe_flops $pipe_out $chain
+    if {$pipe_in ne ""} {
+      dict set pipe_flops $pipe_in $chain
+    }
+  } elseif {$kind eq "iterm" && [scan_is_flop [$object getInst]]} {
     lappend own_chains $chain
     dict set last_flop $chain [$object getInst]
   } elseif {$kind eq "iterm" && [[[$object getInst] getMaster] isBlock]} {
@@ -293,6 +337,11 @@ foreach chain [lsort -integer $own_chains] {
 
 set off_chain 0
 foreach inst $flops {
+  if {[dict exists $pipe_flops $inst] && [dict get $pipe_flops $inst] eq "none"} {
+    violation "pipeline flop [$inst getName] is on no partition chain"
+    continue
+  }
+  if {[dict exists $pipe_flops $inst]} continue
   if {![dict exists $on_chain $inst] && [incr off_chain] <= 10} {
     violation "[$inst getName] is on no chain"
   }

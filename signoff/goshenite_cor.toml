@@ -5,6 +5,10 @@
 include = "signoff/goshenite_cor.limits.toml"
 design  = "designs/goshenite_cor.json"
 
+# The top's DRC deck cuts the die into 672 windows and its LVS and timing
+# read eight partitions flat: every tool gets three times its time-out.
+patience = 3
+
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------

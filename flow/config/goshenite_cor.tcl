@@ -98,6 +98,80 @@ set eco_skip_hold       5
 set hold_buffer_percent 50
 
 # ----------------------------------------------------------------------------
+# Scan pipeline
+# ----------------------------------------------------------------------------
+# Each partition chain passes a pipeline flop at the top on its way in and
+# out (scan_pipe_in and scan_pipe_out in the RTL). The scan swap makes them
+# scan flops like every other, and the stitch, which chains every scan flop
+# of a clock domain, puts them into chain 32 as well. After the stitch each
+# one is taken out again: its chain successor (a flop's SI, or the buffer of
+# the chain's scan_out) moves to the net ahead of it, and its own SI joins
+# its D, so that it passes the partition's scan data in every mode.
+# Idempotent, so it runs ahead of every parasitics estimate.
+set scan_pipe_pattern {scan_pipe_*}
+
+proc scan_pipe_unstitch {} {
+  set block [ord::get_db_block]
+  set taken 0
+  foreach inst [$block getInsts] {
+    if {![string match $::scan_pipe_pattern [$inst getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set si     [$inst findITerm SI]
+    set si_net [$si getNet]
+    set d_net  [[$inst findITerm D] getNet]
+    set qn_net [[$inst findITerm QN] getNet]
+    if {$si_net eq $d_net} continue
+    if {$si_net ne $qn_net} {
+      foreach iterm [$qn_net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst || ![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set chain_end 0
+        if {[regexp {^BUF} [[$load getMaster] getName]]} {
+          foreach out_iterm [$load getITerms] {
+            if {![$out_iterm isOutputSignal] || [$out_iterm getNet] eq "NULL"} continue
+            foreach bterm [[$out_iterm getNet] getBTerms] {
+              if {[regexp {^scan_out\[(32|33)\]$} [$bterm getName]]} {
+                set chain_end 1
+              }
+            }
+          }
+        }
+        if {($pin eq "SI" && [string match SDFH* [[$load getMaster] getName]]) || $chain_end} {
+          $iterm disconnect
+          $iterm connect $si_net
+        }
+        if {$chain_end} {
+          # The stitch keeps a synchronizer's first stage off a chain's end
+          foreach driver [$si_net getITerms] {
+            if {[$driver isOutputSignal] && [string match *meta_reg [[$driver getInst] getName]]} {
+              error "scan: taking [$inst getName] out leaves a chain ending on [[$driver getInst] getName]"
+            }
+          }
+        }
+      }
+    }
+    $si disconnect
+    $si connect $d_net
+    incr taken
+  }
+  if {$taken} {
+    puts "scan: $taken pipeline flops ($::scan_pipe_pattern) taken out of the top's chains, SI on their own D"
+    set report [open $::out/reports/scan_chains.txt a]
+    puts $report "$taken pipeline flops ($::scan_pipe_pattern) taken out of the chains above after the stitch"
+    close $report
+  }
+}
+
+if {[info commands estimate_parasitics_default] eq ""} {
+  rename estimate_parasitics estimate_parasitics_default
+  proc estimate_parasitics {args} {
+    scan_pipe_unstitch
+    uplevel 1 [list estimate_parasitics_default {*}$args]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 # With scan, five vertical overflows stayed in the spine beside the lowest
@@ -105,6 +179,25 @@ set hold_buffer_percent 50
 # the hold buffers of the repair left nine on M2 and M3 at 92% of the free
 # area.
 set route_adjustment 0.2
+
+# ----------------------------------------------------------------------------
+# Design repair
+# ----------------------------------------------------------------------------
+# Sign-off's extraction read up to 407 ps of slew at SS on 60 spine flops'
+# D pins (sample and configuration lines) that the flow's estimates kept
+# under the 320 ps limit with a margin of 10%. Every repair at this level
+# keeps a margin of repair_slew_margin instead.
+set repair_slew_margin 25
+if {[info commands repair_design_default] eq ""} {
+  rename repair_design repair_design_default
+  proc repair_design {args} {
+    set index [lsearch -exact $args -slew_margin]
+    if {$index >= 0} {
+      lset args [expr {$index + 1}] $::repair_slew_margin
+    }
+    uplevel 1 [list repair_design_default {*}$args]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Legalization

@@ -1,5 +1,5 @@
 // ============================================================================
-// cor_out_fifo.sv : readout FIFO and AXI4-Stream output register
+// cor_out_fifo.sv : readout FIFO and AXI4-Stream output slots
 // ============================================================================
 
 module cor_out_fifo (
@@ -27,21 +27,27 @@ module cor_out_fifo (
   logic [3:0]   read_pointer;
   logic [4:0]   stored;
   logic         stored_any;
-  logic         output_free;
   logic         load;
 
   // ---------------------------------------------------------------------------
   // Control
   // ---------------------------------------------------------------------------
-  // Every word is written into the storage. A word that arrives at an
-  // empty FIFO is also loaded straight into the output register and its
-  // entry freed in the same edge, so m_axis_tready reaches only the output
-  // register, the read pointer and the count. The count, which the credits
-  // are held against, leaves out the output register.
-  assign stored_any  = stored != 5'd0;
-  assign output_free = !m_axis_tvalid || m_axis_tready;
-  assign load        = output_free && (stored_any || push);
-  assign occupancy   = stored;
+  // Every word is written into the storage. A word that arrives while the
+  // storage is empty and an output slot is free is also loaded straight
+  // into that slot and its entry freed in the same edge. A slot is loaded
+  // only when it is empty, which registered state decides, so
+  // m_axis_tready reaches the two slot valid bits and the read select and
+  // none of the 129 data enables. The count, which the credits are held
+  // against, leaves out the two slots.
+  logic [1:0] slot_valid;
+  logic       read_slot;
+  logic       write_slot;
+  logic       transfer;
+
+  assign stored_any = stored != 5'd0;
+  assign load       = !slot_valid[write_slot] && (stored_any || push);
+  assign transfer   = m_axis_tvalid && m_axis_tready;
+  assign occupancy  = stored;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,35 +86,54 @@ module cor_out_fifo (
   end
 
   // ---------------------------------------------------------------------------
-  // Output register
+  // Output slots
   // ---------------------------------------------------------------------------
-  // TVALID is also cleared straight from the pin, so it falls at the first
-  // edge of a core reset rather than after the synchronizer.
+  // Two slots in a ring: write_slot is loaded next, read_slot drives the
+  // stream. A slot's valid bit is also cleared straight from the pin, so
+  // TVALID falls at the first edge of a core reset rather than after the
+  // synchronizer.
   always_ff @(posedge clk) begin
     if (!rst_n || !pin_rst_n) begin
-      m_axis_tvalid <= 1'b0;
-    end else if (output_free) begin
-      m_axis_tvalid <= stored_any || push;
+      slot_valid <= 2'b00;
+      read_slot  <= 1'b0;
+      write_slot <= 1'b0;
+    end else begin
+      if (load) begin
+        slot_valid[write_slot] <= 1'b1;
+        write_slot             <= !write_slot;
+      end
+      if (transfer) begin
+        slot_valid[read_slot] <= 1'b0;
+        read_slot             <= !read_slot;
+      end
     end
   end
 
   logic [128:0] next_word;
+  logic [127:0] slot_data [2];
+  logic [1:0]   slot_last;
 
   assign next_word = stored_any ? entry_word[read_pointer] : {push_last, push_data};
 
-  // TLAST is reset so that no control output is unknown after reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      m_axis_tlast <= 1'b0;
-    end else if (load) begin
-      m_axis_tlast <= next_word[128];
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    // TLAST is reset so that no control output is unknown after reset
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_last[k] <= 1'b0;
+      end else if (load && write_slot == 1'(k)) begin
+        slot_last[k] <= next_word[128];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load && write_slot == 1'(k)) begin
+        slot_data[k] <= next_word[127:0];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      m_axis_tdata <= next_word[127:0];
-    end
-  end
+  assign m_axis_tvalid = slot_valid[read_slot];
+  assign m_axis_tlast  = slot_last[read_slot];
+  assign m_axis_tdata  = slot_data[read_slot];
 
 endmodule

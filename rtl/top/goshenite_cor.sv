@@ -228,11 +228,24 @@ module goshenite_cor (
     .core_config     (core_config)
   );
 
+  // TABLE_LOCK is an OR of the sequencer's and the spine's flops; it is
+  // registered in the core domain so that its synchronizer samples a
+  // single flop that cannot glitch.
+  logic table_lock_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      table_lock_q <= 1'b0;
+    end else begin
+      table_lock_q <= table_lock;
+    end
+  end
+
   cor_status_sync u_status_sync (
     .clk               (hclk),
     .rst_n             (fab_rst_n),
     .core_config_valid (config_valid),
-    .core_table_lock   (table_lock),
+    .core_table_lock   (table_lock_q),
     .core_overrun_gray (overrun_gray),
     .config_valid      (fab_config_valid),
     .table_lock        (fab_table_lock),
@@ -439,6 +452,22 @@ module goshenite_cor (
   // ===========================================================================
   // Chain 4 N + c of the block is chain c of receiver N. Chains 32 and 33
   // belong to the top's own flops and are stitched after synthesis.
+  //
+  // Each partition chain passes a pipeline flop at its scan input and one at
+  // its scan output, so that the wire between the south pins and the upper
+  // partitions has a cycle of its own. The flow gives these flops their own
+  // D as scan input and keeps them out of the top's chains, so they pass
+  // scan data the same way in every mode.
+  logic [31:0] scan_pipe_in;
+  logic [31:0] scan_pipe_out;
+  logic [31:0] rx_scan_out;
+
+  always_ff @(posedge clk) begin
+    scan_pipe_in  <= scan_in[31:0];
+    scan_pipe_out <= rx_scan_out;
+  end
+
+  assign scan_out[31:0]  = scan_pipe_out;
   assign scan_out[33:32] = 2'b00;
 
   cor_rx u_rx0 (
@@ -459,8 +488,8 @@ module goshenite_cor (
     .sts_lock   (sts_lock[0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[3:0]),
-    .scan_out   (scan_out[3:0])
+    .scan_in    (scan_pipe_in[3:0]),
+    .scan_out   (rx_scan_out[3:0])
   );
 
   cor_rx u_rx1 (
@@ -481,8 +510,8 @@ module goshenite_cor (
     .sts_lock   (sts_lock[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[7:4]),
-    .scan_out   (scan_out[7:4])
+    .scan_in    (scan_pipe_in[7:4]),
+    .scan_out   (rx_scan_out[7:4])
   );
 
   cor_rx u_rx2 (
@@ -503,8 +532,8 @@ module goshenite_cor (
     .sts_lock   (sts_lock[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[11:8]),
-    .scan_out   (scan_out[11:8])
+    .scan_in    (scan_pipe_in[11:8]),
+    .scan_out   (rx_scan_out[11:8])
   );
 
   cor_rx u_rx3 (
@@ -525,8 +554,8 @@ module goshenite_cor (
     .sts_lock   (sts_lock[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[15:12]),
-    .scan_out   (scan_out[15:12])
+    .scan_in    (scan_pipe_in[15:12]),
+    .scan_out   (rx_scan_out[15:12])
   );
 
   cor_rx u_rx4 (
@@ -547,8 +576,8 @@ module goshenite_cor (
     .sts_lock   (sts_lock[4]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[19:16]),
-    .scan_out   (scan_out[19:16])
+    .scan_in    (scan_pipe_in[19:16]),
+    .scan_out   (rx_scan_out[19:16])
   );
 
   cor_rx u_rx5 (
@@ -569,8 +598,8 @@ module goshenite_cor (
     .sts_lock   (sts_lock[5]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[23:20]),
-    .scan_out   (scan_out[23:20])
+    .scan_in    (scan_pipe_in[23:20]),
+    .scan_out   (rx_scan_out[23:20])
   );
 
   cor_rx u_rx6 (
@@ -591,8 +620,8 @@ module goshenite_cor (
     .sts_lock   (sts_lock[6]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[27:24]),
-    .scan_out   (scan_out[27:24])
+    .scan_in    (scan_pipe_in[27:24]),
+    .scan_out   (rx_scan_out[27:24])
   );
 
   cor_rx u_rx7 (
@@ -613,8 +642,8 @@ module goshenite_cor (
     .sts_lock   (sts_lock[7]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[31:28]),
-    .scan_out   (scan_out[31:28])
+    .scan_in    (scan_pipe_in[31:28]),
+    .scan_out   (rx_scan_out[31:28])
   );
 
 endmodule
