@@ -280,9 +280,9 @@ reason = "the AHB-Lite bus interface (address phase capture, hreadyout, hresp) i
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_out_fifo.m_axis_tvalid_reg"]
+to     = ["u_out_fifo.slot_valid[*]_reg", "u_out_fifo.read_slot_reg", "u_out_fifo.write_slot_reg"]
 modes  = ["func"]
-reason = "m_axis_tvalid is low from the first edge of a core reset (Goshenite-COR interface specification, section 1.2), so the pin clears its flop directly; an assertion inside the setup window clears it one edge later, and the synchronized reset holds it low from then on"
+reason = "m_axis_tvalid is low from the first edge of a core reset (Goshenite-COR interface specification, section 1.2), so the pin clears the output slots' valid bits and their ring pointers directly; an assertion inside the setup window clears them one edge later, and the synchronized reset holds them low from then on"
 
 # ----------------------------------------------------------------------------
 # Crossings: reset link between the domains
@@ -323,9 +323,11 @@ reason = "FIFO words of the 8-entry asynchronous table write FIFO (Goshenite-COR
 # ----------------------------------------------------------------------------
 # Crossings: status and overrun count (core to fabric)
 # ----------------------------------------------------------------------------
-# TABLE_LOCK is not listed: u_sequencer ORs start_unseen with the spine's
-# chain_lock[0] and feeds the gate straight into u_sync_table_lock, so two
-# core flops meet in logic ahead of the first stage.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["table_lock_q_reg"]
+reason = "TABLE_LOCK: status bits from the core domain are synchronized into fab_clk and lag the core by up to four hclk cycles (Goshenite-COR interface specification, section 3.2); the OR of the sequencer's and the spine's lock flops is registered in core_clk and crosses through the two-flop cor_sync u_status_sync.u_sync_table_lock"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_loader.config_valid_reg"]
