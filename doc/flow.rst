@@ -305,18 +305,32 @@ partitions. A synchronizer's first stage (``*meta_reg``) never ends a
 chain, since the crossing check would take its scan output for an
 unsynchronized path.
 
+Each partition chain passes a pipeline flop at the top on its way in
+(``scan_pipe_in``) and one on its way out (``scan_pipe_out``), since the
+wire between the south pins and the upper partition rows left too little
+of the cycle to the port budgets (R16). The scan swap makes them scan
+flops like every other, and the stitch puts them into chain 32. Right
+after the stitch, a step of the top's settings takes each one out again:
+its successor in chain 32 moves to the net ahead of it, and its own ``SI``
+joins its ``D``, so it passes the partition's scan data in every mode.
+The step runs ahead of every parasitics estimate and does nothing once
+done.
+
 The chains of the present build are given in the following table.
 
 ======= ================= ======== ===================================
 Chain   Level             Clock    Flops
 ======= ================= ======== ===================================
-0 to 3  ``cor_rx``        ``clk``  2,338, 2,338, 2,338 and 2,337
-32      ``goshenite_cor`` ``clk``  4,899
+0 to 3  ``cor_rx``        ``clk``  2,339 each
+0 to 31 ``goshenite_cor`` ``clk``  2,341 (a partition chain and two
+                                   pipeline flops)
+32      ``goshenite_cor`` ``clk``  5,039
 33      ``goshenite_cor`` ``hclk`` 690
 ======= ================= ======== ===================================
 
 At the top, chain ``4N + c`` for ``N`` from 0 to 7 is chain ``c`` of
-``u_rxN``, so the longest chain has 4,899 flops. In the placed partition
+``u_rxN`` between its two pipeline flops, and the longest chain has 5,039
+flops. In the placed partition
 a link is 2.9 um long on average and 59 um at most. At the top the
 average is 3.5 um, and the few links that join the spine to the channels
 between partition rows are 100 to 313 um long.
@@ -338,8 +352,9 @@ a flop is on no chain or on two, when a flop feeds two ``SI`` pins, when a
 chain ends elsewhere than on the flop that drives its ``scan_out``, or on a
 synchronizer's first stage. The partition's chain lengths must agree within
 four flops. At the top, every flop of a chain must have its chain's clock,
-and each partition chain must pass from ``scan_in[c]`` to ``scan_out[c]``
-through the partition's chain ``c`` modulo 4.
+and each partition chain must pass from ``scan_in[c]`` through a pipeline
+flop, the partition's chain ``c`` modulo 4 and a second pipeline flop to
+``scan_out[c]``, each pipeline flop with its ``SI`` on its own ``D``.
 
 ``make scan-check-D`` writes the placed database (or ``ODB=...``) as a
 Verilog netlist, traces every chain in it with ``tb/scan/scan_chains.py``
