@@ -279,6 +279,15 @@ endef
 
 $(foreach design,$(DESIGNS),$(eval $(call scan_targets,$(design))))
 
+.PHONY: scan-pipe-si-goshenite_cor
+scan-pipe-si-goshenite_cor:
+	DESIGN=goshenite_cor CHECK_ODB=$(or $(ODB),$(BUILD)/goshenite_cor/5_place.odb) BAD_ODB=$(BUILD)/goshenite_cor/scan/pipe_si.odb \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scan_pipe_si.tcl
+	! $(MAKE) --no-print-directory check-floorplan-goshenite_cor ODB=$(BUILD)/goshenite_cor/scan/pipe_si.odb > $(BUILD)/goshenite_cor/scan/pipe_si.log 2>&1
+	grep "VIOLATION\|scan chains" $(BUILD)/goshenite_cor/scan/pipe_si.log | head -8
+	grep -q "is not on the pipeline flop's own D" $(BUILD)/goshenite_cor/scan/pipe_si.log
+	@echo "scan-pipe-si-goshenite_cor: the rechained pipeline flop failed the floorplan check as it must"
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------

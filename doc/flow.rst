@@ -370,11 +370,13 @@ flush takes about three minutes, most of it in Verilator's translation.
 At the top the partition is built once as a hierarchical block, and the
 flush of all 34 chains takes about four minutes.
 
-Two targets show the checks failing. ``make scan-moved-si-D`` moves one
+Three targets show the checks failing. ``make scan-moved-si-D`` moves one
 ``SI`` of the placed database to the flop before its driver and expects the
 floorplan check to fail. ``make scan-flush-broken-D`` cuts chain 1 in the
 middle of the netlist (``SI`` tied to 0) and expects the flush to fail on
-that chain.
+that chain. ``make scan-pipe-si-goshenite_cor`` puts the first pipeline
+flop's ``SI`` back on its own ``QN`` and expects the floorplan check to
+fail on it.
 
 10. Checks that stop a run
 ==========================
