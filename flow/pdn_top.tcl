@@ -18,8 +18,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # The strips and the spine get the partition's own M1, M2, M5 and M6 grid.
 # M7 straps run north over every partition and meet its M6 straps, and an
-# M8 and M9 mesh carries the supply from the bumps, with M9 strap pairs
-# about 24 um apart so that each rail's bumps can stand 48 um apart.
+# M8 and M9 mesh carries the supply from the bumps. Each rail's bumps stand
+# 48 um apart on every fourth M9 strap pair.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -31,8 +31,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 2.01
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 24.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 24.0 -offset 6.0
+# The M8 and M9 pairs stand 8 and 12 um apart. At 24 um each, with every
+# partition's 122.5 mW drawn evenly from its M6 pins, the die's edges past
+# the outer bump columns read 17 to 18 mV of drop against a limit of 14
+# (make ir-map-goshenite_cor); at 8 and 12 um they read 9 to 10. M8 cannot
+# be wider than 2 um (PDN-0107), and a wider M9 would move the bumps' straps.
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 8.0  -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 12.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
