@@ -39,11 +39,20 @@ $(foreach stage,6_cts 7_groute 8_droute,$(BUILD)/goshenite_cor/$(stage).odb): pr
 # ----------------------------------------------------------------------------
 # Static drop from the bump sites of the sign-off configuration, on the
 # routed database or on IR_CHECKPOINT=...
-.PHONY: ir-goshenite_cor picture-goshenite_cor
+.PHONY: ir-goshenite_cor ir-map-goshenite_cor picture-goshenite_cor
 ir-goshenite_cor: $(BUILD)/goshenite_cor/$(or $(IR_CHECKPOINT),8_droute).odb
 	mkdir -p $(BUILD)/goshenite_cor/logs
 	DESIGN=goshenite_cor KIT=$(KIT) OUT=$(BUILD)/goshenite_cor THREADS=$(THREADS) IR_CHECKPOINT=$(or $(IR_CHECKPOINT),8_droute) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/ir_top.tcl 2>&1 | tee $(BUILD)/goshenite_cor/logs/ir.log
+
+# The same analysis as a voltage map by layer, with each partition's load
+# once at its terminal node, as the analysis attaches it, and once spread
+# evenly over its M6 pins. Needs ngspice.
+ir-map-goshenite_cor: $(BUILD)/goshenite_cor/$(or $(IR_CHECKPOINT),8_droute).odb
+	mkdir -p $(BUILD)/goshenite_cor/logs
+	DESIGN=goshenite_cor KIT=$(KIT) OUT=$(BUILD)/goshenite_cor THREADS=$(THREADS) IR_CHECKPOINT=$(or $(IR_CHECKPOINT),8_droute) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/ir_map.tcl 2>&1 | tee $(BUILD)/goshenite_cor/logs/ir_map.log
+	$(PYTHON) flow/ir_map.py $(BUILD)/goshenite_cor/reports | tee -a $(BUILD)/goshenite_cor/logs/ir_map.log
 
 picture-goshenite_cor: $(BUILD)/goshenite_cor/8_droute.odb
 	$(PYTHON) flow/layout_picture.py $(BUILD)/goshenite_cor/8_droute.def $(BUILD)/goshenite_cor/images/8_droute.png $(KIT) $(goshenite_cor_IMAGE_LEFS)
