@@ -51,11 +51,16 @@ for line in open(os.path.join(reports, "ir_blocks.txt")):
     name, *numbers = line.split()
     if name == "supply":
         supply = float(numbers[0])
+    elif name == "limit":
+        limit_pct = float(numbers[0])
     else:
         blocks[name] = tuple(float(number) for number in numbers)
 
 strip_top = min(block[1] for block in blocks.values())
 out = open(os.path.join(reports, "ir_map.txt"), "w")
+
+
+spread_worst = {}
 
 
 def say(text=""):
@@ -147,6 +152,9 @@ for net in ("VDD", "VSS"):
         for node, (kind, layer, x, y, name) in places.items():
             if kind == "node" and name is not None and drop[node] > worst[name, layer][0]:
                 worst[name, layer] = (drop[node], x, y)
+        if mode == "spread":
+            node_drops = [drop[node] for node, place in places.items() if place[0] == "node"]
+            spread_worst[net] = max(node_drops) if node_drops else None
         say(f"{net}, block load at {mode}: worst drop by layer in mV")
         say(f"  {'block':8s} {'anchor':>7s} " + " ".join(f"{layer:>6s}" for layer in layers[-4:]) + "   worst pin node")
         for name in sorted(anchors):
@@ -182,4 +190,21 @@ for net in ("VDD", "VSS"):
                 say(f"    {group:24s} {watts / load * 1e3:6.1f}")
         say()
 
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+# With each block drawing evenly from its pins, every grid node of both nets
+# stays within the top's limit.
+failed = False
+for net in ("VDD", "VSS"):
+    worst = spread_worst.get(net)
+    if worst is None:
+        say(f"ir_map: no grid node of {net} was solved")
+        failed = True
+        continue
+    percent = 100.0 * worst / 1e3 / supply
+    verdict = "within" if percent <= limit_pct else "over"
+    say(f"ir_map: {net} worst drop {worst:.1f} mV ({percent:.2f}%) with the load spread, {verdict} the limit of {limit_pct}%")
+    failed = failed or percent > limit_pct
 out.close()
+sys.exit(1 if failed else 0)

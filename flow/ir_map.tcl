@@ -12,6 +12,7 @@ if {[catch {source [file join [pwd] flow ir_top.tcl]} verdict]} {
 # ----------------------------------------------------------------------------
 set blocks [open $out/reports/ir_blocks.txt w]
 puts $blocks "supply $supply_volts"
+puts $blocks "limit $ir_drop_limit"
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]

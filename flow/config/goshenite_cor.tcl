@@ -72,9 +72,9 @@ set repair_max_util  99
 # ----------------------------------------------------------------------------
 # Power grid analysis
 # ----------------------------------------------------------------------------
-# Each partition draws the plan's 37.5 mW of SRAMs and its 32.5 mW of logic
-# scaled by the placed cell count (56,278 against 25,000).
-set partition_power_mw 110.0
+# Each partition draws the power of its own sign-off run on the workload
+# (R13).
+set partition_power_mw 122.5
 set ir_drop_limit      2.0
 
 # ----------------------------------------------------------------------------
