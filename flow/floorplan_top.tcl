@@ -138,6 +138,12 @@ set track_offset(M5) 0.012
 set track_pitch(M5)  0.048
 set track_offset(M7) 0.016
 set track_pitch(M7)  0.064
+
+# Pins are 0.432 um long. The south strip's VSS straps on M5 start at
+# 0.517 um, on their via stacks to the lowest rail, and a 0.48 um pin under
+# the edge of one ends 37 nm short of it, inside the layout check's 40 nm
+# end gap (M5.S.2).
+set pin_length   0.432
 set spine_centre [expr {$partition_width + $spine_width / 2.0}]
 set first_x      [expr {$spine_centre - ([llength $ordered] - 1) * $pin_pitch / 2.0}]
 set index 0
@@ -145,7 +151,7 @@ foreach name $ordered {
   set layer [lindex $pin_layers [expr {$index % 2}]]
   set x [expr {$first_x + $index * $pin_pitch}]
   set x [expr {$track_offset($layer) + round(($x - $track_offset($layer)) / $track_pitch($layer)) * $track_pitch($layer)}]
-  place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size {0.064 0.48} -force_to_die_boundary -placed_status
+  place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size [list 0.064 $pin_length] -force_to_die_boundary -placed_status
   incr index
 }
 
