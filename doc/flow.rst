@@ -236,7 +236,10 @@ taps under the blockages are removed.
 All top ports are on the south edge, at a 0.48 um pitch on M5 and M7
 tracks, centred on the foot of the spine, in the frozen order: receivers 0
 to 7 (``i``, ``q``, ``valid``), ``frame_sync``, the AHB-Lite ports, the
-AXI4-Stream ports, then clock, reset, scan and test.
+AXI4-Stream ports, then clock, reset, scan and test. The pins are 0.432 um
+long. At 0.48 um, 15 M5 pins ended 37 nm below the south strip's M5 VSS
+straps, which start at 0.517 um on their via stacks, and the layout deck
+wants 40 nm there (M5.S.2, R16).
 
 Every port that switches meets one ``BUFx4`` (``buffer_ports`` at the
 floorplan), which the global placer puts beside its pin. Without them,
@@ -245,8 +248,12 @@ sign-off's electrical check asks for a buffer at each port. The unread
 AHB-Lite inputs get none.
 
 The top's grid adds M7 straps (0.544 um, 10.8 um pitch) over the partitions,
-which join their M6 straps, and an M8 and M9 mesh (1.6 um, 24 um pitch) for
-the bumps, each rail's M9 straps 48 um apart. The vias from M6 to M7 and from M8 to M9 use cut pitches of
+which join their M6 straps, and an M8 and M9 mesh of 1.6 um strap pairs,
+8 um apart on M8 and 12 um apart on M9, with every fourth M9 pair under a
+rail's bumps. At 24 um on both, the die's edges beyond the outer bump
+columns dropped 17 to 18 mV (2.5%) with the partitions' load spread over
+their pins, and 9 to 10 mV at the new pitches. M8 cannot be wider than
+2 um (PDN-0107). The vias from M6 to M7 and from M8 to M9 use cut pitches of
 0.078 um and 0.114 um, which the default arrays break. Top signals route on
 M2 to M7.
 
@@ -259,10 +266,21 @@ pad. ``flow/ir_top.tcl`` (``make ir-goshenite_cor``) feeds the grid at the
 same points with ``analyze_power_grid`` at the typical corner. The platform
 gives M8 and M9 no resistance, so that script sets them to the extraction
 rules' 8.4e-3 and 8.9e-3 first. The partition views carry no power, so
-each partition draws ``partition_power_mw`` (110 mW: the SRAMs' 37.5 mW and
-the plan's 32.5 mW of logic scaled by the placed cell count), and the
-top's cells draw their power at OpenSTA's default activity. The figure is
-an estimate until the partitions' own power is known.
+each partition draws ``partition_power_mw`` (122.5 mW, its own sign-off
+run's power on the workload, R13), and the top's cells draw their power at
+OpenSTA's default activity.
+
+The analysis ties a partition's whole load to one node, which it links to
+the middle of each of the partition's 19 M6 supply pins. Each 354 um pin
+then carries its share from one point, and the partitions' 175 mA each
+flow through one column of the grid. On R16's grid that gave 90 mV at the
+partition nodes, of which 45 mV fell along the abstract's M6 pins and
+24 mV in the M8 straps over that column, while the same grid with the
+load drawn evenly from every node of the pins dropped 17 to 18 mV at
+worst. ``make ir-map-goshenite_cor`` (``flow/ir_map.tcl`` and
+``flow/ir_map.py``, with ngspice) writes the analysis's resistor network,
+solves it both ways, reports the drop by layer and judges the even load
+against the top's 2%.
 
 
 9. Scan
