@@ -58,11 +58,19 @@ registers at the spine's foot.
 last changes answered the second design review (sidelobe read-modify-write,
 sidelobe writes kept until the cancellation, `CFG_VALID` cleared by either
 reset, no frame sync in the first 63 cycles after a core reset) and reset
-`m_axis_tlast`. A change from here on is an ECO. Run R16 calls for two:
-`TABLE_LOCK` registered in the core domain ahead of its synchronizer, and
-`m_axis_tready` taken into a register slice rather than into all 128
-output enables. Closing the scan ports of `func` needs a pipeline stage
-on each chain at the top, or a shorter clock tree.
+`m_axis_tlast`. A change from there on is an ECO. Three ECOs at the top
+answer run R16, and the partition is unchanged:
+
+- `TABLE_LOCK` is registered in the core domain (`table_lock_q`), so that
+  its synchronizer samples one flop rather than an OR of two.
+- The output register is two slots in a ring (`cor_out_fifo`). A slot is
+  loaded only when it is empty, which registered state decides, so
+  `m_axis_tready` reaches the two valid bits and the read select rather
+  than the 128 data enables, and the stream keeps one word a cycle.
+- Each partition scan chain passes a pipeline flop at the top on its way
+  in and out (`scan_pipe_in`, `scan_pipe_out`), so that the wire between
+  the south pins and the upper partition rows has a cycle of its own. The
+  partition chains at the top are two flops longer (2,341).
 
 The cell counts are far above the plan's estimates (partition 56,308 at
 synthesis and 63,626 routed, against about 25,000; top 16,848 against about
