@@ -59,14 +59,16 @@ clean-kit:
 # Stages
 # ----------------------------------------------------------------------------
 # Placement and routing depend on the thread count, so each design's stages
-# run at a pinned count: the partition at THREADS, the top at 4, which also
-# leaves cores to a sign-off run beside it.
-goshenite_cor_THREADS ?= 4
+# run at a pinned count: the partition at THREADS, the top at 4, which
+# leaves cores to a sign-off run beside it, and the top's detailed route,
+# which scales with threads, at 8.
+goshenite_cor_THREADS          ?= 4
+goshenite_cor_8_droute_THREADS ?= 8
 
 # run_openroad DESIGN SCRIPT LOG
 define run_openroad
 	mkdir -p $(BUILD)/$(1)/logs
-	DESIGN=$(1) KIT=$(KIT) OUT=$(BUILD)/$(1) THREADS=$(or $($(1)_THREADS),$(THREADS)) \
+	DESIGN=$(1) KIT=$(KIT) OUT=$(BUILD)/$(1) THREADS=$(or $($(1)_$(3)_THREADS),$($(1)_THREADS),$(THREADS)) \
 	  $(OPENROAD) -no_init -no_splash -exit $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
 endef
 
