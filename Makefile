@@ -65,6 +65,9 @@ clean-kit:
 goshenite_cor_THREADS          ?= 4
 goshenite_cor_8_droute_THREADS ?= 8
 
+# The top's detailed route first removes buffers that drive nothing
+goshenite_cor_DROUTE := flow/route_detail_top.tcl
+
 # run_openroad DESIGN SCRIPT LOG
 define run_openroad
 	mkdir -p $(BUILD)/$(1)/logs
@@ -141,7 +144,8 @@ $(foreach design,$(DESIGNS),$(eval $(call design_stages,$(design))))
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 # A design's own tree script, if any, is D_CTS and its further inputs
-# D_CTS_INPUTS; the partition uses flow/cts.tcl.
+# D_CTS_INPUTS; the partition uses flow/cts.tcl. D_DROUTE names a detailed
+# route script of its own, which runs flow/route_detail.tcl.
 define route_stages
 $(STAMPS)/$(1)_cts: FORCE
 	@bash flow/stamp.sh $$@ $$(or $$($(1)_CTS),flow/cts.tcl) flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl constraints/$(1).func.sdc
@@ -150,7 +154,7 @@ $(STAMPS)/$(1)_groute: FORCE
 	@bash flow/stamp.sh $$@ flow/route_global.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
 
 $(STAMPS)/$(1)_droute: FORCE
-	@bash flow/stamp.sh $$@ flow/route_detail.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
+	@bash flow/stamp.sh $$@ flow/route_detail.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl $$($(1)_DROUTE)
 
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/5_place.odb $(STAMPS)/$(1)_cts $$($(1)_CTS_INPUTS)
 	$$(call run_openroad,$(1),$$(or $$($(1)_CTS),flow/cts.tcl),6_cts)
@@ -159,7 +163,7 @@ $(BUILD)/$(1)/7_groute.odb: $(BUILD)/$(1)/6_cts.odb $(STAMPS)/$(1)_groute
 	$$(call run_openroad,$(1),flow/route_global.tcl,7_groute)
 
 $(BUILD)/$(1)/8_droute.odb: $(BUILD)/$(1)/7_groute.odb $(STAMPS)/$(1)_droute
-	$$(call run_openroad,$(1),flow/route_detail.tcl,8_droute)
+	$$(call run_openroad,$(1),$$(or $$($(1)_DROUTE),flow/route_detail.tcl),8_droute)
 
 .PHONY: cts-$(1) groute-$(1) droute-$(1)
 cts-$(1):    $(BUILD)/$(1)/6_cts.odb
