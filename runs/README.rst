@@ -45,6 +45,13 @@ R16 2026-12-20 18:44 top groute     -125.3     -728.5     +13.1 FF 0        n/a 
 R16 2026-12-20 19:29 top droute     -144.8     -2,283.2   -0.3 FF  0        1   one short into u_rx3, 44.1 min
 R16 2026-12-20 20:10 top droute     -144.2     -2,326.0   -0.9 FF  0        0   M7 edge strips, 311,207 um
 R16 2026-12-20 21:56 top signoff    -190.4     n/a        -2.3 FF  0        n/a SIGNOFF FAIL, 23 pass, drc stopped
+R17 2026-12-20 22:42 top place      +98.1      0.0        not run  not run  n/a 18,548 cells, three ECOs
+R17 2026-12-20 22:50 top cts        +15.2      0.0        +13.8 FF not run  n/a 23,553 cells, 32 delay buffers
+R17 2026-12-20 23:56 top groute     +2.4       0.0        -2.2 SS  0        n/a 23,641 cells, 58.5 min
+R17 2026-12-21 00:00 top droute     stopped    stopped    n/a      n/a      n/a DRT-0222 on a dangling buffer
+R18 2026-12-20 23:38 top place      +77.2      0.0        not run  not run  n/a 18,450 cells, new pins and grid
+R18 2026-12-20 23:43 top cts        +14.2      0.0        +12.9 FF not run  n/a 23,472 cells, 33 delay buffers
+R18 2026-12-21 00:58 top groute     +8.7       0.0        +8.9 FF  0        n/a 23,921 cells, 75.0 min
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -65,6 +72,8 @@ Each run has a record of its own, titled by its run number:
 - R14 Top pin access, clock tree and routing on early views
 - R15 Top on the routed partition's views, first tree
 - R16 Top tree matched by corner, routed on final views
+- R17 Top with the three ECOs, placed and globally routed
+- R18 Top with the three ECOs, south pins and denser M8 and M9, to GDS
 
 RTL freeze
 ==========
@@ -72,4 +81,7 @@ RTL freeze
 The RTL is frozen from the commit that records R11. Its last changes
 answered the second design review and reset ``m_axis_tlast``; the runs of
 R10 to R12 call for no further RTL change, and every later change is an
-ECO with a patch of its own.
+ECO. R16 called for three at the top (a registered ``TABLE_LOCK``, two
+output slots behind ``m_axis_tready``, a scan pipeline flop at each end of
+every partition chain), which R17 and R18 carry. The partition's RTL is
+unchanged.
