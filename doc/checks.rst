@@ -39,10 +39,18 @@ Target (script)           Limit                                    Source
                           edge
 ``check-flat-timing-C``   setup and hold slack not negative        Goshenite-COR specification, sections 9 and 10
 (``flat_timing.tcl``)
+``ir-map-goshenite_cor``  static drop of the top's grid at most    Goshenite-COR specification, sections 8 and 10
+(``flow/ir_map.py``)      2.0% on each rail, each partition's
+                          load drawn evenly from its M6 pins
 ========================= ======================================== ================================================
 
 ``D`` is ``cor_rx`` or ``goshenite_cor`` and ``C`` is ``slow`` or
-``fast``. The specification asks for an SRAM clock about 40 ps ahead. The
+``fast``. The static drop of the top is the sign-off command's to judge.
+Its analysis takes each partition's whole load from one node tied to the
+middle of each M6 supply pin, which a hardened partition does not draw
+(flow document, section 8), so until that is settled the drop with the
+load spread over the pins stands in for it. It needs ngspice and runs
+with ``make ir-map-goshenite_cor`` on the routed top. The specification asks for an SRAM clock about 40 ps ahead. The
 check reads "about" as half the lead either way, 20 ps, which keeps every
 SRAM ahead of its drivers. Register skew and insertion delay have no limit
 in the specification, so the clock tree check reports them and judges the
@@ -138,4 +146,10 @@ SLVT share              a copy of the routed partition with every cell SLVT
 Withdrawn macro         a copy of the partition netlist with one 256x64 SRAM
 Channels                a copy of the placed top with the spine 1 um wider
 Flat timing             a netlist that does not exist
+Static drop, spread     the routed top of R16, whose M8 and M9 pairs stood
+                        24 um apart (17.3 and 18.0 mV)
 ======================= ====================================================
+
+The spread drop is not part of the target. Its bad input is R16's routed
+database, which the present flow no longer builds, and it was run once by
+hand on that database (R18 record).
