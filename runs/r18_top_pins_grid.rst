@@ -1,0 +1,54 @@
+.. ============================================================================
+.. r18_top_pins_grid.rst : top with ECOs, new pins and grid, to GDS
+.. ============================================================================
+
+=====================================================================
+R18 Top with the three ECOs, south pins and denser M8 and M9, to GDS
+=====================================================================
+
+R17 took the three ECOs through global route. Two layout findings of R16
+were mended before this run. The south pins are 0.432 um long, since 15
+M5 pins ended 37 nm below the south strip's VSS straps (M5.S.2), and the
+M8 and M9 strap pairs stand 8 and 12 um apart, since the die's edges past
+the outer bump columns dropped 2.5% with the partitions' load spread over
+their pins. This run built the top from synthesis with both, at 4 threads
+and the detailed route at 8, and took it to GDS from its routed database.
+
+.. code-block:: text
+
+   goshenite_cor place   wns +77.2 ps  tns 0  util 92.4%  cells 18,450
+   goshenite_cor cts     wns +14.2 ps  hold ss +16.2  ff +12.9 ps
+                         latency 783.9 ps  spread 56.6 ps  33 delay buffers  cells 23,472
+   goshenite_cor groute  wns +8.7 ps  hold ss +22.8  ff +8.9 ps
+                         before repair +4.1 ps, hold ss -35.8  ff -1.4 ps (285 endpoints)
+                         overflow 0  360,662 um  75.0 min
+   goshenite_cor droute  0 violations  305,408 um  35.5 min (8 threads)
+                         one extraction for both corners: wns +14.4 ps, hold ss +20.3  ff -27.4 ps
+   goshenite_cor final   extraction by corner: wns -4.9 ps  tns -9.2 ps  hold ss +24.2  ff -2.0 ps
+                         cells 23,921 without fill  0 antenna nets  6.8 min
+
+Timing
+------
+
+The scan ports and the output enables no longer bind. After the final
+extraction by corner, the worst setup path runs from ``m_axis_tready``
+(550 ps input delay) through two hold buffers, which its hold at FF asks
+for, into an output slot's valid bit (-4.9 ps at SS). That flop's clock
+arrives at 755 ps at SS, 105 ps before the 860 ps from which the port's
+input delay counts. The worst hold path runs from a spine sample line into the
+``smp_i`` pins of ``u_rx4`` (-2.0 ps at FF). Its partition clock pin
+arrives at 322 ps at FF after routing, against 266 ps in the tree's
+estimate, so the hold repair at global route met it by +8.9 ps on the
+estimate alone. The detailed route's own report reads one extraction at
+both corners, and its -27.4 ps at FF is that report's, not the layout's.
+
+Hold repair at global route again took most of the stage (75 minutes),
+this time with no buffer left driving nothing, and the top's detailed
+route found none to remove.
+
+Scan and layout
+---------------
+
+The stitch again took the 64 pipeline flops out of chain 32 (5,039 flops)
+and left chain 33 with 690. The detailed router ended with 0 violations.
+The layout picture is ``images/goshenite_cor_route.png``.
