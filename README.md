@@ -92,24 +92,24 @@ extracted parasitics, sign-off figures are the sign-off command's.
 |---|---|---|---|
 | Core clock, setup at SS | 1.000 ns, slack not negative | +16.0 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R13 |
 | Hold at FF | slack not negative | -3.2 ps at FF on 1 of 20,584 endpoints, in `func` and `shift`; met at SS and TT | R13 |
-| Top, setup and hold | not negative | sign-off: setup -190.4 ps at SS in `func` (scan ports; `m_axis_tready` -30.2 ps), outputs -84.0 ps (scan ports), hold -2.3 ps at FF on 1 of 11,776 endpoints, `shift` met apart from that hold path; flow after routing -144.2 ps, -0.9 ps at FF | R16 |
-| Fabric clock | 2.500 ns | met at every corner in sign-off | R16 |
+| Top, setup and hold | not negative | sign-off: setup -5.4 ps at SS in `func` on 2 of 12,172 endpoints (`m_axis_tready` into the output slots' read select), outputs met, hold -2.0 ps at FF on 1 endpoint (a spine sample line into `u_rx4`), `shift` met apart from that hold path; flow after the final extraction -4.9 ps, -2.0 ps at FF (R16: sign-off -190.4 ps and -2.3 ps) | R18 |
+| Fabric clock | 2.500 ns | met at every corner in sign-off | R18 |
 | Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top) | bench workload |
 | Partition cells, planned | about 25,000 | 56,308 at synthesis, 57,007 placed, 63,626 routed | R10 |
-| Top's own cells, planned | about 12,000 | 16,848 at synthesis, 17,514 placed, 22,575 routed | R16 |
-| Cells in all, as placed | about 212,000 | 473,570 (8 x 57,007 + 17,514) | R13, R16 |
+| Top's own cells, planned | about 12,000 | 17,783 at synthesis, 18,450 placed, 23,921 routed (ceiling 24,000) | R18 |
+| Cells in all, as placed | about 212,000 | 474,506 (8 x 57,007 + 18,450) | R13, R18 |
 | SRAM macros | 25 per partition, 200 in all | 25 per partition, 200 | R10, R12 |
 | `fakeram_256x64` instances | none | none (synthesis asserts it; own check on the routed partition) | R11 |
-| SLVT share | at most 32% of cells | 0.3% (192 of 63,626 cells) in the partition, 0.6% (141 of 22,575) in the routed top | R13, R16 |
+| SLVT share | at most 32% of cells | 0.3% (192 of 63,626 cells) in the partition, 0.05% (11 of 23,921) in the routed top | R13, R18 |
 | Partition utilization, routed | 52% | 50.68% (cells, taps and macros over the core) | R10 |
-| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition; top chains 32 (core_clk) and 33 (fab_clk); flush SCAN PASS on the final partition (4 chains, 4,742 cycles) and on the final top (34 chains, 80,443 flops, 9,874 cycles) | R11, R16 |
+| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk, 5,039) and 33 (fab_clk, 690); flush SCAN PASS on the final partition (4 chains, 4,742 cycles) and on the final top (34 chains, 80,641 flops, 10,142 cycles) | R11, R18 |
 | Power | none given | partition 122.5 mW on the workload, most of it the SRAMs' Liberty power (an estimate); top 986.7 mW with each partition at its own run's figure | R13, R16 |
 | IR drop | partition 1%, top 2% | partition 0.32% (2.27 mV); top 13.6% (95.5 mV) at the nodes where the partitions' current enters, with each partition at the 122.5 mW of its own run | R13, R16 |
 | DRC, LVS | pass | partition 0 DRC violations, LVS pass (traced: the kit has no LVS deck); top LVS pass (traced), top drc stopped after 150 of 672 windows and not judged | R16 |
-| Own checks | pass | four-state reset simulation pass at both levels (R11); utilization, SLVT share, no 256x64, channels of both levels pass; clock tree fails (register skew 149.5 ps, 10 SRAM leads outside 40 +- 20 ps); flat timing fails (setup -342.5 ps at SS on the scan inputs, hold -16.2 ps at FF on `m_axis_tdata` outputs; functional paths across the partition pins +182.7 ps at SS) | R11, R13, R16 |
+| Own checks | pass | four-state reset simulation pass at both levels (partition R11, top on the ECO RTL); utilization, SLVT share, no 256x64, channels of both levels pass; clock tree fails (register skew 149.5 ps, 10 SRAM leads outside 40 +- 20 ps, R13); flat timing fails: at SS setup -44.8 ps (`m_axis_tready`, whose input delay counts from the mean of all registers, the partitions' included) and -19.7 ps across a partition pin (`scan_pipe_in[15]` into the hold buffers at `u_rx3`'s chain head), at FF hold -25.9 ps (TNS -2,247 ps) on the spine's sample lines into the partitions' `smp_i` and `smp_q` registers | R11, R13, R18 |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | make ci |
-| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two control survivors in the canceller without a better test yet) | R16, make ci |
-| Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.1% and 90.8% | make ci |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses, so no run at the top's ports shows them (testbench document, section 4) | make ci |
+| Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.1% and 90.9% | make ci |
 | Macro area per partition | rebanked | 9,018.8 um2 (old banking 8,778.0 um2) | memory map, from LEF sizes |
 
 ## Repository
