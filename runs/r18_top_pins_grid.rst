@@ -50,5 +50,42 @@ Scan and layout
 ---------------
 
 The stitch again took the 64 pipeline flops out of chain 32 (5,039 flops)
-and left chain 33 with 690. The detailed router ended with 0 violations.
-The layout picture is ``images/goshenite_cor_route.png``.
+and left chain 33 with 690, and the flush of the final database passed
+on all 34 chains (80,641 flops, 10,142 cycles). The detailed router ended
+with 0 violations. The layout picture is
+``images/goshenite_cor_route.png``.
+
+Static drop
+-----------
+
+The project's analysis of the routed top (``make ir-map-goshenite_cor``,
+each partition at 122.5 mW) gives the following worst drops. With the
+load at the analysis's own node, tied to the middle of each M6 pin, most
+of the drop falls along the abstract's pins. Drawn evenly from the pins,
+the grid meets the top's 2% on both rails. The same analysis on R16's
+grid, with the M8 and M9 pairs 24 um apart, gave 17.3 and 18.0 mV with
+the load spread and failed, as the check must.
+
+.. code-block:: text
+
+   load at the analysis's node   8.80% (61.6 mV), M6 pins over the blocks 29.4 mV of the mean
+   load spread, VDD              8.8 mV  (1.26%)
+   load spread, VSS              10.2 mV (1.46%)
+
+Own checks
+----------
+
+.. code-block:: text
+
+   scan flush       SCAN PASS 34 chains, 10,142 cycles
+   flat timing SS   setup -44.8 ps (m_axis_tready), -19.7 ps across a partition pin
+                    (scan_pipe_in[15] into u_rx3's chain head), hold +17.9 ps
+   flat timing FF   setup +115.8 ps, hold -25.9 ps, TNS -2,247 ps (sample lines
+                    into the partitions' smp_i and smp_q registers)
+   SLVT share       0.05% (11 of 23,921 cells)
+   channels         vertical 11.988 um, horizontal 4.140 um, PASS
+
+Flat timing reads the sample lines' hold about 24 ps worse than the top's
+own run on the partition views, where the same path misses by 2.0 ps. A
+routed hold repair of these paths therefore needs a margin of about
+30 ps.
