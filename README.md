@@ -156,7 +156,7 @@ both levels, builds `cor_rx` through global placement with its scan chains,
 holds it to the floorplan and scan targets with `flow/check_floorplan.tcl`,
 and runs `signoff run --early` on the placed partition and on the top's
 synthesized netlist. `.ci/run` installs what it uses and calls it. A clean
-clone took 27 minutes with an empty `HOME` (commit 86e097f, with the
+clone took 30 minutes with an empty `HOME` (commit ff055ef, with the
 top's sign-off run beside it).
 
 ## Sign-off and own checks
