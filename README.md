@@ -174,7 +174,11 @@ finished a route (R13); the top's final stage starts from its routed
 database. `make -k signoff` runs the rest after a miss.
 The sign-off command is the
 project's sign-off, and only its SIGNOFF PASS counts: no own check repeats
-one of its checks.
+one of its checks. Two of its checks cannot serve the top and stand open
+in `tool:` rows of `signoff/pending`. For ir, `make ir-map-goshenite_cor`
+(which needs ngspice) stands in, solving the top's grid with each
+partition's load spread over its M6 pins. For drc, the detailed router's
+own check stands in, and its figure is in the run table.
 
 Other targets: `make place-D`, `make droute-D`, `make final-D`, `make gds-D`
 (D is `cor_rx` or `goshenite_cor`), `make abstract-cor_rx`, `make checks`,
