@@ -54,7 +54,7 @@ R18 2026-12-20 23:43 top cts        +14.2      0.0        +12.9 FF not run  n/a 
 R18 2026-12-21 00:58 top groute     +8.7       0.0        +8.9 FF  0        n/a 23,921 cells, 75.0 min
 R18 2026-12-21 01:43 top droute     +14.4      0.0        n/a      0        0   305,408 um, 35.5 min, 8 threads
 R18 2026-12-21 01:50 top final      -4.9       -9.2       -2.0 FF  0        0   extraction by corner, GDS
-R18 2026-12-21 02:35 top signoff    -5.4       n/a        -2.0 FF  0        0   slack and electrical open
+R18 2026-12-21 04:27 top signoff    -5.4       n/a        -2.0 FF  0        0   SIGNOFF OPEN, 25 pass
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:

@@ -89,3 +89,31 @@ Flat timing reads the sample lines' hold about 24 ps worse than the top's
 own run on the partition views, where the same path misses by 2.0 ps. A
 routed hold repair of these paths therefore needs a margin of about
 30 ps.
+
+Sign-off
+--------
+
+The full sign-off run (13 cores, ``--record``, 2 hours 20 minutes) reads
+SIGNOFF OPEN with 25 checks passing. Two earlier starts were stopped
+within minutes, one on an unlisted crossing into the unnamed copy of
+``read_slot_reg`` that synthesis made (now listed), one on a pending row
+under which nothing failed (``output_setup``, removed).
+
+.. code-block:: text
+
+   slack        OPEN  setup -5.4 ps at SS in func, 2 of 12,172 endpoints (m_axis_tready)
+                      hold -2.0 ps at FF in func and shift, 1 endpoint (sample line into u_rx4)
+   electrical   OPEN  22 pins over 320 ps of slew at SS, worst 388 ps
+   ir           OPEN  8.74% on VDD, 9.28% on VSS (tool: row, load at one node per pin)
+   levels       OPEN  cor_rx reads OPEN
+   drc          PASS  0 violations in 672 of 3,358 windows, 615,658 stock markers not judged
+   lvs          PASS  traced, no shorts or opens
+   crossings    PASS  14 of 14, TABLE_LOCK from one flop
+   other        PASS  lock, size, design, structure, bench, equiv, coverage, placement,
+                      corners, macros, rtl, power (987.0 mW), constrained, exceptions,
+                      clocks, sdc, routing, mutants, gatesim, grid, parasitics, goals
+
+The raw marker files of the drc windows hold many markers on pieces of
+wires and cells cut off at the windows' edges (GCUT.AUX.1, M4.W.5,
+V1.M2.EN.2 and others). The check does not judge them, and it found no
+violation. The M5.S.2 pin ends of R16 are gone.

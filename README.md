@@ -33,26 +33,21 @@ ECO stays off, since its route stopped on a pin without access
 (DRT-1231) in R11 and R13. The top (run R18) carries three ECOs after
 the RTL freeze, 0.432 um south pins and a denser M8 and M9 mesh, and is
 built on the routed partition's views. Its full sign-off run (13 cores,
-`--record`) had passed 23 checks when this was committed, LVS,
-gatesim, crossings and routing among them. Slack, electrical and ir stood
-open on their listed rows, and drc, which cuts the die into 672 sampled
-windows and needs about two hours, was still running. In that run the scan ports and the output enables
-no longer bind: setup misses by 5.4 ps at SS on two endpoints behind
-`m_axis_tready`, hold by 2.0 ps at FF on one sample line into `u_rx4`,
-and 22 pins exceed the slew limit at SS (worst 388 ps), all listed. Two
-checks cannot serve this design and stand open in `tool:` rows, each with
-an own check in its place. The static drop (8.7% and 9.3%) comes from
-the analysis taking each partition's whole load from one node tied to the
-middle of each M6 supply pin. With the load spread over the pins, the
-project's own solve of the same grid gives 1.26% and 1.46% against the
-top's 2% (`make ir-map-goshenite_cor`). The drc check cuts the die into
-sampled windows whose clips keep pieces of wires and cells cut off at
-their edges, and those pieces break width, area and end-cap rules that
-the full layout meets at every marker measured (R16's first 197 windows).
-The detailed router's own check reads 0 violations. Flat timing of the
-top with all eight partitions reads the sample lines' hold 24 ps worse
-than the views do (-25.9 ps at FF), which the next hold repair must
-cover.
+`--record`) reads SIGNOFF OPEN with 25 checks passing, drc (0
+violations in 672 sampled windows), LVS, gatesim, crossings and routing
+among them. Slack, electrical and ir are open on their listed rows, and
+levels on the partition's open rows. The scan ports and the output
+enables no longer bind: setup misses by 5.4 ps at SS on two endpoints
+behind `m_axis_tready`, hold by 2.0 ps at FF on one sample line into
+`u_rx4`, and 22 pins exceed the slew limit at SS (worst 388 ps). The
+ir check cannot serve this design and stands open in a `tool:` row. Its
+static drop (8.7% and 9.3%) comes from the analysis taking each
+partition's whole load from one node tied to the middle of each M6
+supply pin. With the load spread over the pins, the project's own solve
+of the same grid gives 1.26% and 1.46% against the top's 2%
+(`make ir-map-goshenite_cor`). Flat timing of the top with all eight
+partitions reads the sample lines' hold 24 ps worse than the views do
+(-25.9 ps at FF), which the next hold repair must cover.
 
 ![Final top goshenite_cor](runs/images/goshenite_cor_route.png)
 
@@ -109,9 +104,9 @@ extracted parasitics, sign-off figures are the sign-off command's.
 | SLVT share | at most 32% of cells | 0.3% (192 of 63,626 cells) in the partition, 0.05% (11 of 23,921) in the routed top | R13, R18 |
 | Partition utilization, routed | 52% | 50.68% (cells, taps and macros over the core) | R10 |
 | Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk, 5,039) and 33 (fab_clk, 690); flush SCAN PASS on the final partition (4 chains, 4,742 cycles) and on the final top (34 chains, 80,641 flops, 10,142 cycles) | R11, R18 |
-| Power | none given | partition 122.5 mW on the workload, most of it the SRAMs' Liberty power (an estimate); top about 987 mW, its own cells 7.3 mW and each partition at its own run's figure | R13, R18 |
+| Power | none given | partition 122.5 mW on the workload, most of it the SRAMs' Liberty power (an estimate); top 987 mW, its own cells 7.3 mW and each partition at its own run's figure | R13, R18 |
 | IR drop | partition 1%, top 2% | partition 0.32% (2.27 mV); top in sign-off 8.7% on VDD and 9.3% on VSS, with each partition's 122.5 mW taken from one node per M6 pin (a `tool:` row); the project's solve of the same grid with the load spread over the pins 1.26% and 1.46% | R13, R18 |
-| DRC, LVS | pass | partition 0 DRC violations, LVS pass (traced: the kit has no LVS deck); top LVS pass (traced), detailed router 0 violations, sign-off drc running at this commit (R16's windows: markers of clipped fragments, a `tool:` row, and 15 M5 pin ends, mended) | R13, R18 |
+| DRC, LVS | pass | partition 0 DRC violations, LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations in 672 of 3,358 windows, sampled), LVS pass (traced), detailed router 0 violations | R13, R18 |
 | Own checks | pass | four-state reset simulation pass at both levels (partition R11, top on the ECO RTL); utilization, SLVT share, no 256x64, channels of both levels pass; clock tree fails (register skew 149.5 ps, 10 SRAM leads outside 40 +- 20 ps, R13); flat timing fails: at SS setup -44.8 ps (`m_axis_tready`, whose input delay counts from the mean of all registers, the partitions' included) and -19.7 ps across a partition pin (`scan_pipe_in[15]` into the hold buffers at `u_rx3`'s chain head), at FF hold -25.9 ps (TNS -2,247 ps) on the spine's sample lines into the partitions' `smp_i` and `smp_q` registers | R11, R13, R18 |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | make ci |
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses, so no run at the top's ports shows them (testbench document, section 4) | make ci |
@@ -174,11 +169,10 @@ finished a route (R13); the top's final stage starts from its routed
 database. `make -k signoff` runs the rest after a miss.
 The sign-off command is the
 project's sign-off, and only its SIGNOFF PASS counts: no own check repeats
-one of its checks. Two of its checks cannot serve the top and stand open
-in `tool:` rows of `signoff/pending`. For ir, `make ir-map-goshenite_cor`
+one of its checks. Its ir check cannot serve the top and stands open in
+a `tool:` row of `signoff/pending`, and `make ir-map-goshenite_cor`
 (which needs ngspice) stands in, solving the top's grid with each
-partition's load spread over its M6 pins. For drc, the detailed router's
-own check stands in, and its figure is in the run table.
+partition's load spread over its M6 pins.
 
 Other targets: `make place-D`, `make droute-D`, `make final-D`, `make gds-D`
 (D is `cor_rx` or `goshenite_cor`), `make abstract-cor_rx`, `make checks`,
