@@ -144,11 +144,14 @@ $(foreach design,$(DESIGNS),$(eval $(call design_stages,$(design))))
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 # A design's own tree script, if any, is D_CTS and its further inputs
-# D_CTS_INPUTS; the partition uses flow/cts.tcl. D_DROUTE names a detailed
-# route script of its own, which runs flow/route_detail.tcl.
+# D_CTS_INPUTS; the partition uses flow/cts.tcl, which sources the scripts
+# in D_CTS_SCRIPTS. D_DROUTE names a detailed route script of its own,
+# which runs flow/route_detail.tcl.
+cor_rx_CTS_SCRIPTS := flow/scan_en_tree.tcl
+
 define route_stages
 $(STAMPS)/$(1)_cts: FORCE
-	@bash flow/stamp.sh $$@ $$(or $$($(1)_CTS),flow/cts.tcl) flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl constraints/$(1).func.sdc
+	@bash flow/stamp.sh $$@ $$(or $$($(1)_CTS),flow/cts.tcl) flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl constraints/$(1).func.sdc $$($(1)_CTS_SCRIPTS)
 
 $(STAMPS)/$(1)_groute: FORCE
 	@bash flow/stamp.sh $$@ flow/route_global.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl

@@ -14,9 +14,10 @@ set macro_libs [list $kit/lib/fakeram7_128x64.lib $kit/lib/fakeram7_256x32.lib]
 # Outline in um, margins bottom, top, west, east. The core is 380 rows
 # from 2.16 um up, a multiple of 8 rows plus 4, which puts the SRAM pins of
 # both rows on M4 tracks. The east margin keeps the M6 straps clear of the
-# pins. The outline is sized for 52% once routed, with the top at 1.6 to 1
-# (see the flow document for the relations).
-set die_width       356.562
+# pins. The width is the outline at the specified 52% utilization once
+# routed, from run R10's routed cells (50.68% at 356.562 um, scaled on the
+# core width); the flow document gives the relations.
+set die_width       347.544
 set die_height      105.3
 set core_margins    {2.16 0.54 0.54 1.62}
 set site            asap7sc7p5t
