@@ -288,14 +288,14 @@ endef
 
 $(foreach design,$(DESIGNS),$(eval $(call scan_targets,$(design))))
 
-.PHONY: scan-pipe-si-goshenite_cor
-scan-pipe-si-goshenite_cor:
-	DESIGN=goshenite_cor CHECK_ODB=$(or $(ODB),$(BUILD)/goshenite_cor/5_place.odb) BAD_ODB=$(BUILD)/goshenite_cor/scan/pipe_si.odb \
-	  $(OPENROAD) -no_init -no_splash -exit flow/scan_pipe_si.tcl
-	! $(MAKE) --no-print-directory check-floorplan-goshenite_cor ODB=$(BUILD)/goshenite_cor/scan/pipe_si.odb > $(BUILD)/goshenite_cor/scan/pipe_si.log 2>&1
-	grep "VIOLATION\|scan chains" $(BUILD)/goshenite_cor/scan/pipe_si.log | head -8
-	grep -q "is not on the pipeline flop's own D" $(BUILD)/goshenite_cor/scan/pipe_si.log
-	@echo "scan-pipe-si-goshenite_cor: the rechained pipeline flop failed the floorplan check as it must"
+.PHONY: scan-pipe-tie-goshenite_cor
+scan-pipe-tie-goshenite_cor:
+	DESIGN=goshenite_cor CHECK_ODB=$(or $(ODB),$(BUILD)/goshenite_cor/5_place.odb) BAD_ODB=$(BUILD)/goshenite_cor/scan/pipe_tie.odb \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scan_pipe_tie.tcl
+	! $(MAKE) --no-print-directory check-floorplan-goshenite_cor ODB=$(BUILD)/goshenite_cor/scan/pipe_tie.odb > $(BUILD)/goshenite_cor/scan/pipe_tie.log 2>&1
+	grep "VIOLATION\|scan chains" $(BUILD)/goshenite_cor/scan/pipe_tie.log | head -8
+	grep -q "SE of the pipeline flop is not tied low" $(BUILD)/goshenite_cor/scan/pipe_tie.log
+	@echo "scan-pipe-tie-goshenite_cor: the untied pipeline flop failed the floorplan check as it must"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

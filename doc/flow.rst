@@ -392,9 +392,9 @@ Three targets show the checks failing. ``make scan-moved-si-D`` moves one
 ``SI`` of the placed database to the flop before its driver and expects the
 floorplan check to fail. ``make scan-flush-broken-D`` cuts chain 1 in the
 middle of the netlist (``SI`` tied to 0) and expects the flush to fail on
-that chain. ``make scan-pipe-si-goshenite_cor`` puts the first pipeline
-flop's ``SI`` back on its own ``QN`` and expects the floorplan check to
-fail on it.
+that chain. ``make scan-pipe-tie-goshenite_cor`` puts the first pipeline
+flop's ``SE`` back on ``scan_en`` and expects the floorplan check to fail
+on it.
 
 10. Checks that stop a run
 ==========================

@@ -222,7 +222,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Pipeline flops of the partitions' chains, with SI on their own D
+# Pipeline flops of the partitions' chains, with SE and SI tied low
 set pipe_flops [dict create]
 if {[info exists scan_pipe_pattern]} {
   foreach inst $flops {
@@ -234,17 +234,24 @@ if {[info exists scan_pipe_pattern]} {
 
 # Scan enable and the link into each SI
 set next [dict create]
+proc tied_low {net} {
+  lassign [scan_source $net] kind object
+  return [expr {$kind eq "iterm" && [string match TIELO* [[[$object getInst] getMaster] getName]]}]
+}
+
 foreach inst $flops {
   set name [$inst getName]
+  if {[dict exists $pipe_flops $inst]} {
+    foreach pin {SE SI} {
+      if {![tied_low [[$inst findITerm $pin] getNet]]} {
+        violation "$name/$pin of the pipeline flop is not tied low"
+      }
+    }
+    continue
+  }
   lassign [scan_source [[$inst findITerm SE] getNet]] kind object inversions
   if {$kind ne "bterm" || [$object getName] ne "scan_en" || $inversions % 2} {
     violation "$name/SE is not on scan_en"
-  }
-  if {[dict exists $pipe_flops $inst]} {
-    if {[[$inst findITerm SI] getNet] ne [[$inst findITerm D] getNet]} {
-      violation "$name/SI is not on the pipeline flop's own D"
-    }
-    continue
   }
   lassign [scan_source [[$inst findITerm SI] getNet]] kind object
   if {$kind eq "bterm" && [scan_port_chain [$object getName]] ne ""} {

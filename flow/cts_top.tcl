@@ -344,6 +344,35 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Output slot clock
+# ----------------------------------------------------------------------------
+# m_axis_tready's delays count from the registers' mean arrival, and the
+# strip clocked the output slots' read select about 16 ps before it, which
+# with the derates and two hold buffers missed setup by 5.4 ps (run R18).
+# The registers that capture from m_axis_tready get delay buffers up to
+# the mean at every corner.
+set slot_pins {}
+foreach cell [get_fanout -from [get_ports m_axis_tready] -endpoints_only -flat -only_cells] {
+  set pin [$cell find_pin CLK]
+  if {$pin eq "NULL" || $pin eq ""} continue
+  lappend slot_pins [sta::sta_to_db_pin $pin]
+}
+set registers [register_means]
+set slot_delays 0
+foreach iterm $slot_pins {
+  set arrivals [pin_arrivals $iterm]
+  set gaps [dict map {corner time} $registers {expr {$time - [dict get $arrivals $corner]}}]
+  set count [chain_length $gaps]
+  if {$count > 0} {
+    delay_ahead $iterm $count
+    incr slot_delays $count
+  }
+}
+puts "output slots: [llength $slot_pins] registers, $slot_delays delay buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Constraints with the tree
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1

@@ -12,8 +12,28 @@ proc repair_hold {margin percent} {
   global repair_max_util
   set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
   unset_dont_use $delay_cells
+  set block_pins [block_hold_margin on]
   repair_timing -hold -hold_margin $margin -max_utilization $repair_max_util -max_buffer_percent $percent
+  block_hold_margin off $block_pins
   set_dont_use $delay_cells
+}
+
+# Hold into a hardened block reads block_hold_margin worse in flat timing
+# than on its timing view (its clock tree is derated there, and the view's
+# arcs are not), so repair holds the blocks' clock pins to that much more
+# hold uncertainty. Reports and sign-off keep the specified uncertainty.
+proc block_hold_margin {state {pins {}}} {
+  global block_hold_margin partition_master hold_uncertainty_ps
+  if {![info exists block_hold_margin]} { return {} }
+  if {$state eq "off"} {
+    if {[llength $pins]} { unset_clock_uncertainty -hold $pins }
+    return {}
+  }
+  set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $partition_master" *] -filter "name == clk"]
+  if {[llength $pins]} {
+    set_clock_uncertainty -hold [expr {$hold_uncertainty_ps + $block_hold_margin}] $pins
+  }
+  return $pins
 }
 
 # Port delays count from the built tree's mean arrival.

@@ -25,7 +25,10 @@ goshenite_cor_CTS_INPUTS := $(foreach process,SS FF TT,$(BUILD)/goshenite_cor/vi
 goshenite_cor_PARTITION_LATENCY_PS := SS:400 TT:290 FF:235
 goshenite_cor_PARTITION_CLOCK_FF   := 3.0
 
-$(BUILD)/goshenite_cor/views/cor_rx_%.lib: $(BUILD)/cor_rx/cor_rx_%.lib flow/clocked_view.py flow/config/goshenite_cor.mk
+$(STAMPS)/goshenite_cor_views: FORCE
+	@bash flow/stamp.sh $@ flow/clocked_view.py flow/config/goshenite_cor.mk
+
+$(BUILD)/goshenite_cor/views/cor_rx_%.lib: $(BUILD)/cor_rx/cor_rx_%.lib $(STAMPS)/goshenite_cor_views
 	mkdir -p $(@D)
 	$(PYTHON) flow/clocked_view.py $< $@ \
 	  $(patsubst $*:%,%,$(filter $*:%,$(goshenite_cor_PARTITION_LATENCY_PS))) $(goshenite_cor_PARTITION_CLOCK_FF)

@@ -24,7 +24,7 @@ if {[info exists ::env(CLOCKED_VIEWS)] && $::env(CLOCKED_VIEWS)} {
 # Partition outline as built, then the top's strips in um. Partition rows
 # step by a multiple of 0.192 um, so the partitions' M4 and M6 pins stay on
 # the top's tracks. The spine is 222 sites wide.
-set partition_width  356.562
+set partition_width  347.544
 set partition_height 105.3
 set south_strip      20.16
 set row_channel      4.14
@@ -93,6 +93,11 @@ set clock_wire_reach    100
 set delay_rounds        4
 set port_spread_limit   {core_clk 40.0 fab_clk 100.0}
 set hold_margin         15
+# Flat timing read the spine's sample lines 24 ps worse in hold at FF than
+# the partition views did (R18), so the partitions' clock pins get that much
+# more hold uncertainty in repair.
+set hold_uncertainty_ps 8.0
+set block_hold_margin   25.0
 set eco_hold_margin     15
 set eco_skip_hold       5
 set hold_buffer_percent 50
@@ -105,10 +110,13 @@ set hold_buffer_percent 50
 # scan flops like every other, and the stitch, which chains every scan flop
 # of a clock domain, puts them into chain 32 as well. After the stitch each
 # one is taken out again: its chain successor (a flop's SI, or the buffer of
-# the chain's scan_out) moves to the net ahead of it, and its own SI joins
-# its D, so that it passes the partition's scan data in every mode.
-# Idempotent, so it runs ahead of every parasitics estimate.
+# the chain's scan_out) moves to the net ahead of it, and its SE and SI go
+# to a tie cell of its own, so that it captures D in every mode. With SI on
+# D instead, hold repair once buffered that shared net and moved neither
+# load (DRT-0222 on the dangling buffer, run R17). Idempotent, so it runs
+# ahead of every parasitics estimate.
 set scan_pipe_pattern {scan_pipe_*}
+set scan_pipe_tie     TIELOx1_ASAP7_75t_L
 
 proc scan_pipe_unstitch {} {
   set block [ord::get_db_block]
@@ -117,10 +125,10 @@ proc scan_pipe_unstitch {} {
     if {![string match $::scan_pipe_pattern [$inst getName]]} continue
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set si     [$inst findITerm SI]
+    set se     [$inst findITerm SE]
     set si_net [$si getNet]
-    set d_net  [[$inst findITerm D] getNet]
     set qn_net [[$inst findITerm QN] getNet]
-    if {$si_net eq $d_net} continue
+    if {[$se getNet] ne "NULL" && [string match *_tie_net [[$se getNet] getName]]} continue
     if {$si_net ne $qn_net} {
       foreach iterm [$qn_net getITerms] {
         set load [$iterm getInst]
@@ -151,14 +159,23 @@ proc scan_pipe_unstitch {} {
         }
       }
     }
-    $si disconnect
-    $si connect $d_net
+    set name [$inst getName]
+    set tie  [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_pipe_tie] ${name}_tie]
+    set tie_net [odb::dbNet_create $block ${name}_tie_net]
+    $tie setLocation {*}[$inst getLocation]
+    $tie setPlacementStatus PLACED
+    [$tie findITerm L] connect $tie_net
+    foreach iterm [list $si $se] {
+      $iterm disconnect
+      $iterm connect $tie_net
+    }
     incr taken
   }
   if {$taken} {
-    puts "scan: $taken pipeline flops ($::scan_pipe_pattern) taken out of the top's chains, SI on their own D"
+    global_connect
+    puts "scan: $taken pipeline flops ($::scan_pipe_pattern) taken out of the top's chains, SE and SI tied low"
     set report [open $::out/reports/scan_chains.txt a]
-    puts $report "$taken pipeline flops ($::scan_pipe_pattern) taken out of the chains above after the stitch"
+    puts $report "$taken pipeline flops ($::scan_pipe_pattern) taken out of the chains above after the stitch, SE and SI tied low"
     close $report
   }
 }

@@ -169,6 +169,15 @@ class Tracer:
         self.drivers[module.name] = drivers
         return drivers
 
+    @staticmethod
+    def tied_low(drivers, nets):
+        if not nets:
+            return False
+        if re.match(r"^1'b0$", nets[0]):
+            return True
+        found = drivers.get(nets[0], [])
+        return len(found) == 1 and found[0][0] == "logic" and found[0][1].startswith("TIELO")
+
     def trace(self, module, net):
         """Flops, inversions and the source reached from net backwards."""
         drivers = self.driver_map(module)
@@ -192,6 +201,10 @@ class Tracer:
             elif kind == "flop":
                 _, cell, name, pins = found[0]
                 flops.append(name)
+                if self.tied_low(drivers, pins.get("SE")):
+                    # A pipeline flop with SE tied low passes D in shift too
+                    net = pins["D"][0]
+                    continue
                 if not pins.get("SI"):
                     return flops, inversions, f"{name}/SI is open"
                 net = pins["SI"][0]
