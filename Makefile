@@ -65,9 +65,6 @@ clean-kit:
 goshenite_cor_THREADS          ?= 4
 goshenite_cor_8_droute_THREADS ?= 8
 
-# The top's detailed route first removes buffers that drive nothing
-goshenite_cor_DROUTE := flow/route_detail_top.tcl
-
 # run_openroad DESIGN SCRIPT LOG
 define run_openroad
 	mkdir -p $(BUILD)/$(1)/logs

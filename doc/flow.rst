@@ -679,13 +679,11 @@ on M7 0.26 um inside ``u_rx3`` and jogged on M6 into the partition's
 blockage, and that short stayed through 64 passes and a second route
 (R16).
 
-The top's detailed route runs ``flow/route_detail_top.tcl``, which removes
-every buffer that drives nothing and then runs the shared script. Hold
-repair at global route inserted such a buffer on the net of a scan
-pipeline flop, whose ``SI`` and ``D`` share the net, and moved neither
-load onto it, and the router stopped on the buffer's output pin
-(DRT-0222, R17). That pipeline flop's hold path is then left as the
-repair found it.
+Hold repair at global route once inserted a buffer on the net of a scan
+pipeline flop whose ``SI`` and ``D`` shared the net, moved neither load
+onto it, and the router stopped on the buffer's output pin (DRT-0222,
+R17). The pipeline flops' ``SE`` and ``SI`` are now tied low once they
+leave the chains, so no net of theirs carries two of their pins.
 
 Placement and routing depend on the number of threads. The top's stages
 are pinned to 4 threads and its detailed route to 8 in the Makefile
