@@ -75,16 +75,16 @@ Each run has a record of its own, titled by its run number:
 - R14 Top pin access, clock tree and routing on early views
 - R15 Top on the routed partition's views, first tree
 - R16 Top tree matched by corner, routed on final views
-- R17 Top with the three ECOs, placed and globally routed
-- R18 Top with the three ECOs, south pins and denser M8 and M9, to GDS
+- R17 Top with three RTL changes, placed and globally routed
+- R18 Top with three RTL changes, south pins and denser M8 and M9, to GDS
 
 RTL freeze
 ==========
 
-The RTL is frozen from the commit that records R11. Its last changes
-answered the second design review and reset ``m_axis_tlast``; the runs of
-R10 to R12 call for no further RTL change, and every later change is an
-ECO. R16 called for three at the top (a registered ``TABLE_LOCK``, two
-output slots behind ``m_axis_tready``, a scan pipeline flop at each end of
-every partition chain), which R17 and R18 carry. The partition's RTL is
-unchanged.
+The RTL was frozen at the commit that records R11. Its last changes
+answered the second design review and reset ``m_axis_tlast``. R16 then
+called for three changes to the top's RTL after the freeze (a registered
+``TABLE_LOCK``, two output slots behind ``m_axis_tready``, a scan pipeline
+flop at each end of every partition chain), which R17 and R18 carry. They
+are RTL changes that make rebuilds from synthesis on, not ECOs, and the
+RTL is frozen again at commit 3efa301. The partition's RTL is unchanged.

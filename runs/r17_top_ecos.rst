@@ -1,15 +1,15 @@
 .. ============================================================================
-.. r17_top_ecos.rst : top with the three ECOs, placed and globally routed
+.. r17_top_ecos.rst : top with three RTL changes, placed and globally routed
 .. ============================================================================
 
 =========================================================
-R17 Top with the three ECOs, placed and globally routed
+R17 Top with three RTL changes, placed and globally routed
 =========================================================
 
 R16 left the top's scan ports 190 ps short at SS, ``m_axis_tready`` 30 ps
 short into the output register's enables, and ``TABLE_LOCK`` entering its
 synchronizer through an OR of two flops. This run rebuilt the top from
-synthesis with the three ECOs of the README (a pipeline flop at each end
+synthesis with the three RTL changes after the freeze that the README lists (a pipeline flop at each end
 of every partition chain, two output slots, a registered
 ``TABLE_LOCK``), a 25% slew margin in every repair of the top, and its
 stages at 4 threads, on R16's floorplan, grid and partition views.

@@ -1,12 +1,12 @@
 .. ============================================================================
-.. r18_top_pins_grid.rst : top with ECOs, new pins and grid, to GDS
+.. r18_top_pins_grid.rst : top with RTL changes, new pins and grid, to GDS
 .. ============================================================================
 
 =====================================================================
-R18 Top with the three ECOs, south pins and denser M8 and M9, to GDS
+R18 Top with three RTL changes, south pins and denser M8 and M9, to GDS
 =====================================================================
 
-R17 took the three ECOs through global route. Two layout findings of R16
+R17 took the three RTL changes through global route. Two layout findings of R16
 were mended before this run. The south pins are 0.432 um long, since 15
 M5 pins ended 37 nm below the south strip's VSS straps (M5.S.2), and the
 M8 and M9 strap pairs stand 8 and 12 um apart, since the die's edges past

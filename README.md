@@ -55,23 +55,23 @@ The routed top of R18: eight partitions (dark blue), the spine between
 the columns and the south strip with the interface logic and its port
 registers at the spine's foot.
 
-**RTL freeze.** The RTL is frozen at the commit that records run R11. The
-last changes answered the second design review (sidelobe read-modify-write,
-sidelobe writes kept until the cancellation, `CFG_VALID` cleared by either
-reset, no frame sync in the first 63 cycles after a core reset) and reset
-`m_axis_tlast`. A change from there on is an ECO. Three ECOs at the top
-answer run R16, and the partition is unchanged:
+**RTL freeze.** The RTL is frozen at commit 3efa301. The freeze was first
+declared at the commit that records run R11, after the last changes that
+answered the second design review (sidelobe read-modify-write, sidelobe
+writes kept until the cancellation, `CFG_VALID` cleared by either reset, no
+frame sync in the first 63 cycles after a core reset) and reset
+`m_axis_tlast`. Run R16 then showed three faults of the top that no flow
+setting could mend, and the RTL was changed after the freeze at the top
+only (the partition's RTL is unchanged). Each change is in the RTL and is
+rebuilt by make from synthesis on, so none of them is an ECO in this
+project's sense (a script on the frozen database with its RTL patch under
+`eco/`):
 
-- `TABLE_LOCK` is registered in the core domain (`table_lock_q`), so that
-  its synchronizer samples one flop rather than an OR of two.
-- The output register is two slots in a ring (`cor_out_fifo`). A slot is
-  loaded only when it is empty, which registered state decides, so
-  `m_axis_tready` reaches the two valid bits and the read select rather
-  than the 128 data enables, and the stream keeps one word a cycle.
-- Each partition scan chain passes a pipeline flop at the top on its way
-  in and out (`scan_pipe_in`, `scan_pipe_out`), so that the wire between
-  the south pins and the upper partition rows has a cycle of its own. The
-  partition chains at the top are two flops longer (2,341).
+| Change | Reason (run R16) |
+|---|---|
+| `TABLE_LOCK` registered in the core domain (`table_lock_q`) ahead of its synchronizer | the crossing check found the synchronizer sampling logic of two core flops (`u_sequencer.start_unseen_reg` among them) |
+| The output register made two slots in a ring (`cor_out_fifo`), a slot loaded only when it is empty, which registered state decides | `m_axis_tready` reached the 128 data enables of the output register, and 121 of the 142 setup misses at SS were those registers (worst -30.2 ps) |
+| A pipeline flop at the top at each end of every partition scan chain (`scan_pipe_in`, `scan_pipe_out`), so the partition chains at the top are two flops longer (2,341) | the scan ports' wires of up to 450 um between the south pins and the upper partition rows missed setup by up to 190.4 ps at SS (`scan_in[31]` to `u_rx7/scan_in[3]`) and output setup by 84 ps |
 
 The cell counts are far above the plan's estimates (partition 56,308 at
 synthesis and 63,626 routed, against about 25,000; top 17,783 at
