@@ -175,13 +175,62 @@ Goshenite-COR specification, section 7.1.
 5. Latency and access
 =====================
 
-Each macro has a one-cycle read, as the withdrawn one had. Where several
-macros feed one register (the two halves of a sample bank, the four
-transmitters of a plane at the accumulator, the planes and transmitter
-pairs at the readout), the bank mux lies between the macro outputs and
-that register in the read cycle. The latencies of the datapath are
-therefore unchanged. The users of each macro
-group are given in the following table.
+5.1 Read cycle
+--------------
+
+Each macro has a one-cycle read, as the withdrawn one had, and the
+Liberty views of all three shapes give the same typical read, setup and
+hold times (Goshenite-COR specification, section 9). Every memory registers its request (enable, write and address) in
+flip-flops at the macro's inputs. The macro reads on the next edge, and in
+the cycle after that the data passes the bank mux and is taken by the
+first register behind it. The bank mux therefore lies in the read cycle,
+between the macro outputs and that register, and adds no cycle. Its delay
+comes out of the read path budget of that section.
+
+The read latency is counted in core clock cycles from the edge that
+registers the request at the macro's inputs to the edge that takes the
+data behind the bank mux. It is given for both bankings in the following
+table, with the register that takes the data (RTL names) and the width of
+the bank mux in front of it.
+
+=============== =========================== =========== =========== ======= =======
+Memory          Register behind the macros  Mux, old    Mux, new    Latency Latency
+                                                                    old     new
+=============== =========================== =========== =========== ======= =======
+Sample buffer   ``word`` (sample reader)    2:1, bank   4:1, bank   2       2
+                                                        and half
+Code replicas   ``stream_word``,            none        none        2       2
+                ``preload_word``
+Sidelobe table  canceller's ``pick`` and    up to 2:1   none, macro 2       2
+(canceller)     ``high_bytes``                          ``b`` per
+                                                        transmitter
+Sidelobe table  write register ``word``     up to 2:1   4:1         2       2
+(table write)
+Doppler planes  ``held``, one per           4:1, plane  4:1, plane  2       2
+                transmitter
+=============== =========================== =========== =========== ======= =======
+
+Writes take one cycle in both bankings, since a registered write request
+is stored on the next edge. The figures of each unit that rest on these
+latencies are therefore the same in both bankings, as follows.
+
+- The sample reader loads ``word`` two cycles after the request register
+  and releases a sample to the lane copies two cycles later.
+- A sidelobe table write is read, merged and written back in four cycles.
+  The write-back request is registered three cycles after the bus write,
+  and the next bus write comes no sooner than the fourth.
+- The canceller issues the write request of a plane bin three cycles after
+  its read request, with the table read issued three cycles ahead of the
+  plane read (Goshenite-COR specification, section 2.3). It takes all four
+  table entries in the one capture cycle and multiplies the second
+  transmitter pair a cycle later from ``high_bytes``.
+- The readout takes two transmitters of ``held`` into ``ro_data`` one cycle
+  after the read register, through the transmitter pair mux.
+
+5.2 Users of each macro group
+-----------------------------
+
+The users of each macro group are given in the following table.
 
 =============== ================================= ========================================
 Macro group     Writes                            Reads
@@ -197,10 +246,14 @@ Doppler planes  accumulator, then canceller       accumulator, canceller, readou
 The accumulator, the canceller and the readout use the Doppler macros in
 turn within a frame, so they never meet on a macro. The accumulator makes
 one read and one write of each plane macro of a transmitter per 16 cycles,
-and the canceller alternates read and write slots. The latency and
-throughput checks are the workload runs of both testbenches on the RTL and
-on the netlists, which hold ``bench_cycles_per_sample`` to at most 8
-(Goshenite-COR specification, section 10).
+and the canceller alternates read and write slots. In the old banking two
+transmitters shared each plane macro and all 16 pairs shared two table
+macros, so a plane gave two values a cycle and the table two words. The
+new banking gives the canceller the four transmitters of a plane, and
+their four table entries, in one cycle. The latency and throughput checks
+are the workload runs of both testbenches on the RTL and on the netlists,
+which hold ``bench_cycles_per_sample`` to at most 8 (Goshenite-COR
+specification, section 10).
 
 6. Kit views
 ============
