@@ -235,6 +235,89 @@ $(BUILD)/cor_rx/cor_rx.lef: $(BUILD)/cor_rx/cor_rx_SS.lib
 abstract-cor_rx: $(BUILD)/cor_rx/cor_rx.lef $(foreach process,$(ABSTRACT_PROCESSES),$(BUILD)/cor_rx/cor_rx_$(process).lib)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each level's final database and views go to build/handoff/<design>/. The
+# sources are make's own builds; HANDOFF_FROM_<design> can name another
+# folder holding a level's 10_final files, which is then only read, and
+# whose partition views must already be there.
+HANDOFF                    := $(BUILD)/handoff
+HANDOFF_FROM_cor_rx        ?= $(BUILD)/cor_rx
+HANDOFF_FROM_goshenite_cor ?= $(BUILD)/goshenite_cor
+HANDOFF_PROCESSES          := SS TT FF
+HANDOFF_MODES              := func shift
+HANDOFF_PARTITION_VIEWS    := $(HANDOFF_FROM_cor_rx)/cor_rx.lef \
+                              $(foreach process,$(HANDOFF_PROCESSES),$(HANDOFF_FROM_cor_rx)/cor_rx_$(process).lib)
+
+# A new source folder copies everything again
+$(STAMPS)/handoff_from: FORCE
+	@mkdir -p $(@D)
+	@echo "$(abspath $(HANDOFF_FROM_cor_rx)) $(abspath $(HANDOFF_FROM_goshenite_cor))" | cmp -s - $@ || \
+	  echo "$(abspath $(HANDOFF_FROM_cor_rx)) $(abspath $(HANDOFF_FROM_goshenite_cor))" > $@
+
+$(STAMPS)/handoff_views: FORCE
+	@bash flow/stamp.sh $@ flow/abstract_top.tcl flow/mode_sdc.tcl flow/load.tcl \
+	  flow/config/cor_rx.tcl flow/config/goshenite_cor.tcl $(wildcard constraints/*.sdc)
+
+# run_handoff DESIGN SCRIPT LOG SETTINGS
+define run_handoff
+	mkdir -p $(HANDOFF)/logs
+	DESIGN=$(1) KIT=$(KIT) OUT=$(HANDOFF)/logs/$(1) THREADS=$(THREADS) VIEW_SOURCE=$(HANDOFF_FROM_$(1)) VIEWS=$(HANDOFF)/$(1) \
+	  PARTITION_VIEWS=$(HANDOFF_FROM_cor_rx) $(4) \
+	  $(OPENROAD) -no_init -no_splash -exit $(2) 2>&1 | tee $(HANDOFF)/logs/$(3).log
+endef
+
+# Partition views, as the abstract target writes them
+$(HANDOFF)/cor_rx/cor_rx_%.lib: $(HANDOFF_FROM_cor_rx)/cor_rx_%.lib $(STAMPS)/handoff_from
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/cor_rx/cor_rx.lef: $(HANDOFF_FROM_cor_rx)/cor_rx.lef $(STAMPS)/handoff_from
+	mkdir -p $(@D)
+	cp $< $@
+
+# Top views, one session a corner
+$(HANDOFF)/goshenite_cor/goshenite_cor_%.lib: $(HANDOFF_FROM_goshenite_cor)/10_final.odb $(HANDOFF_PARTITION_VIEWS) \
+                                              $(STAMPS)/handoff_views $(STAMPS)/handoff_from
+	$(call run_handoff,goshenite_cor,flow/abstract_top.tcl,goshenite_cor_views_$*,VIEW_PROCESS=$*)
+
+$(HANDOFF)/goshenite_cor/goshenite_cor.lef: $(HANDOFF)/goshenite_cor/goshenite_cor_SS.lib
+
+# handoff_level DESIGN
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $$(HANDOFF_FROM_$(1))/10_final.gds $(STAMPS)/handoff_from
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $$(HANDOFF_FROM_$(1))/10_final.odb $(STAMPS)/handoff_from
+	mkdir -p $$(@D)
+	cp $$(HANDOFF_FROM_$(1))/10_final.v $$@
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $$(HANDOFF_FROM_$(1))/10_final.odb $(STAMPS)/handoff_from
+	mkdir -p $$(@D)
+	cp $$(HANDOFF_FROM_$(1))/10_final_$$*.spef $$@
+
+$(HANDOFF)/$(1)/$(1).%.sdc: $$(HANDOFF_FROM_$(1))/10_final.odb $(HANDOFF_PARTITION_VIEWS) \
+                            $(STAMPS)/handoff_views $(STAMPS)/handoff_from
+	$$(call run_handoff,$(1),flow/mode_sdc.tcl,$(1)_sdc_$$*,SDC_MODE=$$*)
+
+HANDOFF_FILES_$(1) := $(1).gds $(1).lef $(1).v \
+                      $$(foreach process,$(HANDOFF_PROCESSES),$(1)_$$(process).lib $(1)_$$(process).spef) \
+                      $$(foreach mode,$(HANDOFF_MODES),$(1).$$(mode).sdc)
+
+$(HANDOFF)/$(1)/manifest.txt: $$(addprefix $(HANDOFF)/$(1)/,$$(HANDOFF_FILES_$(1)))
+	{ echo "# $(1) hand-off views written by make handoff from $$(abspath $$(HANDOFF_FROM_$(1)))"; \
+	  cd $$(@D) && sha256sum $$(HANDOFF_FILES_$(1)); } > $$@.part
+	mv $$@.part $$@
+endef
+
+$(foreach design,$(DESIGNS),$(eval $(call handoff_level,$(design))))
+
+.PHONY: handoff
+handoff: $(HANDOFF)/cor_rx/manifest.txt $(HANDOFF)/goshenite_cor/manifest.txt
+	@cat $^
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 # The flush simulates the netlist of the placed database (or ODB=...) with
