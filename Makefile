@@ -317,6 +317,14 @@ $(foreach design,$(DESIGNS),$(eval $(call handoff_level,$(design))))
 handoff: $(HANDOFF)/cor_rx/manifest.txt $(HANDOFF)/goshenite_cor/manifest.txt
 	@cat $^
 
+# Pin order document from the final DEFs. The runs that built them are
+# named on the command line (TOP_RUN=R18 RX_RUN=R13), since the document
+# names them.
+.PHONY: pin-order
+pin-order:
+	$(PYTHON) flow/pin_order.py --top-def $(HANDOFF_FROM_goshenite_cor)/10_final.def --top-run $(or $(TOP_RUN),$(error pin-order: name the runs, as in TOP_RUN=R18 RX_RUN=R13)) \
+	  --partition-def $(HANDOFF_FROM_cor_rx)/10_final.def --partition-run $(or $(RX_RUN),$(error pin-order: name the runs, as in TOP_RUN=R18 RX_RUN=R13)) --out doc/pin_order.rst
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
