@@ -1,0 +1,335 @@
+.. ============================================================================
+.. integration.rst : integration notes for the hand-off of Goshenite-COR
+.. ============================================================================
+
+=================================
+Goshenite-COR integration notes
+=================================
+
+1. Design
+=========
+
+Goshenite-COR is delivered as one hard block, ``goshenite_cor``, of
+725.112 x 453.87 um in ASAP7 (run R18). It holds eight copies of the
+hardened partition ``cor_rx`` (356.562 x 105.3 um, run R13) in two columns
+either side of a spine, and its own interface logic in a strip along the
+south edge. All 456 signal pins are on the south edge, centred on the foot
+of the spine, and the supply enters at bumps on M9. The block uses M1 to
+M7 for signals and M8 and M9 for power. Its ports, registers and stream
+format are defined in the Goshenite-COR interface specification, and the
+place of every pin in the Goshenite-COR pin order.
+
+Both levels are being rebuilt at smaller outlines (section 8). The figures
+of this document name the run that gave them, and a figure that rests on
+the typical-only SRAM models is marked as an estimate.
+
+2. Clocks
+=========
+
+The block has two clocks, which are asynchronous to each other. They are
+given in the following table.
+
+============ ========= ========== =========== ================= =========== ===================
+Clock        Port      ``func``   ``shift``   Setup uncertainty Hold        Logic
+                                              uncertainty
+============ ========= ========== =========== ================= =========== ===================
+``core_clk`` ``clk``   1.000 ns   10.0 ns     30 ps             8 ps        partitions, frame
+                                                                            sequencer,
+                                                                            alignment, readout,
+                                                                            AXI4-Stream
+``fab_clk``  ``hclk``  2.500 ns   10.0 ns     75 ps             8 ps        AHB-Lite slave and
+                                                                            register file
+============ ========= ========== =========== ================= =========== ===================
+
+No phase or frequency relation between the clocks is assumed, and no
+clock is generated inside the block. Every signal that crosses between the
+domains passes a two-flop synchronizer, the request and acknowledge
+handshake of the configuration transfer, or the Gray-coded pointers of the
+8-entry table FIFO. The SDC bounds each crossing by a maximum delay of
+1.0 ns that ignores clock latency, and removes hold between the two
+clocks. Sign-off's crossing check passes on all 14 crossings (R18).
+
+The arrival of each clock at the registers, counted from its pin, is given
+in the following table for the ``func`` mode at SS and FF. The figures
+are the mean over each domain's registers, read in the hand-off SDC
+sessions, and the port delays of section 4 count from this mean.
+
+================= ============ ============= ============= =====
+Level             Clock        Mean arrival, Mean arrival, Run
+                               SS            FF
+================= ============ ============= ============= =====
+``goshenite_cor`` ``core_clk`` 811.1 ps      488.4 ps      R18
+``goshenite_cor`` ``fab_clk``  185.5 ps      108.1 ps      R18
+``cor_rx``        ``core_clk`` 450.4 ps      270.7 ps      R13
+================= ============ ============= ============= =====
+
+3. Resets
+=========
+
+Both resets are active low and belong to their own clock, ``rst_n`` to
+``core_clk`` and ``hresetn`` to ``fab_clk``. Each may be asserted
+asynchronously and is released through a two-flop synchronizer in its own
+domain, so the logic leaves reset on the second rising edge after the pin
+rises. The AHB-Lite bus interface also samples ``hresetn`` directly on
+``hclk``, as AHB-Lite requires, so ``hresetn`` must meet the input budget
+of the AHB-Lite ports. Every flip-flop has a synchronous reset or none, and
+the SRAMs are not reset, so the code and sidelobe tables keep their
+contents through either reset.
+
+Either domain may be reset alone. The effect of each reset alone is given
+in the following table, and in full in the Goshenite-COR interface
+specification, section 1.2.
+
+=========================== ===================================================
+Reset asserted alone        Effect
+=========================== ===================================================
+``rst_n``                   Every partition returns to idle and the running
+                            frame is abandoned. ``m_axis_tvalid`` is low from
+                            the first edge of the reset until the core logic
+                            leaves it. The core's copy of the configuration,
+                            the overrun count and the output FIFO are
+                            cleared. The fabric registers keep their values.
+``hresetn``                 The fabric registers return to their reset
+                            values, and queued table writes and a commit in
+                            flight are discarded. A frame already running
+                            completes with the configuration it latched.
+=========================== ===================================================
+
+In both cases ``STATUS.CFG_VALID`` falls, and every frame sync is ignored
+and counted as an overrun until a ``COMMIT`` written after both domains
+have left reset has been broadcast. The core also ignores a frame sync in
+the first 63 cycles after ``rst_n`` rises. After a reset of either domain
+alone, software must write ``CODE_SET`` and ``COMMIT``, wait for
+``CFG_PENDING = 0`` and then for ``TABLE_LOCK = 0``, in a read at least four
+``hclk`` cycles later, before it loads the code set that ``CODE_SET`` does
+not name (Goshenite-COR specification, section 6.2).
+
+4. Port timing
+==============
+
+4.1 Budgets
+-----------
+
+The port budgets of the specification, section 9, are given by interface
+in the following table. An input budget is the time after the clock edge
+that the SoC may take to deliver the input, and an output budget is the
+time that the SoC needs after the output. Both count from the mean
+arrival of the clock at the block's registers of that domain (section 2).
+
+===================== ============================= ============ ========= =========
+Interface             Ports                         Clock        Input     Output
+===================== ============================= ============ ========= =========
+Receivers             ``rxN_i``, ``rxN_q``,         ``core_clk`` 400 ps
+                      ``rxN_valid``
+Frame sync            ``frame_sync``                ``core_clk`` 450 ps
+AHB-Lite              ``h*`` other than ``hclk``    ``fab_clk``  1,000 ps  1,200 ps
+AXI4-Stream           ``m_axis_*``                  ``core_clk`` 550 ps    550 ps
+Core reset and test   ``rst_n``, ``scan_en``,       ``core_clk`` 500 ps    500 ps
+                      ``test_mode``, chains 0 to 32
+Fabric scan chain     ``scan_in[33]``,              ``fab_clk``  1,250 ps  1,250 ps
+                      ``scan_out[33]``
+===================== ============================= ============ ========= =========
+
+The minimum input and output delays are 0, inputs are driven by
+``BUFx4_ASAP7_75t_L`` and outputs load 5 fF. In ``shift`` every port has
+3.0 ns in and out. Every port that switches meets one ``BUFx4`` beside its
+pin, and the port registers stand in the south strip near their pins.
+
+4.2 Rules at the ports
+----------------------
+
+The SoC must keep the following rules, which no timing view shows.
+
+- Each receiver delivers one sample every eight ``core_clk`` cycles with
+  its valid high for one cycle, at a phase of its own.
+- ``frame_sync`` must be issued at one fixed phase modulo 8 cycles
+  relative to the receivers' valid strobes, since ``RX_DELAY`` is
+  calibrated at that phase (Goshenite-COR specification, section 5.3).
+- Frame syncs at full output rate must be at least ``8192 (N + 4)``
+  cycles apart for a frame of ``N`` periods.
+- ``m_axis_tready`` may stay low for any number of cycles, and no word is
+  lost.
+- ``scan_en`` and ``test_mode`` are held low in functional operation.
+- ``haddr[31:14]``, ``hburst``, ``hprot`` and ``hmastlock`` are not read.
+  ``hrdata[27]`` to ``hrdata[29]`` and ``hrdata[31]`` are tied low and
+  have no timing arc in the views.
+
+4.3 Measured
+------------
+
+In the sign-off run of R18 every port path meets its budget at every
+corner except those from ``m_axis_tready``, which miss setup by 5.4 ps at
+SS on two endpoints in the output slots' read select (section 8). The
+outputs and the ports of ``fab_clk`` meet at every corner.
+
+5. Power
+========
+
+5.1 Grid and bumps
+------------------
+
+The partition's grid has M1 and M2 rails, M5 straps of 0.12 um at a
+2.7 um pitch and M6 straps of 0.288 um at a 5.4 um pitch, and its supply
+pins are 19 M6 shapes of each net. The top joins the partitions with M7 straps of
+0.544 um at a 10.8 um pitch and carries a mesh of 1.6 um strap pairs on M8
+and M9, 8 um apart on M8 and 12 um apart on M9. The supply must be fed at
+bumps on the M9 straps. The bump sites of the sign-off configuration are
+given in the following table, as bump centres in um from the lower left
+corner of the block.
+
+===== ========== ======== ========= ========== ======== ========= =====
+Net   First x    x pitch  Columns   First y    y pitch  Rows      Bumps
+===== ========== ======== ========= ========== ======== ========= =====
+VDD   9.2        48       15        9.74       48       10        150
+VSS   30.0       48       15        30.54      48       9         135
+===== ========== ======== ========= ========== ======== ========= =====
+
+Each bump stands over the crossing of its net's M8 and M9 straps and is
+fed along its M9 strap at three points 6 um apart (the centre and 6 um to
+either side). A bump site that moves must stay on its net's M9 strap.
+
+5.2 Power and static drop
+-------------------------
+
+The static drop is shared between the levels, because their drops add. The
+shares and the measured drops are given in the following table.
+
+================= ======= ============================================= =====
+Level             Share   Measured                                      Run
+================= ======= ============================================= =====
+``cor_rx``        1.0%    0.32% (2.27 mV), sign-off                     R13
+``goshenite_cor`` 2.0%    1.26% on VDD and 1.46% on VSS, the project's  R18
+                          solve with each partition's load spread over
+                          its M6 pins (8.74% and 9.28% in sign-off,
+                          section 8)
+Total             3.0%
+================= ======= ============================================= =====
+
+The block draws 987.0 mW on the workload in sign-off (R18), of which each
+partition draws 122.5 mW (R13). Most of a partition's power is the SRAMs'
+Liberty power, so both figures are estimates.
+
+6. Scan
+=======
+
+The block has full scan with 34 chains. Chain ``4N + c`` is chain ``c`` of
+``u_rxN`` between two pipeline flops of the top, chain 32 holds the top's
+``core_clk`` flops and chain 33 its ``fab_clk`` flops. No chain mixes
+clock domains. The chains of R18 are given in the following table.
+
+======== ======== ========== ============ =========================
+Chains   Clock    Flops      Inverters    Output against input
+======== ======== ========== ============ =========================
+0 to 31  ``clk``  2,341 each 2 each       inverted
+32       ``clk``  5,039      0            inverted
+33       ``hclk`` 690        0            not inverted
+======== ======== ========== ============ =========================
+
+Every scan flop (``SDFHx1``) has only an inverting output, so a chain's
+output is inverted when its flops and inverters together are odd in
+number. Shift runs both clocks at 10 ns with ``scan_en`` and
+``test_mode`` high. The flush through all 34 chains of the final database
+passed (80,641 flops, 10,142 cycles, R18).
+
+7. Hand-off views
+=================
+
+``make handoff`` writes the views of both levels from their final
+databases into ``build/handoff/<design>/``, with a ``manifest.txt`` that
+names the source folder and gives each file's SHA-256. The views are given
+in the following table.
+
+========================= ================================ ========================
+File                      Content                          Corner
+========================= ================================ ========================
+``<design>.gds``          layout, the top with its eight   all
+                          partitions
+``<design>.lef``          abstract with pins and the       all, written in the SS
+                          occupied layers as obstructions  session
+``<design>_SS.lib``,      timing model of ``func``, clock  SS, TT and FF, one
+``_TT.lib``, ``_FF.lib``  tree propagated, no source       session each
+                          latency
+``<design>.v``            final netlist without fillers    all
+``<design>_SS.spef``,     extracted parasitics             one extraction
+``_TT.spef``,
+``_FF.spef``
+``<design>.func.sdc``,    constraints of each mode         reference pins chosen
+``<design>.shift.sdc``                                     at SS and FF
+========================= ================================ ========================
+
+The SRAMs have only a typical Liberty view, which stands in at every
+corner with a 10% derate. The partition's timing models at SS and FF,
+and the top's, therefore rest on typical SRAM timing inside each
+partition, and their SRAM paths are estimates. The kit has no layout for
+the SRAM macros, so they are empty cells in both GDS files, named like
+the macros and with their LEF outlines.
+
+The timing models carry no power, and their ``area`` is the sum of the
+cells' Liberty areas, not the outline, which is the LEF's ``SIZE``. Their
+``min_clock_tree_path`` and ``max_clock_tree_path`` should not be used to
+balance the SoC's tree (section 8), and the register arrivals of
+section 2 take their place. ASAP7 has one set of extraction rules, so the
+three SPEF files of a level are the same.
+
+Each SDC is written by OpenSTA from the project's SDC on the final
+database with the SS and FF parasitics. Its port delays count from one
+named register's clock pin (``-reference_pin``), the register nearest the
+mean arrival of its clock at both corners, so the SDC reads without the
+project's scripts. That register changes with each build. In R18 it is
+``u_out_fifo.g_entry[8].word[49]_reg`` for ``core_clk`` and
+``u_table_fifo.g_entry[6].word[26]_reg`` for ``fab_clk``. Read alone in
+OpenSTA with the top's netlist, the partition's SS model and the SS SPEF,
+the top's ``func`` SDC gives no message and a worst setup slack of
+-4.9 ps at SS on the two endpoints of item 4 of section 8, as the flow's
+final extraction of R18 does. The timing models and the abstracts are
+written by ``flow/abstract.tcl`` (partition) and ``flow/abstract_top.tcl``
+(top), and the SDC by ``flow/mode_sdc.tcl``.
+
+8. Open items
+=============
+
+The block is not signed off. The items still open at hand-off are given
+in the following table, with the run that measured each figure. The first
+nine stand in the pending list of the sign-off configuration.
+
+=== ================================================== ============================================ =====
+No. Item                                               Figure                                       Run
+=== ================================================== ============================================ =====
+1   Partition hold at FF                               -3.2 ps on 1 of 20,584 endpoints             R13
+2   Partition slew at FF                               329 ps against 320 ps on 7 ``SE`` pins       R13
+3   Partition clock tree (project check)               register skew 149.5 ps, 10 of 25 SRAM        R13
+                                                       leads outside 40 +- 20 ps
+4   Top setup at SS                                    -5.4 ps on 2 of 12,172 endpoints behind      R18
+                                                       ``m_axis_tready``
+5   Top hold at FF                                     -2.0 ps on one sample line into ``u_rx4``    R18
+6   Top slew at SS                                     22 pins over 320 ps, worst 388 ps            R18
+7   Top static drop in sign-off                        8.74% on VDD and 9.28% on VSS, with each     R18
+                                                       partition's load at one node per pin, a
+                                                       limit of the analysis (1.26% and 1.46%
+                                                       spread)
+8   Flat timing of the top with all eight partitions   hold -25.9 ps at FF (TNS -2,247 ps) on the   R18
+    (project check)                                    spine's sample lines, setup -44.8 ps
+                                                       (``m_axis_tready``) and -19.7 ps (a scan
+                                                       input into ``u_rx3``) at SS
+9   Die area goals                                     partition 37,546 against 36,600 um2, top     R13,
+                                                       329,107 against 321,000 um2, both being      R18
+                                                       rebuilt (347.544 x 105.3 um and
+                                                       707.076 x 453.87 um)
+10  Routed repair of the partition                     off, its route stops on a pin without        R13
+                                                       access (DRT-1231)
+11  SRAM layout                                        none in the kit, the macros are empty        R13,
+                                                       cells in the GDS                             R18
+12  Top's M9 supply straps and pins                    end at y = 453.879 um, 9 nm above the north  R18
+                                                       edge
+13  Clock tree paths of the top's timing models        at FF ``min_clock_tree_path`` of ``clk``     R18
+                                                       (458.1 ps) exceeds ``max_clock_tree_path``
+                                                       (310.6 ps), and at SS both (392.9 and
+                                                       453.9 ps) lie below the registers' mean
+                                                       arrival
+=== ================================================== ============================================ =====
+
+Items 5 and 6 and the hold of item 8 call for a routed repair of the top.
+The flat hold figure reads about 24 ps worse than the top's own run on the
+partition views, so that repair needs a margin of about 30 ps. Items 12
+and 13 were found in the hand-off views. Item 12 stands in the final DEF
+as well. The cause of item 13 was not traced.
