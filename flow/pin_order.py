@@ -165,14 +165,14 @@ def main():
     top = read_def(args.top_def)
     partition = read_def(args.partition_def)
 
-    # Top: every signal pin on the south edge
+    # Top pins, all on the south edge
     for pin in top["signals"]:
         if pin["y"] - pin["length"] / 2 > 0.0005:
             fail(f"top pin {pin['name']} is not on the south edge (y {pin['y']:.3f} um)")
         pin["interface"] = interface(pin["name"], TOP_GROUPS)
     top_pins = sorted(top["signals"], key=lambda pin: pin["x"])
 
-    # Partition: every signal pin on the east edge, which faces the spine
+    # Partition pins, all on the east edge
     width = partition["die"][0]
     for pin in partition["signals"]:
         if abs(pin["x"] + pin["length"] / 2 - width) > 0.0005:
@@ -201,11 +201,12 @@ def main():
         "Goshenite-COR pin order",
         "=========================",
         "",
-        *paragraph(f"This document gives the place of every signal pin of ``goshenite_cor`` "
-                   f"(final database of run {args.top_run}) and of its partition ``cor_rx`` "
-                   f"(final database of run {args.partition_run}), read from the final DEF of "
-                   f"each level. Positions are pin centres in um from the lower left corner "
-                   f"of the die, with the level in its own orientation (R0)."),
+        *paragraph(f"The top, ``goshenite_cor``, has all its signal pins on the south edge, "
+                   f"and its partition, ``cor_rx``, on the east edge, which faces the spine. "
+                   f"The pins below are read from the final DEF of each level, run "
+                   f"{args.top_run} for the top and run {args.partition_run} for the partition. "
+                   f"Positions are pin centres in um from the lower left corner of the die, "
+                   f"with the level in its own orientation (R0)."),
         "",
         "1. Top",
         "======",
