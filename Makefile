@@ -237,10 +237,10 @@ abstract-cor_rx: $(BUILD)/cor_rx/cor_rx.lef $(foreach process,$(ABSTRACT_PROCESS
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each level's final database and views go to build/handoff/<design>/. The
-# sources are make's own builds; HANDOFF_FROM_<design> can name another
-# folder holding a level's 10_final files, which is then only read, and
-# whose partition views must already be there.
+# Each level's final database and views go to build/handoff/<design>/,
+# from make's own builds. HANDOFF_FROM_<design> can name another folder
+# that holds a level's 10_final files instead. Such a folder is only read,
+# so the partition's views must already stand in it.
 HANDOFF                    := $(BUILD)/handoff
 HANDOFF_FROM_cor_rx        ?= $(BUILD)/cor_rx
 HANDOFF_FROM_goshenite_cor ?= $(BUILD)/goshenite_cor

@@ -60,7 +60,7 @@ Level             Clock        Mean arrival, Mean arrival, Run
 ================= ============ ============= ============= =====
 ``goshenite_cor`` ``core_clk`` 811.1 ps      488.4 ps      R18
 ``goshenite_cor`` ``fab_clk``  185.5 ps      108.1 ps      R18
-``cor_rx``        ``core_clk`` 450.4 ps      270.7 ps      R13
+``cor_rx``        ``core_clk`` 430.6 ps      261.6 ps      R13
 ================= ============ ============= ============= =====
 
 3. Resets
@@ -278,10 +278,11 @@ mean arrival of its clock at both corners, so the SDC reads without the
 project's scripts. That register changes with each build. In R18 it is
 ``u_out_fifo.g_entry[8].word[49]_reg`` for ``core_clk`` and
 ``u_table_fifo.g_entry[6].word[26]_reg`` for ``fab_clk``. Read alone in
-OpenSTA with the top's netlist, the partition's SS model and the SS SPEF,
-the top's ``func`` SDC gives no message and a worst setup slack of
--4.9 ps at SS on the two endpoints of item 4 of section 8, as the flow's
-final extraction of R18 does. The timing models and the abstracts are
+OpenSTA with the netlist and the SS SPEF, each level's ``func`` SDC gives
+no message. The top, with the partition's SS model, then reads a worst
+setup slack of -4.9 ps at SS on the two endpoints of item 4 of section 8,
+as the flow's final extraction of R18 does, and the partition reads
++16.0 ps, as its sign-off run of R13 does. The timing models and the abstracts are
 written by ``flow/abstract.tcl`` (partition) and ``flow/abstract_top.tcl``
 (top), and the SDC by ``flow/mode_sdc.tcl``.
 

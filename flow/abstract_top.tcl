@@ -35,7 +35,7 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# The model carries no source latency; the SoC gives its own
+# No source latency, which the SoC gives
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$process -cell_name $design $views/${design}_$process.lib
 
