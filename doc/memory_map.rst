@@ -239,7 +239,9 @@ Sample buffer   writer, one word per 32 cycles,   reader, one word per 4 cycles,
                 filling bank                      bank
 Code replicas   table loader, at most one word    code generator, about 35 words a pass,
                 per 4 cycles, inactive set        never in adjacent cycles
-Sidelobe table  table loader, between frames      canceller, one word per 8 ranges
+Sidelobe table  table loader, read-modify-write   canceller, one word per range, every
+                of one word per 4 cycles, outside second cycle
+                the cancellation
 Doppler planes  accumulator, then canceller       accumulator, canceller, readout
 =============== ================================= ========================================
 
