@@ -322,8 +322,10 @@ handoff: $(HANDOFF)/cor_rx/manifest.txt $(HANDOFF)/goshenite_cor/manifest.txt
 # names them.
 .PHONY: pin-order
 pin-order:
-	$(PYTHON) flow/pin_order.py --top-def $(HANDOFF_FROM_goshenite_cor)/10_final.def --top-run $(or $(TOP_RUN),$(error pin-order: name the runs, as in TOP_RUN=R18 RX_RUN=R13)) \
-	  --partition-def $(HANDOFF_FROM_cor_rx)/10_final.def --partition-run $(or $(RX_RUN),$(error pin-order: name the runs, as in TOP_RUN=R18 RX_RUN=R13)) --out doc/pin_order.rst
+	$(if $(and $(TOP_RUN),$(RX_RUN)),,$(error pin-order: name the runs, as in TOP_RUN=R18 RX_RUN=R13))
+	$(PYTHON) flow/pin_order.py --out doc/pin_order.rst \
+	  --top-def $(HANDOFF_FROM_goshenite_cor)/10_final.def --top-run $(TOP_RUN) \
+	  --partition-def $(HANDOFF_FROM_cor_rx)/10_final.def --partition-run $(RX_RUN)
 
 # ----------------------------------------------------------------------------
 # Scan
