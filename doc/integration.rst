@@ -271,20 +271,21 @@ balance the SoC's tree (section 8), and the register arrivals of
 section 2 take their place. ASAP7 has one set of extraction rules, so the
 three SPEF files of a level are the same.
 
-Each SDC is written by OpenSTA from the project's SDC on the final
-database with the SS and FF parasitics. Its port delays count from one
-named register's clock pin (``-reference_pin``), the register nearest the
-mean arrival of its clock at both corners, so the SDC reads without the
-project's scripts. That register changes with each build. In R18 it is
+Each SDC is written by OpenSTA from the project's SDC on the final database
+with the SS and FF parasitics. Its port delays count from one named
+register's clock pin (``-reference_pin``), the register nearest the mean
+arrival of its clock at both corners, so the SDC reads without the
+project's scripts. That register differs between the modes and changes with
+each build. In the ``func`` SDC of R18 it is
 ``u_out_fifo.g_entry[8].word[49]_reg`` for ``core_clk`` and
 ``u_table_fifo.g_entry[6].word[26]_reg`` for ``fab_clk``. Read alone in
-OpenSTA with the netlist and the SS SPEF, each level's ``func`` SDC gives
-no message. The top, with the partition's SS model, then reads a worst
-setup slack of -4.9 ps at SS on the two endpoints of item 4 of section 8,
-as the flow's final extraction of R18 does, and the partition reads
-+16.0 ps, as its sign-off run of R13 does. The timing models and the abstracts are
-written by ``flow/abstract.tcl`` (partition) and ``flow/abstract_top.tcl``
-(top), and the SDC by ``flow/mode_sdc.tcl``.
+OpenSTA with the netlist and the SS SPEF, the SDC of either mode gives no
+message at either level. In ``func`` the top, with the partition's SS
+model, reads a worst setup slack of -4.9 ps at SS on the two endpoints of
+item 4 of section 8, as the flow's final extraction of R18 does, and the
+partition reads +16.0 ps, as its sign-off run of R13 does. The timing
+models and the abstracts are written by ``flow/abstract.tcl`` (partition)
+and ``flow/abstract_top.tcl`` (top), and the SDC by ``flow/mode_sdc.tcl``.
 
 8. Open items
 =============
