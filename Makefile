@@ -314,6 +314,7 @@ ci-model:
 
 ci-function-cor_rx ci-function-goshenite_cor:
 	$(SIGNOFF) run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/$@
+	$(PYTHON) checks/conditions.py $(@:ci-function-%=%) --jobs $(CI_CORES) --out $(BUILD)/checks/ci_conditions_$(@:ci-function-%=%)
 
 ci-layout: gplace-cor_rx synth-goshenite_cor
 	$(MAKE) check-floorplan-cor_rx ODB=$(BUILD)/cor_rx/4_gplace.odb
@@ -370,6 +371,7 @@ RX_SYNTH     ?= $(BUILD)/cor_rx/1_synth.v
 TOP_ODB      ?= $(BUILD)/goshenite_cor/10_final.odb
 TOP_SYNTH    ?= $(BUILD)/goshenite_cor/1_synth.v
 CHECK_THREADS ?= 4
+CHECK_JOBS    ?= 3
 
 # run_check SCRIPT ENVIRONMENT
 define run_check
@@ -377,11 +379,13 @@ $(2) $(OPENROAD) -no_init -no_splash -exit checks/$(1)
 endef
 
 .PHONY: checks checks-layout checks-flat check-reset-x-cor_rx check-reset-x-goshenite_cor \
+        check-conditions-cor_rx check-conditions-goshenite_cor \
         check-clock-tree check-utilization check-slvt-share check-withdrawn-macro \
         check-channels-cor_rx check-channels-goshenite_cor check-flat-timing-slow check-flat-timing-fast \
-        checks-bad-inputs
+        checks-bad-inputs checks-conditions-bad
 
-checks: check-reset-x-cor_rx check-reset-x-goshenite_cor checks-layout checks-flat
+checks: check-reset-x-cor_rx check-reset-x-goshenite_cor check-conditions-cor_rx check-conditions-goshenite_cor \
+        checks-layout checks-flat
 checks-layout: check-clock-tree check-utilization check-slvt-share check-withdrawn-macro \
                check-channels-cor_rx check-channels-goshenite_cor
 checks-flat: check-flat-timing-slow check-flat-timing-fast
@@ -389,6 +393,10 @@ checks-flat: check-flat-timing-slow check-flat-timing-fast
 # Four-state reset simulation
 check-reset-x-cor_rx check-reset-x-goshenite_cor:
 	$(PYTHON) checks/reset_x.py $(@:check-reset-x-%=%) --out $(CHECKS)/reset_x_$(@:check-reset-x-%=%)
+
+# Sign-off bench runs with the bound checks of the canceller's conditions
+check-conditions-cor_rx check-conditions-goshenite_cor:
+	$(PYTHON) checks/conditions.py $(@:check-conditions-%=%) --jobs $(CHECK_JOBS) --out $(CHECKS)/conditions_$(@:check-conditions-%=%)
 
 # Partition layout
 check-clock-tree:
@@ -430,7 +438,7 @@ check-flat-timing-slow check-flat-timing-fast:
 # each of them fails.
 BAD := $(CHECKS)/bad_inputs
 
-checks-bad-inputs:
+checks-bad-inputs: checks-conditions-bad
 	mkdir -p $(BAD)
 	! $(PYTHON) checks/reset_x.py cor_rx --skip-reset --out $(BAD)/reset_x
 	! $(call run_check,clock_tree.tcl,DESIGN=cor_rx KIT=$(CHECK_KIT) OUT=$(BAD)/clock_tree THREADS=$(CHECK_THREADS) \
@@ -446,3 +454,11 @@ checks-bad-inputs:
 	  BLOCK_NETLIST=$(BAD)/missing.v BLOCK_SPEF=$(RX_SPEF) \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl
 	@echo "checks-bad-inputs: every check failed on its bad input"
+
+# Bench copies with one fault each for a cycle, each of which its own
+# check must catch
+checks-conditions-bad:
+	mkdir -p $(BAD)
+	! $(PYTHON) checks/conditions.py cor_rx --bad --jobs $(CHECK_JOBS) --out $(BAD)/conditions_cor_rx
+	! $(PYTHON) checks/conditions.py goshenite_cor --bad --jobs $(CHECK_JOBS) --out $(BAD)/conditions_goshenite_cor
+	@echo "checks-conditions-bad: every bad input was caught by its own check"

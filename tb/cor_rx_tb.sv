@@ -49,6 +49,7 @@ module cor_rx_tb;
   logic [11:0]  cfg_addr  = '0;
   logic [31:0]  cfg_data  = '0;
   logic         ro_credit = 1'b0;
+  logic         scan_en   = 1'b0;
   logic [127:0] ro_data;
   logic         ro_valid;
   logic         ro_last;
@@ -72,7 +73,7 @@ module cor_rx_tb;
     .ro_credit (ro_credit),
     .sts_busy  (sts_busy),
     .sts_lock  (sts_lock),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .test_mode (1'b0),
     .scan_in   (4'b0),
     .scan_out  (scan_out)
@@ -606,11 +607,12 @@ module cor_rx_tb;
   end
 
   // ==========================================================================
-  // Watchdog
+  // Watchdog and scan enable
   // ==========================================================================
   longint cycle_limit = 64'd4_000_000;
 
   always @(posedge clk) begin
+    assert (scan_en === 1'b0) else fail("scan_en high in functional operation");
     if (cycle > cycle_limit) fail("watchdog: run too long");
     if (expecting && cycle - last_progress > 8 * PERIOD_SLOTS * (periods + 5) + 12000) begin
       fail($sformatf("watchdog: frame %0d stalled at word %0d (credits %0d, sts_busy %0b, sts_lock %0b)",

@@ -96,6 +96,7 @@ module goshenite_cor_tb;
   logic         m_axis_tready = 1'b0;
   logic         m_axis_tlast;
   logic         rst_n         = 1'b0;
+  logic         scan_en       = 1'b0;
   logic [33:0]  scan_out;
 
   initial begin
@@ -156,7 +157,7 @@ module goshenite_cor_tb;
     .m_axis_tlast  (m_axis_tlast),
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .test_mode     (1'b0),
     .scan_in       (34'b0),
     .scan_out      (scan_out)
@@ -837,11 +838,12 @@ module goshenite_cor_tb;
   end
 
   // ==========================================================================
-  // Watchdog
+  // Watchdog and scan enable
   // ==========================================================================
   longint cycle_limit = 64'd3_000_000;
 
   always @(posedge clk) begin
+    assert (scan_en === 1'b0) else fail("scan_en high in functional operation");
     if (cycle > cycle_limit) fail("watchdog: run too long");
     if (frame_queue.size() > 0 && cycle - last_word_cycle > 8 * PERIOD_SLOTS * (periods + 5) + 20000
         && cycle - last_sync > 8 * PERIOD_SLOTS * (periods + 5) + 20000) begin
