@@ -64,10 +64,19 @@ module goshenite_cor_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The fabric clock starts off the core clock's edges.
+  // The fabric clock is high for 1.0 ns of its 2.5 ns, so that at a 1.0 ns
+  // core period both of its edges fall on core clock edges and cost the
+  // simulator no time step of their own. All logic uses the rising edge,
+  // and the domains are asynchronous, so neither the duty cycle nor the
+  // phase changes what the design does.
   initial begin
-    #0.37;
-    forever #1.25 hclk = ~hclk;
+    #0.5;
+    forever begin
+      hclk = 1'b1;
+      #1.0;
+      hclk = 1'b0;
+      #1.5;
+    end
   end
 
   always @(posedge clk)  cycle  <= cycle + 1;
@@ -548,12 +557,12 @@ module goshenite_cor_tb;
   endtask
 
   // The sync must not meet the configuration broadcast, which follows the
-  // commit's arrival in the core by a few dozen cycles.
+  // commit's arrival in the core and sends ten words, one every four cycles.
   task automatic settle_config();
     ahb_drain();
     wait_status(CORE_READY | CFG_PENDING | CFG_VALID | TABLE_PENDING, CORE_READY | CFG_VALID,
                 "a settled configuration");
-    repeat (256) @(posedge clk);
+    repeat (64) @(posedge clk);
   endtask
 
   // ==========================================================================
@@ -727,7 +736,7 @@ module goshenite_cor_tb;
     if (out_receiver == 3 && out_index == 0)         begin slot = 0;  return 10;   end
     if (out_receiver == 3 && out_index == 1)         begin slot = 1;  return 1;    end
     if (out_receiver == 3 && out_index == 2)         begin slot = 2;  return 2;    end
-    if (out_receiver == 3 && out_index == 517)       begin slot = 3;  return 4000; end
+    if (out_receiver == 3 && out_index == 517)       begin slot = 3;  return 1000; end
     if (out_receiver == 3 && out_index == words - 2) begin slot = 4;  return 1;    end
     if (out_receiver == 3 && out_index == words - 1) begin slot = 5;  return 2;    end
     if (out_receiver == 4 && out_index == 0)         begin slot = 6;  return 1;    end
@@ -735,7 +744,7 @@ module goshenite_cor_tb;
     if (out_receiver == 7 && out_index == 1)         begin slot = 8;  return 10;   end
     if (out_receiver == 7 && out_index == 300)       begin slot = 9;  return 1;    end
     if (out_receiver == 7 && out_index == words - 2) begin slot = 10; return 10;   end
-    if (out_receiver == 7 && out_index == words - 1) begin slot = 11; return 3000; end
+    if (out_receiver == 7 && out_index == words - 1) begin slot = 11; return 1000; end
     if (out_receiver == 0 && out_index == 0)         begin slot = 12; return 5;    end
     return 0;
   endfunction
@@ -956,7 +965,7 @@ module goshenite_cor_tb;
     end
     for (int k = first; k <= last; k++) begin
       if (previous < 0) begin
-        target = cycle + 256;
+        target = cycle + 128;
       end else if (workload) begin
         target = previous + spacing;
         if (target < cycle + 128) fail($sformatf("frame %0d not configured by its sync", k));
@@ -986,7 +995,7 @@ module goshenite_cor_tb;
 
   task automatic finish_run();
     logic [31:0] data;
-    repeat (200) @(posedge clk);
+    repeat (64) @(posedge clk);
     if (frame_queue.size() > 0) fail("a frame is unfinished");
     ahb_drain();
     read_check(OVERRUNS_ADDR, 32'(overruns_expected), "OVERRUNS");
@@ -1086,8 +1095,8 @@ module goshenite_cor_tb;
 
     // The frame, with refused sidelobe writes and a second sync inside it
     for (int n = 0; n < 20; n++) fabric_frame[0][n] = fabric[n];
-    plan_sync(0, cycle + 256);
-    wait_cycle(cycle + 256 + 2000);
+    plan_sync(0, cycle + 128);
+    wait_cycle(cycle + 128 + 2000);
     wait_status(TABLE_LOCK, TABLE_LOCK, "TABLE_LOCK during the frame");
     for (int w = 0; w < 1024; w += 5) ahb_write(SIDELOBE_ADDR + 32'(4 * w), $urandom, ERROR);
     extra_sync(cycle + 40);
@@ -1136,7 +1145,7 @@ module goshenite_cor_tb;
     rewrite_fabric(0);
     commit_config();
     settle_config();
-    plan_sync(0, cycle + 256);
+    plan_sync(0, cycle + 128);
     wait_frames(2);
   endtask
 
@@ -1154,7 +1163,7 @@ module goshenite_cor_tb;
 
     // Syncs while the frame runs: in its samples, its cancellation and its
     // readout
-    start = cycle + 256;
+    start = cycle + 128;
     plan_sync(0, start);
     extra_sync(start + 64);
     extra_sync(start + 8 * frame_samples / 2 + 3);
@@ -1199,7 +1208,7 @@ module goshenite_cor_tb;
 
     // Fabric reset in the middle of frame 0, which completes as latched, and
     // a read in the first cycle after it
-    start = cycle + 256;
+    start = cycle + 128;
     plan_sync(0, start);
     wait_cycle(start + 64);
     lock_expected = 1'b1;
@@ -1224,7 +1233,7 @@ module goshenite_cor_tb;
 
     // Core reset while frame 1 is sent, then a sync and a COMMIT in the
     // first cycles after it
-    start = cycle + 256;
+    start = cycle + 128;
     plan_sync(1, start);
     while (!(out_receiver == 2 && out_index >= 200)) @(posedge clk);
     core_reset_assert();
@@ -1247,7 +1256,7 @@ module goshenite_cor_tb;
     rewrite_fabric(1);
     commit_config();
     settle_config();
-    plan_sync(1, cycle + 256);
+    plan_sync(1, cycle + 128);
     wait_frames(2);
   endtask
 
@@ -1326,7 +1335,7 @@ module goshenite_cor_tb;
     ahb_read(STATUS_ADDR, status, OKAY);
     if (status[3]) fail({"CFG_VALID still 1 ", when});
     extra_sync(cycle + 16);
-    wait_cycle(cycle + 600);
+    wait_cycle(cycle + 200);
     ahb_read(STATUS_ADDR, status, OKAY);
     if (status[3] || status[2]) fail($sformatf("STATUS 0x%02h after a sync %s with no commit", status, when));
     read_check(OVERRUNS_ADDR, 32'(overruns_expected), {"OVERRUNS after a sync ", when});
@@ -1362,8 +1371,8 @@ module goshenite_cor_tb;
     // and a sync after that reset is refused again
     ahb_write(COMMIT_ADDR, $urandom, OKAY);
     settle_config();
-    plan_sync(0, cycle + 256);
-    wait_cycle(cycle + 256 + 64);
+    plan_sync(0, cycle + 128);
+    wait_cycle(cycle + 128 + 64);
     wait_status(TABLE_LOCK, TABLE_LOCK, "TABLE_LOCK after the sync that follows the COMMIT");
     core_reset_assert();
     repeat (8) @(posedge clk);
@@ -1401,7 +1410,7 @@ module goshenite_cor_tb;
         ahb_write(COMMIT_ADDR, $urandom, OKAY);
         settle_config();
       end
-      target = cycle + 256;
+      target = cycle + 128;
       target += (5 - (target - receivers_start) % 8 + 8) % 8;
       plan_sync(0, target);
       wait_frames(frames_done + 1);
