@@ -379,13 +379,13 @@ $(2) $(OPENROAD) -no_init -no_splash -exit checks/$(1)
 endef
 
 .PHONY: checks checks-layout checks-flat check-reset-x-cor_rx check-reset-x-goshenite_cor \
-        check-conditions-cor_rx check-conditions-goshenite_cor \
+        check-conditions-cor_rx check-conditions-goshenite_cor check-mutant-proofs \
         check-clock-tree check-utilization check-slvt-share check-withdrawn-macro \
         check-channels-cor_rx check-channels-goshenite_cor check-flat-timing-slow check-flat-timing-fast \
         checks-bad-inputs checks-conditions-bad
 
 checks: check-reset-x-cor_rx check-reset-x-goshenite_cor check-conditions-cor_rx check-conditions-goshenite_cor \
-        checks-layout checks-flat
+        check-mutant-proofs checks-layout checks-flat
 checks-layout: check-clock-tree check-utilization check-slvt-share check-withdrawn-macro \
                check-channels-cor_rx check-channels-goshenite_cor
 checks-flat: check-flat-timing-slow check-flat-timing-fast
@@ -397,6 +397,13 @@ check-reset-x-cor_rx check-reset-x-goshenite_cor:
 # Sign-off bench runs with the bound checks of the canceller's conditions
 check-conditions-cor_rx check-conditions-goshenite_cor:
 	$(PYTHON) checks/conditions.py $(@:check-conditions-%=%) --jobs $(CHECK_JOBS) --out $(CHECKS)/conditions_$(@:check-conditions-%=%)
+
+# Proofs that two of the partition's mutants change no port
+check-mutant-proofs:
+	cd checks && sby -f -d $(abspath $(CHECKS))/issue_range_proof issue_range_proof.sby > /dev/null
+	@echo "check-mutant-proofs: issue_range mutant, every valid token's range unchanged PASS"
+	cd checks && sby -f -d $(abspath $(CHECKS))/write_strobe_proof write_strobe_proof.sby > /dev/null
+	@echo "check-mutant-proofs: merge mutant, write strobe unchanged while a macro is enabled PASS"
 
 # Partition layout
 check-clock-tree:
