@@ -26,6 +26,12 @@ Target (script)           Limit                                    Source
 ========================= ======================================== ================================================
 ``check-reset-x-D``       no unknown control output in the 600     Goshenite-COR specification, section 10
 (``reset_x.py``)          cycles after reset
+``check-conditions-D``    every run of the level's sign-off bench  Goshenite-COR specification, section 5.3;
+(``conditions.py``)       passes with the bound condition checks   Goshenite-COR interface specification,
+                                                                   sections 2.1 and 4.1
+``check-mutant-proofs``   mutant 101 changes no valid range        testbench document, section 4.1
+(``*_proof.sby``)         token, mutant 110 no strobe of an
+                          enabled table macro (partition)
 ``check-clock-tree``      each SRAM clocked 40 +- 20 ps ahead of   Goshenite-COR specification, section 9
 (``clock_tree.tcl``)      the flip-flops that drive its inputs
 ``check-utilization``     at most 52% on the routed database       Goshenite-COR specification, section 7.1
@@ -45,7 +51,9 @@ Target (script)           Limit                                    Source
 ========================= ======================================== ================================================
 
 ``D`` is ``cor_rx`` or ``goshenite_cor`` and ``C`` is ``slow`` or
-``fast``. The static drop of the top is the sign-off command's to judge.
+``fast``. The condition checks and the reasons that rest on them are
+described in the testbench document, section 4.3. They run in the CI
+function part of each level as well. The static drop of the top is the sign-off command's to judge.
 Its analysis takes each partition's whole load from one node tied to the
 middle of each M6 supply pin, which a hardened partition does not draw
 (flow document, section 8), so until that is settled the drop with the
@@ -140,6 +148,9 @@ listed in the following table.
 Check                   Bad input
 ======================= ====================================================
 Reset simulation        the partition with ``rst_n`` never asserted
+Bench conditions        copies of both benches, each with one fault for
+                        each condition check (``checks-conditions-bad``,
+                        which the target runs first)
 Clock tree              the placed partition, which has no tree
 Utilization             the placed partition, which is not routed
 SLVT share              a copy of the routed partition with every cell SLVT
