@@ -51,7 +51,7 @@ each.
        cycles), returns credits, and a partition sends only against credit.
        The FIFO (about 2,100 flip-flops) is counted in the top's estimate.
      - ``goshenite_cor_tb`` top_basic with ``m_axis_tready`` low for 1, 2,
-       10 and several thousand cycles on receivers 3 and 7, at packet edges
+       10 and 1,000 cycles on receivers 3 and 7, at packet edges
        and on the first word after a change of receiver. ``cor_rx_tb``
        ``test=credit``.
    * - 2

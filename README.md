@@ -108,8 +108,8 @@ extracted parasitics, sign-off figures are the sign-off command's.
 | IR drop | partition 1%, top 2% | partition 0.32% (2.27 mV); top in sign-off 8.7% on VDD and 9.3% on VSS, with each partition's 122.5 mW taken from one node per M6 pin (a `tool:` row); the project's solve of the same grid with the load spread over the pins 1.26% and 1.46% | R13, R18 |
 | DRC, LVS | pass | partition 0 DRC violations, LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations in 672 of 3,358 windows, sampled), LVS pass (traced), detailed router 0 violations | R13, R18 |
 | Own checks | pass | four-state reset simulation pass at both levels (partition R11, top on the ECO RTL); utilization, SLVT share, no 256x64, channels of both levels pass; clock tree fails (register skew 149.5 ps, 10 SRAM leads outside 40 +- 20 ps, R13); flat timing fails: at SS setup -44.8 ps (`m_axis_tready`, whose input delay counts from the mean of all registers, the partitions' included) and -19.7 ps across a partition pin (`scan_pipe_in[15]` into the hold buffers at `u_rx3`'s chain head), at FF hold -25.9 ps (TNS -2,247 ps) on the spine's sample lines into the partitions' `smp_i` and `smp_q` registers | R11, R13, R18 |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | make ci |
-| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses, so no run at the top's ports shows them (testbench document, section 4) | make ci |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | make ci |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses, so no run at the top's ports shows them; the three conditions their reasons rest on are checked in every top bench run (testbench document, section 4.3) | make ci |
 | Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.1% and 90.9% | make ci |
 | Macro area per partition | rebanked | 9,018.8 um2 (old banking 8,778.0 um2) | memory map, from LEF sizes |
 
@@ -147,7 +147,8 @@ make ci
 
 `make ci` runs the model's self-checks and confirms that the generated cases
 are current, runs `signoff run --only lock,design,bench,coverage,mutants` on
-both levels, builds `cor_rx` through global placement with its scan chains,
+both levels, each followed by the bench runs with the bound condition checks
+(`checks/conditions.py`, testbench document, section 4.3), builds `cor_rx` through global placement with its scan chains,
 holds it to the floorplan and scan targets with `flow/check_floorplan.tcl`,
 and runs `signoff run --early` on the placed partition and on the top's
 synthesized netlist. `.ci/run` installs what it uses and calls it. A clean
