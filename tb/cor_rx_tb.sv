@@ -406,6 +406,7 @@ module cor_rx_tb;
   int     packets_done   = 0;
   longint frame_cycle    = -1;
   longint first_word     = -1;
+  longint lock_fall      = -1;
   longint idle_from      = -1;
   bit     lock_fell      = 1'b0;
   int     frame_lock_done = -1;
@@ -532,6 +533,7 @@ module cor_rx_tb;
           word_index    = 0;
           frame_cycle   = c;
           first_word    = -1;
+          lock_fall     = -1;
           lock_fell     = 1'b0;
           frame_lock_done = -1;
           stress_stage  = 0;
@@ -558,6 +560,7 @@ module cor_rx_tb;
         if (lock_fell && sts_lock) fail("sts_lock rose again within a frame");
         if (!sts_lock && !lock_fell) begin
           if (verbose) $display("%0d: sts_lock fell", c);
+          lock_fall       = c;
           lock_fell       = 1'b1;
           frame_lock_done = expect_frame;
         end
@@ -586,12 +589,21 @@ module cor_rx_tb;
         word_index++;
         last_progress = c;
         if (word_index == words) begin
+          if (workload) begin
+            $display("READOUT frame %0d: %0d targets, sts_lock low %0d cycles after frm_start, %0d words in %0d cycles",
+                     expect_frame, expected[expect_frame * words][27:24], lock_fall - frame_cycle, words, c - first_word + 1);
+          end
           expecting = 1'b0;
           ended     = 1'b1;
           idle_from = c + 2;
           packets_done++;
           if (verbose) $display("%0d: packet done", c);
         end
+      end
+
+      // One word per cycle at full credit
+      if (credit_mode == 0 && expecting && first_word >= 0 && !ro_valid && rst_n) begin
+        fail($sformatf("frame %0d word %0d: no word in a cycle with credit held", expect_frame, word_index));
       end
 
       // Credits

@@ -570,8 +570,9 @@ module goshenite_cor_tb;
   } sync_t;
 
   typedef struct {
-    int frame;
-    int number;
+    int     frame;
+    int     number;
+    longint sync;
   } packet_frame_t;
 
   bit            receivers_on = 1'b0;
@@ -627,6 +628,7 @@ module goshenite_cor_tb;
       if (entry.accepted) begin
         packet.frame  = entry.frame;
         packet.number = frames_since_reset;
+        packet.sync   = now;
         frames_since_reset++;
         frame_queue.push_back(packet);
       end else begin
@@ -690,6 +692,8 @@ module goshenite_cor_tb;
   longint       core_reset_cycle = -1;
   longint       power_release    = 0;
   longint       last_word_cycle  = 0;
+  longint       frame_first_word = 0;
+  longint       switch_idle_max  = 0;
   int           ready_low      = 0;
   int           ready_run      = 0;
   bit           ready_level    = 1'b1;
@@ -811,15 +815,32 @@ module goshenite_cor_tb;
         if (!m_axis_tvalid) fail("m_axis_tvalid fell before its word was taken");
         if (m_axis_tdata !== hold_data || m_axis_tlast !== hold_last) fail("stream word changed while stalled");
       end
+
+      // One word per cycle within a packet while m_axis_tready stays high
+      if (ready_mode == 0 && out_index > 0 && !m_axis_tvalid) begin
+        fail($sformatf("receiver %0d word %0d: no stream word with m_axis_tready high", out_receiver, out_index));
+      end
+
       if (m_axis_tvalid && m_axis_tready) begin
         if (frame_queue.size() == 0) fail("stream word with no frame running");
         check_word();
+        if (out_index == 0 && out_receiver == 0) begin
+          frame_first_word = c;
+          switch_idle_max  = 0;
+        end else if (out_index == 0 && c - last_word_cycle - 1 > switch_idle_max) begin
+          switch_idle_max = c - last_word_cycle - 1;
+        end
         last_word_cycle = c;
         out_index++;
         if (out_index == words) begin
           if (verbose) $display("%0d: frame %0d receiver %0d packet done", c, frame_queue[0].frame, out_receiver);
           out_index = 0;
           out_receiver++;
+          if (out_receiver == RECEIVERS && workload) begin
+            $display("READOUT frame %0d: first word %0d cycles after the sync, %0d packets of %0d words in %0d cycles, at most %0d idle between receivers",
+                     frame_queue[0].frame, frame_first_word - frame_queue[0].sync, RECEIVERS, words,
+                     c - frame_first_word + 1, switch_idle_max);
+          end
           if (out_receiver == RECEIVERS) begin
             out_receiver = 0;
             void'(frame_queue.pop_front());
