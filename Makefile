@@ -379,9 +379,9 @@ endef
 .PHONY: checks checks-layout checks-flat check-reset-x-cor_rx check-reset-x-goshenite_cor \
         check-clock-tree check-utilization check-slvt-share check-withdrawn-macro \
         check-channels-cor_rx check-channels-goshenite_cor check-flat-timing-slow check-flat-timing-fast \
-        checks-bad-inputs
+        check-cancel-latency checks-bad-inputs
 
-checks: check-reset-x-cor_rx check-reset-x-goshenite_cor checks-layout checks-flat
+checks: check-reset-x-cor_rx check-reset-x-goshenite_cor check-cancel-latency checks-layout checks-flat
 checks-layout: check-clock-tree check-utilization check-slvt-share check-withdrawn-macro \
                check-channels-cor_rx check-channels-goshenite_cor
 checks-flat: check-flat-timing-slow check-flat-timing-fast
@@ -389,6 +389,12 @@ checks-flat: check-flat-timing-slow check-flat-timing-fast
 # Four-state reset simulation
 check-reset-x-cor_rx check-reset-x-goshenite_cor:
 	$(PYTHON) checks/reset_x.py $(@:check-reset-x-%=%) --out $(CHECKS)/reset_x_$(@:check-reset-x-%=%)
+
+# Canceller read to write-back latency on the RTL. The monitor is bound
+# into cor_canceller, which the sign-off bench may not reach, so it runs
+# beside the partition bench and never on a netlist.
+check-cancel-latency:
+	VERILATOR=$(VERILATOR) checks/cancel_latency.sh $(CHECKS)/cancel_latency $(CELL_MODELS) $(SRAM_MODELS) $(PARTITION_RTL)
 
 # Partition layout
 check-clock-tree:
@@ -445,4 +451,8 @@ checks-bad-inputs:
 	! KIT=$(CHECK_KIT) OUT=$(BAD)/flat_timing CORNER=slow TOP_NETLIST=$(BAD)/missing.v TOP_SPEF=none \
 	  BLOCK_NETLIST=$(BAD)/missing.v BLOCK_SPEF=$(RX_SPEF) \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl
+	sed 's/token_valid\[4\] && token_plane\[4\]/token_valid[5] \&\& token_plane[5]/' \
+	  rtl/partition/cor_canceller.sv > $(BAD)/cor_canceller.sv
+	! VERILATOR=$(VERILATOR) checks/cancel_latency.sh $(BAD)/cancel_latency $(CELL_MODELS) $(SRAM_MODELS) \
+	  $(filter-out rtl/partition/cor_canceller.sv,$(PARTITION_RTL)) $(BAD)/cor_canceller.sv
 	@echo "checks-bad-inputs: every check failed on its bad input"

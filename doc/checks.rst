@@ -26,6 +26,8 @@ Target (script)           Limit                                    Source
 ========================= ======================================== ================================================
 ``check-reset-x-D``       no unknown control output in the 600     Goshenite-COR specification, section 10
 (``reset_x.py``)          cycles after reset
+``check-cancel-latency``  every plane read of a cancellation step  Goshenite-COR specification, section 2.3
+(``cancel_latency.sh``)   written back exactly 3 cycles later
 ``check-clock-tree``      each SRAM clocked 40 +- 20 ps ahead of   Goshenite-COR specification, section 9
 (``clock_tree.tcl``)      the flip-flops that drive its inputs
 ``check-utilization``     at most 52% on the routed database       Goshenite-COR specification, section 7.1
@@ -129,7 +131,23 @@ through a partition pin in each direction, and the worst paths overall.
 ``TOP_SPEF=none`` runs the top without extracted wires and marks the
 figure so.
 
-5. Bad inputs
+5. Canceller latency
+====================
+
+The canceller latency cannot be seen at the partition's ports, and the
+sign-off bench may not reach inside the design. ``cancel_latency.sv``
+therefore binds a monitor into ``cor_canceller``, and
+``cancel_latency.sh`` builds it with the partition bench and the RTL and
+runs the bench's workload and ``rx_last_bin`` runs. For each transmitter
+pair the monitor pairs every read of plane ``d`` at range ``r`` with the
+write of the same plane and range, which must come exactly 3 cycles later,
+and fails on a read without that write or a write without that read. It
+also reports the nearest read of a bin after its own write-back. The
+check runs on the RTL only, since the canceller's nets do not keep their
+names through synthesis, and the gate-level runs of the sign-off command
+simulate only the bench.
+
+6. Bad inputs
 =============
 
 ``make checks-bad-inputs`` shows each check failing on an input it must
@@ -140,6 +158,8 @@ listed in the following table.
 Check                   Bad input
 ======================= ====================================================
 Reset simulation        the partition with ``rst_n`` never asserted
+Canceller latency       a copy of ``cor_canceller.sv`` whose first
+                        transmitter pair writes back at stage 5, not 4
 Clock tree              the placed partition, which has no tree
 Utilization             the placed partition, which is not routed
 SLVT share              a copy of the routed partition with every cell SLVT
