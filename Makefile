@@ -355,6 +355,14 @@ signoff-cor_rx: gds-cor_rx abstract-cor_rx
 signoff-goshenite_cor: signoff-cor_rx gds-goshenite_cor
 	$(SIGNOFF) run signoff/goshenite_cor.toml -j $(THREADS) --out $(BUILD)/signoff/goshenite_cor
 
+# Latency and throughput: both benches on the RTL and on the synthesized and
+# final netlists of each level, and the canceller latency on the RTL. The
+# top's run reads the partition's views from build/cor_rx.
+.PHONY: latency-throughput
+latency-throughput: check-cancel-latency
+	$(SIGNOFF) run signoff/cor_rx.toml --only bench,gatesim -j 2 --out $(BUILD)/signoff/latency_cor_rx
+	$(SIGNOFF) run signoff/goshenite_cor.toml --only bench,gatesim -j 2 --out $(BUILD)/signoff/latency_goshenite_cor
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------

@@ -159,7 +159,8 @@ top's sign-off run beside it).
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on each (partition first, since the top's `levels` check
 reads its run) and then the project's own checks (`doc/checks.rst`): the
-four-state reset simulation, clock skew and SRAM leads, routed utilization,
+four-state reset simulation, the canceller's read to write-back latency,
+clock skew and SRAM leads, routed utilization,
 SLVT share, the absence of `fakeram_256x64`, channel widths, flat timing of
 the top with all eight partitions, and the scan flush through every chain
 of both final databases. It takes hours, and the top's drc alone about
@@ -176,4 +177,7 @@ partition's load spread over its M6 pins.
 
 Other targets: `make place-D`, `make droute-D`, `make final-D`, `make gds-D`
 (D is `cor_rx` or `goshenite_cor`), `make abstract-cor_rx`, `make checks`,
-`make scan-check-D`, `make cases`, `make lint`.
+`make scan-check-D`, `make cases`, `make lint`, and `make latency-throughput`,
+which runs both benches on the RTL and on the synthesized and final
+netlists of each level (run record "Latency and throughput on the rebanked
+RTL and netlists").
