@@ -77,6 +77,8 @@ Each run has a record of its own, titled by its run number:
 - R16 Top tree matched by corner, routed on final views
 - R17 Top with the three ECOs, placed and globally routed
 - R18 Top with the three ECOs, south pins and denser M8 and M9, to GDS
+- Latency and throughput on the rebanked RTL and netlists, a bench run on
+  the netlists of R13 and R18 without a run number of its own
 
 RTL freeze
 ==========
