@@ -181,9 +181,9 @@ The following were not checked, or disagree with the specification.
   figure until the specification settles it. Eight steps take 6,592 cycles
   against the table's 6,480, well within the frame's margin of about 6,500
   cycles.
-- Section 2.3 expects a step's reads to meet bins written in the last
-  cycles of the previous step, returned new because the write comes
-  first. The planes are cancelled one after another, so the nearest read
+- Section 2.3 allows a step's reads to hit bins written in the last
+  cycles of the previous step, which the SRAM returns new because the
+  write comes first. The planes are cancelled one after another, so the nearest read
   of a bin after its write-back comes 626 cycles later, even in
   ``rx_last_bin``, and no run exercises that case of the SRAM model.
 - The gate-level runs use cells without delays, so they show function and
