@@ -95,7 +95,7 @@ extracted parasitics, sign-off figures are the sign-off command's.
 | Hold at FF | slack not negative | -3.2 ps at FF on 1 of 20,584 endpoints, in `func` and `shift`; met at SS and TT | R13 |
 | Top, setup and hold | not negative | sign-off: setup -5.4 ps at SS in `func` on 2 of 12,172 endpoints (`m_axis_tready` into the output slots' read select), outputs met, hold -2.0 ps at FF on 1 endpoint (a spine sample line into `u_rx4`), `shift` met apart from that hold path; flow after the final extraction -4.9 ps, -2.0 ps at FF (R16: sign-off -190.4 ps and -2.3 ps) | R18 |
 | Fabric clock | 2.500 ns | met at every corner in sign-off | R18 |
-| Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), the same on the synthesized and final netlists; each packet at one word per cycle | bench workload, netlists of R13, R18 |
+| Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), the same on the synthesized and final netlists, with each packet at one word per cycle | bench workload, netlists of R13, R18 |
 | Partition cells, planned | about 25,000 | 56,308 at synthesis, 57,007 placed, 63,626 routed | R10 |
 | Top's own cells, planned | about 12,000 | 17,783 at synthesis, 18,450 placed, 23,921 routed (ceiling 24,000) | R18 |
 | Cells in all, as placed | about 212,000 | 474,506 (8 x 57,007 + 18,450) | R13, R18 |
