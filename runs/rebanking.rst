@@ -158,6 +158,17 @@ The own check on the RTL:
    cancel_latency +test=workload: 10752 token reads, each written back 3 cycles later, nearest reread 634 cycles after its write PASS
    cancel_latency +test=frames +case=rx_last_bin: 1536 token reads, each written back 3 cycles later, nearest reread 626 cycles after its write PASS
 
+The changed benches were also run through the design, coverage and mutant
+checks (``--only lock,design,coverage,mutants -j 2``, 05:52 to 06:33 UTC),
+with the same outcome as before the change:
+
+.. code-block:: text
+
+   cor_rx         design PASS  lines 97.1%  branches 92.6%  mutants 30 of 30, control 19 of 20
+   goshenite_cor  design PASS  lines 96.1%  branches 90.9%  mutants 30 of 30, control 18 of 20
+
+The survivors are those of the testbench document, section 4.
+
 Each partition frame of 2 periods ends its packet about 29,500 cycles after
 ``frm_start`` against a spacing of 49,152, and each top frame of 1 period
 ends its readout about 30,100 cycles after the sync against 40,960. Between
