@@ -159,7 +159,7 @@ The own check on the RTL:
    cancel_latency +test=frames +case=rx_last_bin: 1536 token reads, each written back 3 cycles later, nearest reread 626 cycles after its write PASS
 
 The changed benches were also run through the design, coverage and mutant
-checks (``--only lock,design,coverage,mutants -j 2``, 05:52 to 06:33 UTC),
+checks (``--only lock,design,coverage,mutants -j 2``, 05:52 to 06:27 UTC),
 with the same outcome as before the change:
 
 .. code-block:: text
