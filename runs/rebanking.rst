@@ -140,6 +140,12 @@ On the top:
    FIGURE cycles_per_sample 7.9999
    BENCH PASS
 
+Each partition frame of 2 periods ends its packet about 29,500 cycles after
+``frm_start`` against a spacing of 49,152, and each top frame of 1 period
+ends its readout about 30,100 cycles after the sync against 40,960. Between
+two receivers the stream is idle for at most 15 cycles, against the
+credit round trip of about 13 cycles that the specification plans.
+
 The sign-off command's summary of each run:
 
 .. code-block:: text
@@ -169,12 +175,6 @@ with the same outcome as before the change:
 
 The survivors are those of the testbench document, section 4.
 
-Each partition frame of 2 periods ends its packet about 29,500 cycles after
-``frm_start`` against a spacing of 49,152, and each top frame of 1 period
-ends its readout about 30,100 cycles after the sync against 40,960. Between
-two receivers the stream is idle for at most 15 cycles, against the
-credit round trip of about 13 cycles that the specification plans.
-
 4. Open items
 =============
 
@@ -189,14 +189,14 @@ The following were not checked, or disagree with the specification.
   specification counts four plane passes, the drain and an 18-cycle
   threshold test (about 830 cycles), while the table of section 4 gives
   810, which leaves out 14 of those cycles. No check holds the step to a
-  figure until the specification settles it. Eight steps take 6,592 cycles
-  against the table's 6,480, well within the frame's margin of about 6,500
-  cycles.
+  figure until the specification settles it. The 112 extra cycles of eight
+  steps (6,592 against the table's 6,480) fit well within the frame's
+  margin of about 6,500 cycles.
 - Section 2.3 allows a step's reads to hit bins written in the last
   cycles of the previous step, which the SRAM returns new because the
-  write comes first. The planes are cancelled one after another, so the nearest read
-  of a bin after its write-back comes 626 cycles later, even in
-  ``rx_last_bin``, and no run exercises that case of the SRAM model.
+  write comes first. The planes are cancelled one after another, so the
+  nearest read of a bin after its write-back comes 626 cycles later, even
+  in ``rx_last_bin``, and no run exercises that case of the SRAM model.
 - The gate-level runs use cells without delays, so they show function and
   cycle counts only. Timing on these netlists is the static timing of R13
   and R18, whose open rows (hold -3.2 ps and -2.0 ps at FF, setup -5.4 ps
