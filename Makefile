@@ -449,6 +449,14 @@ signoff-cor_rx: gds-cor_rx abstract-cor_rx
 signoff-goshenite_cor: signoff-cor_rx gds-goshenite_cor
 	$(SIGNOFF) run signoff/goshenite_cor.toml -j $(THREADS) --out $(BUILD)/signoff/goshenite_cor
 
+# Latency and throughput: both benches on the RTL and on the synthesized and
+# final netlists of each level, and the canceller latency on the RTL. The
+# top's run reads the partition's views from build/cor_rx.
+.PHONY: latency-throughput
+latency-throughput: check-cancel-latency
+	$(SIGNOFF) run signoff/cor_rx.toml --only bench,gatesim -j 2 --out $(BUILD)/signoff/latency_cor_rx
+	$(SIGNOFF) run signoff/goshenite_cor.toml --only bench,gatesim -j 2 --out $(BUILD)/signoff/latency_goshenite_cor
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
@@ -475,10 +483,10 @@ endef
         check-conditions-cor_rx check-conditions-goshenite_cor check-mutant-proofs \
         check-clock-tree check-utilization check-slvt-share check-withdrawn-macro \
         check-channels-cor_rx check-channels-goshenite_cor check-flat-timing-slow check-flat-timing-fast \
-        checks-bad-inputs checks-conditions-bad
+        check-cancel-latency checks-bad-inputs checks-conditions-bad
 
 checks: check-reset-x-cor_rx check-reset-x-goshenite_cor check-conditions-cor_rx check-conditions-goshenite_cor \
-        check-mutant-proofs checks-layout checks-flat
+        check-mutant-proofs check-cancel-latency checks-layout checks-flat
 checks-layout: check-clock-tree check-utilization check-slvt-share check-withdrawn-macro \
                check-channels-cor_rx check-channels-goshenite_cor
 checks-flat: check-flat-timing-slow check-flat-timing-fast
@@ -497,6 +505,12 @@ check-mutant-proofs:
 	@echo "check-mutant-proofs: issue_range mutant, every valid token's range unchanged PASS"
 	cd checks && sby -f -d $(abspath $(CHECKS))/write_strobe_proof write_strobe_proof.sby > /dev/null
 	@echo "check-mutant-proofs: merge mutant, write strobe unchanged while a macro is enabled PASS"
+
+# Canceller read to write-back latency on the RTL. The monitor is bound
+# into cor_canceller, which the sign-off bench may not reach, so it runs
+# beside the partition bench and never on a netlist.
+check-cancel-latency:
+	VERILATOR=$(VERILATOR) checks/cancel_latency.sh $(CHECKS)/cancel_latency $(CELL_MODELS) $(SRAM_MODELS) $(PARTITION_RTL)
 
 # Partition layout
 check-clock-tree:
@@ -553,6 +567,10 @@ checks-bad-inputs: checks-conditions-bad
 	! KIT=$(CHECK_KIT) OUT=$(BAD)/flat_timing CORNER=slow TOP_NETLIST=$(BAD)/missing.v TOP_SPEF=none \
 	  BLOCK_NETLIST=$(BAD)/missing.v BLOCK_SPEF=$(RX_SPEF) \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl
+	sed 's/token_valid\[4\] && token_plane\[4\]/token_valid[5] \&\& token_plane[5]/' \
+	  rtl/partition/cor_canceller.sv > $(BAD)/cor_canceller.sv
+	! VERILATOR=$(VERILATOR) checks/cancel_latency.sh $(BAD)/cancel_latency $(CELL_MODELS) $(SRAM_MODELS) \
+	  $(filter-out rtl/partition/cor_canceller.sv,$(PARTITION_RTL)) $(BAD)/cor_canceller.sv
 	@echo "checks-bad-inputs: every check failed on its bad input"
 
 # Bench copies with one fault each for a cycle, each of which its own

@@ -45,7 +45,7 @@ R16 2026-12-20 18:44 top groute     -125.3     -728.5     +13.1 FF 0        n/a 
 R16 2026-12-20 19:29 top droute     -144.8     -2,283.2   -0.3 FF  0        1   one short into u_rx3, 44.1 min
 R16 2026-12-20 20:10 top droute     -144.2     -2,326.0   -0.9 FF  0        0   M7 edge strips, 311,207 um
 R16 2026-12-20 21:56 top signoff    -190.4     n/a        -2.3 FF  0        n/a SIGNOFF FAIL, 23 pass, drc stopped
-R17 2026-12-20 22:42 top place      +98.1      0.0        not run  not run  n/a 18,548 cells, three ECOs
+R17 2026-12-20 22:42 top place      +98.1      0.0        not run  not run  n/a 18,548 cells, RTL changes
 R17 2026-12-20 22:50 top cts        +15.2      0.0        +13.8 FF not run  n/a 23,553 cells, 32 delay buffers
 R17 2026-12-20 23:56 top groute     +2.4       0.0        -2.2 SS  0        n/a 23,641 cells, 58.5 min
 R17 2026-12-21 00:00 top droute     stopped    stopped    n/a      n/a      n/a DRT-0222 on a dangling buffer
@@ -77,6 +77,8 @@ Each run has a record of its own, titled by its run number:
 - R16 Top tree matched by corner, routed on final views
 - R17 Top with three RTL changes, placed and globally routed
 - R18 Top with three RTL changes, south pins and denser M8 and M9, to GDS
+- Latency and throughput on the rebanked RTL and netlists, a bench run on
+  the netlists of R13 and R18 without a run number of its own
 
 RTL freeze
 ==========
