@@ -429,17 +429,39 @@ layer, and the scan chains (section 9.3). It exits with 1 on any violation.
 ===========================================
 
 ``flow/cts.tcl`` takes the SRAM clock pins off the net, builds the register
-tree with ``BUFx12`` buffers on wires estimated on M5, and then feeds each
-SRAM from a ``BUFx4`` of its own on the nearest ungated tree net that
-clocks it about 40 ps ahead of the flops that drive it, correcting the
-choice from measured arrivals in four rounds. The tree builder runs without
+tree with ``BUFx12`` buffers on wires estimated on M5, splits any clock
+leaf whose registers span more than 75 um (its far half driven by a copy of
+the leaf buffer: such leaves broke the 60 ps clock slew limit at TT, R09),
+and then balances the register arrivals. The tree builder balances the
+gated subtrees against the ungated register tree with its own delay model,
+and in R13 the gated subtrees landed from 383 to 496 ps against 441 to
+482 ps for the ungated registers (125 ps of spread at SS), while each
+gated subtree spread less than 40 ps. So the arrivals are measured with
+the placement's wires, and each tree cell (buffer or clock gate) whose
+whole subtree arrives early gets a chain of delay cells (``HB2xp67``,
+``HB1xp67``, ``BUFx2``) in front of its input, as high in the tree as the
+subtree allows, that brings its latest register closest to the latest of
+all at SS; four rounds correct the estimate. The delay cells slow down
+more from FF to SS than the tree does, so a chain matched at FF overshoots
+at SS (49.7 ps of spread at SS against 24.6 ps at FF when both corners were
+weighed by their budgets), and SS leads. Each SRAM is then fed by a branch
+of its own: a ``BUFx4`` beside the net of an ungated tree buffer that
+arrives early enough (not a delay cell's net, whose subtree would feel the
+load), the wire to the pin channel, a delay chain chosen for that SRAM and
+a ``BUFx4`` tap beside the clock pin. Each of four rounds measures the
+leads, takes the branch's own miss (mostly its long wire) into the next
+estimate, makes the chain again and moves a branch that is late without a
+chain to an earlier net; the best round is kept. The branches' load on
+the tree and the legalizer then move the register spread a little (31.8 to
+38.9 ps at SS on the narrower placement; a further round of delay with the
+same target took none of it back, since the latest registers moved). The
+figures are written to
+``reports/sram_clock_taps.txt``. The tree builder runs without
 dummy loads (it stopped on CTS-0118) and without non-default rules (repair
 stops on ODB-0445 with them). The SDC is then read again with
 ``::clock_tree_built`` set, and setup and hold are repaired at the slow and
 fast corners with a 10 ps hold margin. Before the tree is built, the clock
-gates are upsized to ``ICGx4``, and after it any clock leaf whose registers
-span more than 75 um is split, its far half driven by a copy of the leaf
-buffer: such leaves broke the 60 ps clock slew limit at TT (R09). Hold
+gates are upsized to ``ICGx4``. Hold
 repair may use the ``HB1xp67`` to ``HB4xp67`` delay cells, which the
 don't-use list keeps from every other repair, and up to 35% new buffers,
 since the scan links doubled the endpoints to mend (R10).
