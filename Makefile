@@ -468,6 +468,7 @@ CHECK_KIT    ?= $(KIT)
 RX_ODB       ?= $(BUILD)/cor_rx/10_final.odb
 RX_SPEF      ?= $(BUILD)/cor_rx/10_final_SS.spef
 RX_PLACED    ?= $(BUILD)/cor_rx/5_place.odb
+RX_CTS       ?= $(BUILD)/cor_rx/6_cts.odb
 RX_SYNTH     ?= $(BUILD)/cor_rx/1_synth.v
 TOP_ODB      ?= $(BUILD)/goshenite_cor/10_final.odb
 TOP_SYNTH    ?= $(BUILD)/goshenite_cor/1_synth.v
@@ -557,6 +558,10 @@ checks-bad-inputs: checks-conditions-bad
 	! $(PYTHON) checks/reset_x.py cor_rx --skip-reset --out $(BAD)/reset_x
 	! $(call run_check,clock_tree.tcl,DESIGN=cor_rx KIT=$(CHECK_KIT) OUT=$(BAD)/clock_tree THREADS=$(CHECK_THREADS) \
 	  CHECK_ODB=$(RX_PLACED))
+	$(call run_check,bad_inputs.tcl,DESIGN=cor_rx KIT=$(CHECK_KIT) OUT=$(BAD)/skew THREADS=$(CHECK_THREADS) \
+	  BAD_KIND=skew BAD_SOURCE=$(RX_CTS) BAD_COPY=$(BAD)/skew.odb)
+	! $(call run_check,clock_tree.tcl,DESIGN=cor_rx KIT=$(CHECK_KIT) OUT=$(BAD)/clock_tree_skew THREADS=$(CHECK_THREADS) \
+	  CHECK_ODB=$(BAD)/skew.odb)
 	! $(call run_check,utilization.tcl,CHECK_ODB=$(RX_PLACED))
 	$(call run_check,bad_inputs.tcl,BAD_KIND=slvt BAD_SOURCE=$(RX_ODB) BAD_COPY=$(BAD)/slvt.odb)
 	! $(call run_check,slvt_share.tcl,CHECK_ODB=$(BAD)/slvt.odb)

@@ -1,10 +1,12 @@
 # ============================================================================
-# clock_tree.tcl : insertion delay, skew and SRAM clock lead
+# clock_tree.tcl : insertion delay, register skew and SRAM clock lead
 # ============================================================================
 source [file join [pwd] flow load.tcl]
 
 set lead_target 40.0
 set lead_band   20.0
+# Register skew budget by corner, Goshenite-COR specification, section 9
+set skew_budget {slow 43.0 fast 16.0}
 set odb         $::env(CHECK_ODB)
 set spef        [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set report      $out/clock_tree.txt
@@ -39,6 +41,8 @@ if {$spef ne ""} {
     }
   }
 } else {
+  # The flow's own wire estimate, the clock on M5
+  set_parasitic_layers
   estimate_parasitics -placement
   puts "note: no SPEF given, wires estimated from placement"
 }
@@ -199,12 +203,28 @@ if {$count} {
 } else {
   set figure "no SRAM"
 }
+# Register skew (latest less earliest register arrival) of each clock at
+# each corner against the budget
 set insertion {}
-foreach key [lsort [dict keys $registers]] {
-  lassign $key clock corner
-  if {$corner ne "slow"} continue
-  lassign [summary [dict get $registers $key]] count low mean high
-  lappend insertion [format "%s insertion %.1f to %.1f ps, skew %.1f ps" $clock $low $high [expr {$high - $low}]]
+foreach corner {slow fast} {
+  set label  [dict get {slow SS fast FF} $corner]
+  set budget [dict get $skew_budget $corner]
+  set keys   [lsearch -all -inline -index 1 [lsort [dict keys $registers]] $corner]
+  if {![llength $keys]} {
+    lappend problems "no register arrival at $label"
+  }
+  foreach key $keys {
+    set clock [lindex $key 0]
+    lassign [summary [dict get $registers $key]] count low mean high
+    set skew [expr {$high - $low}]
+    if {$corner eq "slow"} {
+      lappend insertion [format "%s insertion %.1f to %.1f ps" $clock $low $high]
+    }
+    lappend insertion [format "skew %s %.1f ps (budget %.0f)" $label $skew $budget]
+    if {$skew > $budget} {
+      lappend problems [format "%s register skew %.1f ps at %s over the budget of %.0f ps" $clock $skew $label $budget]
+    }
+  }
 }
 set figure "[join $insertion {, }], $figure"
 if {[llength $problems]} {

@@ -34,8 +34,10 @@ Target (script)           Limit                                    Source
                           enabled table macro (partition)
 ``check-cancel-latency``  every plane read of a cancellation step  Goshenite-COR specification, section 2.3
 (``cancel_latency.sh``)   written back exactly 3 cycles later
-``check-clock-tree``      each SRAM clocked 40 +- 20 ps ahead of   Goshenite-COR specification, section 9
-(``clock_tree.tcl``)      the flip-flops that drive its inputs
+``check-clock-tree``      register skew at most 43 ps at SS and    Goshenite-COR specification, section 9
+(``clock_tree.tcl``)      16 ps at FF, each SRAM clocked 40 +- 20
+                          ps ahead of the flip-flops that drive its
+                          inputs
 ``check-utilization``     at most 52% on the routed database       Goshenite-COR specification, section 7.1
 (``utilization.tcl``)
 ``check-slvt-share``      at most 32% of cells                     Goshenite-COR specification, section 10
@@ -62,9 +64,9 @@ middle of each M6 supply pin, which a hardened partition does not draw
 load spread over the pins stands in for it. It needs ngspice and runs
 with ``make ir-map-goshenite_cor`` on the routed top. The specification asks for an SRAM clock about 40 ps ahead. The
 check reads "about" as half the lead either way, 20 ps, which keeps every
-SRAM ahead of its drivers. Register skew and insertion delay have no limit
-in the specification, so the clock tree check reports them and judges the
-lead alone.
+SRAM ahead of its drivers. The register skew is held to the
+specification's budget at each corner, and the insertion delay, which has no
+limit, is reported.
 
 2. Conventions
 ==============
@@ -85,10 +87,13 @@ netlist.
 
 Insertion delay is the late arrival of the rising clock edge at a
 register or macro clock pin, at each corner, with the database's SPEF.
-Clock gates are tree cells and not sinks. The SRAM lead is the mean
+Clock gates are tree cells and not sinks. The register skew of a corner is
+the latest less the earliest register insertion delay. The SRAM lead is the mean
 arrival at the flip-flops in the fan-in of the SRAM's inputs less the
 arrival at its clock pin, at the slow corner. The per-SRAM table is
-written to ``build/checks/clock_tree/clock_tree.txt``. A SPEF line that
+written to ``build/checks/clock_tree/clock_tree.txt``. Without a SPEF
+the wires are estimated from placement with the flow's resistance and
+capacitance (the clock on M5). A SPEF line that
 OpenSTA does not read fails the check, because the net it belongs to
 keeps a wrong delay.
 
@@ -172,6 +177,10 @@ Bench conditions        copies of both benches, each with one fault for
 Canceller latency       a copy of ``cor_canceller.sv`` whose first
                         transmitter pair writes back at stage 5, not 4
 Clock tree              the placed partition, which has no tree
+Clock tree, skew        a copy of the partition after the tree with the
+                        lane leaf buffer nearest the latest register fed
+                        from that register's leaf net, wires estimated
+                        (register skew over the budget only)
 Utilization             the placed partition, which is not routed
 SLVT share              a copy of the routed partition with every cell SLVT
 Withdrawn macro         a copy of the partition netlist with one 256x64 SRAM

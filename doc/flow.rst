@@ -443,8 +443,8 @@ whole subtree arrives early gets a chain of delay cells (``HB2xp67``,
 subtree allows, that brings its latest register closest to the latest of
 all at SS; four rounds correct the estimate. The delay cells slow down
 more from FF to SS than the tree does, so a chain matched at FF overshoots
-at SS (49.7 ps of spread at SS against 24.6 ps at FF when both corners were
-weighed by their budgets), and SS leads. Each SRAM is then fed by a branch
+at SS (49.7 ps of spread at SS against 24.6 ps at FF when a miss at FF
+counted three times one at SS), and SS leads. Each SRAM is then fed by a branch
 of its own: a ``BUFx4`` beside the net of an ungated tree buffer that
 arrives early enough (not a delay cell's net, whose subtree would feel the
 load), the wire to the pin channel, a delay chain chosen for that SRAM and

@@ -130,11 +130,11 @@ set port_box [[lindex [$port_net getBTerms] 0] getBBox]
 set trunk_x  [expr {[$port_box xMin] - 4 * $units}]
 set trunk_y  [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set master   [[ord::get_db] findMaster $scan_en_branch_buffer]
-set root     [odb::dbInst_create $block $master scan_en_root]
-$root setLocation [expr {$trunk_x - [$master getWidth]}] [expr {$trunk_y - [$master getHeight] / 2}]
-$root setPlacementStatus PLACED
-[$root findITerm A] connect $port_net
-set driver [$root findITerm Y]
+set root_buffer [odb::dbInst_create $block $master scan_en_root]
+$root_buffer setLocation [expr {$trunk_x - [$master getWidth]}] [expr {$trunk_y - [$master getHeight] / 2}]
+$root_buffer setPlacementStatus PLACED
+[$root_buffer findITerm A] connect $port_net
+set driver [$root_buffer findITerm Y]
 set index 0
 foreach window [lsort -integer -decreasing [dict keys $groups]] {
   set members [dict get $groups $window]
