@@ -6,7 +6,7 @@ source [file join [pwd] flow load.tcl]
 set lead_target 40.0
 set lead_band   20.0
 # Register skew budget by corner, Goshenite-COR specification, section 9
-set skew_budget {slow 43.0 fast 16.0}
+set skew_budget {slow 43.0 fast 27.0}
 set odb         $::env(CHECK_ODB)
 set spef        [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set report      $out/clock_tree.txt

@@ -35,7 +35,7 @@ Target (script)           Limit                                    Source
 ``check-cancel-latency``  every plane read of a cancellation step  Goshenite-COR specification, section 2.3
 (``cancel_latency.sh``)   written back exactly 3 cycles later
 ``check-clock-tree``      register skew at most 43 ps at SS and    Goshenite-COR specification, section 9
-(``clock_tree.tcl``)      16 ps at FF, each SRAM clocked 40 +- 20
+(``clock_tree.tcl``)      27 ps at FF, each SRAM clocked 40 +- 20
                           ps ahead of the flip-flops that drive its
                           inputs
 ``check-utilization``     at most 52% on the routed database       Goshenite-COR specification, section 7.1

@@ -609,7 +609,7 @@ SRAM read                    218 ps typical, 240 ps with the 10% derate
 SRAM setup and hold          50 ps, 55 ps with the derate
 SRAM clock                   about 40 ps ahead of the flip-flops that drive
                              its inputs (planned)
-Register skew                43 ps at SS, 16 ps at FF, latest less earliest
+Register skew                43 ps at SS, 27 ps at FF, latest less earliest
                              register clock arrival in the partition
 Crossings                    ``set_max_delay`` of 1.0 ns on each synchronizer,
                              handshake and Gray-coded pointer
@@ -623,15 +623,19 @@ their read paths pay for it. A read path still has about 0.77 ns
 of the capturing flip-flop. The lane add, the unload mux tree, the sample
 broadcast and the multiplier stages are the long paths.
 
-The register skew budget is the skew that the shortest register-to-register
-path, a scan link from ``QN`` to ``SI``, holds by itself: the clock-to-output
-of ``SDFHx1`` less the greater hold of ``D`` and ``SI`` less the 8 ps hold
-uncertainty, from the kit's Liberty at 1.44 fF, data edges up to 40 ps and
-the worse of a 20 and a 40 ps clock edge: 62.3 - 11.3 - 8 = 43 ps at SS and
-35.0 - 10.4 - 8 = 16 ps at FF. Setup would allow about 860 ps (the 1,000 ps
-period less the 30 ps uncertainty and about 110 ps of clock-to-output and
-setup at SS), and the 10 ps hold repair margin is the repair's own, kept on
-top of the budget.
+The register skew budget follows from the shortest register-to-register
+path, a scan link from ``QN`` to ``SI``. Such a link holds by itself the
+clock-to-output of ``SDFHx1`` less the greater hold of ``D`` and ``SI`` less
+the 8 ps hold uncertainty, from the kit's Liberty at 1.44 fF, data edges up
+to 40 ps and the worse of a 20 and a 40 ps clock edge: 62.3 - 11.3 - 8 =
+43 ps at SS and 35.0 - 10.4 - 8 = 16.6 ps at FF. At SS the budget is that
+figure, so that no link needs a hold buffer at the slow corner. FF is the
+hold corner, where repair mends the links in any case, and the budget
+allows each link one of the smallest delay cells (``HB1xp67``, about 11 ps
+at FF), so 27 ps. Setup would allow about 860 ps (the 1,000 ps period less
+the 30 ps uncertainty and about 110 ps of clock-to-output and setup at SS),
+and the 10 ps hold repair margin is the repair's own, kept on top of the
+budget.
 
 The clock tree is built per partition, and the top's tree
 balances the registers of the top that face the partitions to the partitions'
