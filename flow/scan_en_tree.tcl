@@ -134,7 +134,8 @@ set root_buffer [odb::dbInst_create $block $master scan_en_root]
 $root_buffer setLocation [expr {$trunk_x - [$master getWidth]}] [expr {$trunk_y - [$master getHeight] / 2}]
 $root_buffer setPlacementStatus PLACED
 [$root_buffer findITerm A] connect $port_net
-set driver [$root_buffer findITerm Y]
+set trunk_net [odb::dbNet_create $block scan_en_root_net]
+[$root_buffer findITerm Y] connect $trunk_net
 set index 0
 foreach window [lsort -integer -decreasing [dict keys $groups]] {
   set members [dict get $groups $window]
@@ -142,13 +143,11 @@ foreach window [lsort -integer -decreasing [dict keys $groups]] {
   foreach member $members { incr sum_y [lindex $member 2] }
   set x [expr {$window * $pitch + $pitch / 2}]
   set y [expr {$sum_y / [llength $members]}]
-  set net [odb::dbNet_create $block scan_en_trunk_${index}_in]
-  $driver connect $net
   set trunk [scan_en_buffer scan_en_trunk_$index $scan_en_branch_buffer $members]
   set inst  [[lindex $trunk 0] getInst]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  [lindex $trunk 0] connect $net
-  set driver [$inst findITerm Y]
+  [lindex $trunk 0] connect $trunk_net
+  set trunk_net [[$inst findITerm Y] getNet]
   incr index
 }
 
