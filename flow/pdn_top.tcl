@@ -23,14 +23,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 pairs stand 1.8 um clear of both spine edges. At an offset of 0.3
-# a pair ran 0.08 um east of the west column's edge, with the M4 pads of its
-# stacks down to the M2 rails in front of the partitions' M4 pins. (Run
-# R12's DRT-0073 had another cause: the partition's pins were wider than
-# the M4 width table allows; the final stage narrows them.)
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 2.01
+# The M5 pairs and the M7 straps stand about 1.8 um clear of the spine's
+# west edge, so their offsets follow the partition width. A pair 0.08 um
+# east of the west column's edge put the M4 pads of its stacks down to the
+# M2 rails in front of the partitions' M4 pins (DRT-0073 at 0.3 um, and
+# again when the partitions narrowed to 347.544 um with the offsets kept).
+set m5_offset [expr {fmod($partition_width + 1.848, 2.7)}]
+set m7_offset [expr {fmod($partition_width + 1.838, 10.8)}]
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset $m7_offset
 # The M8 and M9 pairs stand 8 and 12 um apart. At 24 um each, with every
 # partition's 122.5 mW drawn evenly from its M6 pins, the die's edges past
 # the outer bump columns read 17 to 18 mV of drop against a limit of 14
