@@ -207,10 +207,15 @@ $(BUILD)/$(1)/10_final.gds: $(BUILD)/$(1)/10_final.odb $(STAMPS)/$(1)_gds
 	  --tech $(KIT)/klayout/asap7.lyt --views $(BUILD)/$(1)/10_final.views --out $$@ \
 	  2>&1 | tee $(BUILD)/$(1)/logs/10_gds.log
 
-.PHONY: eco-$(1) final-$(1) gds-$(1)
+.PHONY: eco-$(1) final-$(1) gds-$(1) eco-access-bad-$(1)
 eco-$(1):   $(BUILD)/$(1)/9_eco.odb
 final-$(1): $(BUILD)/$(1)/10_final.odb
 gds-$(1):   $(BUILD)/$(1)/10_final.gds
+
+# Failure demonstration: a cell put against a scan flop's SE side, in the
+# routed database or ODB=..., must fail the ECO's pin access check.
+eco-access-bad-$(1):
+	CHECK_ODB=$$(or $$(ODB),$(BUILD)/$(1)/8_droute.odb) $(OPENROAD) -no_init -no_splash -exit flow/eco_access_bad.tcl
 endef
 
 $(foreach design,$(DESIGNS),$(eval $(call final_stages,$(design))))
