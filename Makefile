@@ -178,16 +178,17 @@ $(foreach design,$(DESIGNS),$(eval $(call route_stages,$(design))))
 # ----------------------------------------------------------------------------
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-# The final stage starts from the ECO, or from the routed database with
-# FINAL_SOURCE=8_droute. The top's threshold swaps worsened both its setup
-# and hold in R16, so it starts from its routed database.
+# The partition's final stage starts from its ECO, which passes the routed
+# database unchanged when nothing fails (FINAL_SOURCE=8_droute skips it).
+# The top's threshold swaps worsened both its setup and hold in R16, so it
+# starts from its routed database.
 FINAL_SOURCE ?= 9_eco
 cor_rx_FINAL_SOURCE        ?= $(FINAL_SOURCE)
 goshenite_cor_FINAL_SOURCE ?= 8_droute
 
 define final_stages
 $(STAMPS)/$(1)_eco: FORCE
-	@bash flow/stamp.sh $$@ flow/eco.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
+	@bash flow/stamp.sh $$@ flow/eco.tcl flow/eco_route.tcl flow/eco_access.tcl flow/vt_swap.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
 
 $(STAMPS)/$(1)_final: FORCE
 	@bash flow/stamp.sh $$@ flow/final.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl

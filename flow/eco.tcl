@@ -1,8 +1,10 @@
 # ============================================================================
-# eco.tcl : hold and setup repair on the routed database
+# eco.tcl : targeted timing repair of the routed database
 # ============================================================================
 source [file join [pwd] flow load.tcl]
 source [file join [pwd] flow post_cts.tcl]
+source [file join [pwd] flow vt_swap.tcl]
+source [file join [pwd] flow eco_access.tcl]
 
 load_clocked_checkpoint 8_droute
 foreach corner {slow fast} {
@@ -11,46 +13,69 @@ foreach corner {slow fast} {
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
 
+proc slew_violations {} {
+  tee -quiet -variable text "report_check_types -max_slew -violators"
+  return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+proc worst_hold {} {
+  return [expr {min([corner_slack fast min], [corner_slack slow min])}]
+}
+
+# Timing report of the stage, on whatever parasitics are loaded
+proc report_eco_timing {} {
+  global out
+  set report $out/reports/eco_timing.txt
+  report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $report
+  report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $report
+  report_tns >> $report
+  report_wns >> $report
+  report_worst_slack -min >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
+}
+
+# The routed database goes on with its wiring and parasitics unchanged.
+proc write_unrouted {figures} {
+  global out
+  write_checkpoint 9_eco
+  write_def $out/9_eco.def
+  file copy -force $out/8_droute.spef $out/9_eco.spef
+  report_eco_timing
+  report_stage eco
+  report_clock_stage eco $figures
+}
+
 set setup_before     [corner_slack slow max]
 set hold_before      [corner_slack fast min]
 set hold_slow_before [corner_slack slow min]
-puts "before repair: setup ss $setup_before ps, hold ss $hold_slow_before ps, hold ff $hold_before ps"
+set slew_before      [slew_violations]
+puts "before repair: setup ss $setup_before ps, hold ss $hold_slow_before ps, hold ff $hold_before ps, $slew_before slew violations"
 
 # ----------------------------------------------------------------------------
 # Nothing to mend
 # ----------------------------------------------------------------------------
-# Any repair sends the router over the whole block again (54 minutes at
-# four threads), so a database that meets setup and keeps eco_skip_hold of
-# hold passes unchanged.
-if {$setup_before >= 0 && min($hold_before, $hold_slow_before) >= $eco_skip_hold} {
+if {$setup_before >= 0 && min($hold_before, $hold_slow_before) >= 0 && $slew_before == 0} {
   puts "eco: nothing to repair, the routed database passes unchanged"
-  write_checkpoint 9_eco
-  write_def $out/9_eco.def
-  file copy -force $out/8_droute.spef $out/9_eco.spef
-  report_stage eco
-  report_clock_stage eco [list skipped 1 setup_before_ps $setup_before hold_ff_before_ps $hold_before]
+  write_unrouted [list skipped 1 setup_before_ps $setup_before hold_ff_before_ps $hold_before]
   exit
 }
 
 # ----------------------------------------------------------------------------
 # Threshold swaps
 # ----------------------------------------------------------------------------
-# Swaps between LVT and SLVT keep every footprint, so they need no routing.
-# Setup is taken to eco_setup_target, then hold to eco_hold_margin, then
-# slew; the database passes with no route if that is enough.
-source [file join [pwd] flow vt_swap.tcl]
+# LVT and SLVT twins share footprint and pins, so the wiring stays valid.
 # Setup is swapped to a small margin over zero, since the routed figures
-# and sign-off's agreed within 0.1 ps on this block.
+# and sign-off's agreed within 0.1 ps on this block. Hold is left to the
+# delay cells below: swapping clock leaves to SLVT gained 1.1 ps in R13
+# and moved the SRAM leads of 183 leaves.
 set eco_setup_target 2.0
 set masters_start [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_start [$inst getName] [[$inst getMaster] getName]
 }
-set hold_floor [expr {min(0.0, $hold_before)}]
+set hold_floor  [expr {min(0.0, $hold_before)}]
 set setup_swaps [vt_swap::setup $eco_setup_target $hold_floor 4]
-set hold_target [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
-set hold_swaps  [vt_swap::hold $hold_target 0.0 4]
-incr hold_swaps [vt_swap::hold_clock $hold_target 0.0 4]
 set slew_swaps  [vt_swap::slew 0.0]
 set swapped 0
 set swap_log [open $out/reports/eco_vt_swaps.txt w]
@@ -63,43 +88,28 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 close $swap_log
-tee -quiet -variable slew_text "report_check_types -max_slew -violators"
-set slew_left [regexp -all -line {\(VIOLATED\)} $slew_text]
+set slew_left     [slew_violations]
 set setup_swapped [corner_slack slow max]
-set hold_swapped  [expr {min([corner_slack fast min], [corner_slack slow min])}]
-puts "eco: $swapped cells swapped ($setup_swaps setup, $hold_swaps hold, $slew_swaps slew tries kept); setup ss $setup_swapped ps, hold $hold_swapped ps, $slew_left slew violations"
+set hold_swapped  [worst_hold]
+puts "eco: $swapped cells swapped ($setup_swaps setup, $slew_swaps slew tries kept); setup ss $setup_swapped ps, hold $hold_swapped ps, $slew_left slew violations"
 
-# The routed repair below is off while its route cannot finish: in run R13
-# it stopped on DRT-1231 at a scan flop's SE pin, and moving that flop and
-# rerouting its nets (scan_en among them) left 1,082 violations after 64
-# passes. The swapped database then passes as it is, with its misses.
-set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : 0}]
-if {!$eco_route || ($setup_swapped >= 0 && $hold_swapped >= $eco_skip_hold && $slew_left == 0)} {
+# ECO_ROUTE=0 keeps the swapped database and its misses.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : 1}]
+if {!$eco_route || ($setup_swapped >= 0 && $hold_swapped >= 0 && $slew_left == 0)} {
   if {$eco_route} {
     puts "eco: threshold swaps suffice, the wiring passes unchanged"
   } else {
     puts "eco: routed repair off (ECO_ROUTE=0), the swapped database passes with its wiring unchanged"
   }
-  write_checkpoint 9_eco
-  write_def $out/9_eco.def
-  file copy -force $out/8_droute.spef $out/9_eco.spef
-  set timing_report $out/reports/eco_timing.txt
-  report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $timing_report
-  report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $timing_report
-  report_tns >> $timing_report
-  report_wns >> $timing_report
-  report_worst_slack -min >> $timing_report
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
-  report_stage eco
-  report_clock_stage eco [list swapped $swapped setup_before_ps $setup_before hold_ff_before_ps $hold_before]
+  write_unrouted [list swapped $swapped setup_before_ps $setup_before hold_ff_before_ps $hold_before]
   exit
 }
 
 # ----------------------------------------------------------------------------
 # Netlist snapshot
 # ----------------------------------------------------------------------------
-# Each net's pins with their cell, master and place, so that the nets whose
-# routing no longer fits are found after the repair
+# Each net's pins with their cell, master and place, to find the nets
+# whose wiring no longer fits after the repair
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -115,193 +125,187 @@ proc net_pins {} {
   return $pins
 }
 
-proc cell_masters {} {
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set pins_before [net_pins]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-
-set pins_before    [net_pins]
-set masters_before [cell_masters]
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-# The design's hold_margin is kept over the extracted figures, because a
-# block inside the top reads 4 to 6 ps worse hold in flat timing. Hold
-# repair leaves setup intact, and setup is repaired only where it fails.
-set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
+set cells_before [llength [$block getInsts]]
 
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Slew and setup
+# ----------------------------------------------------------------------------
+# repair_design buffers only the nets over a limit. Setup repair, if still
+# needed, takes the worst endpoint alone for a few passes: at the default
+# it works through every violating endpoint of the block.
 if {$slew_left > 0} {
   repair_design -slew_margin 5 -max_utilization $repair_max_util
 }
-repair_hold $eco_hold_margin 10
+
+set setup_passes 5
 if {[corner_slack slow max] < 0} {
-  repair_timing -setup -setup_margin 0 -max_utilization $repair_max_util
+  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes $setup_passes \
+    -skip_gate_cloning -skip_buffer_removal -max_utilization $repair_max_util
 }
-puts "after repair: setup ss [corner_slack slow max] ps, hold ff [corner_slack fast min] ps"
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# Only endpoints under zero at FF or SS are mended, each up to the design's
+# hold_margin, since flat timing at the top reads hold inside the partition
+# 4 to 6 ps worse. A margin over the whole block took 1,455 endpoints and
+# 1,512 buffers in R13. Each endpoint gets a delay cell right at its pin,
+# so that no other load of the net is slowed. The cell is sized up from
+# HB1 while the endpoint is short and keeps its setup, and a second one
+# follows only if HB4 is not enough.
+set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_chain        2
+set hold_setup_spare  40.0
+
+proc endpoint_hold {pin} {
+  return [expr {min([endpoint_slack $pin min fast], [endpoint_slack $pin min slow])}]
+}
+
+set hold_pins [dict create]
+foreach corner {fast slow} {
+  foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    dict set hold_pins [get_full_name [$end pin]] [$end pin]
+  }
+}
+puts "eco: [dict size $hold_pins] endpoints miss hold"
+
+set hold_added {}
+set hold_left  {}
+dict for {name pin} $hold_pins {
+  if {[$pin is_top_level_port]} {
+    lappend hold_left $name
+    continue
+  }
+  for {set step 0} {$step < $hold_chain} {incr step} {
+    set hold [endpoint_hold $pin]
+    if {$hold >= $hold_margin} break
+    set setup [endpoint_slack $pin max slow]
+    if {$setup < $hold_setup_spare} {
+      puts "eco: $name keeps $hold ps of hold, its setup ($setup ps) cannot take a delay cell"
+      break
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set inst [insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $hold_cells 0]] 0] \
+      -load_pins $pin -location [list $x $y] -buffer_name eco_hold -net_name eco_hold]
+    set cell_name [get_full_name $inst]
+    lappend hold_added $cell_name
+    foreach master [lrange $hold_cells 1 end] {
+      if {[endpoint_hold $pin] >= $hold_margin} break
+      set previous [vt_swap::master_of $inst]
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      if {[endpoint_slack $pin max slow] < 0} {
+        replace_cell $inst [lindex [get_lib_cells */$previous] 0]
+        break
+      }
+    }
+    puts [format "eco: %s before %s, %s, hold %.2f ps, setup %.2f ps" $cell_name $name \
+      [vt_swap::master_of $inst] [endpoint_hold $pin] [endpoint_slack $pin max slow]]
+  }
+  if {[endpoint_hold $pin] < $hold_margin} {
+    lappend hold_left $name
+  }
+}
+puts "after repair: setup ss [corner_slack slow max] ps, hold ff [corner_slack fast min] ps, hold ss [corner_slack slow min] ps, [llength $hold_added] delay cells, [llength $hold_left] endpoints short of $hold_margin ps"
 
 # ----------------------------------------------------------------------------
 # Placement of new and resized cells
 # ----------------------------------------------------------------------------
-# Unchanged cells are locked for the legalizer and released after it.
-set block  [ord::get_db_block]
-set locked {}
-set added  0
+# Only new and resized cells may move: every other placed cell is locked
+# for the legalizer and released after it. The moved cells keep
+# access_sites free on each side, and the check below stops the stage if
+# one does not, rather than leave the router to stop on DRT-1231.
+set access_sites 2
+set changed {}
+set locked  {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    incr added
-    continue
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
 }
-puts "eco: $added cells added"
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "eco: $added cells added, [expr {[llength $changed] - $added}] resized"
 
-# A new cell that abuts an old one can take the only access point of the
-# old cell's pin, and the router then stops on DRT-1231 (run R11's ECO), so
-# new and resized cells keep one site free on each side.
-set moved {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { lappend moved [$inst getName] }
-}
-if {[llength $moved]} {
-  set_placement_padding -instances [get_cells $moved] -left 1 -right 1
+if {[llength $changed]} {
+  set_placement_padding -instances [lmap inst $changed {sta::find_instance [$inst getName]}] \
+    -left $access_sites -right $access_sites
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+eco_check_access $changed $access_sites
 
 # ----------------------------------------------------------------------------
 # Reroute
 # ----------------------------------------------------------------------------
+# Only nets whose pins changed or moved lose their wiring.
 set pins_after [net_pins]
-set rerouted 0
+set rerouted {}
 dict for {name terms} $pins_after {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
-  set wire [[$block findNet $name] getWire]
+  set net [$block findNet $name]
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  lappend rerouted $name
 }
-puts "eco: $rerouted nets rerouted"
+puts "eco: [llength $rerouted] nets rerouted: [lrange $rerouted 0 19]"
 
 global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt -verbose
 
-# The router can stop on a pin without an access point (DRT-1231) on a
-# cell that the ECO did not touch (run R11: a scan flop's SE pin). Such a
-# cell is moved clear of its neighbours (two sites of padding, everything
-# else locked), every net on it loses its wiring, and the route runs again.
-# The pins are read from the router's log, since its error carries only
-# the message number.
-set route_command "detailed_route -output_drc $out/reports/eco_drc.rpt -save_guide_updates -verbose 1"
-set route_file $out/logs/eco_detailed_route.log
-proc route_logged {command file} {
-  tee -file $file $command
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  return $text
+set hold_log [open $out/reports/eco_hold_cells.txt w]
+foreach name $hold_added {
+  set inst [$block findInst $name]
+  puts $hold_log "$name [[$inst getMaster] getName] [$inst getLocation]"
 }
-if {[catch {route_logged $route_command $route_file} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set handle [open $route_file]
-  set text [read $handle]
-  close $handle
-  set blocked {}
-  foreach {match inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names $inst_name, which is not in the database"
-    }
-    if {$inst ni $blocked} { lappend blocked $inst }
-  }
-  if {![llength $blocked]} {
-    error "eco: DRT-1231 without a pin name in $route_file"
-  }
-  puts "eco: DRT-1231 on [llength $blocked] cells, moving them clear and routing again"
-  global_route -start_incremental
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $blocked} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  set_placement_padding -instances [get_cells [lmap inst $blocked {$inst getName}]] -left 2 -right 2
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  foreach inst $blocked {
-    puts "eco: [$inst getName] now at [$inst getLocation]"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion_retry.rpt -verbose
-  set route_log [route_logged $route_command $route_file]
-} else {
-  set route_log $message
+foreach name $hold_left {
+  puts $hold_log "short $name"
 }
+close $hold_log
 
-set violations [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
-set lengths    [regexp -all -inline {Total wire length = ([0-9]+) um} $route_log]
-if {![llength $violations] || ![llength $lengths]} {
-  error "eco route: no violation count or wire length in its log"
-}
-set drc_count   [lindex $violations end]
-set wire_length [lindex $lengths end]
-
-write_checkpoint 9_eco
-write_def $out/9_eco.def
+write_checkpoint 9_eco_placed
+file delete $out/reports/eco_freed_nets.txt
 
 # ----------------------------------------------------------------------------
-# Extraction
+# Detailed route
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/9_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/9_eco.spef
-}
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-set timing_report $out/reports/eco_timing.txt
-report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $timing_report
-report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $timing_report
-report_clock_skew -setup -digits 1 >> $timing_report
-report_clock_skew -hold -digits 1 >> $timing_report
-report_tns >> $timing_report
-report_wns >> $timing_report
-report_worst_slack -min >> $timing_report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
-report_design_area >> $timing_report
-
-report_stage eco
-report_clock_stage eco [list drc $drc_count wire_um $wire_length added $added rerouted $rerouted \
-  setup_before_ps $setup_before hold_ff_before_ps $hold_before]
-if {$drc_count > 0} {
-  error "eco route: $drc_count violations remain, see reports/eco_drc.rpt"
+# The route runs in sessions of its own (flow/eco_route.tcl). When the
+# router stops on DRT-1231, it keeps the wiring of the stopped pass in
+# memory, and a second route in the same session wrote those shapes back
+# as shorts that no pass could remove (67 on R13's database, 1,082 in
+# R13). The route session then frees the named nets, saves the database
+# and exits with status 3, and it is started again, at most route_retries
+# times.
+set route_retries 2
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+set ::env(ECO_START)   $stage_start
+set ::env(ECO_FIGURES) [list added $added rerouted [llength $rerouted] setup_before_ps $setup_before \
+  hold_ff_before_ps $hold_before hold_short [llength $hold_left]]
+for {set attempt 0} {1} {incr attempt} {
+  set ::env(ECO_ATTEMPT) $attempt
+  if {![catch {exec $openroad -no_init -no_splash -exit [file join $root flow eco_route.tcl] >@ stdout 2>@ stderr} \
+          message options]} break
+  set code [dict get $options -errorcode]
+  if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $attempt >= $route_retries} {
+    error "eco route: attempt $attempt failed ($message)"
+  }
+  puts "eco: route attempt $attempt stopped on DRT-1231, starting attempt [expr {$attempt + 1}]"
 }
