@@ -460,80 +460,149 @@ global-route parasitics with incremental routing, and stops on overflow.
 unless the log gives a violation count and a wire length, and writes the
 checkpoint and the DEF.
 
-12. Hold ECO of the partition
-=============================
+12. Routed ECO of the partition
+===============================
 
-``flow/eco.tcl`` repairs the routed partition in place. It reads
-``8_droute.odb`` with its extracted SPEF at both corners (``read_spef
--corner``), so that repair starts from the same slack as the routed
-timing, and repairs hold at the fast corner with ``eco_hold_margin`` of
-15 ps. The margin is kept over the extracted figures
-because hold inside a partition reads 4 to 6 ps worse in flat timing at the
-top, and the target is at least +10 ps at FF once extracted. The SRAM
-inputs need 50 ps of hold, which their Liberty gives, and are repaired in
-the same pass. Hold repair keeps setup, and setup is repaired only if it
-fails afterwards. A database that meets setup and has at least
-``eco_skip_hold`` (5 ps) of hold at both corners passes unchanged, because
-any repair sends the router over the whole block again.
+``flow/eco.tcl`` mends the routed partition in place (``make eco-cor_rx``,
+``9_eco.odb``). It reads ``8_droute.odb`` with its extracted SPEF at both
+corners (``read_spef -corner``), so that repair starts from the routed
+timing. The stage aims at sign-off's limits: setup at SS and hold at FF and
+SS of at least zero, and no pin over its slew limit. A database that meets
+them passes unchanged, with its wiring and its SPEF. The final stage of the
+partition always reads ``9_eco.odb``, and ``FINAL_SOURCE=8_droute`` skips
+the ECO.
 
-Before any cell is added, ``flow/vt_swap.tcl`` tries threshold swaps, which
-keep every footprint and pin shape and so need no routing. Each LVT cell on
-a path that misses setup at SS by less than 2 ps goes to SLVT; for each hold
-miss at FF, an SLVT cell on the path goes back to LVT, and the leaf driver
-of the capture register's clock (buffer or clock gate) goes to SLVT, which
-clocks that leaf earlier. A pin over its slew limit gets an SLVT driver.
-Every swap is measured at once and undone where the endpoint does not gain,
-where the worst hold at FF falls, or where setup falls below zero. The
-swaps are listed in ``reports/eco_vt_swaps.txt``. If setup then meets, hold
-keeps ``eco_skip_hold`` and no slew limit is broken, the stage writes the
-database without routing. The routed repair that follows runs only with
-``ECO_ROUTE=1``: in run R13 its route stopped on DRT-1231 and, after the
-retry below, ended with 1,082 violations, so by default the swapped
-database passes with its remaining misses.
+12.1 Threshold swaps
+--------------------
 
-With ``ECO_ROUTE=1`` repair goes on with new cells: ``repair_design`` where a slew
-limit is still broken, then hold and setup as above. Unchanged cells are
-locked while the legalizer places the new and resized cells, and are
-released afterwards. The new and resized cells keep one site free on each
-side (``set_placement_padding``), since in run R11 the router stopped on
-DRT-1231 at a scan flop's ``SE`` pin; R13 showed that the padding does not
-cure it. On DRT-1231 the stage reads the pins from the router's log, moves
-each named cell clear of its neighbours with everything else locked,
-destroys the wiring of every net on it and routes once more. For an ``SE``
-pin that includes ``scan_en``, whose reroute left the 1,082 violations. The wiring of every net whose pins
-changed (a new cell, another master, or a moved cell) is destroyed, the
-global route is completed incrementally, and the detailed router runs
-again. If the router stops on a pin without an access point (DRT-1231), the
-named nets lose their wiring too and the route runs once more. The stage
-then extracts ``9_eco.spef`` and fails on any routing violation.
+``flow/vt_swap.tcl`` first tries swaps between LVT and SLVT, which keep
+every footprint and pin shape and so need no routing. Each LVT cell on a
+path that misses setup at SS by less than 2 ps goes to SLVT, and a pin over
+its slew limit gets an SLVT driver. Every swap is measured at once and
+undone where the endpoint does not gain or where the worst hold at FF
+falls below both zero and its figure before. The swaps are listed in
+``reports/eco_vt_swaps.txt``. If the limits are then met, the stage writes
+the database without routing. ``ECO_ROUTE=0`` stops here in any case and
+keeps the swapped database with its misses.
 
-The ECO on the R08 database gave the results in the following table
-(extracted parasitics, 4 threads).
+Hold is not mended by swaps. In R13 the swap of clock leaves to SLVT gained
+1.1 ps on the worst endpoint, and the 183 leaves clocked earlier moved 10
+of the 25 SRAMs out of their lead band.
+
+12.2 Repair
+-----------
+
+The routed repair adds cells in three steps, each of which touches only
+what fails:
+
+- ``repair_design`` buffers the nets over a slew, capacitance or fanout
+  limit.
+- If setup still misses at SS, ``repair_timing -setup`` works on the worst
+  endpoint alone (``-repair_tns 0``) for at most 5 passes, without gate
+  cloning or buffer removal. On the R13 routed database without swaps it
+  took setup from -3.0 to +13.3 ps by resizing two cells.
+- Each endpoint under zero hold at FF or SS gets a delay cell inserted at
+  its own pin (``insert_buffer -load_pins``), so that the other loads of
+  the net keep their timing. The cell is sized up from ``HB1xp67`` to
+  ``HB4xp67`` until the endpoint reads ``hold_margin`` (10 ps) at both
+  corners, as long as its setup at SS stays positive, and a second cell
+  follows only if ``HB4xp67`` is not enough. An endpoint with less than
+  40 ps of setup gets no cell and is reported. The cells are listed in
+  ``reports/eco_hold_cells.txt``.
+
+The margin is needed because hold inside a partition reads 4 to 6 ps worse
+in flat timing at the top than in the partition alone. It is given to the
+failing endpoints only. At FF the R13 routed database had 10 endpoints
+under zero, 309 under 10 ps and 1,520 under 15 ps, and the previous ECO,
+which ran ``repair_timing -hold`` with ``eco_hold_margin`` (15 ps) over the
+whole block, inserted 1,512 hold buffers for 1,455 endpoints. The settings
+``eco_hold_margin`` and ``eco_skip_hold`` are no longer read.
+
+12.3 Placement and pin access
+-----------------------------
+
+Every unchanged cell is locked while the legalizer places the new and
+resized cells, and is released afterwards, so that nothing else moves. The
+moved cells keep two free sites on each side (``set_placement_padding``).
+``flow/eco_access.tcl`` then checks that each moved cell keeps these two
+sites in its row, and stops the stage if one does not, naming any scan flop
+or clock gate whose ``SE`` side it faces. A neighbour that close can take
+the access points of a pin, and the router then stops on DRT-1231 (R11,
+R13). ``make eco-access-bad-cor_rx`` puts a cell against the ``SE`` side
+of a scan flop in the routed database (or ``ODB=...``) and passes only if
+the check fails.
+
+12.4 Routing
+------------
+
+The global route is opened incrementally before the first repair
+(``global_route -start_incremental``) and completed after the placement.
+Only the nets whose pins changed or moved lose their wiring
+(``odb::dbWire_destroy``). The stage saves the database as
+``9_eco_placed.odb``, and ``flow/eco_route.tcl`` runs the detailed router
+on it in a session of its own, which routes these nets among the wiring
+kept, extracts ``9_eco.spef``, writes the reports and fails on any routing
+violation.
+
+The router can stop on DRT-1231 at a pin of a net that the ECO did not
+touch. The route session then reads the pin from the router's log (the
+error itself carries only its number), removes that net's wiring, saves
+``9_eco_placed.odb`` again and exits with status 3, and the ECO starts a
+new route session, at most twice. A DRT-1231 on a net that is already
+being rerouted stops the stage. The nets freed this way are listed in
+``reports/eco_freed_nets.txt``.
+
+The retry needs a new session because the router keeps the wiring of the
+stopped pass in memory. A second route in the same session starts from
+that pass's violations and keeps them through every later pass: on the
+R13 database it ended with exactly the 67 violations that the stopped pass
+had reached, 52 of them shorts, every one on a rerouted net. R13's
+own retry ended with 1,082, again the count of its stopped pass.
+
+12.5 Results on R13
+-------------------
+
+The stage was run on a copy of the R13 routed database at 3 threads. The
+repair gave the figures in the following table, as timed on the routed
+SPEF, with the new nets unextracted.
 
 ========================== =============== ===============
-Figure                     Routed (R08)    After the ECO
+Figure                     Routed (R13)    After repair
 ========================== =============== ===============
-Setup slack at SS          +58.2 ps        +57.7 ps
-Hold slack at FF           -5.0 ps         +14.0 ps
-Hold slack at SS           +25.4 ps        +28.8 ps
-Setup slack at FF          +246.5 ps       +246.6 ps
-Cells                      63,477          64,365
-Utilization                47.9%           48.1%
-Signal wire                523,530 um      524,190 um
-Routing violations         0               0
+Setup slack at SS          -3.0 ps         +16.0 ps
+Hold slack at FF           -4.3 ps         +0.2 ps
+Hold slack at SS           +11.5 ps        +11.5 ps
+Endpoints under zero hold  10              0
+Pins over the slew limit   7 (329.8 ps)    not timed
+Threshold swaps                            3
+Cells added                                14
+Nets rerouted                              28
 ========================== =============== ===============
 
-Hold repair added 888 ``BUFx2`` cells, which the legalizer moved by 1.9 um
-at most, and 1,742 nets lost their wiring. The detailed router still took
-every tile through its first two passes, so the ECO costs nearly as much as
-the first route: 14.5 minutes of pin access and 32 minutes of routing, with
-violations falling from 570 to 161, 166, 6 and 0, at a peak of 13.8 GB. The
-whole stage took 54 minutes. DRT-1231 did not occur.
+Two setup swaps took setup to +16.0 ps. The slew swap kept one driver but
+left the seven ``SE`` pins over 320 ps at FF, so ``repair_design`` split
+four nets with a buffer each. These four nets were timed without wire
+parasitics (EST-0027), so the slew must be read again after extraction.
+The ten hold endpoints took eight
+``HB2xp67`` and two ``HB1xp67`` cells and read +11.2 to +17.2 ps at FF
+before routing, with at least 195 ps of setup. The worst hold at FF is
+then an endpoint that the ECO leaves alone, at +0.2 ps. The legalizer
+moved the new cells by 1.5 um at most, and every one kept its two free
+sites.
+
+Pin access took 16 minutes and the first pass of the detailed router 13
+minutes, at which point it stopped on DRT-1231 at
+``u_back.u_planes.g_read[3].g_slice[0].held[3]_reg/SE``, the pin named in
+R11 and R13. Its net (``net1656``, 27 ``SE`` pins of the scan enable tree)
+was not touched by the ECO, and the nearest new cell stands 9 um from the
+flop, so the access check could not have caught it. A retry in the same
+session ended with the 67 violations described above, which led to the
+separate route sessions.
 
 The SPEF of both routed stages drops the nodes of the 25 SRAM clock tap
 nets (STA-1652), since these nets share their names with their buffers.
-Once they are renamed in the final stage, the final database reads +13.2 ps
-of hold at FF, with setup unchanged.
+The final stage renames them and extracts again, so the figures of the
+final database are the ones that count.
 
 13. Final database and layout
 =============================

@@ -163,10 +163,11 @@ four-state reset simulation, clock skew and SRAM leads, routed utilization,
 SLVT share, the absence of `fakeram_256x64`, channel widths, flat timing of
 the top with all eight partitions, and the scan flush through every chain
 of both final databases. It takes hours, and the top's drc alone about
-three at 10 cores. The partition's ECO stage makes threshold swaps only,
-unless `ECO_ROUTE=1` turns on its routed repair, which has not yet
-finished a route (R13); the top's final stage starts from its routed
-database. `make -k signoff` runs the rest after a miss.
+three at 10 cores. The partition's ECO stage mends only the endpoints and
+pins that fail, with threshold swaps and then a few cells and an
+incremental route (`ECO_ROUTE=0` keeps the swaps alone), and passes the
+routed database unchanged when nothing fails. The top's final stage
+starts from its routed database. `make -k signoff` runs the rest after a miss.
 The sign-off command is the
 project's sign-off, and only its SIGNOFF PASS counts: no own check repeats
 one of its checks. Its ir check cannot serve the top and stands open in
