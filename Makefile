@@ -72,7 +72,7 @@ goshenite_cor_DROUTE := flow/route_detail_top.tcl
 define run_openroad
 	mkdir -p $(BUILD)/$(1)/logs
 	DESIGN=$(1) KIT=$(KIT) OUT=$(BUILD)/$(1) THREADS=$(or $($(1)_$(3)_THREADS),$($(1)_THREADS),$(THREADS)) \
-	  $(OPENROAD) -no_init -no_splash -exit $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
+	  OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -no_splash -exit $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
 endef
 
 
