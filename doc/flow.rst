@@ -597,7 +597,10 @@ R11 and R13. Its net (``net1656``, 27 ``SE`` pins of the scan enable tree)
 was not touched by the ECO, and the nearest new cell stands 9 um from the
 flop, so the access check could not have caught it. A retry in the same
 session ended with the 67 violations described above, which led to the
-separate route sessions.
+separate route sessions. With them, the first route session stopped at the
+same pin after 31 minutes, freed ``net1656`` and exited with status 3, and
+the second one read the saved database afresh and started again from pin
+access.
 
 The SPEF of both routed stages drops the nodes of the 25 SRAM clock tap
 nets (STA-1652), since these nets share their names with their buffers.
