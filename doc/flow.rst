@@ -598,7 +598,7 @@ was not touched by the ECO, and the nearest new cell stands 9 um from the
 flop, so the access check could not have caught it. A retry in the same
 session ended with the 67 violations described above, which led to the
 separate route sessions. With them, the first route session stopped at the
-same pin after 31 minutes, freed ``net1656`` and exited with status 3, and
+same pin after about 30 minutes, freed ``net1656`` and exited with status 3, and
 the second one read the saved database afresh and started again from pin
 access.
 
