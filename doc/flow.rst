@@ -590,7 +590,7 @@ then an endpoint that the ECO leaves alone, at +0.2 ps. The legalizer
 moved the new cells by 1.5 um at most, and every one kept its two free
 sites.
 
-Pin access took 16 minutes and the first pass of the detailed router 13
+Pin access took 10 to 16 minutes and the first pass of the detailed router 13
 minutes, at which point it stopped on DRT-1231 at
 ``u_back.u_planes.g_read[3].g_slice[0].held[3]_reg/SE``, the pin named in
 R11 and R13. Its net (``net1656``, 27 ``SE`` pins of the scan enable tree)
