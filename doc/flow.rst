@@ -600,7 +600,10 @@ session ended with the 67 violations described above, which led to the
 separate route sessions. With them, the first route session stopped at the
 same pin after about 30 minutes, freed ``net1656`` and exited with status 3, and
 the second one read the saved database afresh and started again from pin
-access.
+access. Its first pass went past the point of the stop and ended with 174
+violations, against 241 for the retry in the same session. Whether the
+later passes clear them, and the extracted figures of the routed result,
+have not been measured yet.
 
 The SPEF of both routed stages drops the nodes of the 25 SRAM clock tap
 nets (STA-1652), since these nets share their names with their buffers.
