@@ -69,7 +69,7 @@ goshenite_cor_8_droute_THREADS ?= 8
 define run_openroad
 	mkdir -p $(BUILD)/$(1)/logs
 	DESIGN=$(1) KIT=$(KIT) OUT=$(BUILD)/$(1) THREADS=$(or $($(1)_$(3)_THREADS),$($(1)_THREADS),$(THREADS)) \
-	  $(OPENROAD) -no_init -no_splash -exit $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
+	  OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -no_splash -exit $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
 endef
 
 
@@ -178,16 +178,17 @@ $(foreach design,$(DESIGNS),$(eval $(call route_stages,$(design))))
 # ----------------------------------------------------------------------------
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-# The final stage starts from the ECO, or from the routed database with
-# FINAL_SOURCE=8_droute. The top's threshold swaps worsened both its setup
-# and hold in R16, so it starts from its routed database.
+# The partition's final stage starts from its ECO, which passes the routed
+# database unchanged when nothing fails (FINAL_SOURCE=8_droute skips it).
+# The top's threshold swaps worsened both its setup and hold in R16, so it
+# starts from its routed database.
 FINAL_SOURCE ?= 9_eco
 cor_rx_FINAL_SOURCE        ?= $(FINAL_SOURCE)
 goshenite_cor_FINAL_SOURCE ?= 8_droute
 
 define final_stages
 $(STAMPS)/$(1)_eco: FORCE
-	@bash flow/stamp.sh $$@ flow/eco.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
+	@bash flow/stamp.sh $$@ flow/eco.tcl flow/eco_route.tcl flow/eco_access.tcl flow/vt_swap.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
 
 $(STAMPS)/$(1)_final: FORCE
 	@bash flow/stamp.sh $$@ flow/final.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
@@ -207,10 +208,15 @@ $(BUILD)/$(1)/10_final.gds: $(BUILD)/$(1)/10_final.odb $(STAMPS)/$(1)_gds
 	  --tech $(KIT)/klayout/asap7.lyt --views $(BUILD)/$(1)/10_final.views --out $$@ \
 	  2>&1 | tee $(BUILD)/$(1)/logs/10_gds.log
 
-.PHONY: eco-$(1) final-$(1) gds-$(1)
+.PHONY: eco-$(1) final-$(1) gds-$(1) eco-access-bad-$(1)
 eco-$(1):   $(BUILD)/$(1)/9_eco.odb
 final-$(1): $(BUILD)/$(1)/10_final.odb
 gds-$(1):   $(BUILD)/$(1)/10_final.gds
+
+# Failure demonstration: a cell put against a scan flop's SE side, in the
+# routed database or ODB=..., must fail the ECO's pin access check.
+eco-access-bad-$(1):
+	CHECK_ODB=$$(or $$(ODB),$(BUILD)/$(1)/8_droute.odb) $(OPENROAD) -no_init -no_splash -exit flow/eco_access_bad.tcl
 endef
 
 $(foreach design,$(DESIGNS),$(eval $(call final_stages,$(design))))
