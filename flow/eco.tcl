@@ -55,7 +55,10 @@ puts "before repair: setup ss $setup_before ps, hold ss $hold_slow_before ps, ho
 # ----------------------------------------------------------------------------
 # Nothing to mend
 # ----------------------------------------------------------------------------
-if {$setup_before >= 0 && min($hold_before, $hold_slow_before) >= 0 && $slew_before == 0} {
+# Flat timing at the top reads hold inside the partition 4 to 6 ps worse
+# than the partition's own run, so hold counts as met from hold_floor up.
+set hold_floor 6.0
+if {$setup_before >= 0 && min($hold_before, $hold_slow_before) >= $hold_floor && $slew_before == 0} {
   puts "eco: nothing to repair, the routed database passes unchanged"
   write_unrouted [list skipped 1 setup_before_ps $setup_before hold_ff_before_ps $hold_before]
   exit
@@ -74,8 +77,7 @@ set masters_start [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_start [$inst getName] [[$inst getMaster] getName]
 }
-set hold_floor  [expr {min(0.0, $hold_before)}]
-set setup_swaps [vt_swap::setup $eco_setup_target $hold_floor 4]
+set setup_swaps [vt_swap::setup $eco_setup_target [expr {min(0.0, $hold_before)}] 4]
 set slew_swaps  [vt_swap::slew 0.0]
 set swapped 0
 set swap_log [open $out/reports/eco_vt_swaps.txt w]
@@ -95,7 +97,7 @@ puts "eco: $swapped cells swapped ($setup_swaps setup, $slew_swaps slew tries ke
 
 # ECO_ROUTE=0 keeps the swapped database and its misses.
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : 1}]
-if {!$eco_route || ($setup_swapped >= 0 && $hold_swapped >= 0 && $slew_left == 0)} {
+if {!$eco_route || ($setup_swapped >= 0 && $hold_swapped >= $hold_floor && $slew_left == 0)} {
   if {$eco_route} {
     puts "eco: threshold swaps suffice, the wiring passes unchanged"
   } else {
@@ -155,10 +157,9 @@ if {[corner_slack slow max] < 0} {
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
-# Only endpoints under zero at FF or SS are mended, each up to the design's
-# hold_margin, since flat timing at the top reads hold inside the partition
-# 4 to 6 ps worse. A margin over the whole block took 1,455 endpoints and
-# 1,512 buffers in R13. Each endpoint gets a delay cell right at its pin,
+# Only endpoints under hold_floor at FF or SS are mended, each up to the
+# design's hold_margin. A margin over the whole block took 1,455 endpoints
+# and 1,512 buffers in R13. Each endpoint gets a delay cell right at its pin,
 # so that no other load of the net is slowed. The cell is sized up from
 # HB1 while the endpoint is short and keeps its setup, and a second one
 # follows only if HB4 is not enough.
@@ -173,7 +174,7 @@ proc endpoint_hold {pin} {
 set hold_pins [dict create]
 foreach corner {fast slow} {
   foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-                 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+                 -endpoint_path_count 1 -slack_max $hold_floor -sort_by_slack] {
     dict set hold_pins [get_full_name [$end pin]] [$end pin]
   }
 }
