@@ -445,4 +445,9 @@ checks-bad-inputs:
 	! KIT=$(CHECK_KIT) OUT=$(BAD)/flat_timing CORNER=slow TOP_NETLIST=$(BAD)/missing.v TOP_SPEF=none \
 	  BLOCK_NETLIST=$(BAD)/missing.v BLOCK_SPEF=$(RX_SPEF) \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl
+	! KIT=$(CHECK_KIT) OUT=$(BAD)/flat_reference CORNER=slow TOP_NETLIST=$(BUILD)/goshenite_cor/10_final.v TOP_SPEF=none \
+	  BLOCK_NETLIST=$(BUILD)/cor_rx/10_final.v BLOCK_SPEF=$(RX_SPEF) BLOCK_CLOCK=smp_valid \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $(BAD)/flat_reference.log 2>&1
+	grep "^flat_timing" $(BAD)/flat_reference.log
+	grep -q "port delays count from u_rx[0-7]/" $(BAD)/flat_reference.log
 	@echo "checks-bad-inputs: every check failed on its bad input"

@@ -97,15 +97,64 @@ if {$unread} {
 # The top's functional SDC, with port delays against the built tree. The
 # SRAMs inside the partitions keep the partition's wider derate, because
 # their Liberty is a typical view only.
+#
+# Port delays count from the mean of the top's own registers, as in the
+# top's run, where the partitions are macros and stay out of that mean.
+# Their clock input is cut while the SDC is read and joined again after.
+set block_clock [expr {[info exists ::env(BLOCK_CLOCK)] ? $::env(BLOCK_CLOCK) : "clk"}]
+set cut {}
+foreach instance $instances {
+  set net [get_nets -quiet $instance/$block_clock]
+  if {$net eq "" || [get_pins -quiet $instance/$block_clock] eq ""} {
+    stop "$instance has no port $block_clock"
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} { lappend cut $pin }
+  }
+}
+if {[llength $cut] < [llength $instances]} { stop "$block_clock drives nothing inside a partition" }
+set_disable_timing $cut
+
 set ::clock_tree_built 1
 set messages [quiet "read_sdc $root/constraints/goshenite_cor.func.sdc"]
 if {[warnings $messages]} {
   puts $messages
   stop "the SDC left warnings"
 }
+set top_means [dict create]
+foreach clock [all_clocks] {
+  dict set top_means [get_name $clock] [mean_clock_arrival [get_name $clock]]
+}
+
+unset_disable_timing $cut
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeram7_*]
+
+# Every port delay must count from a top register
+set constraints $out/flat_constraints_$corner.sdc
+quiet "write_sdc -no_timestamp $constraints"
+set handle [open $constraints]
+set text [read $handle]
+close $handle
+set references [dict create]
+foreach line [split $text "\n"] {
+  if {![regexp {^set_(input|output)_delay .*-clock \[get_clocks \{?([^\s\}\]]+)\}?\]} $line -> side clock]} continue
+  if {![regexp {\-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]]+))\]} $line -> braced bare]} {
+    stop "a port delay of $clock does not count from the clock tree: $line"
+  }
+  dict set references $clock [string cat $braced $bare] 1
+}
+if {![dict size $references]} { stop "no port delay found in $constraints" }
+dict for {clock pins} $references {
+  foreach pin [dict keys $pins] {
+    foreach instance $instances {
+      if {[string match $instance/* $pin]} {
+        stop "$clock port delays count from $pin, inside $instance"
+      }
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Slack
@@ -124,6 +173,11 @@ puts $handle [format "%-22s %.1f ps" setup_wns $setup_wns]
 puts $handle [format "%-22s %.1f ps" setup_tns $setup_tns]
 puts $handle [format "%-22s %.1f ps" hold_wns $hold_wns]
 puts $handle [format "%-22s %.1f ps" hold_tns $hold_tns]
+foreach clock [dict keys $references] {
+  puts $handle [format "%-22s %s" "${clock}_reference" [join [dict keys [dict get $references $clock]] " "]]
+  puts $handle [format "%-22s %.1f ps" "${clock}_top_mean" [dict get $top_means $clock]]
+  puts $handle [format "%-22s %.1f ps" "${clock}_all_mean" [mean_clock_arrival $clock]]
+}
 close $handle
 
 # Worst paths through a partition pin, both ways across the boundary
@@ -139,6 +193,33 @@ foreach {check side} {max setup min hold} {
   if {![llength $slacks]} { stop "no $side path crosses the partition boundary" }
   lappend crossing $side [tcl::mathfunc::min {*}[lmap {line value} $slacks {set value}]]
 }
+
+# Each partition input, by the worst slack of the partition's own pins on
+# its net, to weigh the partition views against the flat netlists
+set inputs_report $out/flat_inputs_$corner.txt
+set rows {}
+foreach pin $boundary {
+  if {[get_property $pin direction] ne "input"} continue
+  set name [get_full_name $pin]
+  if {[string match */$block_clock $name]} continue
+  set hold {}
+  set setup {}
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+    if {[get_property $load direction] ne "input"} continue
+    lappend hold [get_property $load slack_min]
+    lappend setup [get_property $load slack_max]
+  }
+  if {![llength $hold]} continue
+  lappend rows [list $name [tcl::mathfunc::min {*}$hold] [tcl::mathfunc::min {*}$setup]]
+}
+if {![llength $rows]} { stop "no partition input has a load inside its partition" }
+set handle [open $inputs_report w]
+puts $handle [format "%-28s %10s %10s" pin hold_ps setup_ps]
+foreach row [lsort -real -index 1 $rows] {
+  puts $handle [format "%-28s %10.1f %10.1f" {*}$row]
+}
+close $handle
+
 sta::redirect_file_append_begin $report
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1

@@ -124,10 +124,73 @@ final stage's extraction of each level for the corner
 these come from the flow. The
 top's functional SDC is read with the tree built and clocks propagated,
 with its 5% derate, and the SRAMs inside the partitions keep their 10%.
-The report gives WNS and TNS for setup and hold, the five worst paths
-through a partition pin in each direction, and the worst paths overall.
 ``TOP_SPEF=none`` runs the top without extracted wires and marks the
 figure so.
+
+The port delays count from the same reference as in the top's own run and
+in sign-off, the register nearest the mean clock arrival of the top's own
+registers (``at_mean_arrival``). There the partitions are macros and stay
+out of that mean. In the flat design their registers would join it, and at
+SS they move the mean of ``core_clk`` from 811.1 to 848.8 ps on R18, which
+made ``m_axis_tready`` miss by 44.8 ps instead of 5.4 ps. The script
+therefore cuts the partitions' clock input (``BLOCK_CLOCK``, ``clk`` by
+default) while the SDC is read, and joins it again before timing. It then
+writes the constraints as read to ``flat_constraints_C.sdc`` and fails if
+a port delay has no reference pin or counts from a pin inside a partition.
+
+The report ``flat_timing_C.txt`` gives WNS and TNS for setup and hold, the
+reference pin of each clock with the mean of the top's registers and of all
+registers, the five worst paths through a partition pin in each direction,
+and the worst paths overall. ``flat_inputs_C.txt`` lists every partition
+input with the worst hold and setup slack of the partition's own pins on
+its net, which is the figure to set against the top's run on the
+partition views.
+
+The results on R18 (top R18 on partition R13) with both references are
+given in the following table.
+
+====== =============================== ================= =================
+Corner Figure                          All registers     Top registers
+====== =============================== ================= =================
+SS     ``core_clk`` reference mean     848.8 ps          811.1 ps
+SS     setup WNS (TNS)                 -44.8 (-139.1) ps -19.7 (-29.9) ps
+SS     setup of ``m_axis_tready``      -44.8 ps          -5.4 ps
+SS     setup across a partition pin    -19.7 ps          -19.7 ps
+SS     hold WNS                        +17.9 ps          +17.9 ps
+FF     ``core_clk`` reference mean     554.5 ps          488.4 ps
+FF     setup WNS                       +115.8 ps         +185.7 ps
+FF     hold WNS (TNS)                  -25.9 (-2,247) ps -25.9 (-235.1) ps
+====== =============================== ================= =================
+
+With the top's reference, each remaining miss is a path between the levels
+or one that sign-off also reports. Sign-off picks the same reference pins
+(``u_out_fifo.g_entry[15].word[8]_reg/CLK`` for ``core_clk`` and
+``u_table_fifo.g_entry[6].word[26]_reg/CLK`` for ``fab_clk`` at SS).
+
+- ``m_axis_tready`` into the output slots' read select misses setup at SS
+  by 5.4 and 4.7 ps, as in sign-off. The two hold buffers that its hold at
+  FF asks for lie on the path.
+- ``scan_pipe_in[15]_reg`` into the chain head of ``u_rx3``
+  (``in_cfg_data[15]_reg/SI``) misses setup at SS by 19.7 ps. The spine's
+  ``place2340`` (``BUFx2``) drives 46.6 fF into the partition pin with
+  230 ps of slew, and the partition's three ``HB4xp67`` hold buffers behind
+  the pin then take 522 ps. Sign-off, which times the partition by its
+  view, reports no miss there. The path is timed in ``func`` although
+  ``SI`` is only read in ``shift``.
+- At FF, 23 spine sample lines miss hold into the partitions'
+  ``in_smp_i`` and ``in_smp_q`` registers, by up to 25.9 ps (``u_rx4``
+  ``smp_i[1]``), 211.2 ps of the TNS. The top's run on the partition views
+  reads the same paths 13.6 to 25.7 ps better (flow document, section
+  16.2), and the partitions' clock pins arrive about 56 ps later at FF
+  once routed than the tree's estimate, so the hold repair at global route
+  met them on the estimate only.
+- The remaining 23.9 ps of hold TNS at FF lies on paths that the report
+  does not list. The worst hold slack of any path through a partition's
+  clock input reads -3.2 ps, so these paths lie inside the partitions or
+  start there.
+
+Only the port delays differ between the two references, so the fall of
+the hold TNS at FF from 2,247 to 235.1 ps lies wholly on port paths.
 
 5. Bad inputs
 =============
@@ -146,9 +209,18 @@ SLVT share              a copy of the routed partition with every cell SLVT
 Withdrawn macro         a copy of the partition netlist with one 256x64 SRAM
 Channels                a copy of the placed top with the spine 1 um wider
 Flat timing             a netlist that does not exist
+Flat timing reference   the partitions' registers left in the mean, with
+                        ``BLOCK_CLOCK=smp_valid`` (a data input) on the
+                        routed top without its SPEF
 Static drop, spread     the routed top of R16, whose M8 and M9 pairs stood
                         24 um apart (17.3 and 18.0 mV)
 ======================= ====================================================
+
+The flat timing reference input names a data input as the partitions'
+clock, so the partitions stay clocked while the SDC is read, as they were
+before the reference was corrected. The register nearest the mean of all
+registers then lies inside a partition (``u_rx3`` on R18), and the check
+fails on that reference pin.
 
 The spread drop is not part of the target. Its bad input is R16's routed
 database, which the present flow no longer builds, and it was run once by
