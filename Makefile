@@ -179,15 +179,22 @@ $(foreach design,$(DESIGNS),$(eval $(call route_stages,$(design))))
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 # The final stage starts from the ECO, or from the routed database with
-# FINAL_SOURCE=8_droute. The top's threshold swaps worsened both its setup
-# and hold in R16, so it starts from its routed database.
+# FINAL_SOURCE=8_droute. D_ECO names a design's own ECO script, which
+# replaces flow/eco.tcl. The top's threshold swaps worsened both its setup
+# and hold in R16, so its ECO adds cells on the routed database instead.
 FINAL_SOURCE ?= 9_eco
 cor_rx_FINAL_SOURCE        ?= $(FINAL_SOURCE)
-goshenite_cor_FINAL_SOURCE ?= 8_droute
+goshenite_cor_FINAL_SOURCE := $(FINAL_SOURCE)
+goshenite_cor_ECO          := flow/eco_top.tcl
+
+# The top's ECO routes at 3 threads, with propagated clocks on the
+# partition views of its tree stages
+goshenite_cor_9_eco_THREADS ?= 3
+$(BUILD)/goshenite_cor/9_eco.odb: private export CLOCKED_VIEWS := 1
 
 define final_stages
 $(STAMPS)/$(1)_eco: FORCE
-	@bash flow/stamp.sh $$@ flow/eco.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
+	@bash flow/stamp.sh $$@ $$(or $$($(1)_ECO),flow/eco.tcl) flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
 
 $(STAMPS)/$(1)_final: FORCE
 	@bash flow/stamp.sh $$@ flow/final.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
@@ -196,7 +203,7 @@ $(STAMPS)/$(1)_gds: FORCE
 	@bash flow/stamp.sh $$@ flow/gds.py
 
 $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/8_droute.odb $(STAMPS)/$(1)_eco
-	$$(call run_openroad,$(1),flow/eco.tcl,9_eco)
+	$$(call run_openroad,$(1),$$(or $$($(1)_ECO),flow/eco.tcl),9_eco)
 
 $(BUILD)/$(1)/10_final.odb: private export FINAL_SOURCE = $$($(1)_FINAL_SOURCE)
 $(BUILD)/$(1)/10_final.odb: $(BUILD)/$(1)/$$($(1)_FINAL_SOURCE).odb $(STAMPS)/$(1)_final

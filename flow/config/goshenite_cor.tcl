@@ -98,6 +98,26 @@ set eco_skip_hold       5
 set hold_buffer_percent 50
 
 # ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+# Hold at the partition inputs reads worse in flat timing than on the
+# partition views, so each input keeps eco_boundary_hold_margin at FF on
+# the routed parasitics (flow document, section 16). Each delay cell is
+# listed with the least hold it gained at a partition pin at FF in the
+# first ECO of R18, which is 3 to 7 ps below its own delay. HB4 was not
+# used there and is given its delay at 10 ps of slew less 3 ps. The cells
+# take about eco_slow_factor times as long at SS.
+set eco_boundary_hold_margin 30
+set eco_delay_cells {
+  HB1xp67_ASAP7_75t_L 8
+  HB2xp67_ASAP7_75t_L 15
+  HB3xp67_ASAP7_75t_L 23
+  HB4xp67_ASAP7_75t_L 30
+}
+set eco_slow_factor          1.8
+set eco_slew_buffer          BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Scan pipeline
 # ----------------------------------------------------------------------------
 # Each partition chain passes a pipeline flop at the top on its way in and

@@ -1,0 +1,371 @@
+# ============================================================================
+# eco_top.tcl : routed hold and slew repair of the top
+# ============================================================================
+source [file join [pwd] flow load.tcl]
+source [file join [pwd] flow post_cts.tcl]
+
+load_clocked_checkpoint 8_droute
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# The tree's delay buffers share their names with their output nets, and a
+# SPEF reader takes such a net's nodes for the cell's pins, so those nets
+# lose their parasitics (STA-1652). They get the final stage's suffix here.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  $net rename ${name}_net
+  incr renamed
+}
+puts "eco_top: $renamed nets renamed"
+
+# ----------------------------------------------------------------------------
+# Routed parasitics
+# ----------------------------------------------------------------------------
+# Extraction drops the router's patches from the database, and the router
+# then met 65,038 violations after a tenth of its first pass. The routed
+# database is therefore extracted in a session of its own (ECO_EXTRACT),
+# and this one reads its SPEF.
+define_process_corner -ext_model_index 0 X
+if {[info exists ::env(ECO_EXTRACT)]} {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $out/$::env(ECO_EXTRACT).spef
+  exit
+}
+
+proc read_routed {name} {
+  global out
+  foreach corner {slow fast} {
+    tee -quiet -variable messages "read_spef -corner $corner $out/$name.spef"
+    if {[regexp {(WARNING|ERROR) [A-Z]+-[0-9]+} $messages]} {
+      puts $messages
+      error "eco_top: $name.spef was not read whole"
+    }
+  }
+}
+
+proc slew_violations {} {
+  tee -quiet -variable text "report_check_types -max_slew -violators"
+  return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+exec env ECO_EXTRACT=9_eco_before openroad -no_init -no_splash -exit $root/flow/eco_top.tcl >@ stdout 2>@ stderr
+read_routed 9_eco_before
+set setup_before     [corner_slack slow max]
+set hold_before      [corner_slack fast min]
+set hold_slow_before [corner_slack slow min]
+set slew_before      [slew_violations]
+puts "before repair: setup ss $setup_before ps, hold ss $hold_slow_before ps, hold ff $hold_before ps, $slew_before slew violations"
+
+# ----------------------------------------------------------------------------
+# Netlist snapshot
+# ----------------------------------------------------------------------------
+# Each net's pins with their cell, master and place, so that the nets whose
+# wiring no longer fits are found after the repair
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+set pins_before [net_pins]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Hold targets
+# ----------------------------------------------------------------------------
+# Partition inputs whose hold at FF falls short of eco_boundary_hold_margin
+# on the routed parasitics, read before any cell is added. Each needs that
+# margin, because flat timing reads these paths worse than the views do.
+proc endpoint_slacks {pins path_delay corner} {
+  sta::redirect_string_begin
+  report_checks -path_delay $path_delay -scenes $corner -to $pins \
+    -group_path_count [expr {2 * [llength $pins]}] -endpoint_path_count 1 -format end -digits 2
+  set text [sta::redirect_string_end]
+  set slacks [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+) \(cor_rx\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} continue
+    dict set slacks $pin $slack
+  }
+  return $slacks
+}
+
+set boundary_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+    lappend boundary_inputs [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+  }
+}
+set hold_fast  [endpoint_slacks $boundary_inputs min fast]
+set setup_slow [endpoint_slacks $boundary_inputs max slow]
+if {![dict size $hold_fast] || ![dict size $setup_slow]} {
+  error "eco_top: no partition input found in the timing reports"
+}
+
+set targets [dict create]
+dict for {pin slack} $hold_fast {
+  if {$slack >= $eco_boundary_hold_margin} continue
+  dict set targets $pin [expr {$eco_boundary_hold_margin - $slack}]
+}
+puts "eco_top: [dict size $targets] partition inputs below $eco_boundary_hold_margin ps of hold at FF"
+
+# ----------------------------------------------------------------------------
+# Slew targets
+# ----------------------------------------------------------------------------
+tee -quiet -variable slew_text "report_check_types -max_slew -violators"
+set slew_nets {}
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_text] {
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+  if {$net ni $slew_nets} { lappend slew_nets $net }
+}
+if {[llength $slew_nets] == 0 && $slew_before > 0} {
+  error "eco_top: $slew_before slew violations, but no net found for them"
+}
+
+# ----------------------------------------------------------------------------
+# Nothing to mend
+# ----------------------------------------------------------------------------
+# Any repair sends the detailed router over the whole top again, so a
+# database without targets passes unchanged.
+if {![dict size $targets] && ![llength $slew_nets]} {
+  puts "eco_top: nothing to repair, the routed database passes unchanged"
+  write_checkpoint 9_eco
+  write_def $out/9_eco.def
+  file copy -force $out/9_eco_before.spef $out/9_eco.spef
+  report_stage eco
+  report_clock_stage eco [list skipped 1 setup_before_ps $setup_before hold_ff_before_ps $hold_before]
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+
+# Slew: the far loads of each net over the limit move behind a buffer
+# halfway between the driver and those loads
+proc sta_pin {iterm} {
+  return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+set slew_master [lindex [get_lib_cells */$eco_slew_buffer] 0]
+set slew_count 0
+set slew_log [open $out/reports/eco_slew_nets.txt w]
+foreach net $slew_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+    if {[$iterm isInputSignal]}  { lappend loads $iterm }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    error "eco_top: [$net getName] has no cell driver or no load to buffer"
+  }
+  lassign [pin_xy $driver] driver_x driver_y
+  set reach 0
+  foreach load $loads {
+    lassign [pin_xy $load] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [pin_xy $load] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $reach / 2} continue
+    lappend far [sta_pin $load]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $units}]
+  set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $units}]
+  insert_buffer -buffer_cell $slew_master -load_pins $far -location [list $x $y] \
+    -buffer_name eco_slew_$slew_count -net_name eco_slew_net_$slew_count
+  puts $slew_log [format "%-40s %8.1f um  %d of %d loads  eco_slew_%d at %.1f %.1f" \
+    [$net getName] [expr {$reach / double($units)}] [llength $far] [llength $loads] $slew_count $x $y]
+  incr slew_count
+}
+close $slew_log
+puts "eco_top: $slew_count buffers on [llength $slew_nets] nets over the slew limit"
+
+# Hold: delay cells ahead of each target pin, sized for its shortfall by
+# the hold that each cell gains at FF, as long as setup at SS keeps twice
+# their delay
+set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+unset_dont_use $delay_cells
+set hold_count 0
+set hold_skipped {}
+set hold_log [open $out/reports/eco_hold_pins.txt w]
+puts $hold_log [format "%-24s %9s %9s  %s" pin hold_ps setup_ps cells]
+dict for {pin shortfall} $targets {
+  set cells {}
+  set left $shortfall
+  while {$left > 0} {
+    set chosen ""
+    foreach {master delay} $eco_delay_cells {
+      set chosen $master
+      if {$delay >= $left} break
+    }
+    lappend cells $chosen
+    set left [expr {$left - [dict get $eco_delay_cells $chosen]}]
+  }
+  set added 0
+  foreach master $cells {
+    set added [expr {$added + [dict get $eco_delay_cells $master]}]
+  }
+  set setup [dict get $setup_slow $pin]
+  if {$setup < 2 * $eco_slow_factor * $added} {
+    lappend hold_skipped $pin
+    puts $hold_log [format "%-24s %9.1f %9.1f  none, setup too short" $pin [dict get $hold_fast $pin] $setup]
+    continue
+  }
+  foreach master $cells {
+    lassign [pin_xy [sta::sta_to_db_pin [get_pins $pin]]] x y
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins [get_pins $pin] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+    incr hold_count
+  }
+  puts $hold_log [format "%-24s %9.1f %9.1f  %s" $pin [dict get $hold_fast $pin] $setup $cells]
+}
+close $hold_log
+set_dont_use $delay_cells
+puts "eco_top: $hold_count delay cells on [expr {[dict size $targets] - [llength $hold_skipped]}] partition inputs"
+if {[llength $hold_skipped]} {
+  puts "eco_top: no delay cell on [join $hold_skipped {, }], setup too short"
+}
+
+# ----------------------------------------------------------------------------
+# Placement of new cells
+# ----------------------------------------------------------------------------
+# Every cell that was there before is locked while the legalizer places
+# the new ones, each with one free site on either side.
+set locked {}
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend added [$inst getName]
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "eco_top: [llength $added] cells added"
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------------
+set pins_after [net_pins]
+set rerouted 0
+dict for {name terms} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco_top: $rerouted nets rerouted"
+
+global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt -verbose
+
+tee -file $out/logs/eco_detailed_route.log \
+  "detailed_route -output_drc $out/reports/eco_drc.rpt -save_guide_updates -verbose 1"
+set handle [open $out/logs/eco_detailed_route.log]
+set route_log [read $handle]
+close $handle
+set violations [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
+set lengths    [regexp -all -inline {Total wire length = ([0-9]+) um} $route_log]
+if {![llength $violations] || ![llength $lengths]} {
+  error "eco route: no violation count or wire length in its log"
+}
+set drc_count   [lindex $violations end]
+set wire_length [lindex $lengths end]
+
+write_checkpoint 9_eco
+write_def $out/9_eco.def
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $out/9_eco.spef
+read_routed 9_eco
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set timing_report $out/reports/eco_timing.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $timing_report
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $timing_report
+report_tns >> $timing_report
+report_wns >> $timing_report
+report_worst_slack -min >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_design_area >> $timing_report
+
+# Partition inputs after the repair, against the margin
+set hold_after [endpoint_slacks $boundary_inputs min fast]
+set short {}
+set handle [open $out/reports/eco_hold_pins_after.txt w]
+puts $handle [format "%-24s %9s %9s" pin before_ps after_ps]
+dict for {pin slack} $targets {
+  set after [expr {[dict exists $hold_after $pin] ? [dict get $hold_after $pin] : "none"}]
+  puts $handle [format "%-24s %9.1f %9s" $pin [dict get $hold_fast $pin] $after]
+  if {$after eq "none" || $after < $eco_boundary_hold_margin} { lappend short $pin }
+}
+close $handle
+
+set setup_after     [corner_slack slow max]
+set hold_after_fast [corner_slack fast min]
+set hold_after_slow [corner_slack slow min]
+set slew_after      [slew_violations]
+puts "after repair: setup ss $setup_after ps, hold ss $hold_after_slow ps, hold ff $hold_after_fast ps, $slew_after slew violations, [llength $short] targets below the margin"
+
+report_stage eco
+report_clock_stage eco [list drc $drc_count wire_um $wire_length added [llength $added] \
+  slew_buffers $slew_count delay_cells $hold_count rerouted $rerouted targets_short [llength $short] \
+  setup_before_ps $setup_before hold_ff_before_ps $hold_before slew_before $slew_before slew_after $slew_after]
+if {$drc_count > 0} {
+  error "eco route: $drc_count violations remain, see reports/eco_drc.rpt"
+}
