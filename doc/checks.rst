@@ -184,10 +184,12 @@ or one that sign-off also reports. Sign-off picks the same reference pins
   16.2), and the partitions' clock pins arrive about 56 ps later at FF
   once routed than the tree's estimate, so the hold repair at global route
   met them on the estimate only.
-- The remaining 23.9 ps of hold TNS at FF lies on paths that the report
-  does not list. The worst hold slack of any path through a partition's
-  clock input reads -3.2 ps, so these paths lie inside the partitions or
-  start there.
+- The remaining 23.9 ps of hold TNS at FF lies inside the partitions, on
+  one path in each of the eight copies
+  (``u_lanes.g_lane[14].u_lane.acc_q[10]_reg`` to ``sum_q[10]_reg``,
+  -3.2 ps), whose capture clock arrives 95 ps after its launch clock. The
+  report lists them once the sample lines are repaired (flow document,
+  section 16.5).
 
 Only the port delays differ between the two references, so the fall of
 the hold TNS at FF from 2,247 to 235.1 ps lies wholly on port paths.

@@ -36,7 +36,8 @@ Target                Script                       Checkpoint
 ``groute-top``        ``flow/route_global.tcl``    ``7_groute.odb``
 ``droute-top``        ``flow/route_detail.tcl``    ``8_droute.odb``
 ``ir-top``            ``flow/ir_top.tcl``          ``reports/ir_drop.txt``
-``eco-D``             ``flow/eco.tcl``             ``9_eco.odb``
+``eco-cor_rx``         ``flow/eco.tcl``             ``9_eco.odb``
+``eco-top``           ``flow/eco_top.tcl``         ``9_eco.odb``
 ``final-D``           ``flow/final.tcl``           ``10_final.odb``
 ``gds-D``             ``flow/gds.py``              ``10_final.gds``
 ``abstract-cor_rx``   ``flow/abstract.tcl``        ``cor_rx.lef``, ``cor_rx_SS.lib``
@@ -692,10 +693,170 @@ are pinned to 4 threads and its detailed route to 8 in the Makefile
 (``goshenite_cor_THREADS``, ``goshenite_cor_8_droute_THREADS``), and the
 partition's to ``THREADS`` (8).
 
-The top's final stage starts from its routed database, not from the ECO.
-The threshold swaps of the ECO stage took its setup from -144.2 to
--167.3 ps and its hold at FF from -0.9 to -1.7 ps in R16 (196 swaps).
-The cause was not traced. The setup and hold steps keep a swap only if
-the worst slack of the other kind does not fall, but the slew step
-checks hold alone, and the clock-leaf swaps move the registers' mean
-arrival, from which every port delay counts.
+16. Routed ECO of the top
+=========================
+
+The top's ECO (``eco-goshenite_cor``) runs ``flow/eco_top.tcl`` in place
+of the partition's ``flow/eco.tcl``, and the top's final stage starts from
+its ``9_eco.odb``. The partition's threshold swaps took the top's setup
+from -144.2 to -167.3 ps and its hold at FF from -0.9 to -1.7 ps in R16
+(196 swaps), so the top adds cells on its routed database instead. The
+stage reads the partition views of the tree stages (``CLOCKED_VIEWS``) and
+runs at 3 threads (``goshenite_cor_9_eco_THREADS``).
+
+16.1 Routed parasitics
+----------------------
+
+The stage first gives the suffix ``_net`` to every net named like a cell,
+as the final stage does, and extracts the routed database again. The
+tree's delay buffers (``clock_delay_N``) share their names with their
+output nets, so the SPEF of the detailed route loses those nets
+(STA-1652) and its report reads the partitions' clock pins early. That is
+why the detailed route of R18 read -27.4 ps of hold at FF where the final
+stage and sign-off read -2.0 ps.
+
+Extraction drops the router's patches from the database. With the routed
+database extracted in the ECO's own session, the router met 65,038
+violations after a tenth of its first pass, against 14 without. The stage
+therefore runs the extraction in a second OpenROAD session on the same
+script (``ECO_EXTRACT`` set), which writes ``9_eco_before.spef`` and
+exits, and reads that SPEF at both corners. A SPEF line that is not read
+stops the stage. Setup at SS, hold at both corners and the slew limit are
+taken from this SPEF, which gives the final stage's figures of R18
+exactly.
+
+16.2 Hold at the partition inputs
+---------------------------------
+
+Flat timing reads the paths into the partitions' inputs worse than the
+top's run on the partition views. The flat check lists every partition
+input with its worst hold at the partition's own pins
+(``flat_inputs_fast.txt``, checks document, section 4). Against the top's
+own hold on the same inputs of R18 (the lower of SS and FF, which is FF
+on the sample lines), the difference is given in the following table.
+
+====================================================== ==== ================
+Partition inputs                                       Pins Flat worse by
+====================================================== ==== ================
+``smp_i``, ``smp_q``                                   128  -0.5 to 25.7 ps
+``cfg_addr``, ``cfg_data``                             352  -7.2 to 24.4 ps
+``rst_n``, ``frm_start``, ``smp_valid``, ``cfg_valid`` 32   -2.6 to 24.0 ps
+``ro_credit``                                          8    6.3 to 23.3 ps
+``scan_in``                                            32   -37.0 to 19.8 ps
+====================================================== ==== ================
+
+On the sample lines the difference is largest on ``u_rx0`` and ``u_rx4``
+(up to 25.7 and 25.3 ps) and smallest on ``u_rx1``, ``u_rx2``, ``u_rx5``
+and ``u_rx6`` (at most 16.1 ps). Every partition input whose hold at FF falls below
+``eco_boundary_hold_margin`` (30 ps) is therefore given delay cells
+between its net and the pin, placed at the pin. The margin covers the
+largest difference, 25.7 ps, with 4.3 ps to spare. It holds for the
+partition views and netlists of R13 only, and must be derived again from
+the flat check whenever the partition or the top's tree changes.
+
+Each input gets the smallest delay cell that covers its shortfall, or a
+chain of them, by the hold that each cell gains at the pin, given in the
+following table.
+
+======================= ============== ============== ==========
+Cell                    Delay at FF    Hold gained    Area
+======================= ============== ============== ==========
+``HB1xp67_ASAP7_75t_L`` 12 to 15 ps    8 ps           0.058 um2
+``HB2xp67_ASAP7_75t_L`` 18 to 21 ps    15 ps          0.073 um2
+``HB3xp67_ASAP7_75t_L`` 25 to 28 ps    23 ps          0.087 um2
+``HB4xp67_ASAP7_75t_L`` 32 to 35 ps    30 ps          0.102 um2
+======================= ============== ============== ==========
+
+The delays are the kit's FF tables at 10 ps of input slew and 0.7 to
+1.4 fF, as the sample lines present them. The hold gained is the least
+that each cell gave on the 63 inputs of the first ECO of R18 (HB4 was not
+used, and is given its delay less 3 ps). That ECO sized the cells by
+their delays at 40 ps of slew (16 to 40 ps), and the inputs ended 23.0 to
+29.96 ps over hold, 17 of them short of the margin. The same cells take
+about 1.8 times as long at SS (``eco_slow_factor``), and an input whose
+setup at SS is shorter than twice that is left without cells and listed.
+The inputs, their slack and their cells are written to
+``reports/eco_hold_pins.txt``, and their hold after the route to
+``reports/eco_hold_pins_after.txt``. The other endpoints of the top are
+not repaired here, since the flat check reads their hold as the top's run
+does.
+
+16.3 Slew
+---------
+
+Every net with a pin over its slew limit on the routed parasitics gets a
+``BUFx4_ASAP7_75t_L`` halfway between its driver and its far loads (those
+at least half the net's reach from the driver), which then drive from
+the buffer. The nets are written to ``reports/eco_slew_nets.txt``.
+On R18 the 22 pins over the limit at SS lie on 16 nets, each a single
+wire of 85 to 230 um along the spine or from the south strip into a
+partition, driven by a cell of low drive (``INVx1``, ``INVx2``,
+``BUFx2``, ``BUFx3``, ``AO22x1``, ``AO221x1``, ``AOI22x1`` or a scan
+flop's ``QN``). Six of them carry the scan pipeline into the partitions'
+``scan_in`` pins, two are spine sample lines, and the others carry
+configuration, chain and alignment data. The buffers that land over a
+partition are moved by the legalizer into the spine or the south strip.
+
+16.4 Placement and route
+------------------------
+
+Every cell that was there before is locked while the legalizer places the
+new ones, each with one free site on either side. The wiring of every net
+whose pins changed is destroyed, the global route is completed
+incrementally, and the detailed router runs with the M7 strips along the
+partitions' spine edges. The stage then extracts ``9_eco.spef``, writes
+its reports and fails on any routing violation.
+
+16.5 Results on R18
+-------------------
+
+The stage was run on a copy of R18's routed top (on partition R13),
+followed by the final stage and the flat check at both corners. The
+results are given in the following table. The top's own figures are
+those of the final stage, the partition inputs those of the ECO's
+extraction, and the flat figures those of the flat check on the final
+netlists and SPEFs.
+
+=================================== ===================== =====================
+Figure                              R18                   After the ECO
+=================================== ===================== =====================
+Setup at SS (TNS)                   -4.9 ps (-9.2 ps)     -4.8 ps (-8.9 ps)
+Hold at SS                          +24.2 ps              +23.5 ps
+Hold at FF                          -2.0 ps               +0.8 ps
+Partition inputs under 30 ps at FF  63                    0 (least 30.7 ps)
+Pins over the slew limit at SS      22 (worst 388 ps)     0
+Flat setup at SS (TNS)              -19.7 ps (-29.9 ps)   -3.4 ps (-6.0 ps)
+Flat hold at SS                     +17.9 ps              +17.9 ps
+Flat hold at FF (TNS)               -25.9 ps (-235.1 ps)  -3.2 ps (-23.9 ps)
+Flat hold at the partition inputs   -25.9 ps              +5.6 ps
+Cells, without fill                 23,921                24,001
+Signal wire                         305,408 um            305,501 um
+Router violations                   0                     0
+=================================== ===================== =====================
+
+The stage added 16 ``BUFx4`` and 64 delay cells (28 ``HB1``, 20 ``HB2``,
+14 ``HB3`` and 2 ``HB4``, with one ``HB4`` and one ``HB1`` chained on
+``u_rx4`` ``smp_i[1]``), which the legalizer moved by 37.5 um at most,
+and 159 nets lost their wiring. It took 28.0 minutes at 3 threads: 5.8 minutes of pin access and 18 minutes of
+routing, with violations falling from 902 after the first pass to 2 and
+0, at a peak of 7.5 GB. The final stage then took 8.8 minutes at 3
+threads.
+
+The setup miss at SS is ``m_axis_tready`` into the output slots' read
+select, which the stage leaves alone. At FF the flat check now misses only
+inside the partitions, on one path in each of the eight copies
+(``u_lanes.g_lane[14].u_lane.acc_q[10]_reg`` to ``sum_q[10]_reg``, -3.2 ps),
+whose capture clock arrives 95 ps after its launch clock within the
+partition. The top's ECO cannot reach it. The flat miss of 19.7 ps at SS
+into ``u_rx3``'s chain head is gone (+57.7 ps). The ECO did not touch that
+net, but the spine's ``place2340`` (``BUFx2``) now drives 35.4 fF instead
+of 46.6 fF after the reroute around it, so the partition's first hold
+buffer sees 174 ps of slew instead of 230 ps. That path stays sensitive to
+the wiring of one weak driver.
+
+A first run sized the delay cells by their Liberty delays at 40 ps of
+slew and left 17 inputs between 23.0 and 29.96 ps of hold. ``u_rx4``
+``smp_i[1]`` ended at +23.0 ps, which its flat difference of 23.9 ps
+would have taken to about -0.9 ps in the flat check (not run on that
+database). That run gave the hold gained in section 16.2. The branch
+that passes a database without targets unchanged has not been run.
