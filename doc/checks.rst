@@ -164,8 +164,9 @@ FF     hold WNS (TNS)                  -25.9 (-2,247) ps -25.9 (-235.1) ps
 
 With the top's reference, each remaining miss is a path between the levels
 or one that sign-off also reports. Sign-off picks the same reference pins
-(``u_out_fifo.g_entry[15].word[8]_reg/CLK`` for ``core_clk`` and
-``u_table_fifo.g_entry[6].word[26]_reg/CLK`` for ``fab_clk`` at SS).
+at both corners (at SS ``u_out_fifo.g_entry[15].word[8]_reg/CLK`` for
+``core_clk`` and ``u_table_fifo.g_entry[6].word[26]_reg/CLK`` for
+``fab_clk``).
 
 - ``m_axis_tready`` into the output slots' read select misses setup at SS
   by 5.4 and 4.7 ps, as in sign-off. The two hold buffers that its hold at

@@ -771,8 +771,8 @@ The delays are the kit's FF tables at 10 ps of input slew and 0.7 to
 1.4 fF, as the sample lines present them. The hold gained is the least
 that each cell gave on the 63 inputs of the first ECO of R18 (HB4 was not
 used, and is given its delay less 3 ps). That ECO sized the cells by
-their delays at 40 ps of slew (16 to 40 ps), and the inputs ended 23.0 to
-29.96 ps over hold, 17 of them short of the margin. The same cells take
+their delays at 40 ps of slew (16 to 40 ps) and left 17 inputs short of
+the margin (section 16.5). The same cells take
 about 1.8 times as long at SS (``eco_slow_factor``), and an input whose
 setup at SS is shorter than twice that is left without cells and listed.
 The inputs, their slack and their cells are written to
@@ -788,6 +788,7 @@ Every net with a pin over its slew limit on the routed parasitics gets a
 ``BUFx4_ASAP7_75t_L`` halfway between its driver and its far loads (those
 at least half the net's reach from the driver), which then drive from
 the buffer. The nets are written to ``reports/eco_slew_nets.txt``.
+
 On R18 the 22 pins over the limit at SS lie on 16 nets, each a single
 wire of 85 to 230 um along the spine or from the south strip into a
 partition, driven by a cell of low drive (``INVx1``, ``INVx2``,
@@ -796,6 +797,14 @@ flop's ``QN``). Six of them carry the scan pipeline into the partitions'
 ``scan_in`` pins, two are spine sample lines, and the others carry
 configuration, chain and alignment data. The buffers that land over a
 partition are moved by the legalizer into the spine or the south strip.
+
+The stage takes no margin under the limit. A run that also took every net
+within 5% of it found 46 nets on R18, among them the ``test_mode`` net to
+all eight partitions (426 um, eight loads), and its halfway buffers left
+6 pins over the limit after the route: 474 ps at one new buffer's input
+and 393 ps at the ``test_mode`` pins of ``u_rx1`` and ``u_rx5``. Such
+nets need a buffer for each group of loads, which the stage does not
+place.
 
 16.4 Placement and route
 ------------------------
@@ -841,6 +850,14 @@ and 159 nets lost their wiring. It took 28.0 minutes at 3 threads: 5.8 minutes o
 routing, with violations falling from 902 after the first pass to 2 and
 0, at a peak of 7.5 GB. The final stage then took 8.8 minutes at 3
 threads.
+
+Sign-off's slack and electrical groups (``--only slack,electrical``) on
+the final database read setup -3.4 ps at SS on ``m_axis_tready`` (2 of
+12,172 endpoints), hold +23.5 ps at SS and +0.8 ps at FF, and no pin over
+a slew or capacitance limit. The worst slew at SS is 319.7 ps, at
+``u_spine.g_rx[3].sample_line[60]_reg/D``, which the stage did not touch.
+Both groups failed only on their pending rows for hold at FF and slew at
+SS, under which nothing fails any longer.
 
 The setup miss at SS is ``m_axis_tready`` into the output slots' read
 select, which the stage leaves alone. At FF the flat check now misses only
