@@ -178,17 +178,23 @@ $(foreach design,$(DESIGNS),$(eval $(call route_stages,$(design))))
 # ----------------------------------------------------------------------------
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-# The partition's final stage starts from its ECO, which passes the routed
-# database unchanged when nothing fails (FINAL_SOURCE=8_droute skips it).
-# The top's threshold swaps worsened both its setup and hold in R16, so it
-# starts from its routed database.
+# The final stage starts from the ECO, or from the routed database with
+# FINAL_SOURCE=8_droute. D_ECO names a design's own ECO script, which
+# replaces flow/eco.tcl. The top's threshold swaps worsened both its setup
+# and hold in R16, so its ECO adds cells on the routed database instead.
 FINAL_SOURCE ?= 9_eco
-cor_rx_FINAL_SOURCE        ?= $(FINAL_SOURCE)
-goshenite_cor_FINAL_SOURCE ?= 8_droute
+cor_rx_FINAL_SOURCE        := $(FINAL_SOURCE)
+goshenite_cor_FINAL_SOURCE := $(FINAL_SOURCE)
+goshenite_cor_ECO          := flow/eco_top.tcl
+
+# The top's ECO routes at 3 threads, with propagated clocks on the
+# partition views of its tree stages
+goshenite_cor_9_eco_THREADS ?= 3
+$(BUILD)/goshenite_cor/9_eco.odb: private export CLOCKED_VIEWS := 1
 
 define final_stages
 $(STAMPS)/$(1)_eco: FORCE
-	@bash flow/stamp.sh $$@ flow/eco.tcl flow/eco_route.tcl flow/eco_access.tcl flow/vt_swap.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
+	@bash flow/stamp.sh $$@ $$(or $$($(1)_ECO),flow/eco.tcl) flow/eco_route.tcl flow/eco_access.tcl flow/vt_swap.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
 
 $(STAMPS)/$(1)_final: FORCE
 	@bash flow/stamp.sh $$@ flow/final.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
@@ -197,7 +203,7 @@ $(STAMPS)/$(1)_gds: FORCE
 	@bash flow/stamp.sh $$@ flow/gds.py
 
 $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/8_droute.odb $(STAMPS)/$(1)_eco
-	$$(call run_openroad,$(1),flow/eco.tcl,9_eco)
+	$$(call run_openroad,$(1),$$(or $$($(1)_ECO),flow/eco.tcl),9_eco)
 
 $(BUILD)/$(1)/10_final.odb: private export FINAL_SOURCE = $$($(1)_FINAL_SOURCE)
 $(BUILD)/$(1)/10_final.odb: $(BUILD)/$(1)/$$($(1)_FINAL_SOURCE).odb $(STAMPS)/$(1)_final
@@ -582,6 +588,11 @@ checks-bad-inputs: checks-conditions-bad
 	  rtl/partition/cor_canceller.sv > $(BAD)/cor_canceller.sv
 	! VERILATOR=$(VERILATOR) checks/cancel_latency.sh $(BAD)/cancel_latency $(CELL_MODELS) $(SRAM_MODELS) \
 	  $(filter-out rtl/partition/cor_canceller.sv,$(PARTITION_RTL)) $(BAD)/cor_canceller.sv
+	! KIT=$(CHECK_KIT) OUT=$(BAD)/flat_reference CORNER=slow TOP_NETLIST=$(BUILD)/goshenite_cor/10_final.v TOP_SPEF=none \
+	  BLOCK_NETLIST=$(BUILD)/cor_rx/10_final.v BLOCK_SPEF=$(RX_SPEF) BLOCK_CLOCK=smp_valid \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $(BAD)/flat_reference.log 2>&1
+	grep "^flat_timing" $(BAD)/flat_reference.log
+	grep -q "port delays count from u_rx[0-7]/" $(BAD)/flat_reference.log
 	@echo "checks-bad-inputs: every check failed on its bad input"
 
 # Bench copies with one fault each for a cycle, each of which its own
