@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [pwd] flow load.tcl]
 source [file join [pwd] flow post_cts.tcl]
+source [file join [pwd] flow eco_slew.tcl]
 source [file join [pwd] flow vt_swap.tcl]
 source [file join [pwd] flow eco_access.tcl]
 
@@ -141,11 +142,17 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Slew and setup
 # ----------------------------------------------------------------------------
-# repair_design buffers only the nets over a limit. Setup repair, if still
+# repair_design buffers only the nets over a limit, and in R19 it left one
+# net of 54 loads at 340 ps, which then gets a buffer for its far half. Setup repair, if still
 # needed, takes the worst endpoint alone for a few passes: at the default
 # it works through every violating endpoint of the block.
 if {$slew_left > 0} {
   repair_design -slew_margin 5 -max_utilization $repair_max_util
+  set nets [slew_nets]
+  if {[llength $nets]} {
+    set split [split_slew_nets $nets BUFx4_ASAP7_75t_L eco_slew $out/reports/eco_slew_nets.txt]
+    puts "eco: $split buffers on nets that repair_design left over the slew limit"
+  }
 }
 
 set setup_passes 5

@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [pwd] flow load.tcl]
 source [file join [pwd] flow post_cts.tcl]
+source [file join [pwd] flow eco_slew.tcl]
 
 load_clocked_checkpoint 8_droute
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
@@ -133,12 +134,7 @@ puts "eco_top: [dict size $targets] partition inputs below $eco_boundary_hold_ma
 # ----------------------------------------------------------------------------
 # Slew targets
 # ----------------------------------------------------------------------------
-tee -quiet -variable slew_text "report_check_types -max_slew -violators"
-set slew_nets {}
-foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_text] {
-  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
-  if {$net ni $slew_nets} { lappend slew_nets $net }
-}
+set slew_nets [slew_nets]
 if {[llength $slew_nets] == 0 && $slew_before > 0} {
   error "eco_top: $slew_before slew violations, but no net found for them"
 }
@@ -165,58 +161,8 @@ global_route -start_incremental
 
 # Slew: the far loads of each net over the limit move behind a buffer
 # halfway between the driver and those loads
-proc sta_pin {iterm} {
-  return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-}
 
-proc pin_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
-
-set slew_master [lindex [get_lib_cells */$eco_slew_buffer] 0]
-set slew_count 0
-set slew_log [open $out/reports/eco_slew_nets.txt w]
-foreach net $slew_nets {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
-    if {[$iterm isInputSignal]}  { lappend loads $iterm }
-  }
-  if {$driver eq "" || ![llength $loads]} {
-    error "eco_top: [$net getName] has no cell driver or no load to buffer"
-  }
-  lassign [pin_xy $driver] driver_x driver_y
-  set reach 0
-  foreach load $loads {
-    lassign [pin_xy $load] x y
-    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
-  }
-  set far {}
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    lassign [pin_xy $load] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) < $reach / 2} continue
-    lappend far [sta_pin $load]
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $units}]
-  set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $units}]
-  insert_buffer -buffer_cell $slew_master -load_pins $far -location [list $x $y] \
-    -buffer_name eco_slew_$slew_count -net_name eco_slew_net_$slew_count
-  puts $slew_log [format "%-40s %8.1f um  %d of %d loads  eco_slew_%d at %.1f %.1f" \
-    [$net getName] [expr {$reach / double($units)}] [llength $far] [llength $loads] $slew_count $x $y]
-  incr slew_count
-}
-close $slew_log
+set slew_count [split_slew_nets $slew_nets $eco_slew_buffer eco_slew $out/reports/eco_slew_nets.txt]
 puts "eco_top: $slew_count buffers on [llength $slew_nets] nets over the slew limit"
 
 # Hold: delay cells ahead of each target pin, sized for its shortfall by
