@@ -26,8 +26,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # The M5 pairs and the M7 straps stand about 1.8 um clear of the spine's
 # west edge, so their offsets follow the partition width. A pair 0.08 um
 # east of the west column's edge put the M4 pads of its stacks down to the
-# M2 rails in front of the partitions' M4 pins (DRT-0073 at 0.3 um, and
-# again when the partitions narrowed to 347.544 um with the offsets kept).
+# M2 rails in front of the partitions' M4 pins (DRT-0073 at an offset of
+# 0.3 um), and the offsets of the old width left a pair 0.07 um east of
+# that edge at 347.544 um.
 set m5_offset [expr {fmod($partition_width + 1.848, 2.7)}]
 set m7_offset [expr {fmod($partition_width + 1.838, 10.8)}]
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset $m5_offset

@@ -55,6 +55,17 @@ R18 2026-12-21 00:58 top groute     +8.7       0.0        +8.9 FF  0        n/a 
 R18 2026-12-21 01:43 top droute     +14.4      0.0        n/a      0        0   305,408 um, 35.5 min, 8 threads
 R18 2026-12-21 01:50 top final      -4.9       -9.2       -2.0 FF  0        0   extraction by corner, GDS
 R18 2026-12-21 04:27 top signoff    -5.4       n/a        -2.0 FF  0        0   SIGNOFF OPEN, 25 pass
+R19 2026-12-21 05:29 cor_rx place   +129.1     0.0        not run  not run  n/a 56,899 cells, 49.6%, 347.544 um
+R19 2026-12-21 07:37 cor_rx cts     +17.2      0.0        +7.6 FF  not run  n/a 63,145 cells, spread 27.5 ps
+R19 2026-12-21 07:42 cor_rx groute  +8.2       0.0        +6.1 FF  0        n/a 63,342 cells, 51.7%
+R19 2026-12-21 08:28 cor_rx droute  +23.3      0.0        -0.1 FF  0        0   611,724 um, 46.8 min
+R19 2026-12-21 09:40 cor_rx eco     +23.3      0.0        +5.2 FF  0        0   25 cells added, 50 nets rerouted
+R19 2026-12-21 09:50 cor_rx final   +23.3      0.0        +5.2 FF  0        0   63,367 cells, 51.7%, GDS
+R20 2026-12-21 05:57 top cts        +23.9      0.0        +12.8 FF not run  n/a 23,661 cells, trial on R13 views
+R20 2026-12-21 07:17 top groute     +3.7       0.0        -8.6 FF  0        n/a 23,815 cells, 32.8 min
+R20 2026-12-21 08:53 top groute     +17.6      0.0        +8.2 FF  0        n/a new grid offsets, 32.3 min
+R20 2026-12-21 08:54 top droute     stopped    stopped    n/a      n/a      n/a DRT-0073, abstract from placement
+R21 2026-12-21 07:27 top eco        -4.8       -8.9       +0.8 FF  0        0   R18 copy, 80 cells, 28 min
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -77,6 +88,9 @@ Each run has a record of its own, titled by its run number:
 - R16 Top tree matched by corner, routed on final views
 - R17 Top with three RTL changes, placed and globally routed
 - R18 Top with three RTL changes, south pins and denser M8 and M9, to GDS
+- R19 Partition at the 52% outline with planned trees
+- R20 Top at the 52% outline, a trial on R13's views
+- R21 Top routed ECO and flat timing on R18
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own
 

@@ -19,10 +19,23 @@ output. Every partition holds 25 SRAM macros of the new release (24
 
 ![Routed partition cor_rx](runs/images/cor_rx_route.png)
 
-The routed partition (run R10): 24 SRAMs (dark blue) in two rows along the
-north and south edges, the code SRAM and the ports at the east end facing
-the spine, the lanes and the Doppler, plane and canceller logic in the band
-between the rows. Flip-flops are coloured by unit, other cells are grey.
+The routed partition (run R19): 24 SRAMs in two rows along the north and
+south edges, the code SRAM and the ports at the east end facing the spine,
+and the logic in the band between the rows. Flip-flops are coloured by unit
+as in the following table, and every other cell is grey.
+
+| Colour | Unit |
+|---|---|
+| dark blue | SRAM macros |
+| amber | correlation lanes (`u_lanes`) |
+| magenta | lane unload (`u_unload`) |
+| green | code generator (`u_code_gen`) |
+| brown | sample buffer (`u_sample_buf`) |
+| light blue | Doppler (`u_back.u_doppler`) |
+| teal | Doppler planes (`u_back.u_planes`) |
+| purple | power and peak (`u_back.u_power`) |
+| crimson | canceller (`u_back.u_canceller`) |
+| coral | the rest of the back end (`u_back`) |
 
 **Status: not signed off.** Both levels are routed to GDS with scan
 chains. The partition (run R13, its
