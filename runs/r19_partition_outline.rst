@@ -110,3 +110,43 @@ The routed tree reads 10 to 15 ps more skew than its estimate (32.2 and
 30.2 ps) and misses the budget at both corners, against 149.5 and 89.5 ps
 in R13. Three SRAM leads lie outside the band (up to 73.2 ps). The clock
 tree row stays in the pending list with these figures.
+
+Sign-off runs
+-------------
+
+The full sign-off run (``signoff run signoff/cor_rx.toml -j 10 --record``,
+09:59 to 10:29) passed every check but one:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed (77 of 385 windows)
+   PASS  lvs, gatesim, equiv, rtl, crossings, routing, grid, ir, power, mutants ...
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 64.579 ps (at most 60), u_unload.bin_i[5]_reg/CLK; 11 of 9356 pins over
+   SIGNOFF FAIL cor_rx (not signed off): 27 passed; failed: clocks
+   figures: setup_slack_ns=0.023303 hold_slack_ns=0.005244 power_mw=122.46
+   ir_drop_pct=0.33 clock_latency_ns=0.470 clock_skew_ns=0.044 clock_slew_ps=64.58
+   die_area_um2=36596 utilisation_pct=51.66
+
+The 11 pins hang on one leaf of the gated bin clock of ``u_unload``
+(``clknet_2_1__leaf_u_unload.bin_clk``, a ``BUFx12`` to 14 registers).
+The flow loads only SS and FF, so neither the tree nor any repair saw the
+typical corner's 60 ps limit. The row is now in the pending list, and
+mending it needs the tree or the ECO to time TT as well.
+
+============================ ================= =================
+Figure                       R13               R19
+============================ ================= =================
+Die                          356.562 x 105.3   347.544 x 105.3
+Utilization, routed          50.7%             51.7%
+Setup at SS (sign-off)       +16.0 ps          +23.3 ps
+Hold at FF (sign-off)        -3.2 ps           +5.2 ps
+SE slew at FF                329 ps (7 pins)   under 320 ps
+Register skew SS / FF        149.5 / 89.5 ps   46.9 / 39.8 ps
+SRAMs outside 40 +- 20 ps    10                3
+Clock slew at TT             under 60 ps       64.6 ps (11 pins)
+Cells, routed                63,626            63,367
+Sign-off                     OPEN, 27 pass     FAIL, 27 pass (clocks)
+============================ ================= =================

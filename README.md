@@ -37,30 +37,34 @@ as in the following table, and every other cell is grey.
 | crimson | canceller (`u_back.u_canceller`) |
 | coral | the rest of the back end (`u_back`) |
 
-**Status: not signed off.** Both levels are routed to GDS with scan
-chains. The partition (run R13, its
-sign-off run repeated in R16) reads SIGNOFF OPEN with 27 checks passing:
-hold (-3.2 ps on one endpoint at FF) and the slew of seven `SE` pins
-(329 ps against 320) stand in `signoff/pending`. The routed part of the
-ECO stays off, since its route stopped on a pin without access
-(DRT-1231) in R11 and R13. The top (run R18) carries three ECOs after
-the RTL freeze, 0.432 um south pins and a denser M8 and M9 mesh, and is
-built on the routed partition's views. Its full sign-off run (13 cores,
-`--record`) reads SIGNOFF OPEN with 25 checks passing, drc (0
-violations in 672 sampled windows), LVS, gatesim, crossings and routing
-among them. Slack, electrical and ir are open on their listed rows, and
-levels on the partition's open rows. The scan ports and the output
-enables no longer bind: setup misses by 5.4 ps at SS on two endpoints
-behind `m_axis_tready`, hold by 2.0 ps at FF on one sample line into
-`u_rx4`, and 22 pins exceed the slew limit at SS (worst 388 ps). The
-ir check cannot serve this design and stands open in a `tool:` row. Its
-static drop (8.7% and 9.3%) comes from the analysis taking each
-partition's whole load from one node tied to the middle of each M6
-supply pin. With the load spread over the pins, the project's own solve
-of the same grid gives 1.26% and 1.46% against the top's 2%
-(`make ir-map-goshenite_cor`). Flat timing of the top with all eight
-partitions reads the sample lines' hold 24 ps worse than the views do
-(-25.9 ps at FF), which the next hold repair must cover.
+**Status: not signed off.** The partition was rebuilt in run R19 at the
+outline that the specified 52% utilization gives (347.544 x 105.3 um,
+36,596 um2, within the goal of 36,600), with a scan enable tree planned
+before the clock tree, a clock tree balanced by delay chains with a branch
+of its own for each SRAM, and a routed ECO that adds a delay cell at each
+endpoint under 6 ps of hold and a buffer on each net over the slew limit.
+Its full sign-off run (10 cores, `--record`) passes slack at every corner
+(setup +23.3 ps at SS, hold +5.2 ps at FF in the flow), electrical, drc,
+LVS and the other checks but one: 11 register clock pins of one gated
+leaf reach 64.6 ps of clock slew at TT against 60 ps, a corner that the
+flow does not load, so that run reads SIGNOFF FAIL and the row now stands
+in `signoff/pending` (section "Sign-off runs" of the R19 record gives the
+run). The own clock tree check also fails on the routed tree: register
+skew 46.9 ps at SS and 39.8 ps at FF against the specification's budget of
+43 and 27 ps (R13: 149.5 and 89.5 ps), with 3 of 25 SRAM leads outside
+40 +- 20 ps.
+
+The top has not yet been rebuilt on R19's partition. Its last build (run
+R18, on partition R13, 725.112 um wide) read SIGNOFF OPEN with 25 checks
+passing; setup -5.4 ps at SS behind `m_axis_tready`, hold -2.0 ps at FF on
+a sample line into `u_rx4` and 22 pins over the slew limit at SS stand in
+`signoff/pending`, with the ir check in a `tool:` row (`make
+ir-map-goshenite_cor` stands in: 1.26% and 1.46% against 2%). A trial at the
+new block outline (707.076 x 453.87 um, run R20) on R13's timing views
+reached global route with no overflow and +17.6 ps of setup, and the top's
+new routed ECO (`flow/eco_top.tcl`, run R21) took a copy of R18 to +0.8 ps
+of hold at FF and no slew pin over the limit. The flat timing check now
+counts the port delays from the top's own registers, as sign-off does.
 
 ![Final top goshenite_cor](runs/images/goshenite_cor_route.png)
 
@@ -104,23 +108,24 @@ extracted parasitics, sign-off figures are the sign-off command's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, slack not negative | +16.0 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R13 |
-| Hold at FF | slack not negative | -3.2 ps at FF on 1 of 20,584 endpoints, in `func` and `shift`; met at SS and TT | R13 |
+| Core clock, setup at SS | 1.000 ns, slack not negative | +23.3 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R19 |
+| Hold at FF | slack not negative | +5.2 ps at FF, +11.2 ps at TT, +20.9 ps at SS (sign-off), in `func` and `shift` | R19 |
 | Top, setup and hold | not negative | sign-off: setup -5.4 ps at SS in `func` on 2 of 12,172 endpoints (`m_axis_tready` into the output slots' read select), outputs met, hold -2.0 ps at FF on 1 endpoint (a spine sample line into `u_rx4`), `shift` met apart from that hold path; flow after the final extraction -4.9 ps, -2.0 ps at FF (R16: sign-off -190.4 ps and -2.3 ps) | R18 |
 | Fabric clock | 2.500 ns | met at every corner in sign-off | R18 |
 | Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), the same on the synthesized and final netlists, with each packet at one word per cycle | bench workload, netlists of R13, R18 |
-| Partition cells, planned | about 25,000 | 56,308 at synthesis, 57,007 placed, 63,626 routed | R10 |
+| Partition cells, planned | about 25,000 | 56,308 at synthesis, 56,899 placed, 63,367 routed | R19 |
 | Top's own cells, planned | about 12,000 | 17,783 at synthesis, 18,450 placed, 23,921 routed (ceiling 24,000) | R18 |
-| Cells in all, as placed | about 212,000 | 474,506 (8 x 57,007 + 18,450) | R13, R18 |
+| Cells in all, as placed | about 212,000 | 473,642 (8 x 56,899 + 18,450) | R19, R18 |
 | SRAM macros | 25 per partition, 200 in all | 25 per partition, 200 | R10, R12 |
 | `fakeram_256x64` instances | none | none (synthesis asserts it; own check on the routed partition) | R11 |
-| SLVT share | at most 32% of cells | 0.3% (192 of 63,626 cells) in the partition, 0.05% (11 of 23,921) in the routed top | R13, R18 |
-| Partition utilization, routed | 52% | 50.68% (cells, taps and macros over the core) | R10 |
-| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk, 5,039) and 33 (fab_clk, 690); flush SCAN PASS on the final partition (4 chains, 4,742 cycles) and on the final top (34 chains, 80,641 flops, 10,142 cycles) | R11, R18 |
-| Power | none given | partition 122.5 mW on the workload, most of it the SRAMs' Liberty power (an estimate); top 987 mW, its own cells 7.3 mW and each partition at its own run's figure | R13, R18 |
-| IR drop | partition 1%, top 2% | partition 0.32% (2.27 mV); top in sign-off 8.7% on VDD and 9.3% on VSS, with each partition's 122.5 mW taken from one node per M6 pin (a `tool:` row); the project's solve of the same grid with the load spread over the pins 1.26% and 1.46% | R13, R18 |
-| DRC, LVS | pass | partition 0 DRC violations, LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations in 672 of 3,358 windows, sampled), LVS pass (traced), detailed router 0 violations | R13, R18 |
-| Own checks | pass | four-state reset simulation pass at both levels (partition R11, top on the ECO RTL); utilization, SLVT share, no 256x64, channels of both levels pass; clock tree fails (register skew 149.5 ps, 10 SRAM leads outside 40 +- 20 ps, R13); flat timing fails: at SS setup -44.8 ps (`m_axis_tready`, whose input delay counts from the mean of all registers, the partitions' included) and -19.7 ps across a partition pin (`scan_pipe_in[15]` into the hold buffers at `u_rx3`'s chain head), at FF hold -25.9 ps (TNS -2,247 ps) on the spine's sample lines into the partitions' `smp_i` and `smp_q` registers | R11, R13, R18 |
+| SLVT share | at most 32% of cells | 0.01% (7 of 63,367 cells) in the partition, 0.05% (11 of 23,921) in the routed top | R19, R18 |
+| Partition utilization, routed | 52% | 51.7% (cells, taps and macros over the core) at 347.544 x 105.3 um, 36,596 um2 against the goal of 36,600 | R19 |
+| Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2 (347.544 x 105.3 um); top 329,107 um2 (725.112 x 453.87 um), not yet rebuilt at 707.076 x 453.87 um (320,921 um2, reached global route in the trial R20) | R19, R18, R20 |
+| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk, 5,039) and 33 (fab_clk, 690); flush SCAN PASS on the final partition of R19 (4 chains, 9,356 flops, 4,742 cycles) and on the final top (34 chains, 80,641 flops, 10,142 cycles) | R11, R18, R19 |
+| Power | none given | partition 122.5 mW on the workload (R19), most of it the SRAMs' Liberty power (an estimate); top 987 mW, its own cells 7.3 mW and each partition at its own run's figure | R19, R18 |
+| IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV); top in sign-off 8.7% on VDD and 9.3% on VSS, with each partition's 122.5 mW taken from one node per M6 pin (a `tool:` row); the project's solve of the same grid with the load spread over the pins 1.26% and 1.46% | R19, R18 |
+| DRC, LVS | pass | partition 0 DRC violations (77 of 385 windows), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations in 672 of 3,358 windows, sampled), LVS pass (traced), detailed router 0 violations | R19, R18 |
+| Own checks | pass | four-state reset simulation pass at both levels (partition R11, top on the changed RTL); utilization (51.7%), SLVT share, no 256x64, channels of the partition pass (R19) and of the top (R18); bench conditions and canceller latency pass (make ci, make checks); clock tree fails on R19: register skew 46.9 ps at SS and 39.8 ps at FF against 43 and 27 ps, 3 SRAM leads outside 40 +- 20 ps (R13: 149.5 ps, 10 outside); flat timing with the top's own port reference fails on R18 (top) and R13: at SS -19.7 ps into `u_rx3`'s chain head and -5.4 ps on `m_axis_tready`, at FF hold -25.9 ps (TNS -235.1 ps) on the sample lines and -3.2 ps inside each partition; the top's ECO took a copy of R18 to -3.4 and -3.2 ps (R21) | R11, R18, R19, R21 |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | make ci |
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses, so no run at the top's ports shows them; the three conditions their reasons rest on are checked in every top bench run (testbench document, section 4.3) | make ci |
 | Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.1% and 90.9% | make ci |
@@ -165,8 +170,8 @@ both levels, each followed by the bench runs with the bound condition checks
 holds it to the floorplan and scan targets with `flow/check_floorplan.tcl`,
 and runs `signoff run --early` on the placed partition and on the top's
 synthesized netlist. `.ci/run` installs what it uses and calls it. A clean
-clone took 30 minutes with an empty `HOME` (commit ff055ef, with the
-top's sign-off run beside it).
+clone took 32 minutes with an empty `HOME` (commit bed0d71, with the
+partition's ECO and a top trial running beside it).
 
 ## Sign-off and own checks
 
@@ -178,11 +183,13 @@ clock skew and SRAM leads, routed utilization,
 SLVT share, the absence of `fakeram_256x64`, channel widths, flat timing of
 the top with all eight partitions, and the scan flush through every chain
 of both final databases. It takes hours, and the top's drc alone about
-three at 10 cores. The partition's ECO stage mends only the endpoints and
-pins that fail, with threshold swaps and then a few cells and an
-incremental route (`ECO_ROUTE=0` keeps the swaps alone), and passes the
-routed database unchanged when nothing fails. The top's final stage
-starts from its routed database. `make -k signoff` runs the rest after a miss.
+three at 10 cores. Each level's final stage starts from its ECO stage. The
+partition's mends only the endpoints under 6 ps of hold and the nets over
+the slew limit, with a few cells and an incremental route in sessions of
+its own (`ECO_ROUTE=0` keeps the threshold swaps alone), and passes the
+routed database unchanged when nothing fails. The top's
+(`flow/eco_top.tcl`) keeps 30 ps of hold at FF at every partition input
+and buffers the nets over the slew limit. `make -k signoff` runs the rest after a miss.
 The sign-off command is the
 project's sign-off, and only its SIGNOFF PASS counts: no own check repeats
 one of its checks. Its ir check cannot serve the top and stands open in
