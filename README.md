@@ -91,13 +91,14 @@ project's sense (a script on the frozen database with its RTL patch under
 | A pipeline flop at the top at each end of every partition scan chain (`scan_pipe_in`, `scan_pipe_out`), so the partition chains at the top are two flops longer (2,341) | the scan ports' wires of up to 450 um between the south pins and the upper partition rows missed setup by up to 190.4 ps at SS (`scan_in[31]` to `u_rx7/scan_in[3]`) and output setup by 84 ps |
 
 The cell counts are far above the plan's estimates (partition 56,308 at
-synthesis and 63,626 routed, against about 25,000; top 17,783 at
-synthesis and 23,921 routed, against about 12,000): the Doppler multiplier, the power squares, the canceller, the scan
-flops and the hold buffers of the scan links cost more than planned. The
-partition outline is 356.562 x 105.3 um and the block 725.112 x 453.87 um.
-At 52% on the routed database the partition would be 347.544 x 105.3 um
-and the block 707.076 x 453.87 um (run R10's 50.68%, scaled on the core
-width).
+synthesis and 63,367 routed, against about 25,000; top 17,783 at
+synthesis and 23,921 routed, against about 12,000): the Doppler
+multiplier, the power squares, the canceller, the scan flops and the hold
+buffers of the scan links cost more than planned. The partition is now
+347.544 x 105.3 um (run R19, 51.7% routed), the outline that 52% gives.
+The block at that width is 707.076 x 453.87 um, which the top reaches
+once it is rebuilt on R19's views (its last build, R18, is 725.112 um
+wide).
 
 ## Targets and results
 
