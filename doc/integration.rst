@@ -292,15 +292,17 @@ and ``flow/abstract_top.tcl`` (top), and the SDC by ``flow/mode_sdc.tcl``.
 
 The block is not signed off. The items still open at hand-off are given
 in the following table, with the run that measured each figure. The first
-nine stand in the pending list of the sign-off configuration.
+nine stand in the pending list of the sign-off configuration, item 10
+is the next build of the top.
 
 === ================================================== ============================================ =====
 No. Item                                               Figure                                       Run
 === ================================================== ============================================ =====
-1   Partition hold at FF                               -3.2 ps on 1 of 20,584 endpoints             R13
-2   Partition slew at FF                               329 ps against 320 ps on 7 ``SE`` pins       R13
-3   Partition clock tree (project check)               register skew 149.5 ps, 10 of 25 SRAM        R13
-                                                       leads outside 40 +- 20 ps
+1   Partition clock slew at TT                       64.6 ps against 60 ps on 11 register clock   R19
+                                                       pins of one gated leaf
+2   Partition register skew (project check)            46.9 ps at SS and 39.8 ps at FF against 43   R19
+                                                       and 27 ps
+3   Partition SRAM clock leads (project check)         3 of 25 outside 40 +- 20 ps (up to 73.2 ps)  R19
 4   Top setup at SS                                    -5.4 ps on 2 of 12,172 endpoints behind      R18
                                                        ``m_axis_tready``
 5   Top hold at FF                                     -2.0 ps on one sample line into ``u_rx4``    R18
@@ -309,16 +311,19 @@ No. Item                                               Figure                   
                                                        partition's load at one node per pin, a
                                                        limit of the analysis (1.26% and 1.46%
                                                        spread)
-8   Flat timing of the top with all eight partitions   hold -25.9 ps at FF (TNS -2,247 ps) on the   R18
-    (project check)                                    spine's sample lines, setup -44.8 ps
-                                                       (``m_axis_tready``) and -19.7 ps (a scan
-                                                       input into ``u_rx3``) at SS
-9   Die area goals                                     partition 37,546 against 36,600 um2, top     R13,
-                                                       329,107 against 321,000 um2, both being      R18
-                                                       rebuilt (347.544 x 105.3 um and
-                                                       707.076 x 453.87 um)
-10  Routed repair of the partition                     off, its route stops on a pin without        R13
-                                                       access (DRT-1231)
+8   Flat timing of the top with all eight partitions   with the top's own port reference: hold      R18,
+    (project check)                                    -25.9 ps at FF (TNS -235.1 ps) on the        R21
+                                                       spine's sample lines and -3.2 ps inside
+                                                       each partition, setup -19.7 ps (a scan
+                                                       input into ``u_rx3``) and -5.4 ps
+                                                       (``m_axis_tready``) at SS; the top's ECO
+                                                       took a copy of R18 to -3.2 and -3.4 ps
+9   Top die area goal                                  329,107 against 321,000 um2, to be rebuilt   R18
+                                                       at 707.076 x 453.87 um on R19's partition
+10  Top not rebuilt on the partition of R19            the block above is R18 on R13's partition;   R19,
+                                                       R19 (347.544 x 105.3 um, 36,596 um2) has     R20
+                                                       its own sign-off run, and a trial top at
+                                                       the new outline reached global route
 11  SRAM layout                                        none in the kit, the macros are empty        R13,
                                                        cells in the GDS                             R18
 12  Top's M9 supply straps and pins                    end at y = 453.879 um, 9 nm above the north  R18
