@@ -134,7 +134,14 @@ The 11 pins hang on one leaf of the gated bin clock of ``u_unload``
 (``clknet_2_1__leaf_u_unload.bin_clk``, a ``BUFx12`` to 14 registers).
 The flow loads only SS and FF, so neither the tree nor any repair saw the
 typical corner's 60 ps limit. The row is now in the pending list, and
-mending it needs the tree or the ECO to time TT as well.
+mending it needs the tree or the ECO to time TT as well. The clocks group
+alone on the same database with the row in place (``--only clocks``, its
+own ``--out``, 10:29 to 10:43) reads it as open:
+
+.. code-block:: text
+
+   OPEN  clocks       8 of 10 items passed
+   SIGNOFF PARTIAL cor_rx (not signed off): 0 passed; open: clocks
 
 ============================ ================= =================
 Figure                       R13               R19

@@ -47,9 +47,9 @@ Its full sign-off run (10 cores, `--record`) passes slack at every corner
 (setup +23.3 ps at SS, hold +5.2 ps at FF in the flow), electrical, drc,
 LVS and the other checks but one: 11 register clock pins of one gated
 leaf reach 64.6 ps of clock slew at TT against 60 ps, a corner that the
-flow does not load, so that run reads SIGNOFF FAIL and the row now stands
-in `signoff/pending` (section "Sign-off runs" of the R19 record gives the
-run). The own clock tree check also fails on the routed tree: register
+flow does not load, so that run reads SIGNOFF FAIL. The row now stands in
+`signoff/pending`, and the clocks group run alone on the same database
+reads it as open (R19 record, section "Sign-off runs"). The own clock tree check also fails on the routed tree: register
 skew 46.9 ps at SS and 39.8 ps at FF against the specification's budget of
 43 and 27 ps (R13: 149.5 and 89.5 ps), with 3 of 25 SRAM leads outside
 40 +- 20 ps.
