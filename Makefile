@@ -194,7 +194,7 @@ $(BUILD)/goshenite_cor/9_eco.odb: private export CLOCKED_VIEWS := 1
 
 define final_stages
 $(STAMPS)/$(1)_eco: FORCE
-	@bash flow/stamp.sh $$@ $$(or $$($(1)_ECO),flow/eco.tcl) flow/eco_slew.tcl flow/eco_route.tcl flow/eco_access.tcl flow/vt_swap.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
+	@bash flow/stamp.sh $$@ $$(or $$($(1)_ECO),flow/eco.tcl) flow/eco_slew.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl flow/eco_access.tcl flow/vt_swap.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
 
 $(STAMPS)/$(1)_final: FORCE
 	@bash flow/stamp.sh $$@ flow/final.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl

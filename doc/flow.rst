@@ -633,6 +633,31 @@ nets (STA-1652), since these nets share their names with their buffers.
 The final stage renames them and extracts again, so the figures of the
 final database are the ones that count.
 
+12.6 Clock slew at the typical corner
+-------------------------------------
+
+The specification's clock slew limit (60 ps at the registers' clock pins)
+is judged at TT, which the stages before the ECO do not load: R19's first
+sign-off run found 11 register clock pins at 64.6 ps on one gated leaf of
+``u_unload`` (``clknet_2_1__leaf_u_unload.bin_clk``), whose ``BUFx12``
+stood 50 um from 9 of its 14 registers. The ECO now starts with a session
+of its own at TT alone (``flow/eco_clock_slew.tcl``, one corner a
+session), which lists the clock nets with a register clock pin above
+55 ps on ``8_droute.odb`` and its SPEF (``reports/eco_clock_slew_before.txt``).
+Each listed leaf's buffer gets a twin of the same master on the same
+input net, placed at the centroid of the leaf's far loads (those at least
+half the leaf's reach from the buffer), which it then drives
+(``reports/eco_clock_leaves.txt``). The far loads keep their number of
+buffer stages. A first version of the step put a buffer in series ahead
+of them (run R22), which clocked them later, and the routed hold into them
+fell to -7.9 ps at FF. The split comes before the hold repair, which then
+times the new nets without wire parasitics.
+
+At the end of the stage the same session reads ``9_eco.odb`` with its
+SPEF and fails the stage if any register clock pin is above 60 ps at TT
+(``reports/eco_clock_slew_after.txt``). Run on R19's final database, it
+failed on the 11 pins that sign-off named, at 64.6 ps.
+
 13. Final database and layout
 =============================
 

@@ -7,6 +7,41 @@ source [file join [pwd] flow eco_slew.tcl]
 source [file join [pwd] flow vt_swap.tcl]
 source [file join [pwd] flow eco_access.tcl]
 
+# ----------------------------------------------------------------------------
+# Clock slew at the typical corner
+# ----------------------------------------------------------------------------
+# The specification bounds the registers' clock slew at TT, which this
+# session does not load: a session of its own (flow/eco_clock_slew.tcl)
+# lists the clock nets with a register clock pin above clock_slew_target,
+# and checks the limit on the result at the end of the stage. In R19 one
+# gated leaf of u_unload drove 9 of its 14 registers 50 um from its buffer
+# (64.6 ps).
+set clock_slew_limit  60.0
+set clock_slew_target 55.0
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+
+proc clock_slew_session {checkpoint spef list_file {limit ""}} {
+  global openroad root clock_slew_target
+  set settings [list CLOCK_SLEW_CHECKPOINT=$checkpoint CLOCK_SLEW_SPEF=$spef \
+    CLOCK_SLEW_TARGET=$clock_slew_target CLOCK_SLEW_LIST=$list_file]
+  if {$limit ne ""} {
+    lappend settings CLOCK_SLEW_LIMIT=$limit
+  }
+  exec env {*}$settings $openroad -no_init -no_splash -exit [file join $root flow eco_clock_slew.tcl] >@ stdout 2>@ stderr
+  set nets {}
+  set handle [open $list_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^net (\S+)$} $line match net]} {
+      lappend nets $net
+    }
+  }
+  close $handle
+  return $nets
+}
+
+set clock_slew_nets [clock_slew_session 8_droute $out/8_droute.spef $out/reports/eco_clock_slew_before.txt]
+puts "eco: [llength $clock_slew_nets] clock nets with a register clock pin above $clock_slew_target ps at TT"
+
 load_clocked_checkpoint 8_droute
 foreach corner {slow fast} {
   read_spef -corner $corner $out/8_droute.spef
@@ -38,13 +73,14 @@ proc report_eco_timing {} {
 
 # The routed database goes on with its wiring and parasitics unchanged.
 proc write_unrouted {figures} {
-  global out
+  global out clock_slew_limit
   write_checkpoint 9_eco
   write_def $out/9_eco.def
   file copy -force $out/8_droute.spef $out/9_eco.spef
   report_eco_timing
   report_stage eco
   report_clock_stage eco $figures
+  clock_slew_session 9_eco $out/9_eco.spef $out/reports/eco_clock_slew_after.txt $clock_slew_limit
 }
 
 set setup_before     [corner_slack slow max]
@@ -59,7 +95,8 @@ puts "before repair: setup ss $setup_before ps, hold ss $hold_slow_before ps, ho
 # Flat timing at the top reads hold inside the partition 4 to 6 ps worse
 # than the partition's own run, so hold counts as met from hold_floor up.
 set hold_floor 6.0
-if {$setup_before >= 0 && min($hold_before, $hold_slow_before) >= $hold_floor && $slew_before == 0} {
+if {$setup_before >= 0 && min($hold_before, $hold_slow_before) >= $hold_floor && $slew_before == 0 &&
+    ![llength $clock_slew_nets]} {
   puts "eco: nothing to repair, the routed database passes unchanged"
   write_unrouted [list skipped 1 setup_before_ps $setup_before hold_ff_before_ps $hold_before]
   exit
@@ -98,7 +135,8 @@ puts "eco: $swapped cells swapped ($setup_swaps setup, $slew_swaps slew tries ke
 
 # ECO_ROUTE=0 keeps the swapped database and its misses.
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : 1}]
-if {!$eco_route || ($setup_swapped >= 0 && $hold_swapped >= $hold_floor && $slew_left == 0)} {
+if {!$eco_route || ($setup_swapped >= 0 && $hold_swapped >= $hold_floor && $slew_left == 0 &&
+                    ![llength $clock_slew_nets])} {
   if {$eco_route} {
     puts "eco: threshold swaps suffice, the wiring passes unchanged"
   } else {
@@ -138,6 +176,92 @@ foreach inst [$block getInsts] {
 set cells_before [llength [$block getInsts]]
 
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock leaves over the TT target
+# ----------------------------------------------------------------------------
+# Each listed leaf's buffer gets a twin, driven from the same input net and
+# placed among the leaf's far loads (those at least half the leaf's reach
+# from the buffer), which it then drives over short wires. The far loads
+# keep their number of buffer stages: a buffer in series ahead of them
+# (a first version of this step) clocked them about 10 ps later, and the
+# routed hold into them fell to -7.9 ps at FF. This comes first, so that
+# the hold repair below sees the new arrivals.
+proc split_clock_leaves {nets report} {
+  set block  [ord::get_db_block]
+  set units  [$block getDbUnitsPerMicron]
+  set count  0
+  set log    [open $report w]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "clock slew: $name is not a net of the routed database"
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+      if {[$iterm isInputSignal]}  { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+      error "clock slew: $name has no cell driver or fewer than two loads"
+    }
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match BUF* [$master getName]]} {
+      error "clock slew: $name is driven by [$buffer getName] ([$master getName]), not by a clock buffer"
+    }
+    set input_net ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+    }
+    if {$input_net eq "" || $input_net eq "NULL"} {
+      error "clock slew: [$buffer getName] has no input net"
+    }
+    lassign [pin_xy $driver] driver_x driver_y
+    set reach 0
+    foreach load $loads {
+      lassign [pin_xy $load] x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [pin_xy $load] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) < $reach / 2} continue
+      lappend far $load
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {round($sum_x / double([llength $far]))}]
+    set y [expr {round($sum_y / double([llength $far]))}]
+    set twin [odb::dbInst_create $block $master eco_clk_$count]
+    set twin_net [odb::dbNet_create $block eco_clk_net_$count]
+    $twin_net setSigType CLOCK
+    foreach iterm [$twin getITerms] {
+      if {[$iterm isInputSignal]}  { $iterm connect $input_net }
+      if {[$iterm isOutputSignal]} { $iterm connect $twin_net }
+    }
+    foreach load $far {
+      $load disconnect
+      $load connect $twin_net
+    }
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    puts $log [format "%-40s %8.1f um  %d of %d loads  eco_clk_%d (%s, twin of %s) at %.1f %.1f" \
+      $name [expr {$reach / double($units)}] [llength $far] [llength $loads] $count \
+      [$master getName] [$buffer getName] [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    incr count
+  }
+  close $log
+  return $count
+}
+
+if {[llength $clock_slew_nets]} {
+  set split [split_clock_leaves $clock_slew_nets $out/reports/eco_clock_leaves.txt]
+  puts "eco: $split clock leaves above $clock_slew_target ps at TT split by a twin buffer"
+}
 
 # ----------------------------------------------------------------------------
 # Slew and setup
@@ -303,7 +427,6 @@ file delete $out/reports/eco_freed_nets.txt
 # and exits with status 3, and it is started again, at most route_retries
 # times.
 set route_retries 2
-set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 set ::env(ECO_START)   $stage_start
 set ::env(ECO_FIGURES) [list added $added rerouted [llength $rerouted] setup_before_ps $setup_before \
   hold_ff_before_ps $hold_before hold_short [llength $hold_left]]
@@ -317,3 +440,6 @@ for {set attempt 0} {1} {incr attempt} {
   }
   puts "eco: route attempt $attempt stopped on DRT-1231, starting attempt [expr {$attempt + 1}]"
 }
+
+# The routed result at TT, against the specification's limit
+clock_slew_session 9_eco $out/9_eco.spef $out/reports/eco_clock_slew_after.txt $clock_slew_limit
