@@ -66,6 +66,11 @@ R20 2026-12-21 07:17 top groute     +3.7       0.0        -8.6 FF  0        n/a 
 R20 2026-12-21 08:53 top groute     +17.6      0.0        +8.2 FF  0        n/a new grid offsets, 32.3 min
 R20 2026-12-21 08:54 top droute     stopped    stopped    n/a      n/a      n/a DRT-0073, abstract from placement
 R21 2026-12-21 07:27 top eco        -4.8       -8.9       +0.8 FF  0        0   R18 copy, 80 cells, 28 min
+R22 2026-12-21 12:30 cor_rx eco     +23.0      0.0        +2.5 FF  0        0   43 cells, 3 clock leaf twins
+R22 2026-12-21 12:37 cor_rx final   +23.0      0.0        +2.5 FF  0        0   63,385 cells, 51.67%, GDS
+R22 2026-12-21 13:11 cor_rx signoff +23.0      n/a        +2.5 FF  0        0   SIGNOFF FAIL on the pending row
+R23 2026-12-21 12:48 top place      +97.5      0.0        not run  not run  n/a 17,783 cells at synthesis
+R23 2026-12-21 12:57 top cts        +20.7      0.0        +12.1 FF not run  n/a 23,864 cells, stopped at groute
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -91,6 +96,9 @@ Each run has a record of its own, titled by its run number:
 - R19 Partition at the 52% outline with planned trees
 - R20 Top at the 52% outline, a trial on R13's views
 - R21 Top routed ECO and flat timing on R18
+- R22 Partition ECO for the register clock slew at TT
+- R23 Top on R22's views, stopped by a restart of the machine in global
+  route (no record of its own: its figures are in this table)
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own
 

@@ -1,17 +1,17 @@
 name,figure,value
 cor_rx,bench_cycles_per_sample,7.9995
-cor_rx,cell_area_um2,9108.02
+cor_rx,cell_area_um2,9109.74
 cor_rx,core_area_um2,35436.4
 cor_rx,die_area_um2,36596.4
 cor_rx,excepted_endpoints,0
 cor_rx,exceptions,4
-cor_rx,hold_slack_ns,0.005244
+cor_rx,hold_slack_ns,0.002532
 cor_rx,period_ns,1
-cor_rx,power_mw,122.464
-cor_rx,setup_slack_ns,0.023303
+cor_rx,power_mw,122.465
+cor_rx,setup_slack_ns,0.022957
 cor_rx,synth_cells,56308
 cor_rx,timed_endpoints,41440
-cor_rx,wire_length_um,611737
+cor_rx,wire_length_um,611832
 goshenite_cor,bench_cycles_per_sample,7.9999
 goshenite_cor,cell_area_um2,3955.9
 goshenite_cor,core_area_um2,328715
