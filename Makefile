@@ -146,12 +146,18 @@ $(foreach design,$(DESIGNS),$(eval $(call design_stages,$(design))))
 # which runs flow/route_detail.tcl.
 cor_rx_CTS_SCRIPTS := flow/scan_en_tree.tcl
 
+# The top mends hold at global route with table-sized delay cells, since the
+# resizer's hold repair rerouted after every move it weighed (D_GROUTE names
+# a design's own global route script, D_GROUTE_INPUTS the files it sources).
+goshenite_cor_GROUTE        := flow/route_global_top.tcl
+goshenite_cor_GROUTE_INPUTS := flow/eco_slew.tcl flow/hold_cells.tcl
+
 define route_stages
 $(STAMPS)/$(1)_cts: FORCE
 	@bash flow/stamp.sh $$@ $$(or $$($(1)_CTS),flow/cts.tcl) flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl constraints/$(1).func.sdc $$($(1)_CTS_SCRIPTS)
 
 $(STAMPS)/$(1)_groute: FORCE
-	@bash flow/stamp.sh $$@ flow/route_global.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
+	@bash flow/stamp.sh $$@ $$(or $$($(1)_GROUTE),flow/route_global.tcl) flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl $$($(1)_GROUTE_INPUTS)
 
 $(STAMPS)/$(1)_droute: FORCE
 	@bash flow/stamp.sh $$@ flow/route_detail.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl $$($(1)_DROUTE)
@@ -160,7 +166,7 @@ $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/5_place.odb $(STAMPS)/$(1)_cts $$($(1)_CT
 	$$(call run_openroad,$(1),$$(or $$($(1)_CTS),flow/cts.tcl),6_cts)
 
 $(BUILD)/$(1)/7_groute.odb: $(BUILD)/$(1)/6_cts.odb $(STAMPS)/$(1)_groute
-	$$(call run_openroad,$(1),flow/route_global.tcl,7_groute)
+	$$(call run_openroad,$(1),$$(or $$($(1)_GROUTE),flow/route_global.tcl),7_groute)
 
 $(BUILD)/$(1)/8_droute.odb: $(BUILD)/$(1)/7_groute.odb $(STAMPS)/$(1)_droute
 	$$(call run_openroad,$(1),$$(or $$($(1)_DROUTE),flow/route_detail.tcl),8_droute)
@@ -186,6 +192,7 @@ FINAL_SOURCE ?= 9_eco
 cor_rx_FINAL_SOURCE        := $(FINAL_SOURCE)
 goshenite_cor_FINAL_SOURCE := $(FINAL_SOURCE)
 goshenite_cor_ECO          := flow/eco_top.tcl
+goshenite_cor_ECO_INPUTS   := flow/hold_cells.tcl
 
 # The top's ECO routes at 3 threads, with propagated clocks on the
 # partition views of its tree stages
@@ -194,7 +201,7 @@ $(BUILD)/goshenite_cor/9_eco.odb: private export CLOCKED_VIEWS := 1
 
 define final_stages
 $(STAMPS)/$(1)_eco: FORCE
-	@bash flow/stamp.sh $$@ $$(or $$($(1)_ECO),flow/eco.tcl) flow/eco_slew.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl flow/eco_access.tcl flow/vt_swap.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl
+	@bash flow/stamp.sh $$@ $$(or $$($(1)_ECO),flow/eco.tcl) flow/eco_slew.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl flow/eco_access.tcl flow/vt_swap.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl $$($(1)_ECO_INPUTS)
 
 $(STAMPS)/$(1)_final: FORCE
 	@bash flow/stamp.sh $$@ flow/final.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl

@@ -791,7 +791,20 @@ from the clock and gives the clock pin 3 fF. Make sets ``CLOCKED_VIEWS``
 for these stages only.
 
 Global and detailed routing use M2 to M7 (clock M4 to M7), with M8 and M9
-left to the power grid, and the shared scripts of the partition. The top's
+left to the power grid. Detailed routing uses the partition's script;
+global routing has one of its own (``flow/route_global_top.tcl``, set by
+``goshenite_cor_GROUTE`` in the Makefile). The resizer's hold repair
+reroutes the changed nets after each move that it weighs, and each reroute
+reads the overflow of the whole grid, so on the top the stage took 58 to
+75 minutes (R17, R18), and a trial on R19's views was stopped after 90
+minutes in hold repair with 163 endpoints to mend. The top's script keeps
+the design and setup repairs and mends hold with delay cells at each
+endpoint's own pin, sized from the table of the routed ECO (section 16.2,
+``flow/hold_cells.tcl``) for the shortfall against ``hold_margin`` (15 ps),
+or against ``hold_margin`` plus ``block_hold_margin`` (40 ps) at a
+partition pin, counting a shortfall at SS ``eco_slow_factor`` (1.8) times
+less. The changed nets are rerouted once for all the cells of a round. A
+second round takes only the endpoints that still miss hold. The top's
 full global route is resistance-aware for the worst 10% of nets
 (``-resistance_aware -critical_nets_percentage``), so that the scan port
 nets, which run up to 450 um between the south pins and the partitions,

@@ -4,6 +4,7 @@
 source [file join [pwd] flow load.tcl]
 source [file join [pwd] flow post_cts.tcl]
 source [file join [pwd] flow eco_slew.tcl]
+source [file join [pwd] flow hold_cells.tcl]
 
 load_clocked_checkpoint 8_droute
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
@@ -166,47 +167,9 @@ set slew_count [split_slew_nets $slew_nets $eco_slew_buffer eco_slew $out/report
 puts "eco_top: $slew_count buffers on [llength $slew_nets] nets over the slew limit"
 
 # Hold: delay cells ahead of each target pin, sized for its shortfall by
-# the hold that each cell gains at FF, as long as setup at SS keeps twice
-# their delay
-set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
-unset_dont_use $delay_cells
-set hold_count 0
-set hold_skipped {}
-set hold_log [open $out/reports/eco_hold_pins.txt w]
-puts $hold_log [format "%-24s %9s %9s  %s" pin hold_ps setup_ps cells]
-dict for {pin shortfall} $targets {
-  set cells {}
-  set left $shortfall
-  while {$left > 0} {
-    set chosen ""
-    foreach {master delay} $eco_delay_cells {
-      set chosen $master
-      if {$delay >= $left} break
-    }
-    lappend cells $chosen
-    set left [expr {$left - [dict get $eco_delay_cells $chosen]}]
-  }
-  set added 0
-  foreach master $cells {
-    set added [expr {$added + [dict get $eco_delay_cells $master]}]
-  }
-  set setup [dict get $setup_slow $pin]
-  if {$setup < 2 * $eco_slow_factor * $added} {
-    lappend hold_skipped $pin
-    puts $hold_log [format "%-24s %9.1f %9.1f  none, setup too short" $pin [dict get $hold_fast $pin] $setup]
-    continue
-  }
-  foreach master $cells {
-    lassign [pin_xy [sta::sta_to_db_pin [get_pins $pin]]] x y
-    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins [get_pins $pin] \
-      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-      -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
-    incr hold_count
-  }
-  puts $hold_log [format "%-24s %9.1f %9.1f  %s" $pin [dict get $hold_fast $pin] $setup $cells]
-}
-close $hold_log
-set_dont_use $delay_cells
+# the hold that each cell gains at FF (flow/hold_cells.tcl)
+lassign [insert_hold_cells $targets $setup_slow $hold_fast eco_hold $out/reports/eco_hold_pins.txt] \
+  hold_count hold_skipped
 puts "eco_top: $hold_count delay cells on [expr {[dict size $targets] - [llength $hold_skipped]}] partition inputs"
 if {[llength $hold_skipped]} {
   puts "eco_top: no delay cell on [join $hold_skipped {, }], setup too short"
