@@ -150,7 +150,7 @@ cor_rx_CTS_SCRIPTS := flow/scan_en_tree.tcl
 # resizer's hold repair rerouted after every move it weighed (D_GROUTE names
 # a design's own global route script, D_GROUTE_INPUTS the files it sources).
 goshenite_cor_GROUTE        := flow/route_global_top.tcl
-goshenite_cor_GROUTE_INPUTS := flow/eco_slew.tcl flow/hold_cells.tcl
+goshenite_cor_GROUTE_INPUTS := flow/eco_slew.tcl flow/hold_cells.tcl flow/vt_swap.tcl
 
 define route_stages
 $(STAMPS)/$(1)_cts: FORCE

@@ -11,6 +11,7 @@ source [file join [pwd] flow load.tcl]
 source [file join [pwd] flow post_cts.tcl]
 source [file join [pwd] flow eco_slew.tcl]
 source [file join [pwd] flow hold_cells.tcl]
+source [file join [pwd] flow vt_swap.tcl]
 
 load_clocked_checkpoint 6_cts
 check_constraints
