@@ -6,7 +6,10 @@
 # reads the overflow of the whole grid: on the top, 163 hold endpoints had
 # taken over 90 minutes when a trial was stopped. Here hold is mended by
 # delay cells sized from a table at each endpoint's pin (flow/hold_cells.tcl),
-# with one reroute for all of them, in at most hold_rounds rounds.
+# with one reroute for all of them, in at most hold_rounds rounds. The
+# targets are read on global-route parasitics and the cells inserted on
+# placement estimates, since an insertion on global-route parasitics
+# legalizes the whole design and reroutes at once.
 source [file join [pwd] flow load.tcl]
 source [file join [pwd] flow post_cts.tcl]
 source [file join [pwd] flow eco_slew.tcl]
@@ -105,6 +108,12 @@ if {$setup_before < 0 || $hold_before < 0 || [corner_slack slow min] < 0} {
     lassign [hold_targets [expr {$round > 0}]] targets setup hold
     puts "groute: round $round, [dict size $targets] hold endpoints under their margin"
     if {[dict size $targets]} {
+      # Each insertion closes an incremental parasitics update, which on
+      # global-route parasitics legalizes the whole design and reroutes
+      # (about a minute each on the top). On placement estimates it costs
+      # nothing; the incremental route still marks the changed nets, and
+      # they are rerouted once below.
+      estimate_parasitics -placement
       lassign [insert_hold_cells $targets $setup $hold groute_hold_$round \
                  $out/reports/groute_hold_pins_$round.txt] count skipped
       incr hold_cells $count
