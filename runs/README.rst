@@ -71,6 +71,8 @@ R22 2026-12-21 12:37 cor_rx final   +23.0      0.0        +2.5 FF  0        0   
 R22 2026-12-21 13:11 cor_rx signoff +23.0      n/a        +2.5 FF  0        0   SIGNOFF FAIL on the pending row
 R23 2026-12-21 12:48 top place      +97.5      0.0        not run  not run  n/a 17,783 cells at synthesis
 R23 2026-12-21 12:57 top cts        +20.7      0.0        +12.1 FF not run  n/a 23,864 cells, stopped at groute
+R24 2026-12-21 15:16 cor_rx eco     +23.0      0.0        +2.5 FF  0        0   R22 repeated from synthesis
+R24 2026-12-21 16:06 cor_rx signoff +23.0      n/a        +2.5 FF  0        0   SIGNOFF PASS, 28 checks pass
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -99,6 +101,7 @@ Each run has a record of its own, titled by its run number:
 - R22 Partition ECO for the register clock slew at TT
 - R23 Top on R22's views, stopped by a restart of the machine in global
   route (no record of its own: its figures are in this table)
+- R24 Partition rebuilt from synthesis on a new machine
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own
 
