@@ -99,8 +99,16 @@ set hold_short {}
 if {$setup_before < 0 || $hold_before < 0 || [corner_slack slow min] < 0} {
   set repaired 1
   global_route -start_incremental
+  # The design repair runs on placement estimates for the same reason as
+  # the insertions below: on global-route parasitics each repeater it sized
+  # rerouted its dirty nets at once, and it had run 25 minutes on R24's
+  # views when it was stopped. Setup repair runs only on a setup miss.
+  estimate_parasitics -placement
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization $repair_max_util
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $repair_max_util
+  estimate_parasitics -global_routing
+  if {[corner_slack slow max] < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $repair_max_util
+  }
   for {set round 0} {$round < $hold_rounds} {incr round} {
     if {$round > 0} {
       global_route -start_incremental
