@@ -5,6 +5,7 @@ source [file join [pwd] flow load.tcl]
 source [file join [pwd] flow post_cts.tcl]
 source [file join [pwd] flow eco_slew.tcl]
 source [file join [pwd] flow hold_cells.tcl]
+source [file join [pwd] flow vt_swap.tcl]
 
 load_clocked_checkpoint 8_droute
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
@@ -145,7 +146,7 @@ if {[llength $slew_nets] == 0 && $slew_before > 0} {
 # ----------------------------------------------------------------------------
 # Any repair sends the detailed router over the whole top again, so a
 # database without targets passes unchanged.
-if {![dict size $targets] && ![llength $slew_nets]} {
+if {![dict size $targets] && ![llength $slew_nets] && $setup_before >= 0} {
   puts "eco_top: nothing to repair, the routed database passes unchanged"
   write_checkpoint 9_eco
   write_def $out/9_eco.def
@@ -159,6 +160,24 @@ if {![dict size $targets] && ![llength $slew_nets]} {
 # Repair
 # ----------------------------------------------------------------------------
 global_route -start_incremental
+
+# Setup: the delay cells on the worst path of each setup miss at SS are
+# made smaller while the endpoints they drive keep their hold margins
+# (flow/hold_cells.tcl). In R18 and R24 m_axis_tready missed setup through
+# two HB4 cells that the tree stage's hold repair had put on its input.
+proc eco_margin_of {pin} {
+  global eco_hold_margin eco_boundary_hold_margin
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+    return $eco_boundary_hold_margin
+  }
+  return $eco_hold_margin
+}
+set relaxed 0
+if {$setup_before < 0} {
+  set relaxed [relax_hold_cells eco_margin_of $out/reports/eco_relaxed_cells.txt]
+  puts "eco_top: $relaxed delay cells made smaller, setup ss [corner_slack slow max] ps"
+}
 
 # Slew: the far loads of each net over the limit move behind a buffer
 # halfway between the driver and those loads
@@ -273,7 +292,7 @@ puts "after repair: setup ss $setup_after ps, hold ss $hold_after_slow ps, hold 
 
 report_stage eco
 report_clock_stage eco [list drc $drc_count wire_um $wire_length added [llength $added] \
-  slew_buffers $slew_count delay_cells $hold_count rerouted $rerouted targets_short [llength $short] \
+  slew_buffers $slew_count delay_cells $hold_count relaxed $relaxed rerouted $rerouted targets_short [llength $short] \
   setup_before_ps $setup_before hold_ff_before_ps $hold_before slew_before $slew_before slew_after $slew_after]
 if {$drc_count > 0} {
   error "eco route: $drc_count violations remain, see reports/eco_drc.rpt"

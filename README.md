@@ -37,22 +37,23 @@ as in the following table, and every other cell is grey.
 | crimson | canceller (`u_back.u_canceller`) |
 | coral | the rest of the back end (`u_back`) |
 
-**Status: not signed off.** The partition was rebuilt in run R19 at the
-outline that the specified 52% utilization gives (347.544 x 105.3 um,
-36,596 um2, within the goal of 36,600), with a scan enable tree planned
-before the clock tree, a clock tree balanced by delay chains with a branch
-of its own for each SRAM, and a routed ECO that adds a delay cell at each
-endpoint under 6 ps of hold and a buffer on each net over the slew limit.
-Its full sign-off run (10 cores, `--record`) passes slack at every corner
-(setup +23.3 ps at SS, hold +5.2 ps at FF in the flow), electrical, drc,
-LVS and the other checks but one: 11 register clock pins of one gated
-leaf reach 64.6 ps of clock slew at TT against 60 ps, a corner that the
-flow does not load, so that run reads SIGNOFF FAIL. The row now stands in
-`signoff/pending`, and the clocks group run alone on the same database
-reads it as open (R19 record, section "Sign-off runs"). The own clock tree check also fails on the routed tree: register
-skew 46.9 ps at SS and 39.8 ps at FF against the specification's budget of
-43 and 27 ps (R13: 149.5 and 89.5 ps), with 3 of 25 SRAM leads outside
-40 +- 20 ps.
+**Status: the partition `cor_rx` is signed off; the top is not.** The
+partition was rebuilt in run R19 at the outline that the specified 52%
+utilization gives (347.544 x 105.3 um, 36,596 um2, within the goal of
+36,600), with a scan enable tree planned before the clock tree, a clock
+tree balanced by delay chains with a branch of its own for each SRAM, and
+a routed ECO that adds a delay cell at each endpoint under 6 ps of hold
+and a buffer on each net over the slew limit. Run R22 added to the ECO a
+session at TT that splits each clock leaf over 55 ps of slew with a twin
+of its buffer, which mended the 11 register clock pins at 64.6 ps that
+had failed R19's sign-off. Run R24 rebuilt the partition from synthesis
+through make on a new machine, repeating R22 figure for figure, and its
+full sign-off run reads **SIGNOFF PASS** (28 checks; setup +23.0 ps at SS,
+hold +2.5 ps at FF, 122.5 mW). The own clock tree check still fails on
+the routed tree: register skew 76.0 ps at SS and 45.7 ps at FF against
+the specification's budget of 43 and 27 ps (R19: 46.9 and 39.8 ps; R22's
+twin leaf buffers clock 9 registers about 30 ps late), with 3 of 25 SRAM
+leads outside 40 +- 20 ps; it stands in `signoff/pending`.
 
 The top has not yet been rebuilt on R19's partition. Its last build (run
 R18, on partition R13, 725.112 um wide) read SIGNOFF OPEN with 25 checks
