@@ -914,7 +914,7 @@ The inputs, their slack and their cells are written to
 not repaired here, since the flat check reads their hold as the top's run
 does.
 
-Setup misses behind delay cells come first. R18's sign-off and R24's
+Setup misses behind delay cells come first. R18's sign-off and R25's
 global route both missed setup on ``m_axis_tready`` by about 6 ps through
 two ``HB4xp67`` cells that the tree stage's hold repair had put on its
 input, while its hold at FF kept 33 ps. The delay cells on the worst path
@@ -924,7 +924,7 @@ SS at ``eco_hold_margin`` (15 ps), or ``eco_boundary_hold_margin`` (30 ps)
 at a partition pin, or at its figure before where that is lower; a step
 that breaks this is undone (``relax_hold_cells`` in
 ``flow/hold_cells.tcl``, log ``reports/eco_relaxed_cells.txt``). A smaller
-delay cell fits in the larger one's place. On R24's globally routed top
+delay cell fits in the larger one's place. On R25's globally routed top
 with 50 ps of setup uncertainty added to make the path miss by 9.0 ps, one
 step (``hold3546``, HB4 to HB3) took it to +14.5 ps with 24.9 ps of hold
 left at FF.

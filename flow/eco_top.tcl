@@ -163,7 +163,7 @@ global_route -start_incremental
 
 # Setup: the delay cells on the worst path of each setup miss at SS are
 # made smaller while the endpoints they drive keep their hold margins
-# (flow/hold_cells.tcl). In R18 and R24 m_axis_tready missed setup through
+# (flow/hold_cells.tcl). In R18 and R25 m_axis_tready missed setup through
 # two HB4 cells that the tree stage's hold repair had put on its input.
 proc eco_margin_of {pin} {
   global eco_hold_margin eco_boundary_hold_margin
