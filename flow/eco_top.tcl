@@ -6,6 +6,7 @@ source [file join [pwd] flow post_cts.tcl]
 source [file join [pwd] flow eco_slew.tcl]
 source [file join [pwd] flow hold_cells.tcl]
 source [file join [pwd] flow vt_swap.tcl]
+source [file join [pwd] flow eco_access.tcl]
 
 load_clocked_checkpoint 8_droute
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
@@ -198,7 +199,10 @@ if {[llength $hold_skipped]} {
 # Placement of new cells
 # ----------------------------------------------------------------------------
 # Every cell that was there before is locked while the legalizer places
-# the new ones, each with one free site on either side.
+# the new ones, each with access_sites free sites on either side. With one
+# site, R25's router stopped on a flop's D pin beside a new cell
+# (DRT-1231), so the partition ECO's two sites and its check apply here.
+set access_sites 2
 set locked {}
 set added {}
 foreach inst [$block getInsts] {
@@ -212,13 +216,14 @@ foreach inst [$block getInsts] {
 }
 puts "eco_top: [llength $added] cells added"
 if {[llength $added]} {
-  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+  set_placement_padding -instances [get_cells $added] -left $access_sites -right $access_sites
   detailed_placement
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+eco_check_access [lmap name $added {$block findInst $name}] $access_sites
 
 # ----------------------------------------------------------------------------
 # Reroute
