@@ -134,6 +134,34 @@ dict for {pin slack} $hold_fast {
 }
 puts "eco_top: [dict size $targets] partition inputs below $eco_boundary_hold_margin ps of hold at FF"
 
+# The top's own endpoints under eco_hold_margin at FF, or at SS counted
+# eco_slow_factor times less. R25's routed tree clocked spine registers up
+# to 131 ps after the loader's at FF, and 26 of them missed hold by up to
+# 20.7 ps on the extracted parasitics, which the margins of global route
+# had not foreseen.
+set inner_targets [dict create]
+set inner_hold    [dict create]
+set inner_setup   [dict create]
+foreach corner {fast slow} {
+  foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 5000 \
+                 -endpoint_path_count 1 -slack_max $eco_hold_margin -sort_by_slack] {
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} continue
+    set name [get_full_name $pin]
+    if {[dict exists $inner_targets $name]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} continue
+    set fast [endpoint_slack $pin min fast]
+    set slow [endpoint_slack $pin min slow]
+    set shortfall [expr {max($eco_hold_margin - $fast, ($eco_hold_margin - $slow) / $eco_slow_factor)}]
+    if {$shortfall <= 0} continue
+    dict set inner_targets $name $shortfall
+    dict set inner_hold    $name [expr {min($fast, $slow)}]
+    dict set inner_setup   $name [endpoint_slack $pin max slow]
+  }
+}
+puts "eco_top: [dict size $inner_targets] of the top's own endpoints below $eco_hold_margin ps of hold"
+
 # ----------------------------------------------------------------------------
 # Slew targets
 # ----------------------------------------------------------------------------
@@ -147,7 +175,7 @@ if {[llength $slew_nets] == 0 && $slew_before > 0} {
 # ----------------------------------------------------------------------------
 # Any repair sends the detailed router over the whole top again, so a
 # database without targets passes unchanged.
-if {![dict size $targets] && ![llength $slew_nets] && $setup_before >= 0} {
+if {![dict size $targets] && ![dict size $inner_targets] && ![llength $slew_nets] && $setup_before >= 0} {
   puts "eco_top: nothing to repair, the routed database passes unchanged"
   write_checkpoint 9_eco
   write_def $out/9_eco.def
@@ -193,6 +221,12 @@ lassign [insert_hold_cells $targets $setup_slow $hold_fast eco_hold $out/reports
 puts "eco_top: $hold_count delay cells on [expr {[dict size $targets] - [llength $hold_skipped]}] partition inputs"
 if {[llength $hold_skipped]} {
   puts "eco_top: no delay cell on [join $hold_skipped {, }], setup too short"
+}
+lassign [insert_hold_cells $inner_targets $inner_setup $inner_hold eco_hold_inner \
+  $out/reports/eco_hold_inner.txt] inner_count inner_skipped
+puts "eco_top: $inner_count delay cells on [expr {[dict size $inner_targets] - [llength $inner_skipped]}] of the top's own endpoints"
+if {[llength $inner_skipped]} {
+  puts "eco_top: no delay cell on [join $inner_skipped {, }], setup too short"
 }
 
 # ----------------------------------------------------------------------------
@@ -289,6 +323,18 @@ dict for {pin slack} $targets {
 }
 close $handle
 
+# The top's own targets after the repair, against hold itself
+set inner_short {}
+set handle [open $out/reports/eco_hold_inner_after.txt w]
+puts $handle [format "%-48s %9s %9s" pin before_ps after_ps]
+dict for {pin slack} $inner_targets {
+  set pin_object [get_pins $pin]
+  set after [expr {min([endpoint_slack $pin_object min fast], [endpoint_slack $pin_object min slow])}]
+  puts $handle [format "%-48s %9.1f %9.1f" $pin [dict get $inner_hold $pin] $after]
+  if {$after < 0} { lappend inner_short $pin }
+}
+close $handle
+
 set setup_after     [corner_slack slow max]
 set hold_after_fast [corner_slack fast min]
 set hold_after_slow [corner_slack slow min]
@@ -297,7 +343,7 @@ puts "after repair: setup ss $setup_after ps, hold ss $hold_after_slow ps, hold 
 
 report_stage eco
 report_clock_stage eco [list drc $drc_count wire_um $wire_length added [llength $added] \
-  slew_buffers $slew_count delay_cells $hold_count relaxed $relaxed rerouted $rerouted targets_short [llength $short] \
+  slew_buffers $slew_count delay_cells $hold_count inner_cells $inner_count inner_short [llength $inner_short] relaxed $relaxed rerouted $rerouted targets_short [llength $short] \
   setup_before_ps $setup_before hold_ff_before_ps $hold_before slew_before $slew_before slew_after $slew_after]
 if {$drc_count > 0} {
   error "eco route: $drc_count violations remain, see reports/eco_drc.rpt"
