@@ -134,33 +134,40 @@ dict for {pin slack} $hold_fast {
 }
 puts "eco_top: [dict size $targets] partition inputs below $eco_boundary_hold_margin ps of hold at FF"
 
-# The top's own endpoints under eco_hold_margin at FF, or at SS counted
-# eco_slow_factor times less. R25's routed tree clocked spine registers up
+# The top's own endpoints under eco_skip_hold (5 ps) at FF or SS, each
+# mended to eco_hold_margin at FF, or at SS counted eco_slow_factor times
+# less. With every endpoint under the margin, R25 would have taken 406
+# cells. R25's routed tree clocked spine registers up
 # to 131 ps after the loader's at FF, and 26 of them missed hold by up to
 # 20.7 ps on the extracted parasitics, which the margins of global route
 # had not foreseen.
 set inner_targets [dict create]
 set inner_hold    [dict create]
 set inner_setup   [dict create]
+# The pins are read from each list of path ends before any slack query,
+# since a query frees the path ends of the one before.
+set inner_pins [dict create]
 foreach corner {fast slow} {
   foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 5000 \
-                 -endpoint_path_count 1 -slack_max $eco_hold_margin -sort_by_slack] {
+                 -endpoint_path_count 1 -slack_max $eco_skip_hold -sort_by_slack] {
     set pin [$end pin]
     if {[$pin is_top_level_port]} continue
-    set name [get_full_name $pin]
-    if {[dict exists $inner_targets $name]} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} continue
-    set fast [endpoint_slack $pin min fast]
-    set slow [endpoint_slack $pin min slow]
-    set shortfall [expr {max($eco_hold_margin - $fast, ($eco_hold_margin - $slow) / $eco_slow_factor)}]
-    if {$shortfall <= 0} continue
-    dict set inner_targets $name $shortfall
-    dict set inner_hold    $name [expr {min($fast, $slow)}]
-    dict set inner_setup   $name [endpoint_slack $pin max slow]
+    dict set inner_pins [get_full_name $pin] $pin
   }
 }
-puts "eco_top: [dict size $inner_targets] of the top's own endpoints below $eco_hold_margin ps of hold"
+dict for {name pin} $inner_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} continue
+  set fast [endpoint_slack $pin min fast]
+  set slow [endpoint_slack $pin min slow]
+  if {min($fast, $slow) >= $eco_skip_hold} continue
+  set shortfall [expr {max($eco_hold_margin - $fast, ($eco_hold_margin - $slow) / $eco_slow_factor)}]
+  if {$shortfall <= 0} continue
+  dict set inner_targets $name $shortfall
+  dict set inner_hold    $name [expr {min($fast, $slow)}]
+  dict set inner_setup   $name [endpoint_slack $pin max slow]
+}
+puts "eco_top: [dict size $inner_targets] of the top's own endpoints below $eco_skip_hold ps of hold"
 
 # ----------------------------------------------------------------------------
 # Slew targets
