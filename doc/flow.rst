@@ -914,6 +914,18 @@ The inputs, their slack and their cells are written to
 not repaired here, since the flat check reads their hold as the top's run
 does.
 
+The top's own endpoints are mended too. R25's routed tree clocked spine
+registers up to 131 ps after the loader's registers at FF, and on the
+extracted parasitics 22 of the top's own endpoints missed hold (worst
+-20.7 ps, ``u_spine.cfg_data_line[11]_reg/D``) and 406 had less than the
+15 ps margin. Each endpoint under ``eco_skip_hold`` (5 ps) at FF or SS,
+67 on R25, gets delay cells from the same table, sized to
+``eco_hold_margin`` (15 ps) at FF, or at SS counted ``eco_slow_factor``
+times less (``reports/eco_hold_inner.txt``, and the hold after the repair
+in ``reports/eco_hold_inner_after.txt``). New cells keep two free sites on
+each side, checked before the route (``flow/eco_access.tcl``): with one
+site, R25's ECO route stopped on DRT-1231 at a flop's ``D`` pin.
+
 Setup misses behind delay cells come first. R18's sign-off and R25's
 global route both missed setup on ``m_axis_tready`` by about 6 ps through
 two ``HB4xp67`` cells that the tree stage's hold repair had put on its
