@@ -192,7 +192,7 @@ FINAL_SOURCE ?= 9_eco
 cor_rx_FINAL_SOURCE        := $(FINAL_SOURCE)
 goshenite_cor_FINAL_SOURCE := $(FINAL_SOURCE)
 goshenite_cor_ECO          := flow/eco_top.tcl
-goshenite_cor_ECO_INPUTS   := flow/hold_cells.tcl
+goshenite_cor_ECO_INPUTS   := flow/hold_cells.tcl flow/eco_top_route.tcl
 
 # The top's ECO routes at 3 threads, with propagated clocks on the
 # partition views of its tree stages

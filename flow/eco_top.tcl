@@ -8,7 +8,8 @@ source [file join [pwd] flow hold_cells.tcl]
 source [file join [pwd] flow vt_swap.tcl]
 source [file join [pwd] flow eco_access.tcl]
 
-load_clocked_checkpoint 8_droute
+# The extraction session (ECO_EXTRACT) may read another checkpoint
+load_clocked_checkpoint [expr {[info exists ::env(ECO_EXTRACT_FROM)] ? $::env(ECO_EXTRACT_FROM) : "8_droute"}]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
 set block [ord::get_db_block]
@@ -283,9 +284,21 @@ puts "eco_top: $rerouted nets rerouted"
 
 global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt -verbose
 
-tee -file $out/logs/eco_detailed_route.log \
-  "detailed_route -output_drc $out/reports/eco_drc.rpt -save_guide_updates -verbose 1"
-set handle [open $out/logs/eco_detailed_route.log]
+# The route runs in sessions of its own (flow/eco_top_route.tcl), started
+# again at most route_retries times when it stops on DRT-1231.
+set route_retries 2
+file delete $out/reports/eco_freed_nets.txt
+write_checkpoint 9_eco_placed
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {exec env ECO_ATTEMPT=$attempt openroad -no_init -no_splash -exit $root/flow/eco_top_route.tcl \
+                 >@ stdout 2>@ stderr} message options]} break
+  set code [dict get $options -errorcode]
+  if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $attempt >= $route_retries} {
+    error "eco route: attempt $attempt failed ($message)"
+  }
+  puts "eco_top: route attempt $attempt stopped on DRT-1231, starting attempt [expr {$attempt + 1}]"
+}
+set handle [open $out/logs/eco_detailed_route_$attempt.log]
 set route_log [read $handle]
 close $handle
 set violations [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
@@ -296,14 +309,12 @@ if {![llength $violations] || ![llength $lengths]} {
 set drc_count   [lindex $violations end]
 set wire_length [lindex $lengths end]
 
-write_checkpoint 9_eco
-write_def $out/9_eco.def
-
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/9_eco.spef
+# The routed database in a session of its own; this session's netlist is
+# the same, so it reads that SPEF.
+exec env ECO_EXTRACT=9_eco ECO_EXTRACT_FROM=9_eco openroad -no_init -no_splash -exit $root/flow/eco_top.tcl >@ stdout 2>@ stderr
 read_routed 9_eco
 
 # ----------------------------------------------------------------------------
