@@ -73,6 +73,10 @@ R23 2026-12-21 12:48 top place      +97.5      0.0        not run  not run  n/a 
 R23 2026-12-21 12:57 top cts        +20.7      0.0        +12.1 FF not run  n/a 23,864 cells, stopped at groute
 R24 2026-12-21 15:16 cor_rx eco     +23.0      0.0        +2.5 FF  0        0   R22 repeated from synthesis
 R24 2026-12-21 16:06 cor_rx signoff +23.0      n/a        +2.5 FF  0        0   SIGNOFF PASS, 28 checks pass
+R25 2026-12-21 15:45 top place      +98.1      0.0        not run  not run  n/a 18,666 cells, 707.076 um wide
+R25 2026-12-21 15:53 top cts        +20.7      0.0        +12.1 FF not run  n/a 23,864 cells, spread 100.0 ps
+R25 2026-12-21 16:15 top groute     -6.3       -9.1       +4.3 FF  0        n/a 24,043 cells, 179 delay cells, 4.3 min
+R25 2026-12-21 16:45 top droute     -13.9 ext. n/a        -20.7 FF 0        0   302,187 um, 31.0 min
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -102,6 +106,7 @@ Each run has a record of its own, titled by its run number:
 - R23 Top on R22's views, stopped by a restart of the machine in global
   route (no record of its own: its figures are in this table)
 - R24 Partition rebuilt from synthesis on a new machine
+- R25 Top at the 52% outline on the partition of R24
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own
 
