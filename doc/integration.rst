@@ -290,53 +290,44 @@ and ``flow/abstract_top.tcl`` (top), and the SDC by ``flow/mode_sdc.tcl``.
 8. Open items
 =============
 
-The block is not signed off. The items still open at hand-off are given
-in the following table, with the run that measured each figure. The first
-nine stand in the pending list of the sign-off configuration, item 10
-is the next build of the top.
+The block is not signed off: the partition reads SIGNOFF PASS (run R24),
+the top has no sign-off run on that partition yet. The items still open at
+hand-off are given in the following table, with the run that measured
+each figure. Items 1 to 7 stand in the pending list of the sign-off
+configuration or in the own checks.
 
 === ================================================== ============================================ =====
 No. Item                                               Figure                                       Run
 === ================================================== ============================================ =====
-1   Partition clock slew at TT                       64.6 ps against 60 ps on 11 register clock   R19
-                                                       pins of one gated leaf
-2   Partition register skew (project check)            46.9 ps at SS and 39.8 ps at FF against 43   R19
-                                                       and 27 ps
-3   Partition SRAM clock leads (project check)         3 of 25 outside 40 +- 20 ps (up to 73.2 ps)  R19
-4   Top setup at SS                                    -5.4 ps on 2 of 12,172 endpoints behind      R18
-                                                       ``m_axis_tready``
-5   Top hold at FF                                     -2.0 ps on one sample line into ``u_rx4``    R18
-6   Top slew at SS                                     22 pins over 320 ps, worst 388 ps            R18
-7   Top static drop in sign-off                        8.74% on VDD and 9.28% on VSS, with each     R18
+1   Partition register skew (project check)            76.0 ps at SS and 45.7 ps at FF against 43   R24
+                                                       and 27 ps; the twin leaf buffers that mend
+                                                       the clock slew at TT clock 9 registers late
+2   Partition SRAM clock leads (project check)         3 of 25 outside 40 +- 20 ps (up to 73.2 ps)  R24
+3   Top setup and hold, routed                         see the R25 record: before the ECO -13.9 ps  R25
+                                                       setup at SS (``m_axis_tready``), -20.7 ps
+                                                       hold at FF on the top's own spine registers
+4   Top slew at SS                                     26 pins over 320 ps before the ECO            R25
+5   Top static drop in sign-off                        8.74% on VDD and 9.28% on VSS, with each     R18
                                                        partition's load at one node per pin, a
                                                        limit of the analysis (1.26% and 1.46%
                                                        spread)
-8   Flat timing of the top with all eight partitions   with the top's own port reference: hold      R18,
-    (project check)                                    -25.9 ps at FF (TNS -235.1 ps) on the        R21
-                                                       spine's sample lines and -3.2 ps inside
-                                                       each partition, setup -19.7 ps (a scan
-                                                       input into ``u_rx3``) and -5.4 ps
-                                                       (``m_axis_tready``) at SS; the top's ECO
-                                                       took a copy of R18 to -3.2 and -3.4 ps
-9   Top die area goal                                  329,107 against 321,000 um2, to be rebuilt   R18
-                                                       at 707.076 x 453.87 um on R19's partition
-10  Top not rebuilt on the partition of R19            the block above is R18 on R13's partition;   R19,
-                                                       R19 (347.544 x 105.3 um, 36,596 um2) has     R20
-                                                       its own sign-off run, and a trial top at
-                                                       the new outline reached global route
-11  SRAM layout                                        none in the kit, the macros are empty        R13,
+6   Flat timing of the top with all eight partitions   not yet run on R25; on R18 and R21 hold      R18,
+    (project check)                                    -25.9 ps at FF on the spine's sample lines   R21
+                                                       and -3.2 ps inside each partition
+7   Top sign-off                                       no run on R25; the last (R18, on partition   R18
+                                                       R13) read SIGNOFF OPEN with 25 checks
+8   SRAM layout                                        none in the kit, the macros are empty        R13,
                                                        cells in the GDS                             R18
-12  Top's M9 supply straps and pins                    end at y = 453.879 um, 9 nm above the north  R18
+9   Top's M9 supply straps and pins                    end at y = 453.879 um, 9 nm above the north  R18
                                                        edge
-13  Clock tree paths of the top's timing models        at FF ``min_clock_tree_path`` of ``clk``     R18
+10  Clock tree paths of the top's timing models        at FF ``min_clock_tree_path`` of ``clk``     R18
                                                        (458.1 ps) exceeds ``max_clock_tree_path``
                                                        (310.6 ps), and at SS both (392.9 and
                                                        453.9 ps) lie below the registers' mean
                                                        arrival
 === ================================================== ============================================ =====
 
-Items 5 and 6 and the hold of item 8 call for a routed repair of the top.
-The flat hold figure reads about 24 ps worse than the top's own run on the
-partition views, so that repair needs a margin of about 30 ps. Items 12
-and 13 were found in the hand-off views. Item 12 stands in the final DEF
-as well. The cause of item 13 was not traced.
+The top's routed ECO (R25) mends items 3 and 4; its figures after the
+repair are in the R25 record. Items 9 and 10 were found in the hand-off
+views. Item 9 stands in the final DEF as well. The cause of item 10 was
+not traced.
