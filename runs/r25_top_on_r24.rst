@@ -107,3 +107,25 @@ a new session.
 Between attempts 1 and 2 a change to ``flow/hold_cells.tcl``, which the
 global route stage also reads, made make run global and detailed route
 again. Both repeated their figures exactly.
+
+Attempt 3 routed: its first route session stopped on DRT-1231 at the same
+pin, unrouted ``u_out_fifo.push_data[83]`` and saved the database, and
+the second session routed to 0 violations.
+
+.. code-block:: text
+
+   goshenite_cor eco  1 delay cell made smaller, 14 slew buffers, 121 delay cells on
+                      117 partition inputs, 69 on 67 of the top's own endpoints
+                      204 cells added, 403 nets rerouted (and 1 freed), 0 violations,
+                      302,427 um, 55.0 min at 3 threads (two route sessions)
+                      extracted: setup ss +6.2 ps  hold ss +17.6 ps  hold ff +3.7 ps
+                      partition inputs under 30 ps: 0; the top's own targets: least
+                      16.4 ps after the repair
+                      7 pins over the slew limit at SS (26 before)
+
+The slew pins left are the inputs of three of the new slew buffers
+(478.4, 417.4 and 335.2 ps), each halfway along a scan pipeline net of
+140 to 226 um whose first half the port's driver still cannot drive
+within 320 ps, and four pins of the spine's configuration lines (329 to
+337 ps). A buffer at a third of the length, or a stronger driver at the
+port, is the next step; they stand in ``signoff/pending``.

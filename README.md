@@ -19,7 +19,7 @@ output. Every partition holds 25 SRAM macros of the new release (24
 
 ![Routed partition cor_rx](runs/images/cor_rx_route.png)
 
-The routed partition (run R19): 24 SRAMs in two rows along the north and
+The routed partition (run R24): 24 SRAMs in two rows along the north and
 south edges, the code SRAM and the ports at the east end facing the spine,
 and the logic in the band between the rows. Flip-flops are coloured by unit
 as in the following table, and every other cell is grey.
@@ -55,21 +55,32 @@ the specification's budget of 43 and 27 ps (R19: 46.9 and 39.8 ps; R22's
 twin leaf buffers clock 9 registers about 30 ps late), with 3 of 25 SRAM
 leads outside 40 +- 20 ps; it stands in `signoff/pending`.
 
-The top has not yet been rebuilt on R19's partition. Its last build (run
-R18, on partition R13, 725.112 um wide) read SIGNOFF OPEN with 25 checks
-passing; setup -5.4 ps at SS behind `m_axis_tready`, hold -2.0 ps at FF on
-a sample line into `u_rx4` and 22 pins over the slew limit at SS stand in
+The top was rebuilt in run R25 through make from synthesis on R24's
+signed-off partition views, at the block outline of two partition columns
+and the 12 um spine (707.076 x 453.87 um, 320,921 um2, within the goal of
+321,000). Its global route now mends hold with table-sized delay cells and
+one reroute a round (4.3 minutes, against 58 to 75 minutes and a trial
+stopped after 90), and its detailed route met 0 violations. On the
+extracted parasitics the routed top missed setup by 13.9 ps at SS on
+`m_axis_tready` and hold by 20.7 ps at FF on the top's own spine
+registers, which the routed tree clocked up to 131 ps apart, with 26 pins
+over the slew limit at SS. The top's ECO now makes delay cells smaller on
+a setup miss (setup +8.3 ps after one step), adds delay cells at the
+partition inputs under 30 ps and at the top's own endpoints under 5 ps of
+hold, buffers the 14 slew nets, and routes in sessions of its own.
+On the ECO's extracted parasitics the top reads setup +6.2 ps at SS, hold
++3.7 ps at FF and +17.6 ps at SS, 0 router violations and 204 cells
+added (R25); 7 pins stay over the slew limit at SS, worst 478.4 ps at the
+input of a slew buffer halfway along a 226 um scan pipeline net.
+The top's last sign-off run is R18's (on partition R13, 725.112 um wide):
+SIGNOFF OPEN with 25 checks passing; its figures stand in
 `signoff/pending`, with the ir check in a `tool:` row (`make
-ir-map-goshenite_cor` stands in: 1.26% and 1.46% against 2%). A trial at the
-new block outline (707.076 x 453.87 um, run R20) on R13's timing views
-reached global route with no overflow and +17.6 ps of setup, and the top's
-new routed ECO (`flow/eco_top.tcl`, run R21) took a copy of R18 to +0.8 ps
-of hold at FF and no slew pin over the limit. The flat timing check now
-counts the port delays from the top's own registers, as sign-off does.
+ir-map-goshenite_cor` stands in: 1.26% and 1.46% against 2%). No sign-off
+run of R25 has been made yet.
 
 ![Final top goshenite_cor](runs/images/goshenite_cor_route.png)
 
-The routed top of R18: eight partitions (dark blue), the spine between
+The top of R25 after detailed route: eight partitions (dark blue), the spine between
 the columns and the south strip with the interface logic and its port
 registers at the spine's foot.
 
@@ -92,14 +103,13 @@ project's sense (a script on the frozen database with its RTL patch under
 | A pipeline flop at the top at each end of every partition scan chain (`scan_pipe_in`, `scan_pipe_out`), so the partition chains at the top are two flops longer (2,341) | the scan ports' wires of up to 450 um between the south pins and the upper partition rows missed setup by up to 190.4 ps at SS (`scan_in[31]` to `u_rx7/scan_in[3]`) and output setup by 84 ps |
 
 The cell counts are far above the plan's estimates (partition 56,308 at
-synthesis and 63,367 routed, against about 25,000; top 17,783 at
-synthesis and 23,921 routed, against about 12,000): the Doppler
-multiplier, the power squares, the canceller, the scan flops and the hold
-buffers of the scan links cost more than planned. The partition is now
-347.544 x 105.3 um (run R19, 51.7% routed), the outline that 52% gives.
-The block at that width is 707.076 x 453.87 um, which the top reaches
-once it is rebuilt on R19's views (its last build, R18, is 725.112 um
-wide).
+synthesis and 63,385 routed, against about 25,000; top 17,783 at
+synthesis and 24,043 after global route in R25, against about 12,000):
+the Doppler multiplier, the power squares, the canceller, the scan flops
+and the hold buffers of the scan links cost more than planned. The
+partition is 347.544 x 105.3 um (runs R19 to R24, 51.7% routed), the
+outline that 52% gives, and the block at that width is 707.076 x
+453.87 um (run R25).
 
 ## Targets and results
 
@@ -110,24 +120,24 @@ extracted parasitics, sign-off figures are the sign-off command's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, slack not negative | +23.3 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R19 |
-| Hold at FF | slack not negative | +5.2 ps at FF, +11.2 ps at TT, +20.9 ps at SS (sign-off), in `func` and `shift` | R19 |
+| Core clock, setup at SS | 1.000 ns, slack not negative | +23.0 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R24 |
+| Hold at FF | slack not negative | +2.5 ps at FF (sign-off), +20.9 ps at SS (flow, extracted), in `func` and `shift` | R24 |
 | Top, setup and hold | not negative | sign-off: setup -5.4 ps at SS in `func` on 2 of 12,172 endpoints (`m_axis_tready` into the output slots' read select), outputs met, hold -2.0 ps at FF on 1 endpoint (a spine sample line into `u_rx4`), `shift` met apart from that hold path; flow after the final extraction -4.9 ps, -2.0 ps at FF (R16: sign-off -190.4 ps and -2.3 ps) | R18 |
 | Fabric clock | 2.500 ns | met at every corner in sign-off | R18 |
 | Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), the same on the synthesized and final netlists, with each packet at one word per cycle | bench workload, netlists of R13, R18 |
-| Partition cells, planned | about 25,000 | 56,308 at synthesis, 56,899 placed, 63,367 routed | R19 |
-| Top's own cells, planned | about 12,000 | 17,783 at synthesis, 18,450 placed, 23,921 routed (ceiling 24,000) | R18 |
-| Cells in all, as placed | about 212,000 | 473,642 (8 x 56,899 + 18,450) | R19, R18 |
+| Partition cells, planned | about 25,000 | 56,308 at synthesis, 56,899 placed, 63,385 routed | R24 |
+| Top's own cells, planned | about 12,000 | 17,783 at synthesis, 18,666 placed, 24,043 after global route (ceiling 24,000 judged on the synthesized netlist) | R25 |
+| Cells in all, as placed | about 212,000 | 473,858 (8 x 56,899 + 18,666) | R24, R25 |
 | SRAM macros | 25 per partition, 200 in all | 25 per partition, 200 | R10, R12 |
 | `fakeram_256x64` instances | none | none (synthesis asserts it; own check on the routed partition) | R11 |
-| SLVT share | at most 32% of cells | 0.01% (7 of 63,367 cells) in the partition, 0.05% (11 of 23,921) in the routed top | R19, R18 |
-| Partition utilization, routed | 52% | 51.7% (cells, taps and macros over the core) at 347.544 x 105.3 um, 36,596 um2 against the goal of 36,600 | R19 |
-| Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2 (347.544 x 105.3 um); top 329,107 um2 (725.112 x 453.87 um), not yet rebuilt at 707.076 x 453.87 um (320,921 um2, reached global route in the trial R20) | R19, R18, R20 |
+| SLVT share | at most 32% of cells | 0.01% (7 of 63,385 cells) in the partition (R22), 0.05% (11 of 23,921) in the routed top (R18) | R22, R18 |
+| Partition utilization, routed | 52% | 51.7% (cells, taps and macros over the core) at 347.544 x 105.3 um, 36,596 um2 against the goal of 36,600 | R24 |
+| Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2 (347.544 x 105.3 um), goal met in sign-off; top 320,921 um2 (707.076 x 453.87 um), within the goal, not yet judged by a sign-off run | R24, R25 |
 | Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk, 5,039) and 33 (fab_clk, 690); flush SCAN PASS on the final partition of R19 (4 chains, 9,356 flops, 4,742 cycles) and on the final top (34 chains, 80,641 flops, 10,142 cycles) | R11, R18, R19 |
 | Power | none given | partition 122.5 mW on the workload (R19), most of it the SRAMs' Liberty power (an estimate); top 987 mW, its own cells 7.3 mW and each partition at its own run's figure | R19, R18 |
 | IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV); top in sign-off 8.7% on VDD and 9.3% on VSS, with each partition's 122.5 mW taken from one node per M6 pin (a `tool:` row); the project's solve of the same grid with the load spread over the pins 1.26% and 1.46% | R19, R18 |
 | DRC, LVS | pass | partition 0 DRC violations (77 of 385 windows), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations in 672 of 3,358 windows, sampled), LVS pass (traced), detailed router 0 violations | R19, R18 |
-| Own checks | pass | four-state reset simulation pass at both levels (partition R11, top on the changed RTL); utilization (51.7%), SLVT share, no 256x64, channels of the partition pass (R19) and of the top (R18); bench conditions and canceller latency pass (make ci, make checks); clock tree fails on R19: register skew 46.9 ps at SS and 39.8 ps at FF against 43 and 27 ps, 3 SRAM leads outside 40 +- 20 ps (R13: 149.5 ps, 10 outside); flat timing with the top's own port reference fails on R18 (top) and R13: at SS -19.7 ps into `u_rx3`'s chain head and -5.4 ps on `m_axis_tready`, at FF hold -25.9 ps (TNS -235.1 ps) on the sample lines and -3.2 ps inside each partition; the top's ECO took a copy of R18 to -3.4 and -3.2 ps (R21) | R11, R18, R19, R21 |
+| Own checks | pass | four-state reset simulation pass at both levels (partition R11, top on the changed RTL); utilization (51.7%), SLVT share, no 256x64, channels of the partition pass (R24, SLVT R22) and of the top (R18); bench conditions and canceller latency pass (make ci, make checks); clock tree fails on R24: register skew 76.0 ps at SS and 45.7 ps at FF against 43 and 27 ps, 3 SRAM leads outside 40 +- 20 ps (R19: 46.9 and 39.8 ps; R13: 149.5 ps, 10 outside); scan flush of R24's partition passes (4 chains, 4,742 cycles); flat timing with the top's own port reference fails on R18 (top) and R13: at SS -19.7 ps into `u_rx3`'s chain head and -5.4 ps on `m_axis_tready`, at FF hold -25.9 ps (TNS -235.1 ps) on the sample lines and -3.2 ps inside each partition; the top's ECO took a copy of R18 to -3.4 and -3.2 ps (R21) | R11, R18, R21, R22, R24 |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | make ci |
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses, so no run at the top's ports shows them; the three conditions their reasons rest on are checked in every top bench run (testbench document, section 4.3) | make ci |
 | Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.1% and 90.9% | make ci |
