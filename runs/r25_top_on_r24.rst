@@ -129,3 +129,41 @@ The slew pins left are the inputs of three of the new slew buffers
 within 320 ps, and four pins of the spine's configuration lines (329 to
 337 ps). A buffer at a third of the length, or a stronger driver at the
 port, is the next step; they stand in ``signoff/pending``.
+
+Final stage and checks
+----------------------
+
+.. code-block:: text
+
+   goshenite_cor final  extraction by corner: wns +6.2 ps  hold ss +17.6  ff +3.7 ps
+                        24,247 cells  0 antenna nets  6.3 min; GDS written
+
+Sign-off's slack, electrical and goals groups were run alone on the final
+top (``signoff run signoff/goshenite_cor.toml --only slack,electrical,goals
+-j 8``, 3 minutes), with the pending rows of R18:
+
+.. code-block:: text
+
+   FAIL  slack       30 of 32 items passed: setup +12.0 ps, hold +3.7 ps; the two
+                     items that failed are the pending rows of R18's setup and hold
+                     misses, under which nothing fails any more (removed)
+   FAIL  electrical  7 of 13 items passed: slew 7 pins over 320 ps at SS, 2 at TT
+                     and FF, worst eco_slew_37792/A (478.4, 423.0, 396.8 ps), the
+                     input of the ECO's slew buffer on scan_pipe_in[23]
+   ERROR goals       die_area_um2 and bench_cycles_per_sample are measured by
+                     groups that this run left out
+   figures: setup_slack_ns=0.012003 hold_slack_ns=0.003705
+   SIGNOFF FAIL goshenite_cor (not signed off), a partial run
+
+The slew row of ``signoff/pending`` now covers every corner. No full
+sign-off run of R25 was made: the top's takes about two hours and twenty
+minutes (R18), and this session ended first.
+
+Own checks on the final top:
+
+.. code-block:: text
+
+   channels       PASS  8 macros, channels 11.988 um and 4.140 um, at most 12.0 um
+   SLVT share     PASS  12 of 24,247 cells
+   withdrawn      PASS  no 256x64 SRAM
+   scan flush     PASS  34 chains, 80,641 flops, 10,142 cycles
