@@ -72,11 +72,14 @@ On the ECO's extracted parasitics the top reads setup +6.2 ps at SS, hold
 +3.7 ps at FF and +17.6 ps at SS, 0 router violations and 204 cells
 added (R25); 7 pins stay over the slew limit at SS, worst 478.4 ps at the
 input of a slew buffer halfway along a 226 um scan pipeline net.
-The top's last sign-off run is R18's (on partition R13, 725.112 um wide):
-SIGNOFF OPEN with 25 checks passing; its figures stand in
-`signoff/pending`, with the ir check in a `tool:` row (`make
-ir-map-goshenite_cor` stands in: 1.26% and 1.46% against 2%). No sign-off
-run of R25 has been made yet.
+Sign-off's slack and electrical groups alone on R25's final top read
+setup +12.0 ps and hold +3.7 ps with every slack item met, and 7 slew
+pins at SS and 2 at TT and FF over the limit, which stand in
+`signoff/pending`. No full sign-off run of R25 has been made; the top's
+last is R18's (on partition R13, 725.112 um wide), SIGNOFF OPEN with 25
+checks passing, with the ir check in a `tool:` row (`make
+ir-map-goshenite_cor` stands in: 1.26% and 1.46% against 2% on R18's
+grid, not rerun on R25).
 
 ![Final top goshenite_cor](runs/images/goshenite_cor_route.png)
 
@@ -122,7 +125,7 @@ extracted parasitics, sign-off figures are the sign-off command's.
 |---|---|---|---|
 | Core clock, setup at SS | 1.000 ns, slack not negative | +23.0 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R24 |
 | Hold at FF | slack not negative | +2.5 ps at FF (sign-off), +20.9 ps at SS (flow, extracted), in `func` and `shift` | R24 |
-| Top, setup and hold | not negative | sign-off: setup -5.4 ps at SS in `func` on 2 of 12,172 endpoints (`m_axis_tready` into the output slots' read select), outputs met, hold -2.0 ps at FF on 1 endpoint (a spine sample line into `u_rx4`), `shift` met apart from that hold path; flow after the final extraction -4.9 ps, -2.0 ps at FF (R16: sign-off -190.4 ps and -2.3 ps) | R18 |
+| Top, setup and hold | not negative | sign-off's slack group alone on the final top: setup +12.0 ps, hold +3.7 ps, every setup and hold item met in `func` and `shift` (flow after the final extraction: +6.2 ps at SS, +3.7 ps at FF); no full sign-off run of R25 (R18's last: setup -5.4 ps, hold -2.0 ps) | R25 |
 | Fabric clock | 2.500 ns | met at every corner in sign-off | R18 |
 | Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), the same on the synthesized and final netlists, with each packet at one word per cycle | bench workload, netlists of R13, R18 |
 | Partition cells, planned | about 25,000 | 56,308 at synthesis, 56,899 placed, 63,385 routed | R24 |
@@ -133,7 +136,7 @@ extracted parasitics, sign-off figures are the sign-off command's.
 | SLVT share | at most 32% of cells | 0.01% (7 of 63,385 cells) in the partition (R22), 0.05% (11 of 23,921) in the routed top (R18) | R22, R18 |
 | Partition utilization, routed | 52% | 51.7% (cells, taps and macros over the core) at 347.544 x 105.3 um, 36,596 um2 against the goal of 36,600 | R24 |
 | Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2 (347.544 x 105.3 um), goal met in sign-off; top 320,921 um2 (707.076 x 453.87 um), within the goal, not yet judged by a sign-off run | R24, R25 |
-| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk, 5,039) and 33 (fab_clk, 690); flush SCAN PASS on the final partition of R19 (4 chains, 9,356 flops, 4,742 cycles) and on the final top (34 chains, 80,641 flops, 10,142 cycles) | R11, R18, R19 |
+| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk, 5,039) and 33 (fab_clk, 690); flush SCAN PASS on the final partition of R24 (4 chains, 9,356 flops, 4,742 cycles) and on the final top of R25 (34 chains, 80,641 flops, 10,142 cycles) | R11, R24, R25 |
 | Power | none given | partition 122.5 mW on the workload (R19), most of it the SRAMs' Liberty power (an estimate); top 987 mW, its own cells 7.3 mW and each partition at its own run's figure | R19, R18 |
 | IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV); top in sign-off 8.7% on VDD and 9.3% on VSS, with each partition's 122.5 mW taken from one node per M6 pin (a `tool:` row); the project's solve of the same grid with the load spread over the pins 1.26% and 1.46% | R19, R18 |
 | DRC, LVS | pass | partition 0 DRC violations (77 of 385 windows), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations in 672 of 3,358 windows, sampled), LVS pass (traced), detailed router 0 violations | R19, R18 |
