@@ -311,9 +311,9 @@ No. Item                                               Figure                   
                                                        partition's load at one node per pin, a
                                                        limit of the analysis (1.26% and 1.46%
                                                        spread)
-6   Flat timing of the top with all eight partitions   not yet run on R25; on R18 and R21 hold      R18,
-    (project check)                                    -25.9 ps at FF on the spine's sample lines   R21
-                                                       and -3.2 ps inside each partition
+6   Flat timing of the top with all eight partitions   passes on R25: setup +12.0 ps at SS, hold     R25
+    (project check)                                    +2.5 ps at FF (inside the partitions), no
+                                                       longer open
 7   Top sign-off                                       no run on R25; the last (R18, on partition   R18
                                                        R13) read SIGNOFF OPEN with 25 checks
 8   SRAM layout                                        none in the kit, the macros are empty        R13,

@@ -167,3 +167,12 @@ Own checks on the final top:
    SLVT share     PASS  12 of 24,247 cells
    withdrawn      PASS  no 256x64 SRAM
    scan flush     PASS  34 chains, 80,641 flops, 10,142 cycles
+   flat timing    PASS  SS: setup +12.0 ps, hold +9.0 ps; FF: setup +187.4 ps,
+                        hold +2.5 ps; all eight partitions flat with their R24
+                        netlist and SPEF, port delays from the top's own reference
+                        (make check-flat-timing-slow, check-flat-timing-fast)
+
+The flat check, which had failed on every earlier top (R18: -19.7 ps
+setup at SS, -25.9 ps hold at FF), passes at both corners, so its pending
+row is removed. Its hold at FF of +2.5 ps is the partition's own, which
+the partition's sign-off reads the same.

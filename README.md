@@ -140,7 +140,7 @@ extracted parasitics, sign-off figures are the sign-off command's.
 | Power | none given | partition 122.5 mW on the workload (R19), most of it the SRAMs' Liberty power (an estimate); top 987 mW, its own cells 7.3 mW and each partition at its own run's figure | R19, R18 |
 | IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV); top in sign-off 8.7% on VDD and 9.3% on VSS, with each partition's 122.5 mW taken from one node per M6 pin (a `tool:` row); the project's solve of the same grid with the load spread over the pins 1.26% and 1.46% | R19, R18 |
 | DRC, LVS | pass | partition 0 DRC violations (77 of 385 windows), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations in 672 of 3,358 windows, sampled), LVS pass (traced), detailed router 0 violations | R19, R18 |
-| Own checks | pass | four-state reset simulation pass at both levels (partition R11, top on the changed RTL); utilization (51.7%), SLVT share, no 256x64, channels of the partition pass (R24, SLVT R22) and of the top (R18); bench conditions and canceller latency pass (make ci, make checks); clock tree fails on R24: register skew 76.0 ps at SS and 45.7 ps at FF against 43 and 27 ps, 3 SRAM leads outside 40 +- 20 ps (R19: 46.9 and 39.8 ps; R13: 149.5 ps, 10 outside); scan flush of R24's partition passes (4 chains, 4,742 cycles); flat timing with the top's own port reference fails on R18 (top) and R13: at SS -19.7 ps into `u_rx3`'s chain head and -5.4 ps on `m_axis_tready`, at FF hold -25.9 ps (TNS -235.1 ps) on the sample lines and -3.2 ps inside each partition; the top's ECO took a copy of R18 to -3.4 and -3.2 ps (R21) | R11, R18, R21, R22, R24 |
+| Own checks | pass | four-state reset simulation pass at both levels (partition R11, top on the changed RTL); utilization (51.7%), SLVT share, no 256x64, channels of the partition pass (R24, SLVT R22) and of the top (R18); bench conditions and canceller latency pass (make ci, make checks); clock tree fails on R24: register skew 76.0 ps at SS and 45.7 ps at FF against 43 and 27 ps, 3 SRAM leads outside 40 +- 20 ps (R19: 46.9 and 39.8 ps; R13: 149.5 ps, 10 outside); scan flush of R24's partition passes (4 chains, 4,742 cycles); flat timing with the top's own port reference passes on R25 with R24's partitions at both corners (SS: setup +12.0 ps, hold +9.0 ps; FF: hold +2.5 ps), where R18 had failed (-19.7 ps setup, -25.9 ps hold); channels, SLVT share (12 of 24,247 cells) and no 256x64 pass on the top of R25 | R11, R22, R24, R25 |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | make ci |
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses, so no run at the top's ports shows them; the three conditions their reasons rest on are checked in every top bench run (testbench document, section 4.3) | make ci |
 | Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.1% and 90.9% | make ci |
