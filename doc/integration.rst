@@ -303,10 +303,12 @@ No. Item                                               Figure                   
                                                        and 27 ps; the twin leaf buffers that mend
                                                        the clock slew at TT clock 9 registers late
 2   Partition SRAM clock leads (project check)         3 of 25 outside 40 +- 20 ps (up to 73.2 ps)  R24
-3   Top setup and hold, routed                         see the R25 record: before the ECO -13.9 ps  R25
-                                                       setup at SS (``m_axis_tready``), -20.7 ps
-                                                       hold at FF on the top's own spine registers
-4   Top slew at SS                                     26 pins over 320 ps before the ECO            R25
+3   Top setup and hold, routed                         met in sign-off's slack group alone on the   R25
+                                                       final top (+12.0 ps, +3.7 ps), after the
+                                                       ECO; no full sign-off run of R25
+4   Top slew                                           7 pins over 320 ps at SS and 2 at TT and FF, R25
+                                                       worst 478.4 ps, inputs of the ECO's slew
+                                                       buffers on scan pipeline nets
 5   Top static drop in sign-off                        8.74% on VDD and 9.28% on VSS, with each     R18
                                                        partition's load at one node per pin, a
                                                        limit of the analysis (1.26% and 1.46%
@@ -327,7 +329,7 @@ No. Item                                               Figure                   
                                                        arrival
 === ================================================== ============================================ =====
 
-The top's routed ECO (R25) mends items 3 and 4; its figures after the
-repair are in the R25 record. Items 9 and 10 were found in the hand-off
+The top's routed ECO (R25) mended item 3 and took item 4 from 26 pins to
+7; its figures are in the R25 record. Items 9 and 10 were found in the hand-off
 views. Item 9 stands in the final DEF as well. The cause of item 10 was
 not traced.

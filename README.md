@@ -133,7 +133,7 @@ extracted parasitics, sign-off figures are the sign-off command's.
 | Cells in all, as placed | about 212,000 | 473,858 (8 x 56,899 + 18,666) | R24, R25 |
 | SRAM macros | 25 per partition, 200 in all | 25 per partition, 200 | R10, R12 |
 | `fakeram_256x64` instances | none | none (synthesis asserts it; own check on the routed partition) | R11 |
-| SLVT share | at most 32% of cells | 0.01% (7 of 63,385 cells) in the partition (R22), 0.05% (11 of 23,921) in the routed top (R18) | R22, R18 |
+| SLVT share | at most 32% of cells | 0.01% (7 of 63,385 cells) in the partition, 0.05% (12 of 24,247) in the final top | R24, R25 |
 | Partition utilization, routed | 52% | 51.7% (cells, taps and macros over the core) at 347.544 x 105.3 um, 36,596 um2 against the goal of 36,600 | R24 |
 | Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2 (347.544 x 105.3 um), goal met in sign-off; top 320,921 um2 (707.076 x 453.87 um), within the goal, not yet judged by a sign-off run | R24, R25 |
 | Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk, 5,039) and 33 (fab_clk, 690); flush SCAN PASS on the final partition of R24 (4 chains, 9,356 flops, 4,742 cycles) and on the final top of R25 (34 chains, 80,641 flops, 10,142 cycles) | R11, R24, R25 |
