@@ -78,8 +78,7 @@ pins at SS and 2 at TT and FF over the limit, which stand in
 `signoff/pending`. No full sign-off run of R25 has been made; the top's
 last is R18's (on partition R13, 725.112 um wide), SIGNOFF OPEN with 25
 checks passing, with the ir check in a `tool:` row (`make
-ir-map-goshenite_cor` stands in: 1.26% and 1.46% against 2% on R18's
-grid, not rerun on R25).
+ir-map-goshenite_cor` stands in: 0.97% and 1.43% against 2% on R25).
 
 ![Final top goshenite_cor](runs/images/goshenite_cor_route.png)
 
@@ -138,7 +137,7 @@ extracted parasitics, sign-off figures are the sign-off command's.
 | Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2 (347.544 x 105.3 um), goal met in sign-off; top 320,921 um2 (707.076 x 453.87 um), within the goal, not yet judged by a sign-off run | R24, R25 |
 | Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk, 5,039) and 33 (fab_clk, 690); flush SCAN PASS on the final partition of R24 (4 chains, 9,356 flops, 4,742 cycles) and on the final top of R25 (34 chains, 80,641 flops, 10,142 cycles) | R11, R24, R25 |
 | Power | none given | partition 122.5 mW on the workload (R19), most of it the SRAMs' Liberty power (an estimate); top 987 mW, its own cells 7.3 mW and each partition at its own run's figure | R19, R18 |
-| IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV); top in sign-off 8.7% on VDD and 9.3% on VSS, with each partition's 122.5 mW taken from one node per M6 pin (a `tool:` row); the project's solve of the same grid with the load spread over the pins 1.26% and 1.46% | R19, R18 |
+| IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV, R19's grid, the same in R24); top: the analysis with each partition's 122.5 mW taken from one node per M6 pin 9.02% on VDD and 7.38% on VSS (a `tool:` row), the project's solve of the same grid with the load spread over the pins 0.97% and 1.43% (R25, `make ir-map-goshenite_cor`) | R19, R25 |
 | DRC, LVS | pass | partition 0 DRC violations (77 of 385 windows), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations in 672 of 3,358 windows, sampled), LVS pass (traced), detailed router 0 violations | R19, R18 |
 | Own checks | pass | four-state reset simulation pass at both levels (partition R11, top on the changed RTL); utilization (51.7%), SLVT share, no 256x64, channels of the partition pass (R24, SLVT R22) and of the top (R18); bench conditions and canceller latency pass (make ci, make checks); clock tree fails on R24: register skew 76.0 ps at SS and 45.7 ps at FF against 43 and 27 ps, 3 SRAM leads outside 40 +- 20 ps (R19: 46.9 and 39.8 ps; R13: 149.5 ps, 10 outside); scan flush of R24's partition passes (4 chains, 4,742 cycles); flat timing with the top's own port reference passes on R25 with R24's partitions at both corners (SS: setup +12.0 ps, hold +9.0 ps; FF: hold +2.5 ps), where R18 had failed (-19.7 ps setup, -25.9 ps hold); channels, SLVT share (12 of 24,247 cells) and no 256x64 pass on the top of R25 | R11, R22, R24, R25 |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | make ci |
