@@ -309,9 +309,9 @@ No. Item                                               Figure                   
 4   Top slew                                           7 pins over 320 ps at SS and 2 at TT and FF, R25
                                                        worst 478.4 ps, inputs of the ECO's slew
                                                        buffers on scan pipeline nets
-5   Top static drop in sign-off                        8.74% on VDD and 9.28% on VSS, with each     R18
+5   Top static drop in sign-off                        9.02% on VDD and 7.38% on VSS, with each     R25
                                                        partition's load at one node per pin, a
-                                                       limit of the analysis (1.26% and 1.46%
+                                                       limit of the analysis (0.97% and 1.43%
                                                        spread)
 6   Flat timing of the top with all eight partitions   passes on R25: setup +12.0 ps at SS, hold     R25
     (project check)                                    +2.5 ps at FF (inside the partitions), no

@@ -78,6 +78,8 @@ R25 2026-12-21 15:53 top cts        +20.7      0.0        +12.1 FF not run  n/a 
 R25 2026-12-21 16:15 top groute     -6.3       -9.1       +4.3 FF  0        n/a 24,043 cells, 179 delay cells, 4.3 min
 R25 2026-12-21 16:45 top droute     -13.9 ext. n/a        -20.7 FF 0        0   302,187 um, 31.0 min
 R25 2026-12-21 18:57 top eco        +6.2       0.0        +3.7 FF  0        0   204 cells, 7 slew pins, 55.0 min
+R25 2026-12-21 19:04 top final      +6.2       0.0        +3.7 FF  0        0   24,247 cells, GDS, flat timing pass
+R25 2026-12-21 19:12 top signoff    +12.0      n/a        +3.7 FF  0        n/a slack, electrical alone; 9 slew pins
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
