@@ -309,7 +309,7 @@ No. Item                                               Figure                   
 4   Top slew                                           7 pins over 320 ps at SS and 2 at TT and FF, R25
                                                        worst 478.4 ps, inputs of the ECO's slew
                                                        buffers on scan pipeline nets
-5   Top static drop in sign-off                        9.02% on VDD and 7.38% on VSS, with each     R25
+5   Top static drop, sign-off's analysis              9.02% on VDD and 7.38% on VSS, with each     R25
                                                        partition's load at one node per pin, a
                                                        limit of the analysis (0.97% and 1.43%
                                                        spread)
