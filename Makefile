@@ -190,7 +190,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 # and hold in R16, so its ECO adds cells on the routed database instead.
 FINAL_SOURCE ?= 9_eco
 cor_rx_FINAL_SOURCE        := $(FINAL_SOURCE)
-goshenite_cor_FINAL_SOURCE := $(FINAL_SOURCE)
+goshenite_cor_FINAL_SOURCE := $(if $(filter 9_eco,$(FINAL_SOURCE)),9_slew,$(FINAL_SOURCE))
 goshenite_cor_ECO          := flow/eco_top.tcl
 goshenite_cor_ECO_INPUTS   := flow/hold_cells.tcl flow/eco_top_route.tcl
 
@@ -198,6 +198,20 @@ goshenite_cor_ECO_INPUTS   := flow/hold_cells.tcl flow/eco_top_route.tcl
 # partition views of its tree stages
 goshenite_cor_9_eco_THREADS ?= 3
 $(BUILD)/goshenite_cor/9_eco.odb: private export CLOCKED_VIEWS := 1
+
+# The top's slew round on the ECO's routed database (flow/eco_top_slew.tcl),
+# between the ECO and the final stage. It reads the same views as the ECO.
+goshenite_cor_9_slew_THREADS ?= 8
+$(STAMPS)/goshenite_cor_slew: FORCE
+	@bash flow/stamp.sh $@ flow/eco_top_slew.tcl flow/eco_route_session.tcl flow/eco_slew.tcl flow/eco_access.tcl \
+	  flow/post_cts.tcl flow/load.tcl flow/config/goshenite_cor.tcl
+
+$(BUILD)/goshenite_cor/9_slew.odb: private export CLOCKED_VIEWS := 1
+$(BUILD)/goshenite_cor/9_slew.odb: $(BUILD)/goshenite_cor/9_eco.odb $(STAMPS)/goshenite_cor_slew
+	$(call run_openroad,goshenite_cor,flow/eco_top_slew.tcl,9_slew)
+
+.PHONY: slew-goshenite_cor
+slew-goshenite_cor: $(BUILD)/goshenite_cor/9_slew.odb
 
 define final_stages
 $(STAMPS)/$(1)_eco: FORCE
@@ -458,15 +472,21 @@ lint:
 # to run the rest all the same.
 .PHONY: signoff signoff-cor_rx signoff-goshenite_cor
 
+# SIGNOFF_THREADS sets the sign-off command's jobs alone, so that a run of
+# the command at another width rebuilds no stage. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_FLAGS   ?=
+
 signoff: signoff-goshenite_cor checks
 	$(MAKE) scan-check-cor_rx ODB=$(BUILD)/cor_rx/10_final.odb
 	$(MAKE) scan-check-goshenite_cor ODB=$(BUILD)/goshenite_cor/10_final.odb
 
 signoff-cor_rx: gds-cor_rx abstract-cor_rx
-	$(SIGNOFF) run signoff/cor_rx.toml -j $(THREADS) --out $(BUILD)/signoff/cor_rx
+	$(SIGNOFF) run signoff/cor_rx.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cor_rx
 
 signoff-goshenite_cor: signoff-cor_rx gds-goshenite_cor
-	$(SIGNOFF) run signoff/goshenite_cor.toml -j $(THREADS) --out $(BUILD)/signoff/goshenite_cor
+	$(SIGNOFF) run signoff/goshenite_cor.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/goshenite_cor
 
 # Latency and throughput: both benches on the RTL and on the synthesized and
 # final netlists of each level, and the canceller latency on the RTL. The

@@ -38,6 +38,7 @@ Target                Script                       Checkpoint
 ``ir-top``            ``flow/ir_top.tcl``          ``reports/ir_drop.txt``
 ``eco-cor_rx``         ``flow/eco.tcl``             ``9_eco.odb``
 ``eco-top``           ``flow/eco_top.tcl``         ``9_eco.odb``
+``slew-top``          ``flow/eco_top_slew.tcl``    ``9_slew.odb``
 ``final-D``           ``flow/final.tcl``           ``10_final.odb``
 ``gds-D``             ``flow/gds.py``              ``10_final.gds``
 ``abstract-cor_rx``   ``flow/abstract.tcl``        ``cor_rx.lef``, ``cor_rx_SS.lib``
@@ -1037,3 +1038,34 @@ slew and left 17 inputs between 23.0 and 29.96 ps of hold. ``u_rx4``
 would have taken to about -0.9 ps in the flat check (not run on that
 database). That run gave the hold gained in section 16.2. The branch
 that passes a database without targets unchanged has not been run.
+
+16.6 Slew rounds after the ECO
+------------------------------
+
+``make slew-goshenite_cor`` (``flow/eco_top_slew.tcl``, checkpoint
+``9_slew.odb``) runs between the ECO and the final stage, which reads its
+database. Each round is a session of its own. It reads the previous
+round's routed database and extraction (the ECO's for the first round),
+takes every net with a pin over 300 ps at SS or FF (the 320 ps limit less
+a 20 ps margin for the change in wiring), splits it with the same halfway
+buffer as section 16.3, places the new cells with two free sites on either
+side (checked), routes them in sessions of their own
+(``flow/eco_route_session.tcl``, restarted on DRT-1231), extracts, and
+counts the pins over the limit again. The rounds stop when no pin is over
+320 ps. The stage fails when one still is after three rounds, on a routing
+violation, or when setup or hold at either corner falls below zero. Its
+first line of figures counts the pins over the limit before the round and
+prints FAIL when there are any, so each run shows the count failing on the
+unrepaired database.
+
+The ECO's own count (section 16.3) reads the Liberty limits. The
+partition's timing view gives its input pins none, so the scan and test
+inputs of the partitions were not counted there, nor by sign-off's
+electrical check, which reads the same views; on R25's ECO they stood at
+up to 504 ps (``u_rx1/scan_in[1]``). Each of them drives the partition's
+standard cells, so this stage sets the cells' 320 ps as the limit of
+every pin with ``set_max_transition`` on the design.
+
+``flow/eco_route_session.tcl`` repeats the procedure of
+``flow/eco_top_route.tcl`` with the checkpoints named by the caller. The
+ECO keeps its own copy, since a change to it would rerun the ECO stage.

@@ -1,0 +1,270 @@
+# ============================================================================
+# eco_top_slew.tcl : slew rounds on the top's routed ECO database
+# ============================================================================
+# The top's ECO (flow/eco_top.tcl) splits each net over the slew limit once,
+# with a buffer halfway between the driver and the far loads. On R25 seven
+# pins stayed over 320 ps at SS: the new buffers' inputs on two scan
+# pipeline nets of 226 um, whose INVx2 drivers still could not drive the
+# first half, and pins whose nets the ECO's delay cells and reroutes had
+# loaded. The partition's timing view gives its input pins no slew limit,
+# so pins of the partitions' scan and test inputs at up to 504 ps were not
+# counted at all; each drives the partition's standard cells, and this stage
+# holds them to the cells' limit too.
+#
+# Each round is a session of its own that reads the previous round's
+# routed database and extraction (the ECO's, 9_eco, for the first), splits
+# each net that is over slew_target in the same way as the ECO, so that a
+# net split before is split again nearer its driver, routes the change and
+# extracts it. slew_target stands slew_margin under the limit, because a
+# net's slew moves once the router has drawn the new wires. The rounds stop
+# when no pin is over the limit; the stage fails when one still is after
+# max_rounds, or when a round leaves a routing violation or lowers setup or
+# hold below zero.
+source [file join [pwd] flow load.tcl]
+source [file join [pwd] flow post_cts.tcl]
+source [file join [pwd] flow eco_slew.tcl]
+source [file join [pwd] flow eco_access.tcl]
+
+set slew_limit_ps     320
+set slew_margin_ps    20
+set slew_target_ps    [expr {$slew_limit_ps - $slew_margin_ps}]
+set access_sites      2
+set route_retries     2
+set max_rounds        3
+
+# ----------------------------------------------------------------------------
+# Rounds, each in a session of its own
+# ----------------------------------------------------------------------------
+if {![info exists ::env(ECO_SLEW_ROUND)]} {
+  set from 9_eco
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    exec env ECO_SLEW_ROUND=$round ECO_SLEW_FROM=$from openroad -no_init -no_splash -exit \
+      $root/flow/eco_top_slew.tcl >@ stdout 2>@ stderr
+    set from 9_slew_r$round
+    set handle [open $out/reports/slew_r$round.txt]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^slew_pins_after\s+([0-9]+)} $text -> left]} {
+      error "eco slew: no slew_pins_after in reports/slew_r$round.txt"
+    }
+    if {$left == 0} break
+  }
+  if {$left > 0} {
+    error "eco slew: $left pins over $slew_limit_ps ps after $max_rounds rounds"
+  }
+  foreach suffix {odb def spef} {
+    file copy -force $out/$from.$suffix $out/9_slew.$suffix
+  }
+  puts "eco slew: [expr {$round + 1}] rounds, 9_slew is $from"
+  exit
+}
+set round             $::env(ECO_SLEW_ROUND)
+set source_checkpoint $::env(ECO_SLEW_FROM)
+set stage             9_slew_r$round
+
+load_clocked_checkpoint [expr {[info exists ::env(ECO_EXTRACT_FROM)] ? $::env(ECO_EXTRACT_FROM) : $source_checkpoint}]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+if {[info exists ::env(ECO_EXTRACT)]} {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $out/$::env(ECO_EXTRACT).spef
+  exit
+}
+
+proc read_routed {name} {
+  global out
+  foreach corner {slow fast} {
+    tee -quiet -variable messages "read_spef -corner $corner $out/$name.spef"
+    if {[regexp {(WARNING|ERROR) [A-Z]+-[0-9]+} $messages]} {
+      puts $messages
+      error "eco slew: $name.spef was not read whole"
+    }
+  }
+}
+
+# Pins over the given limit in ps at any corner, as "pin slew" lines
+proc slew_pins {limit_ps} {
+  set_max_transition $limit_ps [current_design]
+  tee -quiet -variable text "report_check_types -max_slew -violators"
+  set pins {}
+  foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    if {![dict exists $pins $name] || [dict get $pins $name] < $slew} {
+      dict set pins $name $slew
+    }
+  }
+  return $pins
+}
+
+proc print_slew_check {when pins limit_ps} {
+  set worst 0
+  dict for {pin slew} $pins { set worst [expr {max($worst, $slew)}] }
+  set verdict [expr {[dict size $pins] ? "FAIL" : "PASS"}]
+  puts [format "eco slew: %s, %d pins over %d ps, worst %.1f ps %s" $when [dict size $pins] $limit_ps $worst $verdict]
+  dict for {pin slew} $pins {
+    puts [format "  %-48s %7.1f ps" $pin $slew]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Before: the ECO's routed database on its own extraction
+# ----------------------------------------------------------------------------
+read_routed $source_checkpoint
+set setup_before     [corner_slack slow max]
+set hold_fast_before [corner_slack fast min]
+set hold_slow_before [corner_slack slow min]
+print_slew_check "before the round" [slew_pins $slew_limit_ps] $slew_limit_ps
+set target_pins [slew_pins $slew_target_ps]
+set nets [slew_nets]
+puts "eco slew: [dict size $target_pins] pins on [llength $nets] nets over the target of $slew_target_ps ps;\
+  setup ss $setup_before ps, hold ss $hold_slow_before ps, hold ff $hold_fast_before ps"
+
+set report $out/reports/${stage}_nets.txt
+if {![llength $nets]} {
+  if {[dict size $target_pins]} {
+    error "eco slew: [dict size $target_pins] pins over the target, but no net found for them"
+  }
+  puts "eco slew: nothing to repair, the routed database passes unchanged"
+  set handle [open $report w]
+  puts $handle "no net over $slew_target_ps ps"
+  close $handle
+  write_checkpoint $stage
+  write_def $out/$stage.def
+  file copy -force $out/$source_checkpoint.spef $out/$stage.spef
+  report_stage slew_r$round
+  set handle [open $out/reports/slew_r$round.txt a]
+  puts $handle [format "%-18s %s" slew_pins_after 0]
+  close $handle
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+set net_names [lmap net $nets {$net getName}]
+
+global_route -start_incremental
+set count [split_slew_nets $nets $eco_slew_buffer eco_slew_r$round $report]
+puts "eco slew: $count buffers on [llength $nets] nets"
+
+# New cells are placed with access_sites free sites on either side, every
+# other cell locked, as in the ECO (flow/eco_top.tcl).
+set locked {}
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend added $inst
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left $access_sites -right $access_sites
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+eco_check_access $added $access_sites
+
+# The split nets lose their wiring; the new buffers' output nets have none
+set rerouted 0
+foreach name $net_names {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getName] ni $net_names} { incr rerouted }
+  }
+}
+puts "eco slew: [llength $added] cells added, $rerouted nets rerouted"
+global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Route, in sessions of their own (flow/eco_route_session.tcl)
+# ----------------------------------------------------------------------------
+file delete $out/reports/${stage}_freed_nets.txt
+write_checkpoint ${stage}_placed
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {exec env ECO_ATTEMPT=$attempt ECO_PLACED=${stage}_placed ECO_ROUTED=$stage \
+                 openroad -no_init -no_splash -exit $root/flow/eco_route_session.tcl \
+                 >@ stdout 2>@ stderr} message options]} break
+  set code [dict get $options -errorcode]
+  if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $attempt >= $route_retries} {
+    error "eco slew route: attempt $attempt failed ($message)"
+  }
+  puts "eco slew: route attempt $attempt stopped on DRT-1231, starting attempt [expr {$attempt + 1}]"
+}
+set handle [open $out/logs/${stage}_detailed_route_$attempt.log]
+set route_log [read $handle]
+close $handle
+set violations [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
+set lengths    [regexp -all -inline {Total wire length = ([0-9]+) um} $route_log]
+if {![llength $violations] || ![llength $lengths]} {
+  error "eco slew route: no violation count or wire length in its log"
+}
+set drc_count   [lindex $violations end]
+set wire_length [lindex $lengths end]
+
+# ----------------------------------------------------------------------------
+# After: the routed round on its own extraction
+# ----------------------------------------------------------------------------
+exec env ECO_SLEW_ROUND=$round ECO_SLEW_FROM=$source_checkpoint ECO_EXTRACT=$stage ECO_EXTRACT_FROM=$stage openroad -no_init -no_splash -exit $root/flow/eco_top_slew.tcl \
+  >@ stdout 2>@ stderr
+# This session holds the same netlist as the routed database, so it reads
+# that database's extraction.
+read_routed $stage
+
+set timing_report $out/reports/${stage}_timing.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $timing_report
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $timing_report
+report_tns >> $timing_report
+report_wns >> $timing_report
+report_worst_slack -min >> $timing_report
+set_max_transition $slew_limit_ps [current_design]
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_design_area >> $timing_report
+
+set setup_after     [corner_slack slow max]
+set hold_fast_after [corner_slack fast min]
+set hold_slow_after [corner_slack slow min]
+set after_pins [slew_pins $slew_limit_ps]
+print_slew_check "after the round" $after_pins $slew_limit_ps
+set target_after [slew_pins $slew_target_ps]
+puts "eco slew: after the round, [dict size $target_after] pins over the target of $slew_target_ps ps;\
+  setup ss $setup_after ps, hold ss $hold_slow_after ps, hold ff $hold_fast_after ps, $drc_count routing violations, $wire_length um"
+
+report_stage slew_r$round
+set handle [open $out/reports/slew_r$round.txt a]
+foreach {key value} [list buffers $count nets [llength $nets] rerouted $rerouted drc $drc_count wire_um $wire_length \
+    slew_pins_before [dict size $target_pins] slew_pins_after [dict size $after_pins] \
+    setup_ss_before_ps $setup_before setup_ss_after_ps $setup_after \
+    hold_ff_before_ps $hold_fast_before hold_ff_after_ps $hold_fast_after \
+    hold_ss_before_ps $hold_slow_before hold_ss_after_ps $hold_slow_after] {
+  puts $handle [format "%-18s %s" $key $value]
+}
+close $handle
+
+if {$drc_count > 0} {
+  error "eco slew: $drc_count routing violations remain, see reports/${stage}_drc.rpt"
+}
+foreach {name before after} [list "setup at SS" $setup_before $setup_after \
+                                  "hold at FF" $hold_fast_before $hold_fast_after \
+                                  "hold at SS" $hold_slow_before $hold_slow_after] {
+  if {$after < min(0.0, $before)} {
+    error "eco slew: $name fell to $after ps (before: $before ps)"
+  }
+}
