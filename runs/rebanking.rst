@@ -206,3 +206,68 @@ The following were not checked, or disagree with the specification.
 - The sign-off command records ``bench_cycles_per_sample`` from the RTL
   workload run only, so the gate-level figures above are read from its
   logs.
+
+5. Repeat on the netlists of R24 and R26
+========================================
+
+The same checks were repeated on the netlists of the partition of R24 and
+the top of R26, the databases of the 52% outline, on 2026-12-21. The
+partition's bench and gate-level runs were made with
+``signoff run signoff/cor_rx.toml --only bench,gatesim -j 2`` and an
+output folder of their own (19:58 to 20:14 UTC); the top's are the bench
+and gatesim groups of its full sign-off run of R26, and the canceller
+latency check is the one of ``make checks`` in the same session. The
+netlists are given in the following table.
+
+=========== ================ ============= ===================== ===============
+Level       Netlist          Run           File                  SHA-256 (start)
+=========== ================ ============= ===================== ===============
+``cor_rx``  synthesized      R24           ``1_synth.v``         ``6c11af07c25e``
+``cor_rx``  final            R24 (ECO)     ``10_final.odb``      ``5d17cbb9f7e3``
+top         synthesized      R25           ``1_synth.v``         ``95db8c3444f6``
+top         final            R26           ``10_final.odb``      ``c8817fe6544b``
+=========== ================ ============= ===================== ===============
+
+Both synthesized netlists are byte for byte those of R13 and R18, since
+the RTL is frozen and synthesis repeats exactly; the final netlists are
+new. The results are given in the following table.
+
+=========================== ============ ================= ================= ================
+Check                       Level        RTL               Synthesized       Final
+=========================== ============ ================= ================= ================
+bench, every run            ``cor_rx``   12 of 12 pass     12 of 12 pass,    12 of 12 pass,
+                                                           four starts each  four starts each
+bench, every run            top          10 of 10 pass     10 of 10 pass,    10 of 10 pass,
+                                                           four starts each  four starts each
+``cycles_per_sample``       ``cor_rx``   7.9995            7.9995            7.9995
+``cycles_per_sample``       top          7.9999            7.9999            7.9999
+Readout rate                ``cor_rx``   777 words in 777  the same          the same
+                                         cycles
+Readout rate                top          8 x 777 words in  the same          the same
+                                         6,303 cycles
+Canceller latency           ``cor_rx``   3 cycles, 12,288  not checked       not checked
+                                         reads
+=========================== ============ ================= ================= ================
+
+The workload lines of every run and start are those of section 3,
+figure for figure:
+
+.. code-block:: text
+
+   cor_rx   READOUT frame 2: 6 targets, sts_lock low 30326 cycles after frm_start, 777 words in 777 cycles
+            FIGURE cycles_per_sample 7.9995
+   top      READOUT frame 1: first word 22150 cycles after the sync, 8 packets of 777 words in 6303 cycles, at most 15 idle between receivers
+            FIGURE cycles_per_sample 7.9999
+
+The sign-off command's summary of each run:
+
+.. code-block:: text
+
+   cor_rx         PASS  bench    15 of 15 items passed, 307 s
+                  PASS  gatesim  24 of 24 items passed, 540 s
+   goshenite_cor  PASS  bench    14 of 14 items passed, 174 s (in the full run)
+                  PASS  gatesim  20 of 20 items passed, 505 s (in the full run)
+
+The open items of section 4 stand as written, except the timing of the
+gate-level runs' netlists: the static timing of these netlists is that of
+the sign-off runs of R24 and R26, whose setup and hold items are all met.
