@@ -10,8 +10,8 @@ Goshenite-COR integration notes
 =========
 
 Goshenite-COR is delivered as one hard block, ``goshenite_cor``, of
-725.112 x 453.87 um in ASAP7 (run R18). It holds eight copies of the
-hardened partition ``cor_rx`` (356.562 x 105.3 um, run R13) in two columns
+707.076 x 453.87 um in ASAP7 (run R26). It holds eight copies of the
+hardened partition ``cor_rx`` (347.544 x 105.3 um, run R24) in two columns
 either side of a spine, and its own interface logic in a strip along the
 south edge. All 456 signal pins are on the south edge, centred on the foot
 of the spine, and the supply enters at bumps on M9. The block uses M1 to
@@ -19,9 +19,10 @@ M7 for signals and M8 and M9 for power. Its ports, registers and stream
 format are defined in the Goshenite-COR interface specification, and the
 place of every pin in the Goshenite-COR pin order.
 
-Both levels are being rebuilt at smaller outlines (section 8). The figures
-of this document name the run that gave them, and a figure that rests on
-the typical-only SRAM models is marked as an estimate.
+Both levels stand at the outlines that the specified 52% partition
+utilization gives. The figures of this document name the run that gave
+them, and a figure that rests on the typical-only SRAM models is marked as
+an estimate.
 
 2. Clocks
 =========
@@ -47,7 +48,7 @@ domains passes a two-flop synchronizer, the request and acknowledge
 handshake of the configuration transfer, or the Gray-coded pointers of the
 8-entry table FIFO. The SDC bounds each crossing by a maximum delay of
 1.0 ns that ignores clock latency, and removes hold between the two
-clocks. Sign-off's crossing check passes on all 14 crossings (R18).
+clocks. Sign-off's crossing check passes on all 14 crossings (R26).
 
 The arrival of each clock at the registers, counted from its pin, is given
 in the following table for the ``func`` mode at SS and FF. The figures
@@ -58,9 +59,9 @@ sessions, and the port delays of section 4 count from this mean.
 Level             Clock        Mean arrival, Mean arrival, Run
                                SS            FF
 ================= ============ ============= ============= =====
-``goshenite_cor`` ``core_clk`` 811.1 ps      488.4 ps      R18
-``goshenite_cor`` ``fab_clk``  185.5 ps      108.1 ps      R18
-``cor_rx``        ``core_clk`` 430.6 ps      261.6 ps      R13
+``goshenite_cor`` ``core_clk`` 843.0 ps      516.5 ps      R26
+``goshenite_cor`` ``fab_clk``  178.2 ps      105.4 ps      R26
+``cor_rx``        ``core_clk`` 469.8 ps      283.4 ps      R24
 ================= ============ ============= ============= =====
 
 3. Resets
@@ -157,10 +158,12 @@ The SoC must keep the following rules, which no timing view shows.
 4.3 Measured
 ------------
 
-In the sign-off run of R18 every port path meets its budget at every
-corner except those from ``m_axis_tready``, which miss setup by 5.4 ps at
-SS on two endpoints in the output slots' read select (section 8). The
-outputs and the ports of ``fab_clk`` meet at every corner.
+In the sign-off run of R26 every port path meets its budget at every
+corner, in ``func`` and ``shift``. The closest is ``m_axis_tready`` into
+the output slots' read select, +11.9 ps of setup at SS, which is also the
+block's worst setup path; the worst output, ``m_axis_tdata[45]``, keeps
++74.8 ps at SS. Hold is met at every port at every corner, least
++25.8 ps at FF on the outputs.
 
 5. Power
 ========
@@ -197,16 +200,16 @@ shares and the measured drops are given in the following table.
 ================= ======= ============================================= =====
 Level             Share   Measured                                      Run
 ================= ======= ============================================= =====
-``cor_rx``        1.0%    0.32% (2.27 mV), sign-off                     R13
-``goshenite_cor`` 2.0%    1.26% on VDD and 1.46% on VSS, the project's  R18
+``cor_rx``        1.0%    0.33% (2.28 mV on VSS), sign-off              R24
+``goshenite_cor`` 2.0%    0.97% on VDD and 1.43% on VSS, the project's  R26
                           solve with each partition's load spread over
-                          its M6 pins (8.74% and 9.28% in sign-off,
+                          its M6 pins (9.56% and 7.72% in sign-off,
                           section 8)
 Total             3.0%
 ================= ======= ============================================= =====
 
-The block draws 987.0 mW on the workload in sign-off (R18), of which each
-partition draws 122.5 mW (R13). Most of a partition's power is the SRAMs'
+The block draws 987.1 mW on the workload in sign-off (R26), of which each
+partition draws 122.5 mW (R24). Most of a partition's power is the SRAMs'
 Liberty power, so both figures are estimates.
 
 6. Scan
@@ -215,7 +218,7 @@ Liberty power, so both figures are estimates.
 The block has full scan with 34 chains. Chain ``4N + c`` is chain ``c`` of
 ``u_rxN`` between two pipeline flops of the top, chain 32 holds the top's
 ``core_clk`` flops and chain 33 its ``fab_clk`` flops. No chain mixes
-clock domains. The chains of R18 are given in the following table.
+clock domains. The chains of R26 are given in the following table.
 
 ======== ======== ========== ============ =========================
 Chains   Clock    Flops      Inverters    Output against input
@@ -229,7 +232,8 @@ Every scan flop (``SDFHx1``) has only an inverting output, so a chain's
 output is inverted when its flops and inverters together are odd in
 number. Shift runs both clocks at 10 ns with ``scan_en`` and
 ``test_mode`` high. The flush through all 34 chains of the final database
-passed (80,641 flops, 10,142 cycles, R18).
+passed (80,641 flops, 10,142 cycles, R26), as did the partition's alone
+(4 chains, 9,356 flops, 4,742 cycles, R24).
 
 7. Hand-off views
 =================
@@ -276,60 +280,61 @@ with the SS and FF parasitics. Its port delays count from one named
 register's clock pin (``-reference_pin``), the register nearest the mean
 arrival of its clock at both corners, so the SDC reads without the
 project's scripts. That register differs between the modes and changes with
-each build. In the ``func`` SDC of R18 it is
-``u_out_fifo.g_entry[8].word[49]_reg`` for ``core_clk`` and
-``u_table_fifo.g_entry[6].word[26]_reg`` for ``fab_clk``. Read alone in
-OpenSTA with the netlist and the SS SPEF, the SDC of either mode gives no
-message at either level. In ``func`` the top, with the partition's SS
-model, reads a worst setup slack of -4.9 ps at SS on the two endpoints of
-item 4 of section 8, as the flow's final extraction of R18 does, and the
-partition reads +16.0 ps, as its sign-off run of R13 does. The timing
-models and the abstracts are written by ``flow/abstract.tcl`` (partition)
-and ``flow/abstract_top.tcl`` (top), and the SDC by ``flow/mode_sdc.tcl``.
+each build. In the ``func`` SDC of R26 it is
+``u_out_fifo.g_entry[1].word[73]_reg`` for ``core_clk`` and
+``u_table_fifo.g_entry[6].word[9]_reg`` for ``fab_clk``; in the
+partition's of R24, ``u_lanes.g_lane[14].u_lane.acc_i[7]_reg``. Each
+``func`` SDC was read alone in OpenSTA at SS with the hand-off netlist, the
+SS SPEF, the kit's SS Liberty and, at the top, the partition's SS model,
+and gave no message. The top reads a worst setup slack of +13.3 ps at
+``u_out_fifo.read_slot_reg`` (from ``m_axis_tready``) and hold of
++20.5 ps at SS; the partition reads +23.0 ps of setup, as its sign-off run
+of R24 does. Sign-off's run of R26, with its own extraction and
+settings, reads the top's setup at +11.9 ps; the difference was not
+traced. The timing models and the abstracts are written by
+``flow/abstract.tcl`` (partition) and ``flow/abstract_top.tcl`` (top), and
+the SDC by ``flow/mode_sdc.tcl``.
 
 8. Open items
 =============
 
-The block is not signed off: the partition reads SIGNOFF PASS (run R24),
-the top has no sign-off run on that partition yet. The items still open at
+The partition reads SIGNOFF PASS (run R24) and the top SIGNOFF OPEN (run
+R26, 28 checks passing), with its ir check the only open item, in a
+``tool:`` row. The items still open at
 hand-off are given in the following table, with the run that measured
-each figure. Items 1 to 7 stand in the pending list of the sign-off
-configuration or in the own checks.
+each figure. Items 1 to 3 stand in the pending list of the sign-off
+configuration.
 
 === ================================================== ============================================ =====
 No. Item                                               Figure                                       Run
 === ================================================== ============================================ =====
 1   Partition register skew (project check)            76.0 ps at SS and 45.7 ps at FF against 43   R24
                                                        and 27 ps; the twin leaf buffers that mend
-                                                       the clock slew at TT clock 9 registers late
+                                                       the clock slew at TT clock 9 registers late;
+                                                       three attempts (R13, R19, R22) have not
+                                                       closed it
 2   Partition SRAM clock leads (project check)         3 of 25 outside 40 +- 20 ps (up to 73.2 ps)  R24
-3   Top setup and hold, routed                         met in sign-off's slack group alone on the   R25
-                                                       final top (+12.0 ps, +3.7 ps), after the
-                                                       ECO; no full sign-off run of R25
-4   Top slew                                           7 pins over 320 ps at SS and 2 at TT and FF, R25
-                                                       worst 478.4 ps, inputs of the ECO's slew
-                                                       buffers on scan pipeline nets
-5   Top static drop, sign-off's analysis              9.02% on VDD and 7.38% on VSS, with each     R25
+3   Top static drop, sign-off's analysis              9.56% on VDD and 7.72% on VSS, with each     R26
                                                        partition's load at one node per pin, a
-                                                       limit of the analysis (0.97% and 1.43%
-                                                       spread)
-6   Flat timing of the top with all eight partitions   passes on R25: setup +12.0 ps at SS, hold     R25
-    (project check)                                    +2.5 ps at FF (inside the partitions), no
-                                                       longer open
-7   Top sign-off                                       no run on R25; the last (R18, on partition   R18
-                                                       R13) read SIGNOFF OPEN with 25 checks
-8   SRAM layout                                        none in the kit, the macros are empty        R13,
-                                                       cells in the GDS                             R18
-9   Top's M9 supply straps and pins                    end at y = 453.879 um, 9 nm above the north  R18
+                                                       limit of the analysis (0.97% and 1.43% with
+                                                       the load spread, the project's solve)
+4   SRAM layout                                        none in the kit, the macros are empty        R24,
+                                                       cells in the GDS                             R26
+5   Top's M9 supply straps and pins                    end at y = 453.879 um, 9 nm above the north  R26
                                                        edge
-10  Clock tree paths of the top's timing models        at FF ``min_clock_tree_path`` of ``clk``     R18
-                                                       (458.1 ps) exceeds ``max_clock_tree_path``
-                                                       (310.6 ps), and at SS both (392.9 and
-                                                       453.9 ps) lie below the registers' mean
-                                                       arrival
+6   Clock tree paths of the top's timing models        at FF ``min_clock_tree_path`` of ``clk``     R26
+                                                       (466.7 ps) exceeds ``max_clock_tree_path``
+                                                       (336.1 ps), and at SS both (386.2 and
+                                                       460.4 ps) lie below the registers' mean
+                                                       arrival (843.0 ps)
+7   Partition input slew in the views                  the partition's timing model gives its       R26
+                                                       input pins no slew limit, so sign-off does
+                                                       not judge the slew at them; the top's slew
+                                                       stage holds them to the cells' 320 ps
 === ================================================== ============================================ =====
 
-The top's routed ECO (R25) mended item 3 and took item 4 from 26 pins to
-7; its figures are in the R25 record. Items 9 and 10 were found in the hand-off
-views. Item 9 stands in the final DEF as well. The cause of item 10 was
-not traced.
+Items 5 and 6 were found in the hand-off views of R18 and stand on R26's.
+The cause of item 6 was not traced. The top's setup, hold and slew, open
+at R18 and R25, are met in the sign-off run of R26, and the flat timing of
+the top with all eight partitions passes at both corners (SS: setup
++11.9 ps, hold +11.6 ps; FF: hold +2.5 ps, inside the partitions; R26).

@@ -80,6 +80,11 @@ R25 2026-12-21 16:45 top droute     -13.9 ext. n/a        -20.7 FF 0        0   
 R25 2026-12-21 18:57 top eco        +6.2       0.0        +3.7 FF  0        0   204 cells, 7 slew pins, 55.0 min
 R25 2026-12-21 19:04 top final      +6.2       0.0        +3.7 FF  0        0   24,247 cells, GDS, flat timing pass
 R25 2026-12-21 19:12 top signoff    +12.0      n/a        +3.7 FF  0        n/a slack, electrical alone; 9 slew pins
+R26 2026-12-21 20:43 top slew       +5.5       0.0        +3.9 FF  0        0   2 rounds, 41 buffers, 0 slew pins
+R26 2026-12-21 20:49 top final      +5.5       0.0        +3.9 FF  0        0   24,288 cells, GDS
+R26 2026-12-21 20:52 top signoff    +11.9      n/a        +3.9 FF  0        n/a slack, electrical alone; both pass
+R24 2026-12-21 21:27 cor_rx signoff +23.0      n/a        +2.5 FF  0        0   SIGNOFF PASS again, 28 checks
+R26 2026-12-21 23:47 top signoff    +11.9      n/a        +3.9 FF  0        0   SIGNOFF OPEN, 28 pass, ir open
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -110,6 +115,7 @@ Each run has a record of its own, titled by its run number:
   route (no record of its own: its figures are in this table)
 - R24 Partition rebuilt from synthesis on a new machine
 - R25 Top at the 52% outline on the partition of R24
+- R26 Top: slew rounds on R25's routed ECO, and the full sign-off
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own
 

@@ -13,16 +13,16 @@ cor_rx,synth_cells,56308
 cor_rx,timed_endpoints,41440
 cor_rx,wire_length_um,611832
 goshenite_cor,bench_cycles_per_sample,7.9999
-goshenite_cor,cell_area_um2,3955.9
-goshenite_cor,core_area_um2,328715
-goshenite_cor,die_area_um2,329107
+goshenite_cor,cell_area_um2,3966.77
+goshenite_cor,core_area_um2,320539
+goshenite_cor,die_area_um2,320921
 goshenite_cor,excepted_endpoints,756
 goshenite_cor,exceptions,12
-goshenite_cor,hold_slack_ns,-0.001978
+goshenite_cor,hold_slack_ns,0.00392
 goshenite_cor,max_delays_ns,1
 goshenite_cor,period_ns,1
-goshenite_cor,power_mw,987.002
-goshenite_cor,setup_slack_ns,-0.005429
+goshenite_cor,power_mw,987.103
+goshenite_cor,setup_slack_ns,0.01193
 goshenite_cor,synth_cells,17783
-goshenite_cor,timed_endpoints,24732
-goshenite_cor,wire_length_um,305409
+goshenite_cor,timed_endpoints,24604
+goshenite_cor,wire_length_um,302866

@@ -37,54 +37,65 @@ as in the following table, and every other cell is grey.
 | crimson | canceller (`u_back.u_canceller`) |
 | coral | the rest of the back end (`u_back`) |
 
-**Status: the partition `cor_rx` is signed off; the top is not.** The
-partition was rebuilt in run R19 at the outline that the specified 52%
-utilization gives (347.544 x 105.3 um, 36,596 um2, within the goal of
-36,600), with a scan enable tree planned before the clock tree, a clock
-tree balanced by delay chains with a branch of its own for each SRAM, and
-a routed ECO that adds a delay cell at each endpoint under 6 ps of hold
-and a buffer on each net over the slew limit. Run R22 added to the ECO a
-session at TT that splits each clock leaf over 55 ps of slew with a twin
-of its buffer, which mended the 11 register clock pins at 64.6 ps that
-had failed R19's sign-off. Run R24 rebuilt the partition from synthesis
-through make on a new machine, repeating R22 figure for figure, and its
-full sign-off run reads **SIGNOFF PASS** (28 checks; setup +23.0 ps at SS,
-hold +2.5 ps at FF, 122.5 mW). The own clock tree check still fails on
-the routed tree: register skew 76.0 ps at SS and 45.7 ps at FF against
-the specification's budget of 43 and 27 ps (R19: 46.9 and 39.8 ps; R22's
-twin leaf buffers clock 9 registers about 30 ps late), with 3 of 25 SRAM
-leads outside 40 +- 20 ps; it stands in `signoff/pending`.
+**Status (runs R24 and R26, figures from commit 6e33da0): the
+partition `cor_rx` is signed off; the top `goshenite_cor` reads SIGNOFF
+OPEN, with its ir check the only open item, in a `tool:` row.** The
+partition's full sign-off run reads **SIGNOFF PASS** (28 checks; R24, run
+again on 2026-12-21 with sign-off 1.6d and the same figures). The top's full sign-off run on
+R26 reads **SIGNOFF OPEN** (28 checks pass, drc on 654 of 3,266 windows,
+LVS traced, setup +11.9 ps at SS, hold +3.9 ps at FF, 320,921 um2 within
+the die goal), with only the ir check open. The
+sign-off command's ir check takes each partition's whole load from one
+node per supply pin (9.56% on VDD and 7.72% on VSS against 2%), and the
+project's own solve of the same grid with each partition's load spread
+over its pins stands in: 0.97% and 1.43% (`make ir-map-goshenite_cor`,
+R26). Of the own checks, every one passes on the final databases except
+the partition's clock tree check: register skew 76.0 ps at SS and 45.7 ps
+at FF against the specification's budget of 43 and 27 ps, and 3 of 25
+SRAM clock leads outside 40 +- 20 ps, which three different attempts (R13,
+R19, R22) have not closed (`signoff/pending`). **Release 1.0 has not been
+made:** the figures come from the parts of `make signoff` run on the
+builds of runs R24 to R26 (the partition of R24 and the top of R25, each
+from synthesis through make, and R26's slew rounds), not from a release
+run that began from an empty build folder.
 
-The top was rebuilt in run R25 through make from synthesis on R24's
-signed-off partition views, at the block outline of two partition columns
-and the 12 um spine (707.076 x 453.87 um, 320,921 um2, within the goal of
-321,000). Its global route now mends hold with table-sized delay cells and
-one reroute a round (4.3 minutes, against 58 to 75 minutes and a trial
-stopped after 90), and its detailed route met 0 violations. On the
-extracted parasitics the routed top missed setup by 13.9 ps at SS on
-`m_axis_tready` and hold by 20.7 ps at FF on the top's own spine
-registers, which the routed tree clocked up to 131 ps apart, with 26 pins
-over the slew limit at SS. The top's ECO now makes delay cells smaller on
-a setup miss (setup +8.3 ps after one step), adds delay cells at the
-partition inputs under 30 ps and at the top's own endpoints under 5 ps of
-hold, buffers the 14 slew nets, and routes in sessions of its own.
-On the ECO's extracted parasitics the top reads setup +6.2 ps at SS, hold
-+3.7 ps at FF and +17.6 ps at SS, 0 router violations and 204 cells
-added (R25); 7 pins stay over the slew limit at SS, worst 478.4 ps at the
-input of a slew buffer halfway along a 226 um scan pipeline net.
-Sign-off's slack and electrical groups alone on R25's final top read
-setup +12.0 ps and hold +3.7 ps with every slack item met, and 7 slew
-pins at SS and 2 at TT and FF over the limit, which stand in
-`signoff/pending`. No full sign-off run of R25 has been made; the top's
-last is R18's (on partition R13, 725.112 um wide), SIGNOFF OPEN with 25
-checks passing, with the ir check in a `tool:` row (`make
-ir-map-goshenite_cor` stands in: 0.97% and 1.43% against 2% on R25).
+## Targets and results
+
+The targets of the specification are compared with the measured results in
+the following table. Each figure names the run that gave it (the run table
+under runs/ lists the runs). Flow figures are the flow's own timing with
+extracted parasitics, sign-off figures are the sign-off command's.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS | 1.000 ns, slack not negative | +23.0 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R24 |
+| Hold at FF | slack not negative | +2.5 ps at FF (sign-off), +20.9 ps at SS (flow, extracted), in `func` and `shift` | R24 |
+| Top, setup and hold | not negative | setup +11.9 ps at SS, hold +3.9 ps at FF in the full sign-off run, every setup and hold item met in `func` and `shift` at SS, TT and FF | R26 |
+| Fabric clock | 2.500 ns | met at every corner in sign-off | R26 |
+| Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), the same on the synthesized and final netlists, with each packet at one word per cycle | bench workload, netlists of R24, R26 |
+| Partition cells, planned | about 25,000 | 56,308 at synthesis, 56,899 placed, 63,385 routed | R24 |
+| Top's own cells, planned | about 12,000 | 17,783 at synthesis, 18,666 placed, 24,288 final (before fill; ceiling 24,000 judged on the synthesized netlist) | R25, R26 |
+| Cells in all, as placed | about 212,000 | 473,858 (8 x 56,899 + 18,666) | R24, R25 |
+| SRAM macros | 25 per partition, 200 in all | 25 per partition, 200 | R10, R12 |
+| `fakeram_256x64` instances | none | none (synthesis asserts it; own check on the routed partition) | R11 |
+| SLVT share | at most 32% of cells | 0.01% (7 of 63,385 cells) in the partition, 0.05% (12 of 24,288) in the final top | R24, R26 |
+| Partition utilization, routed | 52% | 51.7% (cells, taps and macros over the core) at 347.544 x 105.3 um, 36,596 um2 against the goal of 36,600 | R24 |
+| Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2 (347.544 x 105.3 um), top 320,921 um2 (707.076 x 453.87 um), both goals met in sign-off | R24, R26 |
+| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk, 5,039) and 33 (fab_clk, 690); flush SCAN PASS on the final partition (4 chains, 9,356 flops, 4,742 cycles) and on the final top (34 chains, 80,641 flops, 10,142 cycles) | R11, R24, R26 |
+| Power | none given | partition 122.5 mW on the workload, most of it the SRAMs' Liberty power (an estimate); top 987.1 mW, each partition at its own run's figure | R24, R26 |
+| IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV, sign-off); top: sign-off's analysis, with each partition's 122.5 mW taken from one node per M6 pin, 9.56% on VDD and 7.72% on VSS (a `tool:` row), the project's solve of the same grid with the load spread over the pins 0.97% and 1.43% (`make ir-map-goshenite_cor`) | R24, R26 |
+| DRC, LVS | pass | partition drc pass (0 violations, 258 rules), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations in 654 of 3,266 windows, sampled), LVS pass (traced), detailed router 0 violations | R24, R26 |
+| Own checks | pass | all pass on the final databases except the partition's clock tree: four-state reset simulation at both levels, bench conditions, mutant proofs and canceller latency, utilization (51.7%), SLVT share, no 256x64, channels at both levels, flat timing of the top with all eight partitions at both corners (SS: setup +11.9 ps, hold +11.6 ps; FF: setup +187.4 ps, hold +2.5 ps), scan flush of both levels (`make signoff`, this session); clock tree fails: register skew 76.0 ps at SS and 45.7 ps at FF against 43 and 27 ps, 3 SRAM leads outside 40 +- 20 ps (R19: 46.9 and 39.8 ps; R13: 149.5 ps, 10 outside) | R24, R26 |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | make ci |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses, so no run at the top's ports shows them; the three conditions their reasons rest on are checked in every top bench run (testbench document, section 4.3) | make ci |
+| Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.1% and 90.9% | make ci |
+| Macro area per partition | rebanked | 9,018.8 um2 (old banking 8,778.0 um2) | memory map, from LEF sizes |
 
 ![Final top goshenite_cor](runs/images/goshenite_cor_route.png)
 
-The top of R25 after detailed route: eight partitions (dark blue), the spine between
-the columns and the south strip with the interface logic and its port
-registers at the spine's foot.
+The final top of R26 before filling: eight partitions (dark blue), the
+spine between the columns, and the south strip with the interface logic
+and its port registers at the spine's foot.
 
 **RTL freeze.** The RTL is frozen at commit 3efa301. The freeze was first
 declared at the commit that records run R11, after the last changes that
@@ -112,38 +123,6 @@ and the hold buffers of the scan links cost more than planned. The
 partition is 347.544 x 105.3 um (runs R19 to R24, 51.7% routed), the
 outline that 52% gives, and the block at that width is 707.076 x
 453.87 um (run R25).
-
-## Targets and results
-
-The targets of the specification are compared with the measured results in
-the following table. Each figure names the run that gave it (the run table
-under runs/ lists the runs). Flow figures are the flow's own timing with
-extracted parasitics, sign-off figures are the sign-off command's.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, slack not negative | +23.0 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R24 |
-| Hold at FF | slack not negative | +2.5 ps at FF (sign-off), +20.9 ps at SS (flow, extracted), in `func` and `shift` | R24 |
-| Top, setup and hold | not negative | sign-off's slack group alone on the final top: setup +12.0 ps, hold +3.7 ps, every setup and hold item met in `func` and `shift` (flow after the final extraction: +6.2 ps at SS, +3.7 ps at FF); no full sign-off run of R25 (R18's last: setup -5.4 ps, hold -2.0 ps) | R25 |
-| Fabric clock | 2.500 ns | met at every corner in sign-off | R18 |
-| Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), the same on the synthesized and final netlists, with each packet at one word per cycle | bench workload, netlists of R13, R18 |
-| Partition cells, planned | about 25,000 | 56,308 at synthesis, 56,899 placed, 63,385 routed | R24 |
-| Top's own cells, planned | about 12,000 | 17,783 at synthesis, 18,666 placed, 24,043 after global route (ceiling 24,000 judged on the synthesized netlist) | R25 |
-| Cells in all, as placed | about 212,000 | 473,858 (8 x 56,899 + 18,666) | R24, R25 |
-| SRAM macros | 25 per partition, 200 in all | 25 per partition, 200 | R10, R12 |
-| `fakeram_256x64` instances | none | none (synthesis asserts it; own check on the routed partition) | R11 |
-| SLVT share | at most 32% of cells | 0.01% (7 of 63,385 cells) in the partition, 0.05% (12 of 24,247) in the final top | R24, R25 |
-| Partition utilization, routed | 52% | 51.7% (cells, taps and macros over the core) at 347.544 x 105.3 um, 36,596 um2 against the goal of 36,600 | R24 |
-| Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2 (347.544 x 105.3 um), goal met in sign-off; top 320,921 um2 (707.076 x 453.87 um), within the goal, not yet judged by a sign-off run | R24, R25 |
-| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk, 5,039) and 33 (fab_clk, 690); flush SCAN PASS on the final partition of R24 (4 chains, 9,356 flops, 4,742 cycles) and on the final top of R25 (34 chains, 80,641 flops, 10,142 cycles) | R11, R24, R25 |
-| Power | none given | partition 122.5 mW on the workload (R19), most of it the SRAMs' Liberty power (an estimate); top 987 mW, its own cells 7.3 mW and each partition at its own run's figure | R19, R18 |
-| IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV, R19's grid, the same in R24); top: the analysis with each partition's 122.5 mW taken from one node per M6 pin 9.02% on VDD and 7.38% on VSS (a `tool:` row), the project's solve of the same grid with the load spread over the pins 0.97% and 1.43% (R25, `make ir-map-goshenite_cor`) | R19, R25 |
-| DRC, LVS | pass | partition 0 DRC violations (77 of 385 windows), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations in 672 of 3,358 windows, sampled), LVS pass (traced), detailed router 0 violations | R19, R18 |
-| Own checks | pass | four-state reset simulation pass at both levels (partition R11, top on the changed RTL); utilization (51.7%), SLVT share, no 256x64, channels of the partition pass (R24, SLVT R22) and of the top (R18); bench conditions and canceller latency pass (make ci, make checks); clock tree fails on R24: register skew 76.0 ps at SS and 45.7 ps at FF against 43 and 27 ps, 3 SRAM leads outside 40 +- 20 ps (R19: 46.9 and 39.8 ps; R13: 149.5 ps, 10 outside); scan flush of R24's partition passes (4 chains, 4,742 cycles); flat timing with the top's own port reference passes on R25 with R24's partitions at both corners (SS: setup +12.0 ps, hold +9.0 ps; FF: hold +2.5 ps), where R18 had failed (-19.7 ps setup, -25.9 ps hold); channels, SLVT share (12 of 24,247 cells) and no 256x64 pass on the top of R25 | R11, R22, R24, R25 |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | make ci |
-| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses, so no run at the top's ports shows them; the three conditions their reasons rest on are checked in every top bench run (testbench document, section 4.3) | make ci |
-| Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.1% and 90.9% | make ci |
-| Macro area per partition | rebanked | 9,018.8 um2 (old banking 8,778.0 um2) | memory map, from LEF sizes |
 
 ## Repository
 
@@ -196,14 +175,24 @@ four-state reset simulation, the canceller's read to write-back latency,
 clock skew and SRAM leads, routed utilization,
 SLVT share, the absence of `fakeram_256x64`, channel widths, flat timing of
 the top with all eight partitions, and the scan flush through every chain
-of both final databases. It takes hours, and the top's drc alone about
-three at 10 cores. Each level's final stage starts from its ECO stage. The
+of both final databases. It takes hours: the top's sign-off run of R26
+took 2 h 20 min at 10 jobs, most of it drc, and the partition's 28 min. The partition's final stage starts
+from its ECO stage, the top's from its slew rounds. With `make -j`, make
+started the own checks ahead of the sign-off chain and left the chain
+waiting for free slots (seen with -j2 and -j3), so R26 ran
+`make -k signoff-goshenite_cor` and `make -k checks` side by side, then
+the two scan flushes, which are the parts of `make signoff` (R26).
+`SIGNOFF_THREADS` sets the sign-off command's jobs, and
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. The
 partition's mends only the endpoints under 6 ps of hold and the nets over
 the slew limit, with a few cells and an incremental route in sessions of
 its own (`ECO_ROUTE=0` keeps the threshold swaps alone), and passes the
 routed database unchanged when nothing fails. The top's
 (`flow/eco_top.tcl`) keeps 30 ps of hold at FF at every partition input
-and buffers the nets over the slew limit. `make -k signoff` runs the rest after a miss.
+and buffers the nets over the slew limit, and the top's slew rounds
+(`flow/eco_top_slew.tcl`, `make slew-goshenite_cor`) then split again, on
+the routed database, every net with a pin over 300 ps, partition inputs
+included, until no pin is over 320 ps. `make -k signoff` runs the rest after a miss.
 The sign-off command is the
 project's sign-off, and only its SIGNOFF PASS counts: no own check repeats
 one of its checks. Its ir check cannot serve the top and stands open in
@@ -225,4 +214,4 @@ databases or from the folders named by `HANDOFF_FROM_cor_rx` and
 `HANDOFF_FROM_goshenite_cor`. Two documents in `doc/` go with them, the
 Goshenite-COR integration notes and the Goshenite-COR pin order. The pin
 order is generated by `make pin-order` from the final DEFs, at present
-those of R18 and R13.
+those of R26 and R24.
