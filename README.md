@@ -85,7 +85,7 @@ extracted parasitics, sign-off figures are the sign-off command's.
 | Power | none given | partition 122.5 mW on the workload, most of it the SRAMs' Liberty power (an estimate); top 987.1 mW, each partition at its own run's figure | R24, R26 |
 | IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV, sign-off); top: sign-off's analysis, with each partition's 122.5 mW taken from one node per M6 pin, 9.56% on VDD and 7.72% on VSS (a `tool:` row), the project's solve of the same grid with the load spread over the pins 0.97% and 1.43% (`make ir-map-goshenite_cor`) | R24, R26 |
 | DRC, LVS | pass | partition drc pass (0 violations, 258 rules), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations in 654 of 3,266 windows, sampled), LVS pass (traced), detailed router 0 violations | R24, R26 |
-| Own checks | pass | all pass on the final databases except the partition's clock tree: four-state reset simulation at both levels, bench conditions, mutant proofs and canceller latency, utilization (51.7%), SLVT share, no 256x64, channels at both levels, flat timing of the top with all eight partitions at both corners (SS: setup +11.9 ps, hold +11.6 ps; FF: setup +187.4 ps, hold +2.5 ps), scan flush of both levels (`make signoff`, this session); clock tree fails: register skew 76.0 ps at SS and 45.7 ps at FF against 43 and 27 ps, 3 SRAM leads outside 40 +- 20 ps (R19: 46.9 and 39.8 ps; R13: 149.5 ps, 10 outside) | R24, R26 |
+| Own checks | pass | all pass on the final databases except the partition's clock tree: four-state reset simulation at both levels, bench conditions, mutant proofs and canceller latency, utilization (51.7%), SLVT share, no 256x64, channels at both levels, flat timing of the top with all eight partitions at both corners (SS: setup +11.9 ps, hold +11.6 ps; FF: setup +187.4 ps, hold +2.5 ps), scan flush of both levels (the parts of `make signoff`, R26); clock tree fails: register skew 76.0 ps at SS and 45.7 ps at FF against 43 and 27 ps, 3 SRAM leads outside 40 +- 20 ps (R19: 46.9 and 39.8 ps; R13: 149.5 ps, 10 outside) | R24, R26 |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | make ci |
 | Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses, so no run at the top's ports shows them; the three conditions their reasons rest on are checked in every top bench run (testbench document, section 4.3) | make ci |
 | Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.1% and 90.9% | make ci |
@@ -163,8 +163,8 @@ both levels, each followed by the bench runs with the bound condition checks
 holds it to the floorplan and scan targets with `flow/check_floorplan.tcl`,
 and runs `signoff run --early` on the placed partition and on the top's
 synthesized netlist. `.ci/run` installs what it uses and calls it. A clean
-clone took 32 minutes with an empty `HOME` (commit bed0d71, with the
-partition's ECO and a top trial running beside it).
+clone took 27.2 minutes with an empty `HOME` (commit 2375efe, with the
+top's sign-off drc running beside it).
 
 ## Sign-off and own checks
 
