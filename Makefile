@@ -469,7 +469,10 @@ lint:
 # Both levels from the checkout to GDS, the sign-off command on each, then
 # the project's own checks. The partition's run comes first, since the
 # top's levels check reads it. A level that fails stops make: use make -k
-# to run the rest all the same.
+# to run the rest all the same. With make -j3 the partition's sign-off
+# runs beside the top's build, and the checks that read only sources run
+# beside the partition's build; the layout and flat checks wait for the
+# final databases.
 .PHONY: signoff signoff-cor_rx signoff-goshenite_cor
 
 # SIGNOFF_THREADS sets the sign-off command's jobs alone, so that a run of
@@ -478,7 +481,12 @@ lint:
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_FLAGS   ?=
 
-signoff: signoff-goshenite_cor checks
+signoff: signoff-goshenite_cor checks scan-checks
+
+# The scan flush through every chain of both final databases, a target of
+# its own so that make -k signoff runs it after an open sign-off level
+.PHONY: scan-checks
+scan-checks: $(BUILD)/cor_rx/10_final.gds $(BUILD)/goshenite_cor/10_final.gds
 	$(MAKE) scan-check-cor_rx ODB=$(BUILD)/cor_rx/10_final.odb
 	$(MAKE) scan-check-goshenite_cor ODB=$(BUILD)/goshenite_cor/10_final.odb
 
@@ -530,6 +538,19 @@ checks: check-reset-x-cor_rx check-reset-x-goshenite_cor check-conditions-cor_rx
 checks-layout: check-clock-tree check-utilization check-slvt-share check-withdrawn-macro \
                check-channels-cor_rx check-channels-goshenite_cor
 checks-flat: check-flat-timing-slow check-flat-timing-fast
+
+# With their default inputs, the layout and flat checks wait for the final
+# databases of both levels, so that make -j (make signoff from an empty
+# build folder) runs them after the builds. Inputs named on the command
+# line are read as they are and build nothing.
+ifeq ($(origin RX_ODB),file)
+check-clock-tree check-utilization check-slvt-share check-withdrawn-macro check-channels-cor_rx \
+check-flat-timing-slow check-flat-timing-fast: $(BUILD)/cor_rx/10_final.gds
+endif
+ifeq ($(origin TOP_ODB),file)
+check-slvt-share check-withdrawn-macro check-channels-goshenite_cor \
+check-flat-timing-slow check-flat-timing-fast: $(BUILD)/goshenite_cor/10_final.gds
+endif
 
 # Four-state reset simulation
 check-reset-x-cor_rx check-reset-x-goshenite_cor:
