@@ -22,6 +22,12 @@ verilator=${VERILATOR:-verilator}
 python=${PYTHON:-python3}
 threads=${THREADS:-4}
 
+# Verilator's own make builds with --build-jobs alone. Run from make -k -j,
+# it took the caller's flags: the hierarchical block's library was archived
+# before all of its objects were built, and the top's link failed on
+# Vcor_rx's missing symbols (the top's flush in a make -k -j3 signoff).
+unset MAKEFLAGS MFLAGS MAKELEVEL
+
 for file in "$cells" "${netlists[@]}" "${models[@]}"; do
   [[ -f $file ]] || { echo "scan_flush: $file does not exist"; exit 1; }
 done
