@@ -189,7 +189,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 # replaces flow/eco.tcl. The top's threshold swaps worsened both its setup
 # and hold in R16, so its ECO adds cells on the routed database instead.
 FINAL_SOURCE ?= 9_eco
-cor_rx_FINAL_SOURCE        := $(FINAL_SOURCE)
+cor_rx_FINAL_SOURCE        := $(if $(filter 9_eco,$(FINAL_SOURCE)),9_hold,$(FINAL_SOURCE))
 goshenite_cor_FINAL_SOURCE := $(if $(filter 9_eco,$(FINAL_SOURCE)),9_slew,$(FINAL_SOURCE))
 goshenite_cor_ECO          := flow/eco_top.tcl
 goshenite_cor_ECO_INPUTS   := flow/hold_cells.tcl flow/eco_top_route.tcl
@@ -213,9 +213,29 @@ $(BUILD)/goshenite_cor/9_slew.odb: $(BUILD)/goshenite_cor/9_eco.odb $(STAMPS)/go
 .PHONY: slew-goshenite_cor
 slew-goshenite_cor: $(BUILD)/goshenite_cor/9_slew.odb
 
+# The partition's skew rounds on the ECO's routed database
+# (flow/eco_skew.tcl), and the hold pass of the ECO (flow/eco.tcl from
+# 9_skew to 9_hold) on their result, ahead of the final stage
+$(STAMPS)/cor_rx_skew: FORCE
+	@bash flow/stamp.sh $@ flow/eco_skew.tcl flow/eco_route_session.tcl flow/eco_access.tcl \
+	  flow/post_cts.tcl flow/load.tcl flow/config/cor_rx.tcl
+
+$(BUILD)/cor_rx/9_skew.odb: $(BUILD)/cor_rx/9_eco.odb $(STAMPS)/cor_rx_skew
+	$(call run_openroad,cor_rx,flow/eco_skew.tcl,9_skew)
+
+$(BUILD)/cor_rx/9_hold.odb: private export ECO_FROM := 9_skew
+$(BUILD)/cor_rx/9_hold.odb: private export ECO_TO   := 9_hold
+$(BUILD)/cor_rx/9_hold.odb: private export ECO_NAME := hold
+$(BUILD)/cor_rx/9_hold.odb: $(BUILD)/cor_rx/9_skew.odb $(STAMPS)/cor_rx_eco
+	$(call run_openroad,cor_rx,flow/eco.tcl,9_hold)
+
+.PHONY: skew-cor_rx hold-cor_rx
+skew-cor_rx: $(BUILD)/cor_rx/9_skew.odb
+hold-cor_rx: $(BUILD)/cor_rx/9_hold.odb
+
 define final_stages
 $(STAMPS)/$(1)_eco: FORCE
-	@bash flow/stamp.sh $$@ $$(or $$($(1)_ECO),flow/eco.tcl) flow/eco_slew.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl flow/eco_access.tcl flow/vt_swap.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl $$($(1)_ECO_INPUTS)
+	@bash flow/stamp.sh $$@ $$(or $$($(1)_ECO),flow/eco.tcl) flow/eco_slew.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl flow/eco_access.tcl flow/eco_pass.tcl flow/vt_swap.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl $$($(1)_ECO_INPUTS)
 
 $(STAMPS)/$(1)_final: FORCE
 	@bash flow/stamp.sh $$@ flow/final.tcl flow/post_cts.tcl flow/load.tcl flow/config/$(1).tcl

@@ -37,6 +37,8 @@ Target                Script                       Checkpoint
 ``droute-top``        ``flow/route_detail.tcl``    ``8_droute.odb``
 ``ir-top``            ``flow/ir_top.tcl``          ``reports/ir_drop.txt``
 ``eco-cor_rx``         ``flow/eco.tcl``             ``9_eco.odb``
+``skew-cor_rx``        ``flow/eco_skew.tcl``        ``9_skew.odb``
+``hold-cor_rx``        ``flow/eco.tcl``             ``9_hold.odb``
 ``eco-top``           ``flow/eco_top.tcl``         ``9_eco.odb``
 ``slew-top``          ``flow/eco_top_slew.tcl``    ``9_slew.odb``
 ``final-D``           ``flow/final.tcl``           ``10_final.odb``
@@ -646,8 +648,9 @@ of its own at TT alone (``flow/eco_clock_slew.tcl``, one corner a
 session), which lists the clock nets with a register clock pin above
 55 ps on ``8_droute.odb`` and its SPEF (``reports/eco_clock_slew_before.txt``).
 Each listed leaf's buffer gets a twin of the same master on the same
-input net, placed at the centroid of the leaf's far loads (those at least
-half the leaf's reach from the buffer), which it then drives
+input net, placed midway between the buffer and the centroid of the
+leaf's far loads (those at least half the leaf's reach from the buffer),
+which it then drives
 (``reports/eco_clock_leaves.txt``). The far loads keep their number of
 buffer stages. A first version of the step put a buffer in series ahead
 of them (run R22), which clocked them later, and the routed hold into them
@@ -658,6 +661,56 @@ At the end of the stage the same session reads ``9_eco.odb`` with its
 SPEF and fails the stage if any register clock pin is above 60 ps at TT
 (``reports/eco_clock_slew_after.txt``). Run on R19's final database, it
 failed on the 11 pins that sign-off named, at 64.6 ps.
+
+12.7 Register skew rounds and the hold pass
+-------------------------------------------
+
+The tree stage (section 11) balances the register arrivals on placement
+estimates, and the routed clock wires spread them again. On R24's routed
+partition the clock tree check read 76.0 ps at SS and 45.7 ps at FF
+against the specification's budget of 43 and 27 ps. Read register by
+register from R24's final database and SPEF (R28), the registers of one
+leaf buffer lay within 1.0 ps of each other (median, 11.7 ps at most),
+while the leaves' mean arrivals spread from 480.6 to 556.0 ps at SS: the
+skew lies between subtrees, gated subtrees of ``u_back.u_power`` and
+``u_back.u_canceller`` late and those of ``u_back.u_doppler`` and the
+lanes' shadow registers early, at both corners.
+
+``make skew-cor_rx`` (``flow/eco_skew.tcl``, checkpoint ``9_skew.odb``)
+mends this on routed parasitics, after the ECO. Each round is a session
+of its own. It reads the previous round's routed database and extraction
+(the ECO's for the first), takes every register clock pin's late arrival
+at SS and FF, and walks the tree from the clock port down. A tree cell
+whose whole subtree lies below the window (the latest register less the
+budget, plus a margin of 5 ps at SS and 4 ps at FF) gets a chain of
+delay cells (``HB2xp67``, ``HB1xp67``, ``BUFx2``) in front of its input,
+as high in the tree as the subtree's latest register allows, so that few
+cells carry it. The chain is chosen for both corners at once, each
+corner's shortfall over its budget, since the delay cells slow down more
+from FF to SS than the tree does. Each SRAM whose clock lead over the
+flops that drive it would, with the round's register delays, exceed
+52 ps then gets a chain in front of its tap buffer that brings the lead
+towards 40 ps. The round places the new cells with two free sites on
+either side (checked), routes them in sessions of their own
+(``flow/eco_route_session.tcl``) and extracts. The rounds stop when one
+adds no cell (at most three), and the last routed round becomes
+``9_skew``.
+
+Delay on the capture side moves setup and hold, so the ECO runs a second
+time as the hold pass (``make hold-cor_rx``, ``flow/eco.tcl`` with
+``ECO_FROM=9_skew``, ``ECO_TO=9_hold`` and ``ECO_NAME=hold``, reports
+under ``reports/hold_*``), and the final stage reads ``9_hold``. The hold
+cells' nets are named ``eco_hold_netN``: named like their cells, their
+SPEF nodes were read as pins of the cells (STA-1652), which the skew
+rounds refuse.
+
+On R24's routed partition (run R28) two rounds added 30 delay cells (21
+and 4 on register subtrees, 5 at SRAM taps) and took the register skew
+from 53.3 to 37.4 ps at SS and from 39.8 to 24.4 ps at FF, with every SRAM
+lead between 31.3 and 51.9 ps. The hold pass added 96 delay cells. Setup
+at SS fell from +23.3 to +3.9 ps, mostly on a clock-gating check into a
+gate near the top of the tree. The clock tree check and sign-off both pass
+on that partition; the top has not yet been built on its views.
 
 13. Final database and layout
 =============================

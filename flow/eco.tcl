@@ -6,6 +6,7 @@ source [file join [pwd] flow post_cts.tcl]
 source [file join [pwd] flow eco_slew.tcl]
 source [file join [pwd] flow vt_swap.tcl]
 source [file join [pwd] flow eco_access.tcl]
+source [file join [pwd] flow eco_pass.tcl]
 
 # ----------------------------------------------------------------------------
 # Clock slew at the typical corner
@@ -19,6 +20,11 @@ source [file join [pwd] flow eco_access.tcl]
 set clock_slew_limit  60.0
 set clock_slew_target 55.0
 set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+
+# The stage reads ECO_FROM and writes ECO_TO under the name ECO_NAME: the
+# ECO proper (8_droute to 9_eco) and the hold pass after the skew rounds
+# (9_skew to 9_hold, flow/eco_skew.tcl). flow/eco_route.tcl reads the same.
+lassign [eco_names] eco_from eco_to eco_name
 
 proc clock_slew_session {checkpoint spef list_file {limit ""}} {
   global openroad root clock_slew_target
@@ -39,12 +45,12 @@ proc clock_slew_session {checkpoint spef list_file {limit ""}} {
   return $nets
 }
 
-set clock_slew_nets [clock_slew_session 8_droute $out/8_droute.spef $out/reports/eco_clock_slew_before.txt]
+set clock_slew_nets [clock_slew_session $eco_from $out/$eco_from.spef $out/reports/${eco_name}_clock_slew_before.txt]
 puts "eco: [llength $clock_slew_nets] clock nets with a register clock pin above $clock_slew_target ps at TT"
 
-load_clocked_checkpoint 8_droute
+load_clocked_checkpoint $eco_from
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/8_droute.spef
+  read_spef -corner $corner $out/$eco_from.spef
 }
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
@@ -60,8 +66,8 @@ proc worst_hold {} {
 
 # Timing report of the stage, on whatever parasitics are loaded
 proc report_eco_timing {} {
-  global out
-  set report $out/reports/eco_timing.txt
+  global out eco_name
+  set report $out/reports/${eco_name}_timing.txt
   report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $report
   report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $report
   report_tns >> $report
@@ -73,14 +79,14 @@ proc report_eco_timing {} {
 
 # The routed database goes on with its wiring and parasitics unchanged.
 proc write_unrouted {figures} {
-  global out clock_slew_limit
-  write_checkpoint 9_eco
-  write_def $out/9_eco.def
-  file copy -force $out/8_droute.spef $out/9_eco.spef
+  global out clock_slew_limit eco_from eco_to eco_name
+  write_checkpoint $eco_to
+  write_def $out/$eco_to.def
+  file copy -force $out/$eco_from.spef $out/$eco_to.spef
   report_eco_timing
-  report_stage eco
-  report_clock_stage eco $figures
-  clock_slew_session 9_eco $out/9_eco.spef $out/reports/eco_clock_slew_after.txt $clock_slew_limit
+  report_stage $eco_name
+  report_clock_stage $eco_name $figures
+  clock_slew_session $eco_to $out/$eco_to.spef $out/reports/${eco_name}_clock_slew_after.txt $clock_slew_limit
 }
 
 set setup_before     [corner_slack slow max]
@@ -118,7 +124,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set setup_swaps [vt_swap::setup $eco_setup_target [expr {min(0.0, $hold_before)}] 4]
 set slew_swaps  [vt_swap::slew 0.0]
 set swapped 0
-set swap_log [open $out/reports/eco_vt_swaps.txt w]
+set swap_log [open $out/reports/${eco_name}_vt_swaps.txt w]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -234,8 +240,8 @@ proc split_clock_leaves {nets report} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set x [expr {round($sum_x / double([llength $far]))}]
-    set y [expr {round($sum_y / double([llength $far]))}]
+    set x [expr {round(($sum_x / double([llength $far]) + $driver_x) / 2.0)}]
+    set y [expr {round(($sum_y / double([llength $far]) + $driver_y) / 2.0)}]
     set twin [odb::dbInst_create $block $master eco_clk_$count]
     set twin_net [odb::dbNet_create $block eco_clk_net_$count]
     $twin_net setSigType CLOCK
@@ -259,7 +265,7 @@ proc split_clock_leaves {nets report} {
 }
 
 if {[llength $clock_slew_nets]} {
-  set split [split_clock_leaves $clock_slew_nets $out/reports/eco_clock_leaves.txt]
+  set split [split_clock_leaves $clock_slew_nets $out/reports/${eco_name}_clock_leaves.txt]
   puts "eco: $split clock leaves above $clock_slew_target ps at TT split by a twin buffer"
 }
 
@@ -274,7 +280,7 @@ if {$slew_left > 0} {
   repair_design -slew_margin 5 -max_utilization $repair_max_util
   set nets [slew_nets]
   if {[llength $nets]} {
-    set split [split_slew_nets $nets BUFx4_ASAP7_75t_L eco_slew $out/reports/eco_slew_nets.txt]
+    set split [split_slew_nets $nets BUFx4_ASAP7_75t_L eco_slew $out/reports/${eco_name}_slew_nets.txt]
     puts "eco: $split buffers on nets that repair_design left over the slew limit"
   }
 }
@@ -330,7 +336,7 @@ dict for {name pin} $hold_pins {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set inst [insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $hold_cells 0]] 0] \
-      -load_pins $pin -location [list $x $y] -buffer_name eco_hold -net_name eco_hold]
+      -load_pins $pin -location [list $x $y] -buffer_name eco_hold -net_name eco_hold_net]
     set cell_name [get_full_name $inst]
     lappend hold_added $cell_name
     foreach master [lrange $hold_cells 1 end] {
@@ -401,9 +407,9 @@ dict for {name terms} $pins_after {
 }
 puts "eco: [llength $rerouted] nets rerouted: [lrange $rerouted 0 19]"
 
-global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt -verbose
+global_route -end_incremental -congestion_report_file $out/reports/${eco_name}_congestion.rpt -verbose
 
-set hold_log [open $out/reports/eco_hold_cells.txt w]
+set hold_log [open $out/reports/${eco_name}_hold_cells.txt w]
 foreach name $hold_added {
   set inst [$block findInst $name]
   puts $hold_log "$name [[$inst getMaster] getName] [$inst getLocation]"
@@ -413,8 +419,8 @@ foreach name $hold_left {
 }
 close $hold_log
 
-write_checkpoint 9_eco_placed
-file delete $out/reports/eco_freed_nets.txt
+write_checkpoint ${eco_to}_placed
+file delete $out/reports/${eco_name}_freed_nets.txt
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -442,4 +448,4 @@ for {set attempt 0} {1} {incr attempt} {
 }
 
 # The routed result at TT, against the specification's limit
-clock_slew_session 9_eco $out/9_eco.spef $out/reports/eco_clock_slew_after.txt $clock_slew_limit
+clock_slew_session $eco_to $out/$eco_to.spef $out/reports/${eco_name}_clock_slew_after.txt $clock_slew_limit

@@ -1,0 +1,405 @@
+# ============================================================================
+# eco_skew.tcl : register clock skew rounds on the partition's routed database
+# ============================================================================
+# The tree stage balances the register arrivals on placement estimates, and
+# the routed clock wires then spread them again: R24's routed partition read
+# 76.0 ps at SS and 45.7 ps at FF against the specification's budget of 43
+# and 27 ps, while the registers of one leaf buffer lay within 1 ps of each
+# other (median) and the leaves' means spread from 480.6 to 556.0 ps at SS.
+# The skew lies between subtrees, and is mended here on routed parasitics.
+#
+# Each round is a session of its own. It reads the previous round's routed
+# database and extraction (the ECO's, 9_eco, for the first), measures every
+# register clock pin's arrival at SS and FF, and puts a chain of delay cells
+# in front of each tree cell whose whole subtree lies below the window that
+# the latest register and the budget (less skew_margin) give, as high in
+# the tree as the subtree's latest register allows, so that few cells carry
+# it. The chain is chosen for both corners, since the delay cells slow down
+# more from FF to SS than the tree does. Each SRAM whose clock lead over the
+# flops that drive it has grown past lead_high then gets a chain in front
+# of its tap buffer. The round routes the change and extracts it. The rounds
+# stop when one adds no cell, or after max_rounds, and the last database
+# becomes 9_skew; the hold pass (flow/eco.tcl from 9_skew to 9_hold) mends
+# the hold that the later clocks take.
+source [file join [pwd] flow load.tcl]
+source [file join [pwd] flow post_cts.tcl]
+source [file join [pwd] flow eco_access.tcl]
+
+set skew_budget    {43.0 27.0}
+set skew_margin    {5.0 4.0}
+set skew_tolerance 2.0
+set lead_target    40.0
+set lead_high      52.0
+set access_sites   2
+set route_retries  2
+set max_rounds     3
+set first_source   9_eco
+
+if {![info exists ::env(ECO_SKEW_ROUND)]} {
+  set from $first_source
+  set round 0
+  while {1} {
+    set last [expr {$round >= $max_rounds}]
+    exec env ECO_SKEW_ROUND=$round ECO_SKEW_FROM=$from ECO_SKEW_LAST=$last openroad -no_init -no_splash -exit \
+      $root/flow/eco_skew.tcl >@ stdout 2>@ stderr
+    set handle [open $out/reports/skew_r$round.txt]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^cells\s+([0-9]+)$} $text -> cells]} {
+      error "eco skew: no cell count in reports/skew_r$round.txt"
+    }
+    if {$cells == 0} break
+    set from 9_skew_r$round
+    incr round
+  }
+  puts "eco skew: [expr {$round}] rounds with delay cells, 9_skew is $from"
+  exit
+}
+set round  $::env(ECO_SKEW_ROUND)
+set source $::env(ECO_SKEW_FROM)
+set last   $::env(ECO_SKEW_LAST)
+set stage  9_skew_r$round
+
+load_clocked_checkpoint [expr {[info exists ::env(ECO_EXTRACT_FROM)] ? $::env(ECO_EXTRACT_FROM) : $source}]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+define_process_corner -ext_model_index 0 X
+if {[info exists ::env(ECO_EXTRACT)]} {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $out/$::env(ECO_EXTRACT).spef
+  exit
+}
+
+proc read_routed {name} {
+  global out
+  foreach corner {slow fast} {
+    tee -quiet -variable messages "read_spef -corner $corner $out/$name.spef"
+    if {[regexp {(WARNING|ERROR) [A-Z]+-[0-9]+} $messages]} {
+      puts $messages
+      error "eco skew: $name.spef was not read whole"
+    }
+  }
+}
+
+# Late rising arrival in ps at each corner, for the clock that reaches the pin
+proc pin_latency {pin} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} continue
+    set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
+    if {![dict exists $found $corner] || $time > [dict get $found $corner]} { dict set found $corner $time }
+  }
+  $paths finish
+  return $found
+}
+
+proc register_arrivals {} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set lat [pin_latency $pin]
+    if {[dict exists $lat slow] && [dict exists $lat fast]} {
+      dict set times [sta::sta_to_db_pin $pin] [list [dict get $lat slow] [dict get $lat fast]]
+    }
+  }
+  return $times
+}
+
+proc spread {times} {
+  set result {}
+  foreach index {0 1} {
+    set values [lmap pair [dict values $times] {lindex $pair $index}]
+    lappend result [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+  }
+  return $result
+}
+
+proc tree_cell {inst} {
+  return [regexp {^(BUF|HB|ICG)} [[$inst getMaster] getName]]
+}
+proc tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+# Earliest and latest register arrival (ss_min ss_max ff_min ff_max) below
+# a net, and below each tree cell on the way
+proc subtree_range {net} {
+  global arrivals range
+  set result ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[tree_cell $inst]} {
+      set out [tree_output $inst]
+      if {$out eq "NULL"} continue
+      set r [subtree_range $out]
+      if {$r eq ""} continue
+      dict set range $inst $r
+    } elseif {[dict exists $arrivals $iterm]} {
+      lassign [dict get $arrivals $iterm] s f
+      set r [list $s $s $f $f]
+    } else {
+      continue
+    }
+    if {$result eq ""} {
+      set result $r
+    } else {
+      lassign $result a b c d
+      lassign $r e f g h
+      set result [list [expr {min($a,$e)}] [expr {max($b,$f)}] [expr {min($c,$g)}] [expr {max($d,$h)}]]
+    }
+  }
+  return $result
+}
+
+set delay_cells {
+  HB2xp67_ASAP7_75t_L {45.0 23.6}
+  HB1xp67_ASAP7_75t_L {29.0 15.0}
+  BUFx2_ASAP7_75t_L   {20.0 11.2}
+}
+
+# Deficit left after a delay of (ds df): the worse of the two corners'
+# shortfall, each over its budget
+proc deficit {need ds df} {
+  global skew_budget
+  lassign $need ns nf
+  lassign $skew_budget bs bf
+  return [expr {max(max(0.0, $ns - $ds) / $bs, max(0.0, $nf - $df) / $bf)}]
+}
+
+# A chain that lowers the deficit without passing the room at either corner
+proc choose_chain {need room} {
+  global delay_cells
+  set chain {}
+  set delay {0.0 0.0}
+  while {1} {
+    set best ""
+    set now [deficit $need {*}$delay]
+    foreach {master cell} $delay_cells {
+      set next [lmap d $delay c $cell {expr {$d + $c}}]
+      if {[lindex $next 0] > [lindex $room 0] || [lindex $next 1] > [lindex $room 1]} continue
+      set value [deficit $need {*}$next]
+      if {$value < $now - 1e-6} {
+        set now $value
+        set best [list $master $next]
+      }
+    }
+    if {$best eq ""} break
+    lappend chain [lindex $best 0]
+    set delay [lindex $best 1]
+  }
+  return [list $chain $delay]
+}
+
+set chain_index 0
+proc insert_chain {iterm chain prefix} {
+  global block chain_index
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  $iterm disconnect
+  set cells {}
+  foreach name $chain {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $name] ${prefix}_$chain_index]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${prefix}_net_$chain_index]
+    $out setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $out
+    set net $out
+    lappend cells $cell
+    incr chain_index
+  }
+  $iterm connect $net
+  return $cells
+}
+
+# Top down: each tree cell whose subtree still lies below the window's
+# floor gets the chain that brings it closest without passing the ceiling
+proc pad_subtree {net added} {
+  global range window_low window_high skew_tolerance added_cells changed_nets round added_at
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![dict exists $range $inst]} continue
+    lassign [dict get $range $inst] smin smax fmin fmax
+    lassign $added as af
+    set need [list [expr {[lindex $window_low 0] - $smin - $as}] [expr {[lindex $window_low 1] - $fmin - $af}]]
+    set room [list [expr {[lindex $window_high 0] - $smax - $as}] [expr {[lindex $window_high 1] - $fmax - $af}]]
+    set below $added
+    if {max([lindex $need 0], [lindex $need 1]) >= $skew_tolerance} {
+      lassign [choose_chain $need $room] chain delay
+      if {[llength $chain]} {
+        lappend changed_nets [[$iterm getNet] getName]
+        set cells [insert_chain $iterm $chain skew_r${round}]
+        lappend added_cells {*}$cells
+        set below [lmap a $added d $delay {expr {$a + $d}}]
+      }
+    }
+    dict set added_at $inst $below
+    pad_subtree [tree_output $inst] $below
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Before
+# ----------------------------------------------------------------------------
+read_routed $source
+set setup_before     [corner_slack slow max]
+set hold_fast_before [corner_slack fast min]
+set hold_slow_before [corner_slack slow min]
+set arrivals [register_arrivals]
+lassign [spread $arrivals] smin smax fmin fmax
+puts [format "eco skew: before round %d, SS %.1f to %.1f ps (%.1f), FF %.1f to %.1f ps (%.1f); setup ss %s, hold ss %s, hold ff %s" \
+  $round $smin $smax [expr {$smax - $smin}] $fmin $fmax [expr {$fmax - $fmin}] $setup_before $hold_slow_before $hold_fast_before]
+set window_high [list $smax $fmax]
+set window_low  [lmap h $window_high b $skew_budget m $skew_margin {expr {$h - $b + $m}}]
+
+set clock_port_net [[$block findBTerm [get_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]] getNet]
+set range {}
+subtree_range $clock_port_net
+
+# SRAM clock leads at SS, measured before any change: the mean arrival at
+# the flops that drive the SRAM's inputs, less the SRAM's own
+proc sram_sources {inst} {
+  global sram_clock_pin
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"]
+  set flops {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set pin [$cell find_pin CLK]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set lat [pin_latency $pin]
+    if {[dict exists $lat slow]} { lappend flops [list [sta::sta_to_db_pin $pin] [dict get $lat slow]] }
+  }
+  set sram [dict get [pin_latency [get_pins [$inst getName]/$sram_clock_pin]] slow]
+  return [list $flops $sram]
+}
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { dict set srams $inst [sram_sources $inst] }
+}
+
+# Delay that this round adds at SS ahead of a clock pin: that of the
+# nearest tree cell above it that the padding passed
+proc added_above {iterm} {
+  global added_at
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
+    if {$driver eq ""} { return 0.0 }
+    if {[dict exists $added_at $driver]} { return [lindex [dict get $added_at $driver] 0] }
+    set net NULL
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+        set net [$term getNet]
+      }
+    }
+  }
+  return 0.0
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
+set added_cells {}
+set changed_nets {}
+set added_at {}
+set lead_cells 0
+set lead_report {}
+if {!$last} {
+  global_route -start_incremental
+  pad_subtree $clock_port_net {0.0 0.0}
+  puts "eco skew: round $round, [llength $added_cells] delay cells in [llength $changed_nets] chains"
+
+  # Each SRAM whose lead, with this round's register delays, lies over
+  # lead_high gets a chain in front of its tap buffer
+  dict for {inst sources} $srams {
+    lassign $sources flops sram
+    set times [lmap flop $flops {expr {[lindex $flop 1] + [added_above [lindex $flop 0]]}}]
+    set sram [expr {$sram + [added_above [$inst findITerm $sram_clock_pin]]}]
+    set lead [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram}]
+    if {$lead <= $lead_high} continue
+    set tap ""
+    foreach iterm [[[$inst findITerm $sram_clock_pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set tap [$iterm getInst] }
+    }
+    set tap_input [$tap findITerm A]
+    lassign [choose_chain [list [expr {$lead - $lead_target}] 0.0] [list [expr {$lead - $lead_target + 5.0}] 1e9]] chain delay
+    if {![llength $chain]} continue
+    lappend changed_nets [[$tap_input getNet] getName]
+    set cells [insert_chain $tap_input $chain skew_sram_r${round}]
+    lappend added_cells {*}$cells
+    incr lead_cells [llength $cells]
+    lappend lead_report [format "%s lead %.1f ps, %d cells (%.1f ps at SS) before %s" [$inst getName] $lead \
+      [llength $cells] [lindex $delay 0] [$tap getName]]
+  }
+  puts "eco skew: round $round, $lead_cells delay cells at SRAM taps"
+  foreach line $lead_report { puts "  $line" }
+}
+
+set handle [open $out/reports/skew_r$round.txt w]
+puts $handle [format "%-12s %s" cells [llength $added_cells]]
+puts $handle [format "%-12s %s" lead_cells $lead_cells]
+puts $handle [format "%-12s %.1f %.1f %.1f %.1f" before $smin $smax $fmin $fmax]
+close $handle
+
+# A round without cells ends the stage: its source becomes 9_skew
+if {![llength $added_cells]} {
+  if {!$last} { global_route -end_incremental }
+  foreach suffix {odb def spef} {
+    file copy -force $out/$source.$suffix $out/9_skew.$suffix
+  }
+  set handle [open $out/reports/skew_r0.txt]
+  regexp -line {^before\s+(\S+) (\S+) (\S+) (\S+)$} [read $handle] -> smin0 smax0 fmin0 fmax0
+  close $handle
+  report_stage skew
+  report_clock_stage skew [list rounds $round \
+    skew_ss_before_ps [format %.1f [expr {$smax0 - $smin0}]] skew_ff_before_ps [format %.1f [expr {$fmax0 - $fmin0}]] \
+    skew_ss_after_ps [format %.1f [expr {$smax - $smin}]] skew_ff_after_ps [format %.1f [expr {$fmax - $fmin}]]]
+  puts [format "eco skew: 9_skew after %d rounds, register skew %.1f ps at SS and %.1f ps at FF (before %.1f and %.1f)" \
+    $round [expr {$smax - $smin}] [expr {$fmax - $fmin}] [expr {$smax0 - $smin0}] [expr {$fmax0 - $fmin0}]]
+  exit
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -instances [get_cells [lmap inst $added_cells {$inst getName}]] -left $access_sites -right $access_sites
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+eco_check_access $added_cells $access_sites
+
+foreach name [lsort -unique $changed_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion.rpt -verbose
+
+file delete $out/reports/${stage}_freed_nets.txt
+write_checkpoint ${stage}_placed
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {exec env ECO_ATTEMPT=$attempt ECO_PLACED=${stage}_placed ECO_ROUTED=$stage \
+                 openroad -no_init -no_splash -exit $root/flow/eco_route_session.tcl \
+                 >@ stdout 2>@ stderr} message options]} break
+  set code [dict get $options -errorcode]
+  if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $attempt >= $route_retries} {
+    error "eco skew route: attempt $attempt failed ($message)"
+  }
+}
+exec env ECO_SKEW_ROUND=$round ECO_SKEW_FROM=$source ECO_SKEW_LAST=$last ECO_EXTRACT=$stage ECO_EXTRACT_FROM=$stage \
+  openroad -no_init -no_splash -exit $root/flow/eco_skew.tcl >@ stdout 2>@ stderr
