@@ -85,6 +85,12 @@ R26 2026-12-21 20:49 top final      +5.5       0.0        +3.9 FF  0        0   
 R26 2026-12-21 20:52 top signoff    +11.9      n/a        +3.9 FF  0        n/a slack, electrical alone; both pass
 R24 2026-12-21 21:27 cor_rx signoff +23.0      n/a        +2.5 FF  0        0   SIGNOFF PASS again, 28 checks
 R26 2026-12-21 23:47 top signoff    +11.9      n/a        +3.9 FF  0        0   SIGNOFF OPEN, 28 pass, ir open
+R27 2026-12-22 01:49 cor_rx final   +23.0      0.0        +2.5 FF  0        0   from empty; same database as R24
+R27 2026-12-22 02:27 cor_rx signoff +23.0      n/a        +2.5 FF  0        0   SIGNOFF PASS, lock not compared
+R27 2026-12-22 03:58 top final      +5.5       0.0        +3.9 FF  0        0   same database as R26
+R27 2026-12-22 04:46 checks         n/a        n/a        n/a      n/a      n/a all pass but clock tree; scan flushes
+R28 2026-12-22 04:11 cor_rx skew    +3.9       0.0        -6.1 FF  0        0   2 rounds, 30 cells; 37.5/24.4 ps skew
+R28 2026-12-22 04:43 cor_rx final   +3.9       0.0        +5.8 FF  0        0   hold pass 96 cells; not released
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -116,6 +122,8 @@ Each run has a record of its own, titled by its run number:
 - R24 Partition rebuilt from synthesis on a new machine
 - R25 Top at the 52% outline on the partition of R24
 - R26 Top: slew rounds on R25's routed ECO, and the full sign-off
+- R27 Release run for release 1.0, from an empty build folder
+- R28 Partition: register skew rounds on the routed database
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own
 

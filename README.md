@@ -54,10 +54,23 @@ the partition's clock tree check: register skew 76.0 ps at SS and 45.7 ps
 at FF against the specification's budget of 43 and 27 ps, and 3 of 25
 SRAM clock leads outside 40 +- 20 ps, which three different attempts (R13,
 R19, R22) have not closed (`signoff/pending`). **Release 1.0 has not been
-made:** the figures come from the parts of `make signoff` run on the
-builds of runs R24 to R26 (the partition of R24 and the top of R25, each
-from synthesis through make, and R26's slew rounds), not from a release
-run that began from an empty build folder.
+made yet.** Its release run, R27 (`make -k -j3 signoff` in a clean clone
+with no build folder, commit 62d9e98, brought to 244f77d for a fix to the
+scan flush's build that changes no stage), rebuilt both levels to the
+same final databases as R24 and R26 (equal SHA-256 sums); in it the partition's sign-off read SIGNOFF PASS, flat
+timing, the layout checks and both scan flushes pass, and the clock tree
+check fails as above. The top's sign-off run had reported every group
+but drc (ir open under its row, all others passing) when the session had
+to land, and was stopped; the release run continues in the same build folder, and
+release 1.0 is named once it has.
+
+After the release commit, main adds skew rounds on the routed partition
+and a hold pass after them (run R28, flow document, section 12.7), which
+bring the partition's register skew to 37.4 ps at SS and 24.4 ps at FF
+with every SRAM lead in its band: the clock tree check passes on R28's
+final partition, and so does the partition's sign-off (SIGNOFF PASS,
+setup +3.9 ps, hold +5.8 ps). They change the partition's views, so they
+come with the next release; the top has not been built on them.
 
 ## Targets and results
 
@@ -177,11 +190,12 @@ SLVT share, the absence of `fakeram_256x64`, channel widths, flat timing of
 the top with all eight partitions, and the scan flush through every chain
 of both final databases. It takes hours: the top's sign-off run of R26
 took 2 h 20 min at 10 jobs, most of it drc, and the partition's 28 min. The partition's final stage starts
-from its ECO stage, the top's from its slew rounds. With `make -j`, make
-started the own checks ahead of the sign-off chain and left the chain
-waiting for free slots (seen with -j2 and -j3), so R26 ran
-`make -k signoff-goshenite_cor` and `make -k checks` side by side, then
-the two scan flushes, which are the parts of `make signoff` (R26).
+from its hold pass after the skew rounds (from its ECO stage up to release
+1.0), the top's from its slew rounds. `make -k -j3 signoff` builds the
+partition with the checks that read only sources beside it, runs the
+partition's sign-off beside the top's build, and the layout and flat
+checks and the scan flushes once both final databases stand (R27, from an
+empty build folder: both levels in 3 h 46 min).
 `SIGNOFF_THREADS` sets the sign-off command's jobs, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. The
 partition's mends only the endpoints under 6 ps of hold and the nets over
