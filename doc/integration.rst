@@ -333,6 +333,11 @@ No. Item                                               Figure                   
                                                        stage holds them to the cells' 320 ps
 === ================================================== ============================================ =====
 
+Items 1 and 2 are mended on main after the release commit by the
+partition's skew rounds and hold pass (run R28: 37.4 ps at SS and 24.4 ps
+at FF, every SRAM lead between 31.3 and 51.9 ps, sign-off passing with
+setup at +3.9 ps), which change the partition's views; the hand-off views
+described here do not carry them, and the top has not been built on them.
 Items 5 and 6 were found in the hand-off views of R18 and stand on R26's.
 The cause of item 6 was not traced. The top's setup, hold and slew, open
 at R18 and R25, are met in the sign-off run of R26, and the flat timing of
