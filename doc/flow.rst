@@ -166,8 +166,9 @@ relations, with ``A`` the synthesized cell area and the partition ``W`` by
 ``H``:
 
 - routed core area = (1.21 ``A`` + 290 um2 of taps + 9,019 um2 of SRAMs) / 0.52
-- top width 2 ``W`` + 12 um, top height 20.16 um + 4 ``H`` + 3 x 4.14 um,
-  in the ratio 1.6
+- top width 2 ``W`` + 12 um, top height 20.16 um + 4 ``H`` + 3 x 4.14 um
+  (the south strip later 19.968 um and 0.282 um left above the north
+  partitions, section 8), in the ratio 1.6
 
 The 24 ``fakeram7_128x64`` macros stand in two rows of twelve, flush with
 the south and north core edges. Each row is six pairs, whose pin edges face
@@ -216,14 +217,18 @@ flip-flops in colour, since the OpenROAD GUI has no display here).
 8. Top floorplan
 ================
 
-The top is 725.112 x 453.87 um, with its core 0.54 um above the south edge
-so that the lowest rail is not cut by the die edge. The partitions stand in two columns of four,
+The top is 707.076 x 453.87 um, with its core from 0.54 um above the south
+edge to 0.27 um below the north edge, so that no rail is cut by the die
+edge. While the core reached the north edge, its last M1 and M2 rails,
+and the M3, M5 and M9 supply shapes that the grid carries to them, the M9
+supply pins among them, stood 9 nm beyond the die (up to run R27). The partitions stand in two columns of four,
 ``u_rx0`` to ``u_rx3`` in the west column from south to north (``R0``) and
 ``u_rx4`` to ``u_rx7`` in the east column, mirrored (``MY``), so that every
 partition's pins face the 11.99 um spine between the columns. The rows of
-partitions are 4.14 um apart above a 20.16 um south strip, so that they
-step by a multiple of 0.192 um and the partitions' M4 and M6 pins stay on
-the top's tracks. The partitions
+partitions are 4.14 um apart above a 19.968 um south strip (20.16 um up
+to run R27), so that they step by a multiple of 0.192 um and the
+partitions' M4 and M6 pins stay on the top's tracks, and the north
+partitions end 0.282 um below the north edge, inside the core. The partitions
 are placed from their abstract (``write_abstract_lef``) and timing models
 ``cor_rx_SS.lib``, ``cor_rx_FF.lib`` and ``cor_rx_TT.lib``
 (``write_timing_model``, one session per corner, from the SDC without its

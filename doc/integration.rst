@@ -338,7 +338,13 @@ partition's skew rounds and hold pass (run R28: 37.4 ps at SS and 24.4 ps
 at FF, every SRAM lead between 31.3 and 51.9 ps, sign-off passing with
 setup at +3.9 ps), which change the partition's views; the hand-off views
 described here do not carry them, and the top has not been built on them.
-Items 5 and 6 were found in the hand-off views of R18 and stand on R26's.
+Item 5 is mended on main after the release commit as well: the top's core
+ends a row below the north edge, and the south strip is 0.192 um lower,
+so that no supply shape reaches beyond the die (a floorplan and grid of
+the top checked after its power grid stage, with none of its shapes
+outside the die; flow document, section 8). It comes with the next
+release. Items 5 and 6 were found in the hand-off views of R18 and stand
+on R26's.
 The cause of item 6 was not traced. The top's setup, hold and slew, open
 at R18 and R25, are met in the sign-off run of R26, and the flat timing of
 the top with all eight partitions passes at both corners (SS: setup

@@ -16,11 +16,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core starts two rows up, so that the lowest rail is not cut by the
-# die edge. The partitions stand flush with the west, east and north edges.
+# The core starts two rows up and ends a row below the north edge, so that
+# no rail is cut by the die edge. The partitions stand flush with the west
+# and east edges.
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $core_bottom $die_width $die_height]
+  -core_area [list 0 $core_bottom $die_width $core_top]
 source $kit/make_tracks.tcl
 
 # ----------------------------------------------------------------------------

@@ -26,7 +26,7 @@ if {[info exists ::env(CLOCKED_VIEWS)] && $::env(CLOCKED_VIEWS)} {
 # the top's tracks. The spine is 222 sites wide.
 set partition_width  347.544
 set partition_height 105.3
-set south_strip      20.16
+set south_strip      19.968
 set row_channel      4.14
 set channel_reach    20.0
 set spine_width      11.988
@@ -35,6 +35,12 @@ set site             asap7sc7p5t
 set die_width        [expr {2 * $partition_width + $spine_width}]
 set die_height       453.87
 set core_bottom      0.54
+# The core ends a row below the die's north edge. With the core reaching
+# that edge, its last M1 and M2 rails and the M3, M5 and M9 shapes that
+# the grid carries to them stood 9 nm beyond the die, the M9 supply pins
+# among them; the south strip is 0.192 um lower, so that the north
+# partitions end below the core's edge.
+set core_top         [expr {$die_height - 0.27}]
 
 # West column R0 from south to north, east column mirrored so that every
 # partition's ports face the spine
