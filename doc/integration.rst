@@ -24,6 +24,14 @@ utilization gives. The figures of this document name the run that gave
 them, and a figure that rests on the typical-only SRAM models is marked as
 an estimate.
 
+Release 1.0 is commit 244f77d. Its hand-off views are those that
+``make handoff`` wrote in its release run, R27, from an empty build
+folder; R27 rebuilt both levels to the same final databases as R24 (the
+partition) and R26 (the top), bit for bit, and its views equal theirs but
+for the time stamps in the GDS and SPEF headers. The figures below name
+R24 and R26, where they were first measured; R27's sign-off runs and own
+checks repeat them.
+
 2. Clocks
 =========
 
@@ -298,9 +306,9 @@ the SDC by ``flow/mode_sdc.tcl``.
 8. Open items
 =============
 
-The partition reads SIGNOFF PASS (run R24) and the top SIGNOFF OPEN (run
-R26, 28 checks passing), with its ir check the only open item, in a
-``tool:`` row. The items still open at
+The partition reads SIGNOFF PASS (runs R24 and R27) and the top SIGNOFF
+OPEN (runs R26 and R27, 28 checks passing), with its ir check the only
+open item, in a ``tool:`` row. The items still open at
 hand-off are given in the following table, with the run that measured
 each figure. Items 1 to 3 stand in the pending list of the sign-off
 configuration.

@@ -91,6 +91,9 @@ R27 2026-12-22 03:58 top final      +5.5       0.0        +3.9 FF  0        0   
 R27 2026-12-22 04:46 checks         n/a        n/a        n/a      n/a      n/a all pass but clock tree; scan flushes
 R28 2026-12-22 04:11 cor_rx skew    +3.9       0.0        -6.1 FF  0        0   2 rounds, 30 cells; 37.5/24.4 ps skew
 R28 2026-12-22 04:43 cor_rx final   +3.9       0.0        +5.8 FF  0        0   hold pass 96 cells; not released
+R27 2026-12-22 06:46 cor_rx signoff +23.0      n/a        +2.5 FF  0        0   SIGNOFF PASS, 28 checks, lock compared
+R27 2026-12-22 08:24 top ir map     n/a        n/a        n/a      n/a      n/a 0.97% / 1.43% spread; 9.02% at one node
+R27 2026-12-22 09:35 top signoff    +11.9      n/a        +3.9 FF  0        n/a SIGNOFF OPEN, 28 pass, ir open; release 1.0
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:

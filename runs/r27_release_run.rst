@@ -67,8 +67,17 @@ the top's build: **SIGNOFF PASS**, 27 checks passed, with ``lock`` not
 applicable: the clone stood where no specification lock lies beside it,
 so the check compared nothing. The lock was then put beside the clone, and ``signoff
 lock`` there reads ``LOCK PASS`` (0 of 2 locked files missing or changed).
-The partition's sign-off is to be run again with the lock compared, in the
-continuation of the run below.
+In the continuation below, the partition's sign-off ran again with the
+lock compared: **SIGNOFF PASS**, 28 checks passed (lock 2 of 2), with the
+same figures:
+
+.. code-block:: text
+
+   setup_slack_ns=0.022957 hold_slack_ns=0.002532 power_mw=122.46
+   die_area_um2=36596 bench_cycles_per_sample=7.9995 synth_cells=56308
+   coverage: lines 97.1%, branches 92.6%; mutants 100% (30 of 30), control 95% (19 of 20)
+   ir 0.33% (2.28 mV); drc 0 violations on 77 of 385 windows
+   SIGNOFF PASS cor_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Layout and flat checks
 ----------------------
@@ -117,20 +126,85 @@ Top sign-off
 ------------
 
 The top's sign-off run started at 04:00 beside the checks, with the lock
-beside the clone. By 05:31 every group but drc had reported (the final
-ones, levels, goals and record, wait for the run's end):
+beside the clone. By 05:31 every group but drc had reported; its drc was
+still going when the session had to land, and the run was stopped. The
+release run went on in the next session with ``make -k -j3 signoff
+SIGNOFF_FLAGS=--record`` in the same clone at 244f77d, from 06:15: no
+stage was built again (content stamps), and both sign-off levels, the own
+checks and the scan flushes ran again. The partition's sign-off is given
+above. The top's ran from 06:47 to 09:35 at 8 jobs, beside a build of
+another clone:
 
 .. code-block:: text
 
-   PASS lock, size, structure, crossings, placement, design, equiv, grid, bench,
-        electrical, parasitics, slack (30 of 30), corners, coverage, macros, gatesim,
-        constrained, exceptions, clocks, routing, sdc, power, rtl, mutants, lvs
+   PASS lock, size, structure, crossings (14 of 14), placement, design, equiv, grid,
+        bench, electrical (13 of 13), parasitics, slack (30 of 30), corners, coverage,
+        macros, gatesim, constrained, exceptions, clocks (16 of 16), routing, sdc (23 of 23),
+        power, rtl, mutants, lvs, drc (9,945 s), levels, goals
    OPEN ir  0 of 2 items passed (its tool: row in signoff/pending)
-   N/A  frozen, rebuilt, antenna
+        fail drop/VDD: 9.5561 % (at most 2), 66.9 mV at u_rx1 (173.232, 181.257)
+        fail drop/VSS: 7.7229 % (at most 2), 54.1 mV at u_rx3 (173.232, 399.753)
+   PASS drc  3 of 3 items passed: the deck ran on 654 of the die's 3266 windows;
+        568170 markers lie in 15 rules that stock blocks break too, and are not judged
+   figures: setup_slack_ns=0.01193 hold_slack_ns=0.00392 power_mw=987.1
+            die_area_um2=3.2092e+05 bench_cycles_per_sample=7.9999 synth_cells=17783
+   coverage: lines 96.1%, branches 90.9%; mutants 100% (30 of 30), control 90% (18 of 20)
+   SIGNOFF OPEN goshenite_cor (not signed off): 28 passed; open: ir;
+                not applicable: frozen, antenna, rebuilt, faults, record
 
-Its drc (about 2 h 20 min in R26, most of the run) was still going when
-the session had to land, and the run was stopped. The release run goes on
-in the next session with ``make -k -j3 signoff SIGNOFF_FLAGS=--record`` in
-the same clone at 244f77d: no stage is built again (content stamps), and
-both sign-off levels run again, the partition's now with the lock
-compared.
+The ir check was tried again here with sign-off 1.6d and reads as on R26:
+it still takes each partition's load at one node per pin.
+``runs/signoff.csv`` was written again by both runs and is unchanged.
+
+Own checks and scan flushes, again
+----------------------------------
+
+The continuation ran every own check again (the same lines as above: the
+checks that read only sources, utilization, SLVT share, no 256x64,
+channels at both levels, flat timing at SS and FF with the same figures)
+and both scan flushes (``SCAN PASS 4 chains, 4742 cycles``; ``SCAN PASS
+34 chains, 10142 cycles``). The clock tree check fails as before, and was
+the one error of the make run.
+
+IR map of the top
+-----------------
+
+``make ir-map-goshenite_cor IR_CHECKPOINT=10_final THREADS=4`` in the same
+clone (07:30 to 08:24):
+
+.. code-block:: text
+
+   ir_map: ir: static drop of 9.017428571428558% is over the top's 2.0%
+   ir_map: VDD worst drop 6.8 mV (0.97%) with the load spread, within the limit of 2.0%
+   ir_map: VSS worst drop 10.0 mV (1.43%) with the load spread, within the limit of 2.0%
+
+The first line is the same solve with each partition's load at one node
+per pin, as sign-off's analysis takes it; the spread solve stands in for
+the ir check under its ``tool:`` row.
+
+Hand-off views
+--------------
+
+``make handoff`` in the same clone (06:49 to 06:57) wrote both levels'
+views. Their manifests of SHA-256 sums equal those of R26's hand-off for
+every file but the GDS, whose headers carry the time they were written,
+and the SPEF, whose ``*DATE`` line does:
+
+.. code-block:: text
+
+   d3a8f65f598e...  cor_rx.lef             1097c7bf3ce5...  goshenite_cor.lef
+   868ec46f7334...  cor_rx.v               65d53ce9137e...  goshenite_cor.v
+   3a7522f70965...  cor_rx_SS.lib          66cf17c9b776...  goshenite_cor_SS.lib
+   12b5f5a14c1b...  cor_rx_TT.lib          0557978d79cc...  goshenite_cor_TT.lib
+   93441fb4f728...  cor_rx_FF.lib          2baa577dd4d8...  goshenite_cor_FF.lib
+   7e0c980b2c78...  cor_rx.func.sdc        1406b1dfbc1b...  goshenite_cor.func.sdc
+   3fb92f81a9c8...  cor_rx.shift.sdc       ebfcfc649fbd...  goshenite_cor.shift.sdc
+
+Release
+-------
+
+Release 1.0 is commit 244f77d, whose databases, views and figures are
+those of this run. The partition is signed off (SIGNOFF PASS); the top
+reads SIGNOFF OPEN with the ir check its one open item, under its
+``tool:`` row, and the own IR map standing in; the clock tree check fails
+under its row in ``signoff/pending`` after three attempts (R13, R19, R22).
