@@ -501,7 +501,15 @@ lint:
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_FLAGS   ?=
 
-signoff: signoff-goshenite_cor checks scan-checks
+signoff: signoff-goshenite_cor checks scan-checks check-ir-map
+
+# The IR map of the final top (flow/config/goshenite_cor.mk), the own
+# check that stands in for the sign-off command's ir check while that
+# check's row is open (signoff/pending); it fails on a drop over 2% with
+# each partition's load spread over its pins. At the top's pinned count.
+.PHONY: check-ir-map
+check-ir-map: $(BUILD)/goshenite_cor/10_final.gds
+	$(MAKE) ir-map-goshenite_cor IR_CHECKPOINT=10_final THREADS=$(goshenite_cor_THREADS)
 
 # The scan flush through every chain of both final databases, a target of
 # its own so that make -k signoff runs it after an open sign-off level
@@ -633,7 +641,7 @@ check-flat-timing-slow check-flat-timing-fast:
 # each of them fails.
 BAD := $(CHECKS)/bad_inputs
 
-checks-bad-inputs: checks-conditions-bad
+checks-bad-inputs: checks-conditions-bad check-ir-map-bad
 	mkdir -p $(BAD)
 	! $(PYTHON) checks/reset_x.py cor_rx --skip-reset --out $(BAD)/reset_x
 	! $(call run_check,clock_tree.tcl,DESIGN=cor_rx KIT=$(CHECK_KIT) OUT=$(BAD)/clock_tree THREADS=$(CHECK_THREADS) \
@@ -662,6 +670,19 @@ checks-bad-inputs: checks-conditions-bad
 	grep "^flat_timing" $(BAD)/flat_reference.log
 	grep -q "port delays count from u_rx[0-7]/" $(BAD)/flat_reference.log
 	@echo "checks-bad-inputs: every check failed on its bad input"
+
+# The IR map's solve on the final top's grid with each partition drawing
+# three times its load, which must exceed the top's 2%. Reads the grid
+# netlists that check-ir-map wrote.
+IR_REPORTS := $(BUILD)/goshenite_cor/reports
+.PHONY: check-ir-map-bad
+check-ir-map-bad:
+	rm -rf $(BAD)/ir_map && mkdir -p $(BAD)/ir_map
+	cp $(IR_REPORTS)/ir_grid_VDD.sp $(IR_REPORTS)/ir_grid_VSS.sp $(BAD)/ir_map/
+	awk '$$1 ~ /^u_rx[0-7]$$/ { $$6 = 3 * $$6 } { print }' $(IR_REPORTS)/ir_blocks.txt > $(BAD)/ir_map/ir_blocks.txt
+	! $(PYTHON) flow/ir_map.py $(BAD)/ir_map > $(BAD)/ir_map.log
+	grep "^ir_map: VDD.*over the limit" $(BAD)/ir_map.log
+	@echo "check-ir-map-bad: the IR map failed with three times the partitions' load"
 
 # Bench copies with one fault each for a cycle, each of which its own
 # check must catch

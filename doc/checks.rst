@@ -49,7 +49,7 @@ Target (script)           Limit                                    Source
                           edge
 ``check-flat-timing-C``   setup and hold slack not negative        Goshenite-COR specification, sections 9 and 10
 (``flat_timing.tcl``)
-``ir-map-goshenite_cor``  static drop of the top's grid at most    Goshenite-COR specification, sections 8 and 10
+``check-ir-map``          static drop of the top's grid at most    Goshenite-COR specification, sections 8 and 10
 (``flow/ir_map.py``)      2.0% on each rail, each partition's
                           load drawn evenly from its M6 pins
 ========================= ======================================== ================================================
@@ -61,8 +61,14 @@ function part of each level as well. The static drop of the top is the sign-off 
 Its analysis takes each partition's whole load from one node tied to the
 middle of each M6 supply pin, which a hardened partition does not draw
 (flow document, section 8), so until that is settled the drop with the
-load spread over the pins stands in for it. It needs ngspice and runs
-with ``make ir-map-goshenite_cor`` on the routed top. The specification asks for an SRAM clock about 40 ps ahead. The
+load spread over the pins stands in for it. It needs ngspice.
+``make check-ir-map`` runs ``make ir-map-goshenite_cor`` on the final top
+(``IR_CHECKPOINT=10_final``, at the top's 4 threads) and is part of
+``make signoff``; ``make ir-map-goshenite_cor`` alone runs it on the
+routed top or on any checkpoint. ``make check-ir-map-bad``, part of
+``make checks-bad-inputs``, solves the grid that ``check-ir-map`` wrote
+with each partition drawing three times its load, and passes only if the
+map then fails (run R29: 2.90% on VDD, over the 2%). The specification asks for an SRAM clock about 40 ps ahead. The
 check reads "about" as half the lead either way, 20 ps, which keeps every
 SRAM ahead of its drivers. The register skew is held to the
 specification's budget at each corner, and the insertion delay, which has no
@@ -256,7 +262,9 @@ Flat timing reference   the partitions' registers left in the mean, with
                         ``BLOCK_CLOCK=smp_valid`` (a data input) on the
                         routed top without its SPEF
 Static drop, spread     the routed top of R16, whose M8 and M9 pairs stood
-                        24 um apart (17.3 and 18.0 mV)
+                        24 um apart (17.3 and 18.0 mV), by hand
+IR map                  the final top's grid with each partition drawing
+                        three times its 122.5 mW (``check-ir-map-bad``)
 ======================= ====================================================
 
 The flat timing reference input names a data input as the partitions'
@@ -265,6 +273,8 @@ before the reference was corrected. The register nearest the mean of all
 registers then lies inside a partition (``u_rx3`` on R18), and the check
 fails on that reference pin.
 
-The spread drop is not part of the target. Its bad input is R16's routed
-database, which the present flow no longer builds, and it was run once by
-hand on that database (R18 record).
+The R16 input is not part of the target. It is R16's routed database,
+which the present flow no longer builds, and it was run once by hand on
+that database (R18 record). ``check-ir-map-bad`` is part of the target
+and reads the grid netlists that ``make check-ir-map`` last wrote, so it
+runs after ``make signoff`` (R29: 2.90% on VDD, over the 2%).

@@ -24,6 +24,11 @@ utilization gives. The figures of this document name the run that gave
 them, and a figure that rests on the typical-only SRAM models is marked as
 an estimate.
 
+Release 1.1 is commit 99e7d22, from its release run R29 (run record
+"R29 Release run for release 1.1"): it carries the mends of items 1, 2
+and 5 below, and its own hand-off views. The figures below name release
+1.0's runs unless they say otherwise.
+
 Release 1.0 is commit 244f77d. Its hand-off views are those that
 ``make handoff`` wrote in its release run, R27, from an empty build
 folder; R27 rebuilt both levels to the same final databases as R24 (the

@@ -94,6 +94,12 @@ R28 2026-12-22 04:43 cor_rx final   +3.9       0.0        +5.8 FF  0        0   
 R27 2026-12-22 06:46 cor_rx signoff +23.0      n/a        +2.5 FF  0        0   SIGNOFF PASS, 28 checks, lock compared
 R27 2026-12-22 08:24 top ir map     n/a        n/a        n/a      n/a      n/a 0.97% / 1.43% spread; 9.02% at one node
 R27 2026-12-22 09:35 top signoff    +11.9      n/a        +3.9 FF  0        n/a SIGNOFF OPEN, 28 pass, ir open; release 1.0
+R29 2026-12-22 12:50 cor_rx final   +3.9       0.0        +5.8 FF  0        0   from empty; figures as R28
+R29 2026-12-22 13:39 top final      +0.6       0.0        +5.5 FF  0        0   24,263 cells, on R28's partition views
+R29 2026-12-22 14:27 top ir map     n/a        n/a        n/a      n/a      n/a 0.97% / 1.42% spread; 9.01% at one node
+R29 2026-12-22 15:45 checks         n/a        n/a        n/a      n/a      n/a all pass, clock tree too; scan flushes
+R29 2026-12-22 15:45 top signoff    +0.7       n/a        +5.6 FF  0        n/a SIGNOFF OPEN, 27 pass, ir open; release 1.1
+R29 2026-12-22 15:50 cor_rx signoff +3.9       n/a        +5.8 FF  0        0   SIGNOFF PASS, 29 checks, lock compared
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -127,6 +133,7 @@ Each run has a record of its own, titled by its run number:
 - R26 Top: slew rounds on R25's routed ECO, and the full sign-off
 - R27 Release run for release 1.0, from an empty build folder
 - R28 Partition: register skew rounds on the routed database
+- R29 Release run for release 1.1, from an empty build folder
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own
 

@@ -37,6 +37,21 @@ as in the following table, and every other cell is grey.
 | crimson | canceller (`u_back.u_canceller`) |
 | coral | the rest of the back end (`u_back`) |
 
+**Release 1.1 is commit 99e7d22. Its release run, R29 (`make -k -j3
+signoff SIGNOFF_FLAGS=--record` in a clean clone with no build folder, run
+record "R29 Release run for release 1.1"), built both levels with the
+partition's skew rounds and the top's lowered core: the partition reads
+SIGNOFF PASS (29 checks, the lock compared; setup +3.9 ps at SS, hold
++5.8 ps at FF); the top reads SIGNOFF OPEN with its ir check the only
+open item, in a `tool:` row (setup +0.7 ps at SS, hold +5.6 ps at FF,
+drc 0 violations on 654 of 3,266 windows, 320,921 um2); every own check
+passes, the clock tree check included (register skew 37.4 ps at SS and
+24.4 ps at FF, every SRAM lead in its band), with both scan flushes and
+the IR map (0.97% and 1.42% with the load spread). The top's setup margin
+is small and its cause unread (run record). The targets table below
+still gives release 1.0's figures (R27) where R29 does not replace them
+in this paragraph.**
+
 **Release 1.0 is commit 244f77d. Its figures come from its release run,
 R27: the partition `cor_rx` is signed off; the top `goshenite_cor` reads
 SIGNOFF OPEN, with its ir check the only open item, in a `tool:` row.**
@@ -68,8 +83,8 @@ with every SRAM lead in its band: the clock tree check passes on R28's
 final partition, and so does the partition's sign-off (SIGNOFF PASS,
 setup +3.9 ps, hold +5.8 ps). Main also ends the top's core a row below
 its north edge, so that no supply shape of the top reaches beyond the die
-(integration notes, open item 5). Both change the views, so they come with
-the next release; a release run of main from an empty build folder (R29) has begun, and has not yet reached the top.
+(integration notes, open item 5). Both change the views, and both come with
+release 1.1 (R29), whose final top has no supply shape or pin outside the die.
 
 ## Targets and results
 
@@ -159,7 +174,8 @@ outline that 52% gives, and the block at that width is 707.076 x
 
 The project needs the installed `signoff` command (the project's sign-off),
 Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus
-Verilog, KLayout's Python module (`$PYTHON_EXE`, for the GDS), GNU make and
+Verilog, KLayout's Python module (`$PYTHON_EXE`, for the GDS), ngspice
+(the top's IR map), GNU make and
 Python 3 with NumPy (`/usr/bin/python3`, which `.ci/run` provides), and the
 ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. `make kit` copies
 the kit's views that the flow reads to `build/kit/`, without any
@@ -189,12 +205,14 @@ reads its run) and then the project's own checks (`doc/checks.rst`): the
 four-state reset simulation, the canceller's read to write-back latency,
 clock skew and SRAM leads, routed utilization,
 SLVT share, the absence of `fakeram_256x64`, channel widths, flat timing of
-the top with all eight partitions, and the scan flush through every chain
-of both final databases. It takes hours: the top's sign-off run of R26
+the top with all eight partitions, the scan flush through every chain
+of both final databases, and the IR map of the final top
+(`make check-ir-map`, which needs ngspice). It takes hours: the top's sign-off run of R26
 took 2 h 20 min at 10 jobs, most of it drc, and the partition's 28 min;
 in R27, at 8 jobs beside another build, the top's took 2 h 48 min (drc
-alone 2 h 46 min). The IR map of the top (`make ir-map-goshenite_cor
-IR_CHECKPOINT=10_final`, about 55 minutes) is run apart from it. The partition's final stage starts
+alone 2 h 46 min). The IR map of the top took about 55 minutes in R27
+and 7.5 minutes in R29 (on another machine), and was run apart from
+`make signoff` up to R29. The partition's final stage starts
 from its hold pass after the skew rounds (from its ECO stage up to release
 1.0), the top's from its slew rounds. `make -k -j3 signoff` builds the
 partition with the checks that read only sources beside it, runs the
@@ -215,8 +233,8 @@ included, until no pin is over 320 ps. `make -k signoff` runs the rest after a m
 The sign-off command is the
 project's sign-off, and only its SIGNOFF PASS counts: no own check repeats
 one of its checks. Its ir check cannot serve the top and stands open in
-a `tool:` row of `signoff/pending`, and `make ir-map-goshenite_cor`
-(which needs ngspice) stands in, solving the top's grid with each
+a `tool:` row of `signoff/pending`, and `make check-ir-map`
+(`make ir-map-goshenite_cor` on the final top) stands in, solving the top's grid with each
 partition's load spread over its M6 pins.
 
 Other targets: `make place-D`, `make droute-D`, `make final-D`, `make gds-D`
