@@ -95,7 +95,7 @@ $(BUILD)/$(1)/1_synth.v: $(STAMPS)/$(1)_synth $(KIT)/.done
 	mkdir -p $(BUILD)/$(1)/logs
 	DESIGN=$(1) KIT=$(KIT) OUT=$(BUILD)/$(1) CLOCK_PERIOD_PS=$$($(1)_PERIOD_PS) \
 	  RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" PARAMETERS="$$($(1)_PARAMETERS)" \
-	  $(YOSYS) -q -l $(BUILD)/$(1)/logs/1_synth.log -c flow/synth.tcl > /dev/null
+	  SYNTH_ARGS="$$($(1)_SYNTH_ARGS)" $(YOSYS) -q -l $(BUILD)/$(1)/logs/1_synth.log -c flow/synth.tcl > /dev/null
 	cat $(BUILD)/$(1)/reports/synth_count.txt
 	echo "$$$$(date '+%Y-%m-%d %H:%M') $(1) synth $$$$(tr -s ' \n' '  ' < $(BUILD)/$(1)/reports/synth_count.txt)" >> $(BUILD)/flow_notes.txt
 
@@ -641,7 +641,7 @@ check-flat-timing-slow check-flat-timing-fast:
 # each of them fails.
 BAD := $(CHECKS)/bad_inputs
 
-checks-bad-inputs: checks-conditions-bad check-ir-map-bad
+checks-bad-inputs: checks-conditions-bad check-ir-map-bad check-register-names-bad
 	mkdir -p $(BAD)
 	! $(PYTHON) checks/reset_x.py cor_rx --skip-reset --out $(BAD)/reset_x
 	! $(call run_check,clock_tree.tcl,DESIGN=cor_rx KIT=$(CHECK_KIT) OUT=$(BAD)/clock_tree THREADS=$(CHECK_THREADS) \
@@ -683,6 +683,17 @@ check-ir-map-bad:
 	! $(PYTHON) flow/ir_map.py $(BAD)/ir_map > $(BAD)/ir_map.log
 	grep "^ir_map: VDD.*over the limit" $(BAD)/ir_map.log
 	@echo "check-ir-map-bad: the IR map failed with three times the partitions' load"
+
+# The top's synthesis without its -nordff, whose read port register of the
+# output slots has no RTL name, must stop at synthesis's name check
+.PHONY: check-register-names-bad
+check-register-names-bad: $(KIT)/.done
+	rm -rf $(BAD)/register_names && mkdir -p $(BAD)/register_names
+	! DESIGN=goshenite_cor KIT=$(KIT) OUT=$(BAD)/register_names CLOCK_PERIOD_PS=$(goshenite_cor_PERIOD_PS) \
+	  RTL_FILES="$(goshenite_cor_RTL)" BLACKBOXES="$(goshenite_cor_BLACKBOXES)" PARAMETERS="$(goshenite_cor_PARAMETERS)" \
+	  SYNTH_ARGS= $(YOSYS) -q -l $(BAD)/register_names/1_synth.log -c flow/synth.tcl > /dev/null 2>&1
+	grep -F 'ERROR: Assertion failed: selection is not empty: t:$$_*FF*_ n:$$* %i' $(BAD)/register_names/1_synth.log
+	@echo "check-register-names-bad: synthesis stopped on a register without an RTL name"
 
 # Bench copies with one fault each for a cycle, each of which its own
 # check must catch

@@ -92,7 +92,13 @@ follows.
 - Mapping uses LVT cells. SLVT is loaded in OpenROAD and is left to timing
   repair.
 - Registers are renamed after the signal they drive (``<name>_reg``), so
-  equivalence can match them by name.
+  equivalence, ECOs and scan diagnosis can find them by name. Synthesis
+  stops if any register is left without such a name.
+- The top is mapped with ``-nordff``. Without it, memory mapping folds
+  ``u_out_fifo.read_slot`` into the read port of the two output slots and
+  splits a copy of it back out under a private name (``_27449_`` in
+  release 1.1, which drove ``m_axis_tdata``). The partition's netlist is
+  the same with or without the option, so it keeps the default.
 
 The partition is synthesized alone. The top is synthesized with ``cor_rx``
 as a black box, so its count is the top's own logic.

@@ -10,6 +10,7 @@ set period_ps  $::env(CLOCK_PERIOD_PS)
 set rtl_files  $::env(RTL_FILES)
 set blackboxes [expr {[info exists ::env(BLACKBOXES)] ? $::env(BLACKBOXES) : ""}]
 set parameters [expr {[info exists ::env(PARAMETERS)] ? $::env(PARAMETERS) : ""}]
+set synth_args [expr {[info exists ::env(SYNTH_ARGS)] ? $::env(SYNTH_ARGS) : ""}]
 
 file mkdir $out/reports
 
@@ -72,15 +73,18 @@ foreach module $blackboxes {
 # ----------------------------------------------------------------------------
 # Flattened, without ABC and without the kit's adder map: the later ABC run
 # maps the whole cone for delay, which met the period on similar logic where
-# the FA/HA map did not.
-synth -flatten -top $design -noabc
+# the FA/HA map did not. SYNTH_ARGS adds a design's own options.
+synth -flatten -top $design -noabc {*}$synth_args
 
 # No memory may be left for Yosys to build from flops
 select -assert-none t:\$mem* t:\$mem_v2
 
-# Register names for equivalence
+# Register names for equivalence, ECOs and scan diagnosis. A register that
+# memory mapping splits off a read port keeps a private name, so every
+# register must have taken its name from the RTL here.
 yosys rename -wire -suffix _reg t:\$_*FF*_
 opt_clean -purge
+select -assert-none t:\$_*FF*_ n:\$* %i
 
 # ----------------------------------------------------------------------------
 # Mapping

@@ -7,6 +7,12 @@ goshenite_cor_RTL              := $(TOP_RTL)
 goshenite_cor_BLACKBOXES       := cor_rx
 goshenite_cor_PARAMETERS       :=
 goshenite_cor_PERIOD_PS        := 1000
+
+# Without -nordff, memory mapping folds read_slot into the output slots'
+# read port and splits a copy of it back out under a private name, which
+# then drives m_axis_tdata. The partition's netlist is the same either way.
+goshenite_cor_SYNTH_ARGS       := -nordff
+
 goshenite_cor_FLOORPLAN        := flow/floorplan_top.tcl
 goshenite_cor_FLOORPLAN_INPUTS := $(BUILD)/cor_rx/cor_rx.lef $(foreach process,SS FF TT,$(BUILD)/cor_rx/cor_rx_$(process).lib)
 goshenite_cor_PDN              := flow/pdn_top.tcl
