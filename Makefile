@@ -46,6 +46,7 @@ all: place-cor_rx place-goshenite_cor
 kit: $(KIT)/.done
 
 $(KIT)/.done: $(STAMPS)/kit
+	$(read_stamps)
 	bash flow/setup.sh $(KIT)
 	touch $@
 
@@ -65,8 +66,12 @@ clean-kit:
 goshenite_cor_THREADS          ?= 4
 goshenite_cor_8_droute_THREADS ?= 8
 
+# Each recipe stamps its files again as it starts (flow/stamp.sh --read)
+read_stamps = bash flow/stamp.sh --read $(filter-out $(STAMPS)/handoff_from,$(filter $(STAMPS)/%,$^))
+
 # run_openroad DESIGN SCRIPT LOG
 define run_openroad
+	$(read_stamps)
 	mkdir -p $(BUILD)/$(1)/logs
 	DESIGN=$(1) KIT=$(KIT) OUT=$(BUILD)/$(1) THREADS=$(or $($(1)_$(3)_THREADS),$($(1)_THREADS),$(THREADS)) \
 	  OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -no_splash -exit $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
@@ -92,6 +97,7 @@ $(STAMPS)/$(1)_place: FORCE
 	@bash flow/stamp.sh $$@ flow/detail_place.tcl flow/load.tcl flow/config/$(1).tcl flow/layout_picture.py
 
 $(BUILD)/$(1)/1_synth.v: $(STAMPS)/$(1)_synth $(KIT)/.done
+	$$(read_stamps)
 	mkdir -p $(BUILD)/$(1)/logs
 	DESIGN=$(1) KIT=$(KIT) OUT=$(BUILD)/$(1) CLOCK_PERIOD_PS=$$($(1)_PERIOD_PS) \
 	  RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" PARAMETERS="$$($(1)_PARAMETERS)" \
@@ -251,6 +257,7 @@ $(BUILD)/$(1)/10_final.odb: $(BUILD)/$(1)/$$($(1)_FINAL_SOURCE).odb $(STAMPS)/$(
 	$$(call run_openroad,$(1),flow/final.tcl,10_final)
 
 $(BUILD)/$(1)/10_final.gds: $(BUILD)/$(1)/10_final.odb $(STAMPS)/$(1)_gds
+	$$(read_stamps)
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/$(1)/10_final.def --top $(1) \
 	  --tech $(KIT)/klayout/asap7.lyt --views $(BUILD)/$(1)/10_final.views --out $$@ \
 	  2>&1 | tee $(BUILD)/$(1)/logs/10_gds.log
@@ -278,6 +285,7 @@ $(STAMPS)/cor_rx_abstract: FORCE
 	@bash flow/stamp.sh $@ flow/abstract.tcl flow/load.tcl constraints/cor_rx.func.sdc
 
 $(BUILD)/cor_rx/cor_rx_%.lib: $(BUILD)/cor_rx/10_final.odb $(STAMPS)/cor_rx_abstract
+	$(read_stamps)
 	mkdir -p $(BUILD)/cor_rx/logs
 	DESIGN=cor_rx KIT=$(KIT) OUT=$(BUILD)/cor_rx THREADS=$(THREADS) VIEW_PROCESS=$* \
 	  $(OPENROAD) -no_init -no_splash -exit flow/abstract.tcl 2>&1 | tee $(BUILD)/cor_rx/logs/abstract_$*.log
@@ -314,6 +322,7 @@ $(STAMPS)/handoff_views: FORCE
 
 # run_handoff DESIGN SCRIPT LOG SETTINGS
 define run_handoff
+	$(read_stamps)
 	mkdir -p $(HANDOFF)/logs
 	DESIGN=$(1) KIT=$(KIT) OUT=$(HANDOFF)/logs/$(1) THREADS=$(THREADS) VIEW_SOURCE=$(HANDOFF_FROM_$(1)) VIEWS=$(HANDOFF)/$(1) \
 	  PARTITION_VIEWS=$(HANDOFF_FROM_cor_rx) $(4) \

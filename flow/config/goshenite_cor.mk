@@ -35,6 +35,7 @@ $(STAMPS)/goshenite_cor_views: FORCE
 	@bash flow/stamp.sh $@ flow/clocked_view.py flow/config/goshenite_cor.mk
 
 $(BUILD)/goshenite_cor/views/cor_rx_%.lib: $(BUILD)/cor_rx/cor_rx_%.lib $(STAMPS)/goshenite_cor_views
+	$(read_stamps)
 	mkdir -p $(@D)
 	$(PYTHON) flow/clocked_view.py $< $@ \
 	  $(patsubst $*:%,%,$(filter $*:%,$(goshenite_cor_PARTITION_LATENCY_PS))) $(goshenite_cor_PARTITION_CLOCK_FF)
