@@ -150,7 +150,7 @@ $(foreach design,$(DESIGNS),$(eval $(call design_stages,$(design))))
 # D_CTS_INPUTS; the partition uses flow/cts.tcl, which sources the scripts
 # in D_CTS_SCRIPTS. D_DROUTE names a detailed route script of its own,
 # which runs flow/route_detail.tcl.
-cor_rx_CTS_SCRIPTS := flow/scan_en_tree.tcl
+cor_rx_CTS_SCRIPTS := flow/scan_en_tree.tcl flow/clock_common.tcl
 
 # The top mends hold at global route with table-sized delay cells, since the
 # resizer's hold repair rerouted after every move it weighed (D_GROUTE names
@@ -198,7 +198,7 @@ FINAL_SOURCE ?= 9_eco
 cor_rx_FINAL_SOURCE        := $(if $(filter 9_eco,$(FINAL_SOURCE)),9_hold,$(FINAL_SOURCE))
 goshenite_cor_FINAL_SOURCE := $(if $(filter 9_eco,$(FINAL_SOURCE)),9_slew,$(FINAL_SOURCE))
 goshenite_cor_ECO          := flow/eco_top.tcl
-goshenite_cor_ECO_INPUTS   := flow/hold_cells.tcl flow/eco_top_route.tcl
+goshenite_cor_ECO_INPUTS   := flow/hold_cells.tcl flow/eco_route_session.tcl flow/eco_common.tcl
 
 # The top's ECO routes at 3 threads, with propagated clocks on the
 # partition views of its tree stages
@@ -209,8 +209,8 @@ $(BUILD)/goshenite_cor/9_eco.odb: private export CLOCKED_VIEWS := 1
 # between the ECO and the final stage. It reads the same views as the ECO.
 goshenite_cor_9_slew_THREADS ?= 8
 $(STAMPS)/goshenite_cor_slew: FORCE
-	@bash flow/stamp.sh $@ flow/eco_top_slew.tcl flow/eco_route_session.tcl flow/eco_slew.tcl flow/eco_access.tcl \
-	  flow/post_cts.tcl flow/load.tcl flow/config/goshenite_cor.tcl
+	@bash flow/stamp.sh $@ flow/eco_top_slew.tcl flow/eco_route_session.tcl flow/eco_common.tcl flow/eco_slew.tcl \
+	  flow/eco_access.tcl flow/post_cts.tcl flow/load.tcl flow/config/goshenite_cor.tcl
 
 $(BUILD)/goshenite_cor/9_slew.odb: private export CLOCKED_VIEWS := 1
 $(BUILD)/goshenite_cor/9_slew.odb: $(BUILD)/goshenite_cor/9_eco.odb $(STAMPS)/goshenite_cor_slew
@@ -223,8 +223,8 @@ slew-goshenite_cor: $(BUILD)/goshenite_cor/9_slew.odb
 # (flow/eco_skew.tcl), and the hold pass of the ECO (flow/eco.tcl from
 # 9_skew to 9_hold) on their result, ahead of the final stage
 $(STAMPS)/cor_rx_skew: FORCE
-	@bash flow/stamp.sh $@ flow/eco_skew.tcl flow/eco_route_session.tcl flow/eco_access.tcl \
-	  flow/post_cts.tcl flow/load.tcl flow/config/cor_rx.tcl
+	@bash flow/stamp.sh $@ flow/eco_skew.tcl flow/eco_route_session.tcl flow/eco_common.tcl flow/clock_common.tcl \
+	  flow/eco_access.tcl flow/post_cts.tcl flow/load.tcl flow/config/cor_rx.tcl
 
 $(BUILD)/cor_rx/9_skew.odb: $(BUILD)/cor_rx/9_eco.odb $(STAMPS)/cor_rx_skew
 	$(call run_openroad,cor_rx,flow/eco_skew.tcl,9_skew)

@@ -2,6 +2,7 @@
 # clock_tree.tcl : insertion delay, register skew and SRAM clock lead
 # ============================================================================
 source [file join [pwd] flow load.tcl]
+source [file join [pwd] flow clock_common.tcl]
 
 set lead_target 40.0
 set lead_band   20.0
@@ -49,25 +50,8 @@ if {$spef ne ""} {
 sta::worst_slack_cmd max
 
 # ----------------------------------------------------------------------------
-# Clock latency of one pin
+# Figures
 # ----------------------------------------------------------------------------
-# Late arrival of the rising edge in ps at each corner, for the clock that
-# reaches the pin. A pin reached by two clocks is reported once per clock.
-proc pin_latency {pin} {
-  set found {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} continue
-    set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
-    if {![dict exists $found $clock $corner] || $time > [dict get $found $clock $corner]} {
-      dict set found $clock $corner $time
-    }
-  }
-  $paths finish
-  return $found
-}
-
 proc summary {values} {
   set count [llength $values]
   if {$count == 0} { return [list 0 0.0 0.0 0.0] }
@@ -81,7 +65,8 @@ proc summary {values} {
 # Register and macro clock pins
 # ----------------------------------------------------------------------------
 # Clock gates are tree cells, not sinks. Macros are the SRAMs in a
-# partition and the partitions in the top.
+# partition and the partitions in the top. A pin reached by two clocks is
+# counted once per clock (pin_latency).
 set registers {}
 set macros    {}
 set seen      {}

@@ -92,7 +92,9 @@ The withdrawn macro is matched under both of its names
 netlist.
 
 Insertion delay is the late arrival of the rising clock edge at a
-register or macro clock pin, at each corner, with the database's SPEF.
+register or macro clock pin, at each corner, with the database's SPEF. It
+is measured by the procedure that the flow's register skew rounds use
+(``pin_latency`` in ``flow/clock_common.tcl``).
 Clock gates are tree cells and not sinks. The register skew of a corner is
 the latest less the earliest register insertion delay. The SRAM lead is the mean
 arrival at the flip-flops in the fan-in of the SRAM's inputs less the

@@ -481,7 +481,10 @@ repair may use the ``HB1xp67`` to ``HB4xp67`` delay cells, which the
 don't-use list keeps from every other repair, and up to 35% new buffers,
 since the scan links doubled the endpoints to mend (R10).
 ``flow/post_cts.tcl`` holds the session set-up of the later stages and
-their figures.
+their figures. ``flow/clock_common.tcl`` holds the procedures that the
+tree stage shares with the register skew rounds (section 12.7) and the
+clock tree check: the register clock arrivals, the walks through the tree
+and the insertion of delay chains.
 
 Inside the flow only, setup from ``scan_en`` and ``test_mode`` gets a
 ten-cycle multicycle and a 10,000 ps maximum delay into either clock, from
@@ -1130,6 +1133,12 @@ up to 504 ps (``u_rx1/scan_in[1]``). Each of them drives the partition's
 standard cells, so this stage sets the cells' 320 ps as the limit of
 every pin with ``set_max_transition`` on the design.
 
-``flow/eco_route_session.tcl`` repeats the procedure of
-``flow/eco_top_route.tcl`` with the checkpoints named by the caller. The
-ECO keeps its own copy, since a change to it would rerun the ECO stage.
+The top's ECO, these slew rounds and the partition's skew rounds route
+in the same way, with the procedures of ``flow/eco_common.tcl``. The
+placed database is saved as ``<stage>_placed``, and
+``flow/eco_route_session.tcl`` routes it in a session of its own, started
+again on DRT-1231 at most twice as in section 12.4. Each routed SPEF is
+read at both corners by ``read_routed``, which stops the stage on any
+line that is not read. The route files carry the checkpoint's name, so
+the top's ECO writes ``logs/9_eco_detailed_route_N.log``,
+``reports/9_eco_drc.rpt`` and ``reports/9_eco_freed_nets.txt``.

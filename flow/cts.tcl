@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [pwd] flow load.tcl]
 source [file join [pwd] flow post_cts.tcl]
+source [file join [pwd] flow clock_common.tcl]
 
 load_checkpoint 5_place {slow fast}
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
@@ -56,10 +57,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------------
-# Late rising arrivals in ps: of one pin at the slow corner, and of every
-# register clock pin at once at the slow and the fast corner (a dict by
-# database pin). The path iterator reads the graph as it stands, so timing
-# is brought up to date first.
+# Late rising arrivals in ps from the clock arrival edges: of one pin at
+# the slow corner, and of one pin by corner for register_arrivals. The
+# path iterator reads the graph as it stands, so timing is brought up to
+# date first.
 proc clock_arrival {pin} {
   sta::worst_slack_cmd max
   set vertex [lindex [$pin vertices] 0]
@@ -70,23 +71,13 @@ proc clock_arrival {pin} {
   return ""
 }
 
-proc register_arrivals {} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set times {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-    set corners {}
-    foreach {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
-      lassign $key clock corner
-      dict set corners $corner [expr {$time * 1e12}]
-    }
-    if {[dict exists $corners slow] && [dict exists $corners fast]} {
-      dict set times [sta::sta_to_db_pin $pin] [list [dict get $corners slow] [dict get $corners fast]]
-    }
+proc edge_latency {pin} {
+  set corners {}
+  foreach {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    lassign $key clock corner
+    dict set corners $corner [expr {$time * 1e12}]
   }
-  return $times
+  return $corners
 }
 
 # Spread of the arrivals at the slow (0) or the fast (1) corner
@@ -167,19 +158,10 @@ puts "clock leaves split: $split_count"
 # ----------------------------------------------------------------------------
 # Delay is added in front of one input pin of the tree (a buffer, a clock
 # gate or an SRAM tap) by a chain of cells that drive one pin each, placed
-# beside it. The delays are those at SS and FF of one cell driving one
-# buffer input (measured on the R13 tree); the hold delay cells, which the
-# don't-use list keeps from repair, are placed here on purpose. The cells
-# slow down more from FF to SS than the tree does, so a chain is made for
-# both corners: cells are added while they bring the worse of the two
-# misses, each divided by its corner's weight, down.
-set clock_delay_cells {
-  HB2xp67_ASAP7_75t_L {45.0 23.6}
-  HB1xp67_ASAP7_75t_L {29.0 15.0}
-  BUFx2_ASAP7_75t_L   {20.0 11.2}
-}
-set clock_delay_index 0
-
+# beside it (clock_delay_cells). The cells slow down more from FF to SS
+# than the tree does, so a chain is made for both corners: cells are added
+# while they bring the worse of the two misses, each divided by its
+# corner's weight, down.
 proc chain_miss {need delay budgets} {
   set worst 0.0
   foreach n $need d $delay b $budgets {
@@ -215,29 +197,15 @@ proc delay_chain {need budgets} {
 # Cells of the chain, from the driving net to the pin, at (x, y). Returns
 # the cells and the estimated delay at SS and FF.
 proc insert_delay {iterm need budgets x y prefix} {
-  global block clock_delay_index
   set chain [delay_chain $need $budgets]
   if {![llength $chain]} { return [list {} {0.0 0.0}] }
-  set net [$iterm getNet]
-  $iterm disconnect
-  set cells {}
+  set masters {}
   set total {0.0 0.0}
   foreach {name cell_delay} $chain {
-    set master [[ord::get_db] findMaster $name]
-    set cell [odb::dbInst_create $block $master ${prefix}_$clock_delay_index]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set out [odb::dbNet_create $block ${prefix}_net_$clock_delay_index]
-    $out setSigType CLOCK
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $out
-    set net $out
-    lappend cells $cell
+    lappend masters $name
     set total [lmap t $total c $cell_delay {expr {$t + $c}}]
-    incr clock_delay_index
   }
-  $iterm connect $net
-  return [list $cells $total]
+  return [list [insert_chain $iterm $masters $prefix $x $y] $total]
 }
 
 # Takes the cells of a chain out again and joins the pin to the net before it
@@ -273,67 +241,25 @@ set skew_tolerance 3.0
 set skew_rounds    4
 set skew_weights   {1.0 1e9}
 
-proc tree_cell {inst} {
-  return [regexp {^(BUF|HB|ICG)} [[$inst getMaster] getName]]
-}
-
-proc tree_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+# Each tree cell (pad_subtree) gets what its latest register still lacks
+# after the delay added above it
+proc pad_to_target {iterm inst added} {
+  global range skew_target skew_tolerance skew_cells skew_weights
+  lassign [dict get $range $inst] smin smax fmin fmax
+  set need [lmap t $skew_target l [list $smax $fmax] a $added {expr {$t - $l - $a}}]
+  set below $added
+  if {max([lindex $need 0], [lindex $need 1]) >= $skew_tolerance} {
+    lassign [$inst getLocation] x y
+    lassign [insert_delay $iterm $need $skew_weights $x $y clock_skew_delay] cells delay
+    incr skew_cells [llength $cells]
+    set below [lmap a $added d $delay {expr {$a + $d}}]
   }
-  return NULL
-}
-
-# Latest register arrival at SS and FF below a net, and below each tree
-# cell on the way
-proc subtree_latest {net} {
-  global arrivals latest
-  set worst ""
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[tree_cell $inst]} {
-      set out [tree_output $inst]
-      if {$out eq "NULL"} continue
-      set times [subtree_latest $out]
-      if {$times eq ""} continue
-      dict set latest $inst $times
-    } elseif {[dict exists $arrivals $iterm]} {
-      set times [dict get $arrivals $iterm]
-    } else {
-      continue
-    }
-    if {$worst eq ""} {
-      set worst $times
-    } else {
-      set worst [lmap w $worst t $times {expr {max($w, $t)}}]
-    }
-  }
-  return $worst
-}
-
-# Top down: each tree cell gets what its subtree still lacks after the
-# delay added above it
-proc pad_subtree {net added} {
-  global latest skew_target skew_tolerance skew_cells skew_weights
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![dict exists $latest $inst]} continue
-    set need [lmap t $skew_target l [dict get $latest $inst] a $added {expr {$t - $l - $a}}]
-    set below $added
-    if {max([lindex $need 0], [lindex $need 1]) >= $skew_tolerance} {
-      lassign [$inst getLocation] x y
-      lassign [insert_delay $iterm $need $skew_weights $x $y clock_skew_delay] cells delay
-      incr skew_cells [llength $cells]
-      set below [lmap a $added d $delay {expr {$a + $d}}]
-    }
-    pad_subtree [tree_output $inst] $below
-  }
+  return $below
 }
 
 set clock_port_net [[$block findBTerm [get_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]] getNet]
-set arrivals [register_arrivals]
+estimate_parasitics -placement
+set arrivals [register_arrivals edge_latency]
 set skew_before [list [spread_of $arrivals 0] [spread_of $arrivals 1]]
 set skew_target [list [tcl::mathfunc::max {*}[lmap p [dict values $arrivals] {lindex $p 0}]] \
   [tcl::mathfunc::max {*}[lmap p [dict values $arrivals] {lindex $p 1}]]]
@@ -341,11 +267,12 @@ set skew_cells 0
 puts [format "register arrivals: spread %.1f ps at SS and %.1f ps at FF, target %.1f and %.1f ps" \
   {*}$skew_before {*}$skew_target]
 for {set round 0} {$round < $skew_rounds} {incr round} {
-  set latest {}
-  subtree_latest $clock_port_net
+  set range {}
+  subtree_range $clock_port_net
   set before $skew_cells
-  pad_subtree $clock_port_net {0.0 0.0}
-  set arrivals [register_arrivals]
+  pad_subtree $clock_port_net {0.0 0.0} pad_to_target
+  estimate_parasitics -placement
+  set arrivals [register_arrivals edge_latency]
   puts [format "register arrivals, round %d: %d delay cells added, spread %.1f ps at SS and %.1f ps at FF" \
     $round [expr {$skew_cells - $before}] [spread_of $arrivals 0] [spread_of $arrivals 1]]
   if {$skew_cells == $before} break
@@ -537,7 +464,8 @@ for {set round 0} {$round <= $tap_rounds} {incr round} {
 }
 unset drivers
 detailed_placement
-set arrivals [register_arrivals]
+estimate_parasitics -placement
+set arrivals [register_arrivals edge_latency]
 puts [format "register arrivals with the SRAM branches: spread %.1f ps at SS and %.1f ps at FF" \
   [spread_of $arrivals 0] [spread_of $arrivals 1]]
 

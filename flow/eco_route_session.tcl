@@ -2,13 +2,13 @@
 # eco_route_session.tcl : detailed route of an ECO round, in a session of its own
 # ============================================================================
 # The session reads ECO_PLACED, routes it, and writes ECO_ROUTED (checkpoint
-# and DEF). When the router stops on DRT-1231 (a pin without an access
-# point) the nets of the named pins lose their wiring, ECO_PLACED is saved
-# again and the session exits with status 3, so that the calling stage can
-# start the route again in a new session; a second route in the stopped
-# session writes the stopped pass's shapes back. This is the procedure of
-# flow/eco_top_route.tcl, with the checkpoints named by the caller; that
-# script stays as it is, since the ECO stage's stamp holds it.
+# and DEF). The router can stop on DRT-1231 (a pin without an access
+# point) at a net that the ECO did not touch, as R25's top did twice. The
+# nets of the named pins then lose their wiring, ECO_PLACED is saved again
+# and the session exits with status 3, so that the calling stage
+# (route_eco, flow/eco_common.tcl) starts the route again in a new
+# session; a second route in the stopped session writes the stopped
+# pass's shapes back.
 source [file join [pwd] flow load.tcl]
 source [file join [pwd] flow post_cts.tcl]
 

@@ -24,6 +24,8 @@
 source [file join [pwd] flow load.tcl]
 source [file join [pwd] flow post_cts.tcl]
 source [file join [pwd] flow eco_access.tcl]
+source [file join [pwd] flow eco_common.tcl]
+source [file join [pwd] flow clock_common.tcl]
 
 set skew_budget    {43.0 27.0}
 set skew_margin    {5.0 4.0}
@@ -73,45 +75,6 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
-proc read_routed {name} {
-  global out
-  foreach corner {slow fast} {
-    tee -quiet -variable messages "read_spef -corner $corner $out/$name.spef"
-    if {[regexp {(WARNING|ERROR) [A-Z]+-[0-9]+} $messages]} {
-      puts $messages
-      error "eco skew: $name.spef was not read whole"
-    }
-  }
-}
-
-# Late rising arrival in ps at each corner, for the clock that reaches the pin
-proc pin_latency {pin} {
-  set found {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} continue
-    set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
-    if {![dict exists $found $corner] || $time > [dict get $found $corner]} { dict set found $corner $time }
-  }
-  $paths finish
-  return $found
-}
-
-proc register_arrivals {} {
-  sta::worst_slack_cmd max
-  set times {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-    set lat [pin_latency $pin]
-    if {[dict exists $lat slow] && [dict exists $lat fast]} {
-      dict set times [sta::sta_to_db_pin $pin] [list [dict get $lat slow] [dict get $lat fast]]
-    }
-  }
-  return $times
-}
-
 proc spread {times} {
   set result {}
   foreach index {0 1} {
@@ -119,53 +82,6 @@ proc spread {times} {
     lappend result [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
   }
   return $result
-}
-
-proc tree_cell {inst} {
-  return [regexp {^(BUF|HB|ICG)} [[$inst getMaster] getName]]
-}
-proc tree_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-  }
-  return NULL
-}
-
-# Earliest and latest register arrival (ss_min ss_max ff_min ff_max) below
-# a net, and below each tree cell on the way
-proc subtree_range {net} {
-  global arrivals range
-  set result ""
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[tree_cell $inst]} {
-      set out [tree_output $inst]
-      if {$out eq "NULL"} continue
-      set r [subtree_range $out]
-      if {$r eq ""} continue
-      dict set range $inst $r
-    } elseif {[dict exists $arrivals $iterm]} {
-      lassign [dict get $arrivals $iterm] s f
-      set r [list $s $s $f $f]
-    } else {
-      continue
-    }
-    if {$result eq ""} {
-      set result $r
-    } else {
-      lassign $result a b c d
-      lassign $r e f g h
-      set result [list [expr {min($a,$e)}] [expr {max($b,$f)}] [expr {min($c,$g)}] [expr {max($d,$h)}]]
-    }
-  }
-  return $result
-}
-
-set delay_cells {
-  HB2xp67_ASAP7_75t_L {45.0 23.6}
-  HB1xp67_ASAP7_75t_L {29.0 15.0}
-  BUFx2_ASAP7_75t_L   {20.0 11.2}
 }
 
 # Deficit left after a delay of (ds df): the worse of the two corners'
@@ -179,13 +95,13 @@ proc deficit {need ds df} {
 
 # A chain that lowers the deficit without passing the room at either corner
 proc choose_chain {need room} {
-  global delay_cells
+  global clock_delay_cells
   set chain {}
   set delay {0.0 0.0}
   while {1} {
     set best ""
     set now [deficit $need {*}$delay]
-    foreach {master cell} $delay_cells {
+    foreach {master cell} $clock_delay_cells {
       set next [lmap d $delay c $cell {expr {$d + $c}}]
       if {[lindex $next 0] > [lindex $room 0] || [lindex $next 1] > [lindex $room 1]} continue
       set value [deficit $need {*}$next]
@@ -201,54 +117,26 @@ proc choose_chain {need room} {
   return [list $chain $delay]
 }
 
-set chain_index 0
-proc insert_chain {iterm chain prefix} {
-  global block chain_index
-  set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
-  $iterm disconnect
-  set cells {}
-  foreach name $chain {
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $name] ${prefix}_$chain_index]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set out [odb::dbNet_create $block ${prefix}_net_$chain_index]
-    $out setSigType CLOCK
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $out
-    set net $out
-    lappend cells $cell
-    incr chain_index
-  }
-  $iterm connect $net
-  return $cells
-}
-
-# Top down: each tree cell whose subtree still lies below the window's
+# Each tree cell (pad_subtree) whose subtree still lies below the window's
 # floor gets the chain that brings it closest without passing the ceiling
-proc pad_subtree {net added} {
+proc pad_to_window {iterm inst added} {
   global range window_low window_high skew_tolerance added_cells changed_nets round added_at
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![dict exists $range $inst]} continue
-    lassign [dict get $range $inst] smin smax fmin fmax
-    lassign $added as af
-    set need [list [expr {[lindex $window_low 0] - $smin - $as}] [expr {[lindex $window_low 1] - $fmin - $af}]]
-    set room [list [expr {[lindex $window_high 0] - $smax - $as}] [expr {[lindex $window_high 1] - $fmax - $af}]]
-    set below $added
-    if {max([lindex $need 0], [lindex $need 1]) >= $skew_tolerance} {
-      lassign [choose_chain $need $room] chain delay
-      if {[llength $chain]} {
-        lappend changed_nets [[$iterm getNet] getName]
-        set cells [insert_chain $iterm $chain skew_r${round}]
-        lappend added_cells {*}$cells
-        set below [lmap a $added d $delay {expr {$a + $d}}]
-      }
+  lassign [dict get $range $inst] smin smax fmin fmax
+  lassign $added as af
+  set need [list [expr {[lindex $window_low 0] - $smin - $as}] [expr {[lindex $window_low 1] - $fmin - $af}]]
+  set room [list [expr {[lindex $window_high 0] - $smax - $as}] [expr {[lindex $window_high 1] - $fmax - $af}]]
+  set below $added
+  if {max([lindex $need 0], [lindex $need 1]) >= $skew_tolerance} {
+    lassign [choose_chain $need $room] chain delay
+    if {[llength $chain]} {
+      lappend changed_nets [[$iterm getNet] getName]
+      set cells [insert_chain $iterm $chain skew_r${round} {*}[[$iterm getInst] getLocation]]
+      lappend added_cells {*}$cells
+      set below [lmap a $added d $delay {expr {$a + $d}}]
     }
-    dict set added_at $inst $below
-    pad_subtree [tree_output $inst] $below
   }
+  dict set added_at $inst $below
+  return $below
 }
 
 # ----------------------------------------------------------------------------
@@ -258,7 +146,7 @@ read_routed $source
 set setup_before     [corner_slack slow max]
 set hold_fast_before [corner_slack fast min]
 set hold_slow_before [corner_slack slow min]
-set arrivals [register_arrivals]
+set arrivals [register_arrivals pin_corner_latency]
 lassign [spread $arrivals] smin smax fmin fmax
 puts [format "eco skew: before round %d, SS %.1f to %.1f ps (%.1f), FF %.1f to %.1f ps (%.1f); setup ss %s, hold ss %s, hold ff %s" \
   $round $smin $smax [expr {$smax - $smin}] $fmin $fmax [expr {$fmax - $fmin}] $setup_before $hold_slow_before $hold_fast_before]
@@ -278,10 +166,10 @@ proc sram_sources {inst} {
   foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
     set pin [$cell find_pin CLK]
     if {$pin eq "NULL" || $pin eq ""} continue
-    set lat [pin_latency $pin]
+    set lat [pin_corner_latency $pin]
     if {[dict exists $lat slow]} { lappend flops [list [sta::sta_to_db_pin $pin] [dict get $lat slow]] }
   }
-  set sram [dict get [pin_latency [get_pins [$inst getName]/$sram_clock_pin]] slow]
+  set sram [dict get [pin_corner_latency [get_pins [$inst getName]/$sram_clock_pin]] slow]
   return [list $flops $sram]
 }
 set srams {}
@@ -318,7 +206,7 @@ set lead_cells 0
 set lead_report {}
 if {!$last} {
   global_route -start_incremental
-  pad_subtree $clock_port_net {0.0 0.0}
+  pad_subtree $clock_port_net {0.0 0.0} pad_to_window
   puts "eco skew: round $round, [llength $added_cells] delay cells in [llength $changed_nets] chains"
 
   # Each SRAM whose lead, with this round's register delays, lies over
@@ -337,7 +225,7 @@ if {!$last} {
     lassign [choose_chain [list [expr {$lead - $lead_target}] 0.0] [list [expr {$lead - $lead_target + 5.0}] 1e9]] chain delay
     if {![llength $chain]} continue
     lappend changed_nets [[$tap_input getNet] getName]
-    set cells [insert_chain $tap_input $chain skew_sram_r${round}]
+    set cells [insert_chain $tap_input $chain skew_sram_r${round} {*}[$tap getLocation]]
     lappend added_cells {*}$cells
     incr lead_cells [llength $cells]
     lappend lead_report [format "%s lead %.1f ps, %d cells (%.1f ps at SS) before %s" [$inst getName] $lead \
@@ -390,16 +278,6 @@ foreach name [lsort -unique $changed_nets] {
 }
 global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion.rpt -verbose
 
-file delete $out/reports/${stage}_freed_nets.txt
-write_checkpoint ${stage}_placed
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {exec env ECO_ATTEMPT=$attempt ECO_PLACED=${stage}_placed ECO_ROUTED=$stage \
-                 openroad -no_init -no_splash -exit $root/flow/eco_route_session.tcl \
-                 >@ stdout 2>@ stderr} message options]} break
-  set code [dict get $options -errorcode]
-  if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $attempt >= $route_retries} {
-    error "eco skew route: attempt $attempt failed ($message)"
-  }
-}
+route_eco $stage $route_retries
 exec env ECO_SKEW_ROUND=$round ECO_SKEW_FROM=$source ECO_SKEW_LAST=$last ECO_EXTRACT=$stage ECO_EXTRACT_FROM=$stage \
   openroad -no_init -no_splash -exit $root/flow/eco_skew.tcl >@ stdout 2>@ stderr

@@ -7,6 +7,7 @@ source [file join [pwd] flow eco_slew.tcl]
 source [file join [pwd] flow hold_cells.tcl]
 source [file join [pwd] flow vt_swap.tcl]
 source [file join [pwd] flow eco_access.tcl]
+source [file join [pwd] flow eco_common.tcl]
 
 # The extraction session (ECO_EXTRACT) may read another checkpoint
 load_clocked_checkpoint [expr {[info exists ::env(ECO_EXTRACT_FROM)] ? $::env(ECO_EXTRACT_FROM) : "8_droute"}]
@@ -42,17 +43,6 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $out/$::env(ECO_EXTRACT).spef
   exit
-}
-
-proc read_routed {name} {
-  global out
-  foreach corner {slow fast} {
-    tee -quiet -variable messages "read_spef -corner $corner $out/$name.spef"
-    if {[regexp {(WARNING|ERROR) [A-Z]+-[0-9]+} $messages]} {
-      puts $messages
-      error "eco_top: $name.spef was not read whole"
-    }
-  }
 }
 
 proc slew_violations {} {
@@ -284,30 +274,10 @@ puts "eco_top: $rerouted nets rerouted"
 
 global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt -verbose
 
-# The route runs in sessions of its own (flow/eco_top_route.tcl), started
-# again at most route_retries times when it stops on DRT-1231.
+# Detailed route, in sessions of their own
 set route_retries 2
-file delete $out/reports/eco_freed_nets.txt
-write_checkpoint 9_eco_placed
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {exec env ECO_ATTEMPT=$attempt openroad -no_init -no_splash -exit $root/flow/eco_top_route.tcl \
-                 >@ stdout 2>@ stderr} message options]} break
-  set code [dict get $options -errorcode]
-  if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $attempt >= $route_retries} {
-    error "eco route: attempt $attempt failed ($message)"
-  }
-  puts "eco_top: route attempt $attempt stopped on DRT-1231, starting attempt [expr {$attempt + 1}]"
-}
-set handle [open $out/logs/eco_detailed_route_$attempt.log]
-set route_log [read $handle]
-close $handle
-set violations [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
-set lengths    [regexp -all -inline {Total wire length = ([0-9]+) um} $route_log]
-if {![llength $violations] || ![llength $lengths]} {
-  error "eco route: no violation count or wire length in its log"
-}
-set drc_count   [lindex $violations end]
-set wire_length [lindex $lengths end]
+set attempt [route_eco 9_eco $route_retries]
+lassign [route_log_figures 9_eco $attempt] drc_count wire_length
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -364,5 +334,5 @@ report_clock_stage eco [list drc $drc_count wire_um $wire_length added [llength 
   slew_buffers $slew_count delay_cells $hold_count inner_cells $inner_count inner_short [llength $inner_short] relaxed $relaxed rerouted $rerouted targets_short [llength $short] \
   setup_before_ps $setup_before hold_ff_before_ps $hold_before slew_before $slew_before slew_after $slew_after]
 if {$drc_count > 0} {
-  error "eco route: $drc_count violations remain, see reports/eco_drc.rpt"
+  error "eco route: $drc_count violations remain, see reports/9_eco_drc.rpt"
 }

@@ -24,6 +24,7 @@ source [file join [pwd] flow load.tcl]
 source [file join [pwd] flow post_cts.tcl]
 source [file join [pwd] flow eco_slew.tcl]
 source [file join [pwd] flow eco_access.tcl]
+source [file join [pwd] flow eco_common.tcl]
 
 set slew_limit_ps     320
 set slew_margin_ps    20
@@ -72,17 +73,6 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $out/$::env(ECO_EXTRACT).spef
   exit
-}
-
-proc read_routed {name} {
-  global out
-  foreach corner {slow fast} {
-    tee -quiet -variable messages "read_spef -corner $corner $out/$name.spef"
-    if {[regexp {(WARNING|ERROR) [A-Z]+-[0-9]+} $messages]} {
-      puts $messages
-      error "eco slew: $name.spef was not read whole"
-    }
-  }
 }
 
 # Pins over the given limit in ps at any corner, as "pin slew" lines
@@ -194,30 +184,10 @@ puts "eco slew: [llength $added] cells added, $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
-# Route, in sessions of their own (flow/eco_route_session.tcl)
+# Route, in sessions of their own
 # ----------------------------------------------------------------------------
-file delete $out/reports/${stage}_freed_nets.txt
-write_checkpoint ${stage}_placed
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {exec env ECO_ATTEMPT=$attempt ECO_PLACED=${stage}_placed ECO_ROUTED=$stage \
-                 openroad -no_init -no_splash -exit $root/flow/eco_route_session.tcl \
-                 >@ stdout 2>@ stderr} message options]} break
-  set code [dict get $options -errorcode]
-  if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $attempt >= $route_retries} {
-    error "eco slew route: attempt $attempt failed ($message)"
-  }
-  puts "eco slew: route attempt $attempt stopped on DRT-1231, starting attempt [expr {$attempt + 1}]"
-}
-set handle [open $out/logs/${stage}_detailed_route_$attempt.log]
-set route_log [read $handle]
-close $handle
-set violations [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
-set lengths    [regexp -all -inline {Total wire length = ([0-9]+) um} $route_log]
-if {![llength $violations] || ![llength $lengths]} {
-  error "eco slew route: no violation count or wire length in its log"
-}
-set drc_count   [lindex $violations end]
-set wire_length [lindex $lengths end]
+set attempt [route_eco $stage $route_retries]
+lassign [route_log_figures $stage $attempt] drc_count wire_length
 
 # ----------------------------------------------------------------------------
 # After: the routed round on its own extraction
