@@ -701,7 +701,11 @@ delay cells (``HB2xp67``, ``HB1xp67``, ``BUFx2``) in front of its input,
 as high in the tree as the subtree's latest register allows, so that few
 cells carry it. The chain is chosen for both corners at once, each
 corner's shortfall over its budget, since the delay cells slow down more
-from FF to SS than the tree does. Each SRAM whose clock lead over the
+from FF to SS than the tree does. A later clock takes its delay from the
+paths that the subtree's registers launch, clock-gating checks included,
+so the chain's SS delay must also leave 10 ps of setup slack on each of
+them (``setup_floor``), read before the round. An SRAM's chain keeps the
+same floor on the SRAM's output paths. Each SRAM whose clock lead over the
 flops that drive it would, with the round's register delays, exceed
 52 ps then gets a chain in front of its tap buffer that brings the lead
 towards 40 ps. The round places the new cells with two free sites on
@@ -722,9 +726,24 @@ On R24's routed partition (run R28) two rounds added 30 delay cells (21
 and 4 on register subtrees, 5 at SRAM taps) and took the register skew
 from 53.3 to 37.4 ps at SS and from 39.8 to 24.4 ps at FF, with every SRAM
 lead between 31.3 and 51.9 ps. The hold pass added 96 delay cells. Setup
-at SS fell from +23.3 to +3.9 ps, mostly on a clock-gating check into a
-gate near the top of the tree. The clock tree check and sign-off both pass
-on that partition; the top has not yet been built on its views.
+at SS fell from +23.3 to +3.9 ps, on the clock-gating check of
+``u_back.u_targets.u_list_icg.u_icg``, a gate near the top of the tree
+(218.7 ps at SS), whose enable comes from ``u_back.u_canceller.state[2]_reg``,
+which the rounds had clocked later (515.6 ps).
+
+With the setup floor (runs R31 and R32, from R30's ECO database, the
+same as R28's), the tree cells above that register hold back. At a floor
+of 20 ps (R31) the register's own leaf buffer stayed unpadded, since its
+gating path had +31.0 ps and the smallest delay cell takes 20 ps at SS:
+the skew stopped at 45.3 ps at SS and 31.8 ps at FF, over the budget. At
+10 ps (R32) three rounds added 35, 5 and 1 chains on register subtrees and
+12 cells at SRAM taps, and took the skew from 53.3 to 36.3 ps at SS and
+from 39.8 to 24.8 ps at FF, with the SRAM leads between 31.4 and 51.7 ps.
+Setup at SS after the rounds was +10.4 ps, and after the hold pass (74
+cells) and the final stage still +10.4 ps, hold +15.8 ps at SS and +6.0 ps
+at FF; the clock tree check passes. The margin is limited by that gating
+path: the register's leaf must move at least 2.4 ps at SS and 4.8 ps at
+FF for the budget, and the smallest chain moves it 20 ps.
 
 13. Final database and layout
 =============================

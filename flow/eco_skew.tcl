@@ -35,6 +35,12 @@ set lead_high      52.0
 set access_sites   2
 set route_retries  2
 set max_rounds     3
+
+# A register made later takes that delay from the paths it launches, clock
+# gating checks included. A chain leaves setup_floor of slack on each of
+# them; 10 ps lets the smallest delay cell (20 ps at SS) onto the leaf of
+# the canceller's state register, whose gating path had +31 ps (R31).
+set setup_floor    10.0
 set first_source   9_eco
 
 if {![info exists ::env(ECO_SKEW_ROUND)]} {
@@ -73,6 +79,47 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $out/$::env(ECO_EXTRACT).spef
   exit
+}
+
+# Worst setup slack in ps of the paths that each register launches, keyed
+# like the arrivals, and the least of them below each tree cell
+proc launch_slacks {times} {
+  set slacks {}
+  foreach iterm [dict keys $times] {
+    dict set slacks $iterm [output_slack [$iterm getInst]]
+  }
+  return $slacks
+}
+
+proc output_slack {inst} {
+  set worst 1e9
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set slack [get_property [sta::find_pin [$inst getName]/[[$output getMTerm] getName]] slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc subtree_slack {net} {
+  global slacks slack_below
+  set result 1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[tree_cell $inst]} {
+      set out [tree_output $inst]
+      if {$out eq "NULL"} continue
+      set slack [subtree_slack $out]
+      dict set slack_below $inst $slack
+    } elseif {[dict exists $slacks $iterm]} {
+      set slack [dict get $slacks $iterm]
+    } else {
+      continue
+    }
+    set result [expr {min($result, $slack)}]
+  }
+  return $result
 }
 
 proc spread {times} {
@@ -119,12 +166,21 @@ proc choose_chain {need room} {
 
 # Each tree cell (pad_subtree) whose subtree still lies below the window's
 # floor gets the chain that brings it closest without passing the ceiling
+# or taking the subtree's launch paths below setup_floor at SS
 proc pad_to_window {iterm inst added} {
   global range window_low window_high skew_tolerance added_cells changed_nets round added_at
+  global slack_below setup_floor limited
   lassign [dict get $range $inst] smin smax fmin fmax
   lassign $added as af
   set need [list [expr {[lindex $window_low 0] - $smin - $as}] [expr {[lindex $window_low 1] - $fmin - $af}]]
   set room [list [expr {[lindex $window_high 0] - $smax - $as}] [expr {[lindex $window_high 1] - $fmax - $af}]]
+  set setup_room [expr {[dict get $slack_below $inst] - $setup_floor - $as}]
+  if {$setup_room < [lindex $room 0]} {
+    if {max([lindex $need 0], [lindex $need 1]) >= $skew_tolerance} {
+      lappend limited [format "%s need %.1f ps, setup room %.1f ps" [$inst getName] [lindex $need 0] $setup_room]
+    }
+    lset room 0 [expr {max(0.0, $setup_room)}]
+  }
   set below $added
   if {max([lindex $need 0], [lindex $need 1]) >= $skew_tolerance} {
     lassign [choose_chain $need $room] chain delay
@@ -147,6 +203,7 @@ set setup_before     [corner_slack slow max]
 set hold_fast_before [corner_slack fast min]
 set hold_slow_before [corner_slack slow min]
 set arrivals [register_arrivals pin_corner_latency]
+set slacks   [launch_slacks $arrivals]
 lassign [spread $arrivals] smin smax fmin fmax
 puts [format "eco skew: before round %d, SS %.1f to %.1f ps (%.1f), FF %.1f to %.1f ps (%.1f); setup ss %s, hold ss %s, hold ff %s" \
   $round $smin $smax [expr {$smax - $smin}] $fmin $fmax [expr {$fmax - $fmin}] $setup_before $hold_slow_before $hold_fast_before]
@@ -156,6 +213,8 @@ set window_low  [lmap h $window_high b $skew_budget m $skew_margin {expr {$h - $
 set clock_port_net [[$block findBTerm [get_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]] getNet]
 set range {}
 subtree_range $clock_port_net
+set slack_below {}
+subtree_slack $clock_port_net
 
 # SRAM clock leads at SS, measured before any change: the mean arrival at
 # the flops that drive the SRAM's inputs, less the SRAM's own
@@ -173,8 +232,11 @@ proc sram_sources {inst} {
   return [list $flops $sram]
 }
 set srams {}
+set sram_slacks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { dict set srams $inst [sram_sources $inst] }
+  if {![[$inst getMaster] isBlock]} continue
+  dict set srams $inst [sram_sources $inst]
+  dict set sram_slacks $inst [output_slack $inst]
 }
 
 # Delay that this round adds at SS ahead of a clock pin: that of the
@@ -202,12 +264,15 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
 set added_cells {}
 set changed_nets {}
 set added_at {}
+set limited {}
 set lead_cells 0
 set lead_report {}
 if {!$last} {
   global_route -start_incremental
   pad_subtree $clock_port_net {0.0 0.0} pad_to_window
   puts "eco skew: round $round, [llength $added_cells] delay cells in [llength $changed_nets] chains"
+  puts "eco skew: round $round, [llength $limited] tree cells held by setup"
+  foreach line $limited { puts "  $line" }
 
   # Each SRAM whose lead, with this round's register delays, lies over
   # lead_high gets a chain in front of its tap buffer
@@ -222,7 +287,9 @@ if {!$last} {
       if {[$iterm isOutputSignal]} { set tap [$iterm getInst] }
     }
     set tap_input [$tap findITerm A]
-    lassign [choose_chain [list [expr {$lead - $lead_target}] 0.0] [list [expr {$lead - $lead_target + 5.0}] 1e9]] chain delay
+    set ceiling [expr {min($lead - $lead_target + 5.0,
+                           [dict get $sram_slacks $inst] - $setup_floor - [added_above [$inst findITerm $sram_clock_pin]])}]
+    lassign [choose_chain [list [expr {$lead - $lead_target}] 0.0] [list $ceiling 1e9]] chain delay
     if {![llength $chain]} continue
     lappend changed_nets [[$tap_input getNet] getName]
     set cells [insert_chain $tap_input $chain skew_sram_r${round} {*}[$tap getLocation]]
