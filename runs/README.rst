@@ -100,6 +100,11 @@ R29 2026-12-22 14:27 top ir map     n/a        n/a        n/a      n/a      n/a 
 R29 2026-12-22 15:45 checks         n/a        n/a        n/a      n/a      n/a all pass, clock tree too; scan flushes
 R29 2026-12-22 15:45 top signoff    +0.7       n/a        +5.6 FF  0        n/a SIGNOFF OPEN, 27 pass, ir open; release 1.1
 R29 2026-12-22 15:50 cor_rx signoff +3.9       n/a        +5.8 FF  0        0   SIGNOFF PASS, 29 checks, lock compared
+R30 2026-12-22 22:58 cor_rx final   +3.9       0.0        +5.8 FF  0        0   from empty at 510c978; as R29
+R30 2026-12-22 23:58 top final      +0.6       0.0        +5.5 FF  0        0   as R29; worst paths read
+R31 2026-12-22 22:45 cor_rx skew    +28.3      0.0        -4.5 FF  0        0   floor 20 ps; skew 45.3/31.8, over
+R32 2026-12-22 23:19 cor_rx skew    +10.4      0.0        -4.5 FF  0        0   floor 10 ps; skew 36.3/24.8 ps
+R32 2026-12-22 23:36 cor_rx final   +10.4      0.0        +6.0 FF  0        0   74 hold cells; clock tree PASS
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -134,6 +139,8 @@ Each run has a record of its own, titled by its run number:
 - R27 Release run for release 1.0, from an empty build folder
 - R28 Partition: register skew rounds on the routed database
 - R29 Release run for release 1.1, from an empty build folder
+- R30 Release 1.1's flow rebuilt as a reference, and its worst paths read
+- R31 and R32 Partition skew rounds with a setup floor (one record)
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own
 
