@@ -320,6 +320,17 @@ $(STAMPS)/handoff_views: FORCE
 	@bash flow/stamp.sh $@ flow/abstract_top.tcl flow/mode_sdc.tcl flow/load.tcl \
 	  flow/config/cor_rx.tcl flow/config/goshenite_cor.tcl $(wildcard constraints/*.sdc)
 
+# Each mode's SDC is read alone at each corner on the level's own views,
+# the kit's Liberty of that corner and the macros' views, one session each
+# (flow/handoff_timing.tcl). Any message while reading or linking, a net
+# without parasitics or a missing file fails the session.
+HANDOFF_SESSIONS                 := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_PROCESSES)))
+HANDOFF_MACRO_LIBS_cor_rx        := $(KIT)/lib/fakeram7_128x64.lib $(KIT)/lib/fakeram7_256x32.lib
+HANDOFF_MACRO_LIBS_goshenite_cor := $(HANDOFF)/cor_rx/cor_rx_%PROCESS%.lib
+
+$(STAMPS)/handoff_timing: FORCE
+	@bash flow/stamp.sh $@ flow/handoff_timing.tcl
+
 # run_handoff DESIGN SCRIPT LOG SETTINGS
 define run_handoff
 	$(read_stamps)
@@ -363,9 +374,23 @@ $(HANDOFF)/$(1)/$(1).%.sdc: $$(HANDOFF_FROM_$(1))/10_final.odb $(HANDOFF_PARTITI
                             $(STAMPS)/handoff_views $(STAMPS)/handoff_from
 	$$(call run_handoff,$(1),flow/mode_sdc.tcl,$(1)_sdc_$$*,SDC_MODE=$$*)
 
+# Timing of each mode and corner, a row each
+$(HANDOFF)/logs/$(1)_timing_%.row: $(HANDOFF)/$(1)/$(1).v $$(addprefix $(HANDOFF)/$(1)/,$$(foreach mode,$(HANDOFF_MODES),$(1).$$(mode).sdc)) \
+                                   $$(foreach process,$(HANDOFF_PROCESSES),$(HANDOFF)/$(1)/$(1)_$$(process).spef \
+                                     $$(subst %PROCESS%,$$(process),$$(HANDOFF_MACRO_LIBS_$(1)))) $(STAMPS)/handoff_timing
+	$$(read_stamps)
+	DESIGN=$(1) KIT=$(KIT) VIEWS=$(HANDOFF)/$(1) MACRO_LIBS="$$(HANDOFF_MACRO_LIBS_$(1))" ROW=$$@ \
+	  SDC_MODE=$$(word 1,$$(subst _, ,$$*)) VIEW_PROCESS=$$(word 2,$$(subst _, ,$$*)) \
+	  sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_timing.tcl 2>&1 | tee $(HANDOFF)/logs/$(1)_timing_$$*.log
+
+$(HANDOFF)/$(1)/timing.txt: $$(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF)/logs/$(1)_timing_$$(session).row)
+	{ printf '%-6s %-6s %9s  %-52s %9s  %-52s %s\n' mode corner setup_ps "setup endpoint" hold_ps "hold endpoint" \
+	    "clock pins unclocked"; \
+	  cat $$^; } > $$@
+
 HANDOFF_FILES_$(1) := $(1).gds $(1).lef $(1).v \
                       $$(foreach process,$(HANDOFF_PROCESSES),$(1)_$$(process).lib $(1)_$$(process).spef) \
-                      $$(foreach mode,$(HANDOFF_MODES),$(1).$$(mode).sdc)
+                      $$(foreach mode,$(HANDOFF_MODES),$(1).$$(mode).sdc) timing.txt
 
 $(HANDOFF)/$(1)/manifest.txt: $$(addprefix $(HANDOFF)/$(1)/,$$(HANDOFF_FILES_$(1)))
 	{ echo "# $(1) hand-off views written by make handoff from $$(abspath $$(HANDOFF_FROM_$(1)))"; \
@@ -650,7 +675,7 @@ check-flat-timing-slow check-flat-timing-fast:
 # each of them fails.
 BAD := $(CHECKS)/bad_inputs
 
-checks-bad-inputs: checks-conditions-bad check-ir-map-bad check-register-names-bad
+checks-bad-inputs: checks-conditions-bad check-ir-map-bad check-register-names-bad check-handoff-timing-bad
 	mkdir -p $(BAD)
 	! $(PYTHON) checks/reset_x.py cor_rx --skip-reset --out $(BAD)/reset_x
 	! $(call run_check,clock_tree.tcl,DESIGN=cor_rx KIT=$(CHECK_KIT) OUT=$(BAD)/clock_tree THREADS=$(CHECK_THREADS) \
@@ -703,6 +728,25 @@ check-register-names-bad: $(KIT)/.done
 	  SYNTH_ARGS= $(YOSYS) -q -l $(BAD)/register_names/1_synth.log -c flow/synth.tcl > /dev/null 2>&1
 	grep -F 'ERROR: Assertion failed: selection is not empty: t:$$_*FF*_ n:$$* %i' $(BAD)/register_names/1_synth.log
 	@echo "check-register-names-bad: synthesis stopped on a register without an RTL name"
+
+# The hand-off timing on the partition's hand-off views, once without the
+# SS parasitics and once with one net cut from them
+HANDOFF_BAD        := $(BAD)/handoff_timing
+HANDOFF_TIMING_BAD  = DESIGN=cor_rx KIT=$(KIT) VIEWS=$(HANDOFF_BAD) MACRO_LIBS="$(HANDOFF_MACRO_LIBS_cor_rx)" \
+                      ROW=$(HANDOFF_BAD)/row SDC_MODE=func VIEW_PROCESS=SS \
+                      sta -no_init -no_splash -threads $(CHECK_THREADS) -exit flow/handoff_timing.tcl
+
+.PHONY: check-handoff-timing-bad
+check-handoff-timing-bad:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	cp $(HANDOFF)/cor_rx/cor_rx.v $(HANDOFF)/cor_rx/cor_rx.func.sdc $(HANDOFF_BAD)/
+	! $(HANDOFF_TIMING_BAD) > $(HANDOFF_BAD)/missing.log 2>&1
+	grep "^handoff_timing.*cor_rx_SS.spef is missing FAIL" $(HANDOFF_BAD)/missing.log
+	awk '/^\*D_NET/ && !cut { skip = 1 } skip && /^\*END/ { skip = 0; cut = 1; next } !skip' \
+	  $(HANDOFF)/cor_rx/cor_rx_SS.spef > $(HANDOFF_BAD)/cor_rx_SS.spef
+	! $(HANDOFF_TIMING_BAD) > $(HANDOFF_BAD)/cut.log 2>&1
+	grep "^handoff_timing.*no parasitics on 1 driven nets" $(HANDOFF_BAD)/cut.log
+	@echo "check-handoff-timing-bad: the hand-off timing failed without its SPEF and with a net cut from it"
 
 # Bench copies with one fault each for a cycle, each of which its own
 # check must catch

@@ -267,6 +267,9 @@ Static drop, spread     the routed top of R16, whose M8 and M9 pairs stood
                         24 um apart (17.3 and 18.0 mV), by hand
 IR map                  the final top's grid with each partition drawing
                         three times its 122.5 mW (``check-ir-map-bad``)
+Hand-off timing         the partition's hand-off netlist and ``func`` SDC
+                        without the SS SPEF, then with the first net of
+                        the SPEF cut (``check-handoff-timing-bad``)
 ======================= ====================================================
 
 The flat timing reference input names a data input as the partitions'
@@ -280,3 +283,5 @@ which the present flow no longer builds, and it was run once by hand on
 that database (R18 record). ``check-ir-map-bad`` is part of the target
 and reads the grid netlists that ``make check-ir-map`` last wrote, so it
 runs after ``make signoff`` (R29: 2.90% on VDD, over the 2%).
+``check-handoff-timing-bad`` reads the partition's views in
+``build/handoff/cor_rx/``, so it runs after ``make handoff``.
