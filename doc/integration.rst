@@ -272,6 +272,8 @@ File                      Content                          Corner
 ``_FF.spef``
 ``<design>.func.sdc``,    constraints of each mode         reference pins chosen
 ``<design>.shift.sdc``                                     at SS and FF
+``timing.txt``            worst setup and hold slack of    SS, TT and FF, one
+                          each SDC read alone              session each
 ========================= ================================ ========================
 
 The SRAMs have only a typical Liberty view, which stands in at every
@@ -290,23 +292,122 @@ three SPEF files of a level are the same.
 
 Each SDC is written by OpenSTA from the project's SDC on the final database
 with the SS and FF parasitics. Its port delays count from one named
-register's clock pin (``-reference_pin``), the register nearest the mean
-arrival of its clock at both corners, so the SDC reads without the
-project's scripts. That register differs between the modes and changes with
-each build. In the ``func`` SDC of R26 it is
+register's clock pin (``-reference_pin``), so the SDC reads without the
+project's scripts. The register is the one whose clock arrival lies
+nearest the mean arrival of its clock at SS and FF together, and the mean
+is taken over the level's own registers, without the partitions and the
+SRAMs. That register differs between the modes and changes with each
+build. In the ``func`` SDC of R26 it is
 ``u_out_fifo.g_entry[1].word[73]_reg`` for ``core_clk`` and
-``u_table_fifo.g_entry[6].word[9]_reg`` for ``fab_clk``; in the
-partition's of R24, ``u_lanes.g_lane[14].u_lane.acc_i[7]_reg``. Each
-``func`` SDC was read alone in OpenSTA at SS with the hand-off netlist, the
-SS SPEF, the kit's SS Liberty and, at the top, the partition's SS model,
-and gave no message. The top reads a worst setup slack of +13.3 ps at
-``u_out_fifo.read_slot_reg`` (from ``m_axis_tready``) and hold of
-+20.5 ps at SS; the partition reads +23.0 ps of setup, as its sign-off run
-of R24 does. Sign-off's run of R26, with its own extraction and
-settings, reads the top's setup at +11.9 ps; the difference was not
-traced. The timing models and the abstracts are written by
-``flow/abstract.tcl`` (partition) and ``flow/abstract_top.tcl`` (top), and
-the SDC by ``flow/mode_sdc.tcl``.
+``u_table_fifo.g_entry[6].word[9]_reg`` for ``fab_clk``, and in the
+partition's of R24 it is ``u_lanes.g_lane[14].u_lane.acc_i[7]_reg``. The
+timing models and the abstracts are written by ``flow/abstract.tcl``
+(partition) and ``flow/abstract_top.tcl`` (top), and the SDC by
+``flow/mode_sdc.tcl``.
+
+``make handoff`` then reads each SDC alone in OpenSTA at SS, TT and FF,
+one session for each mode and corner (``flow/handoff_timing.tcl``). A
+session reads the hand-off netlist, the SPEF of its corner, the kit's LVT
+and SLVT Liberty of that corner, the SRAMs' typical Liberty and, at the
+top, the partition's timing model of that corner. Any message while the
+files are read and linked stops the session, and so do a driven net
+without parasitics and a missing file. Two kinds of message are let
+through, those on the kit's full and half adders, whose Liberty times one
+output from the other, and those on the taps and decaps, which have no
+Liberty. ``timing.txt`` gives each mode's worst setup and hold slack by
+corner, with their endpoints and the number of register clock pins that
+no rising clock edge reaches.
+
+The slacks of the build of commit 510c978 (R30) are given in the
+following table, beside those of the sign-off command's timing on the
+same final databases. A letter marks a difference of more than 1 ps and
+names its cause, which is explained below.
+
+================= ========= ====== ========== ========== ========== ========== =====
+Level             Mode      Corner Setup,     Setup,     Hold,      Hold,      Cause
+                                   hand-off   sign-off   hand-off   sign-off
+                                   SDC (ps)   (ps)       SDC (ps)   (ps)
+================= ========= ====== ========== ========== ========== ========== =====
+``cor_rx``        ``func``  SS     +3.9       +3.9       +14.6      +14.6
+``cor_rx``        ``func``  TT     +150.8     +150.3     +11.6      +11.6
+``cor_rx``        ``func``  FF     +206.5     +206.6     +5.8       +5.8
+``cor_rx``        ``shift`` SS     +6,656.4   +6,655.0   +27.0      +14.6      A, B
+``cor_rx``        ``shift`` TT     +6,752.6   +6,750.3   +14.3      +11.6      A, B
+``cor_rx``        ``shift`` FF     +6,808.5   +6,806.6   +6.2       +5.8       A
+``goshenite_cor`` ``func``  SS     -0.5       +0.7       +25.3      +26.0      A
+``goshenite_cor`` ``func``  TT     +120.4     +119.8     +18.5      +18.5
+``goshenite_cor`` ``func``  FF     +184.9     +185.4     +5.6       +5.6
+``goshenite_cor`` ``shift`` SS     +845.7     +615.3     +23.8      +26.0      A, B
+``goshenite_cor`` ``shift`` TT     +894.3     +736.1     +22.4      +18.5      B
+``goshenite_cor`` ``shift`` FF     +919.9     +801.2     +6.6       +5.6       B
+================= ========= ====== ========== ========== ========== ========== =====
+
+Two causes account for every marked difference. With the clock gates'
+Liberty read as sign-off reads it and the reference pins replaced by
+those that sign-off chose, the hand-off SDC gives sign-off's slack in
+every mode at every corner of both levels, to 0.1 ps. The extraction, the
+derates and the views are the same in both. Sign-off's own extraction
+equals the hand-off SPEF of each level but for the date in its header,
+both apply the SDC's 5% derates and the 10% on the SRAMs inside the
+partition, and sign-off also times the top with the partition's timing
+model of each corner, not with the partition's netlist.
+
+A, reference pin. Sign-off chooses the reference register in each of its
+sessions, at that session's one corner, while the hand-off SDC keeps the
+register chosen at SS and FF together for all three corners. Both take
+the mean over the level's own registers. At the top it is 853.9 ps at SS
+over the 5,103 ``core_clk`` registers in both, since sign-off also leaves
+the partitions' clock pins out. Sign-off then counts the ``core_clk``
+ports from ``u_readout_ctrl.receiver[2]_reg``, and the hand-off SDC from
+``u_out_fifo.g_entry[6].word[52]_reg``, whose clock arrives 1.2 ps later
+at SS. The block's worst setup path in ``func`` at SS is given in the
+following table as each of them reads it.
+
+======================== ======================================== ====================================
+Item                     Hand-off SDC                             Sign-off
+======================== ======================================== ====================================
+Startpoint               ``m_axis_tready``, 550 ps after the      ``m_axis_tready``, 550 ps after the
+                         reference                                reference
+Reference pin            ``u_out_fifo.g_entry[6].word[52]_reg``   ``u_readout_ctrl.receiver[2]_reg``
+Reference clock arrival  906.4 ps                                 905.2 ps
+Endpoint                 ``u_out_fifo.slot_valid[0]_reg``         ``u_out_fifo.slot_valid[0]_reg``
+Capture clock arrival    787.4 ps                                 787.4 ps
+Derates                  0.95 early, 1.05 late                    0.95 early, 1.05 late
+Setup slack              -0.5 ps                                  +0.7 ps
+======================== ======================================== ====================================
+
+The clock arrivals are late ones, counted from the launching and the
+capturing edge. In the partition the same cause moves the ``shift`` setup
+by 1.4 to 2.3 ps, on the path from ``cfg_addr[2]`` into
+``in_cfg_addr[2]_reg``. At SS the hand-off SDC counts that port from
+``u_lanes.g_lane[24].u_lane.acc_i[4]_reg`` at 512.3 ps, and sign-off from
+``u_back.u_canceller.g_pair[1].g_component[0].pick[2]_reg`` at 513.7 ps.
+
+B, clock gates in ``shift``. The kit's Liberty of the clock gates
+(``ICGx*``) gives the gated clock a falling arc under the condition
+``ENA + !ENA * SE``, beside its unconditional arc. With ``scan_en`` held
+at 1 that condition is always true, and OpenSTA then keeps the
+conditional arc alone, so no rising edge passes a clock gate. In the
+hand-off sessions of ``shift``, 6,415 of the partition's 9,381 register
+clock pins and 3,738 of the top's 5,801 get no clock, and no path to or
+from them is timed. Sign-off reads a copy of that Liberty without the
+condition. Its worst ``shift`` paths lie behind clock gates, which the
+hand-off sessions miss. At the top the worst setup path is the table FIFO
+word ``u_table_fifo.g_entry[4].word[42]_reg`` into
+``u_loader.cfg_valid_reg``, +615.3 ps at SS in sign-off. In the partition
+the worst hold path runs from ``u_back.u_power.pair_index[1]_reg`` into
+``peak_index[1]_reg``, +14.6 ps at SS in sign-off, and its launch clock
+passes ``u_back.u_power.u_pipe_icg``. The hand-off sessions find no path
+from either startpoint. The same arc also narrows the mean from which
+the ``shift`` reference is chosen to the ungated registers (479.7 ps at
+SS in the partition, against 480.6 ps over all 9,356), which adds to
+cause A in ``shift``.
+
+An integrator who times the ``shift`` SDC must therefore read the clock
+gates' Liberty without that condition, or most registers go untimed.
+``func`` is not affected, since ``scan_en`` is held at 0 there. Release
+1.0's ``func`` SDC read +13.3 ps of setup at SS against sign-off's
++11.9 ps (R26), and its views were not timed again.
 
 8. Open items
 =============
