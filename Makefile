@@ -400,9 +400,14 @@ endef
 
 $(foreach design,$(DESIGNS),$(eval $(call handoff_level,$(design))))
 
-.PHONY: handoff
-handoff: $(HANDOFF)/cor_rx/manifest.txt $(HANDOFF)/goshenite_cor/manifest.txt
-	@cat $^
+# Corner order of each level's timing models, on the hand-off views or on
+# the views in MODEL_VIEWS=...
+.PHONY: handoff check-models-cor_rx check-models-goshenite_cor
+check-models-cor_rx check-models-goshenite_cor: check-models-%: $(if $(MODEL_VIEWS),,$(HANDOFF)/%/manifest.txt)
+	$(PYTHON) checks/model_corners.py $(foreach process,SS TT FF,$(or $(MODEL_VIEWS),$(HANDOFF)/$*)/$*_$(process).lib)
+
+handoff: check-models-cor_rx check-models-goshenite_cor
+	@cat $(HANDOFF)/cor_rx/manifest.txt $(HANDOFF)/goshenite_cor/manifest.txt
 
 # Pin order document from the final DEFs. The runs that built them are
 # named on the command line (TOP_RUN=R18 RX_RUN=R13), since the document
@@ -675,7 +680,8 @@ check-flat-timing-slow check-flat-timing-fast:
 # each of them fails.
 BAD := $(CHECKS)/bad_inputs
 
-checks-bad-inputs: checks-conditions-bad check-ir-map-bad check-register-names-bad check-handoff-timing-bad
+checks-bad-inputs: checks-conditions-bad check-ir-map-bad check-register-names-bad check-handoff-timing-bad \
+                   check-models-bad
 	mkdir -p $(BAD)
 	! $(PYTHON) checks/reset_x.py cor_rx --skip-reset --out $(BAD)/reset_x
 	! $(call run_check,clock_tree.tcl,DESIGN=cor_rx KIT=$(CHECK_KIT) OUT=$(BAD)/clock_tree THREADS=$(CHECK_THREADS) \
@@ -747,6 +753,18 @@ check-handoff-timing-bad:
 	! $(HANDOFF_TIMING_BAD) > $(HANDOFF_BAD)/cut.log 2>&1
 	grep "^handoff_timing.*no parasitics on 1 driven nets" $(HANDOFF_BAD)/cut.log
 	@echo "check-handoff-timing-bad: the hand-off timing failed without its SPEF and with a net cut from it"
+# Copies of the partition's timing models, the FF one with the first value
+# of its first output cell_rise table raised by 1,000 ps, which must fail
+# the corner order
+.PHONY: check-models-bad
+check-models-bad: $(foreach process,SS TT FF,$(BUILD)/cor_rx/cor_rx_$(process).lib)
+	rm -rf $(BAD)/models && mkdir -p $(BAD)/models
+	cp $(BUILD)/cor_rx/cor_rx_SS.lib $(BUILD)/cor_rx/cor_rx_TT.lib $(BAD)/models/
+	awk '/cell_rise\(template/ && !done { armed = 1 } armed && /values\("/ { sub(/values\("/, "values(\"1"); armed = 0; done = 1 } { print }' \
+	  $(BUILD)/cor_rx/cor_rx_FF.lib > $(BAD)/models/cor_rx_FF.lib
+	! $(PYTHON) checks/model_corners.py $(foreach process,SS TT FF,$(BAD)/models/cor_rx_$(process).lib) > $(BAD)/models.log
+	grep "cell_rise at .*: FF .* above TT" $(BAD)/models.log
+	@echo "check-models-bad: the raised FF value failed the model check"
 
 # Bench copies with one fault each for a cycle, each of which its own
 # check must catch

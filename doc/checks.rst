@@ -52,6 +52,10 @@ Target (script)           Limit                                    Source
 ``check-ir-map``          static drop of the top's grid at most    Goshenite-COR specification, sections 8 and 10
 (``flow/ir_map.py``)      2.0% on each rail, each partition's
                           load drawn evenly from its M6 pins
+``check-models-D``        the level's timing models in corner      integration notes, section 7
+(``model_corners.py``)    order, with each clock's
+                          ``min_clock_tree_path`` not above its
+                          ``max_clock_tree_path`` (section 7)
 ========================= ======================================== ================================================
 
 ``D`` is ``cor_rx`` or ``goshenite_cor`` and ``C`` is ``slow`` or
@@ -270,6 +274,10 @@ IR map                  the final top's grid with each partition drawing
 Hand-off timing         the partition's hand-off netlist and ``func`` SDC
                         without the SS SPEF, then with the first net of
                         the SPEF cut (``check-handoff-timing-bad``)
+Model corners           copies of the partition's timing models, the FF
+                        one with the first value of its first output
+                        ``cell_rise`` table raised by 1,000 ps
+                        (``check-models-bad``)
 ======================= ====================================================
 
 The flat timing reference input names a data input as the partitions'
@@ -285,3 +293,49 @@ and reads the grid netlists that ``make check-ir-map`` last wrote, so it
 runs after ``make signoff`` (R29: 2.90% on VDD, over the 2%).
 ``check-handoff-timing-bad`` reads the partition's views in
 ``build/handoff/cor_rx/``, so it runs after ``make handoff``.
+
+7. Model corners
+================
+
+``make handoff`` runs ``check-models-cor_rx`` and
+``check-models-goshenite_cor`` on the timing models it has written, and
+``MODEL_VIEWS=...`` names another folder with a level's
+``<design>_SS.lib``, ``_TT.lib`` and ``_FF.lib``. ``model_corners.py``
+reads the three models with its own Liberty reader, which needs nothing
+beside Python. A missing file, a file that does not parse, a library not
+named for its corner, and a pin or table that one corner has and another
+lacks fail the check.
+
+Tables are matched by pin, related pin, timing type, timing sense and
+table name. The rules applied to them are given in the following table.
+
+========================================= =================================================
+Tables                                    Rule
+========================================= =================================================
+``cell_rise``, ``cell_fall``,             FF not above TT and TT not above SS at every
+``rise_transition``, ``fall_transition``  index point, clock tree paths included
+``rise_constraint``, ``fall_constraint``  setup plus hold of the same pin, clock edge and
+of ``setup_*`` and ``hold_*`` arcs        data edge in the same corner order; setup and
+                                          hold alone are not judged
+``min_clock_tree_path``                   not above the ``max_clock_tree_path`` of the same
+                                          pin, sense and edge, at each corner
+any other table or constraint             fails, since no rule covers it
+========================================= =================================================
+
+A value may exceed the slower corner's by 0.001 ps, the rounding of the
+written values. Tables with the same variables but other index values are
+compared by linear interpolation at each index point of either table that
+lies inside both. Tables of different variables, or without such a point,
+fail as not comparable.
+
+A model's setup value at an input is the data delay to a register less the
+clock's arrival there, plus the register's setup time, and its hold value
+is the clock's arrival less the data delay, plus the hold time. Both
+delays shorten from SS to FF, so their difference can grow, shrink or
+change sign. In the partition, whose inputs reach their registers well
+before the clock, every one of the 138 setup values rises from SS to FF
+(``cfg_valid``: -272.1, -216.7 and -181.9 ps at SS, TT and FF). Their sum
+is the window in which the input must be stable: the registers' setup and
+hold times and the spread between the paths that set the two values, all
+of which shorten at the faster corner (37 to 52 ps at SS and 18 to 31 ps
+at FF in the partition). The sum is therefore held to the corner order.
