@@ -282,12 +282,12 @@ $(foreach design,$(DESIGNS),$(eval $(call final_stages,$(design))))
 ABSTRACT_PROCESSES := SS FF TT
 
 $(STAMPS)/cor_rx_abstract: FORCE
-	@bash flow/stamp.sh $@ flow/abstract.tcl flow/load.tcl constraints/cor_rx.func.sdc
+	@bash flow/stamp.sh $@ flow/abstract.tcl flow/finish_model.tcl flow/finish_model.py flow/load.tcl constraints/cor_rx.func.sdc
 
 $(BUILD)/cor_rx/cor_rx_%.lib: $(BUILD)/cor_rx/10_final.odb $(STAMPS)/cor_rx_abstract
 	$(read_stamps)
 	mkdir -p $(BUILD)/cor_rx/logs
-	DESIGN=cor_rx KIT=$(KIT) OUT=$(BUILD)/cor_rx THREADS=$(THREADS) VIEW_PROCESS=$* \
+	DESIGN=cor_rx KIT=$(KIT) OUT=$(BUILD)/cor_rx THREADS=$(THREADS) VIEW_PROCESS=$* PYTHON=$(PYTHON) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/abstract.tcl 2>&1 | tee $(BUILD)/cor_rx/logs/abstract_$*.log
 
 $(BUILD)/cor_rx/cor_rx.lef: $(BUILD)/cor_rx/cor_rx_SS.lib
@@ -317,7 +317,7 @@ $(STAMPS)/handoff_from: FORCE
 	  echo "$(abspath $(HANDOFF_FROM_cor_rx)) $(abspath $(HANDOFF_FROM_goshenite_cor))" > $@
 
 $(STAMPS)/handoff_views: FORCE
-	@bash flow/stamp.sh $@ flow/abstract_top.tcl flow/mode_sdc.tcl flow/load.tcl \
+	@bash flow/stamp.sh $@ flow/abstract_top.tcl flow/finish_model.tcl flow/finish_model.py flow/mode_sdc.tcl flow/load.tcl \
 	  flow/config/cor_rx.tcl flow/config/goshenite_cor.tcl $(wildcard constraints/*.sdc)
 
 # Each mode's SDC is read alone at each corner on the level's own views,
@@ -336,7 +336,7 @@ define run_handoff
 	$(read_stamps)
 	mkdir -p $(HANDOFF)/logs
 	DESIGN=$(1) KIT=$(KIT) OUT=$(HANDOFF)/logs/$(1) THREADS=$(THREADS) VIEW_SOURCE=$(HANDOFF_FROM_$(1)) VIEWS=$(HANDOFF)/$(1) \
-	  PARTITION_VIEWS=$(HANDOFF_FROM_cor_rx) $(4) \
+	  PARTITION_VIEWS=$(HANDOFF_FROM_cor_rx) PYTHON=$(PYTHON) $(4) \
 	  $(OPENROAD) -no_init -no_splash -exit $(2) 2>&1 | tee $(HANDOFF)/logs/$(3).log
 endef
 

@@ -788,13 +788,33 @@ tree propagated, and that corner's SPEF. With several corners loaded, the
 fast model took the slow clock-to-output, which hides hold misses at the
 top. The SDC leaves out ``set_driving_cell`` when ``::timing_model_view``
 is set, because ``write_timing_model`` would count the clock port's driver
-into every arc (25 ps on ASAP7). ``ABSTRACT_SOURCE=5_place`` gives the
-earlier views from the placed partition, with ideal clocks and placement
-estimates. Such an abstract is fit for placement and the tree only: its
-obstructions cover the placed shapes (2.137 to 104.783 um), not the routed
-ones (0.175 to 104.963 um), and its pins keep their placed width, which
-the M4 width table does not allow (DRT-0073 at the top). A top routed on
-it crossed into the partitions (run R14).
+into every arc (25 ps on ASAP7).
+
+The writer gives the input pins no ``max_transition``, so ``finish_model``
+(``flow/finish_model.tcl`` and ``flow/finish_model.py``) completes each
+model in the session that wrote it. Every input pin gets the smallest
+``max_transition`` of the cell inputs on its net, from that corner's
+Liberty (320 ps on every input of the partition but ``test_mode``, which
+drives no cell). Each propagated clock's ``min_clock_tree_path`` and
+``max_clock_tree_path`` are set to the earliest and the latest arrival at
+any register or macro clock pin, as ``report_clock_latency
+-include_internal_latency`` gives them with the derates removed. The
+writer picks those two sinks with a macro's own tree counted, but writes
+only the arrival at the macro's pin, so its paths at the top, whose
+partitions are macros, were not those of any register (integration notes,
+section 8). The partition's macros are SRAMs without a tree of their own,
+and its paths are unchanged. A comment at the head of each model states
+both rules. The top's models are completed in the same way by
+``flow/abstract_top.tcl``.
+
+``ABSTRACT_SOURCE=5_place`` gives the earlier views from the placed
+partition, with ideal clocks and placement estimates, and their clock
+tree paths stay as the writer gives them. Such an abstract is fit for
+placement and the tree only: its obstructions cover the placed shapes
+(2.137 to 104.783 um), not the routed ones (0.175 to 104.963 um), and its
+pins keep their placed width, which the M4 width table does not allow
+(DRT-0073 at the top). A top routed on it crossed into the partitions
+(run R14).
 
 15. Clock tree and routing of the top
 =====================================
@@ -1145,12 +1165,13 @@ prints FAIL when there are any, so each run shows the count failing on the
 unrepaired database.
 
 The ECO's own count (section 16.3) reads the Liberty limits. The
-partition's timing view gives its input pins none, so the scan and test
-inputs of the partitions were not counted there, nor by sign-off's
-electrical check, which reads the same views; on R25's ECO they stood at
-up to 504 ps (``u_rx1/scan_in[1]``). Each of them drives the partition's
-standard cells, so this stage sets the cells' 320 ps as the limit of
-every pin with ``set_max_transition`` on the design.
+partition's timing views of R29 and earlier gave their input pins none,
+so the scan and test inputs of the partitions were not counted there, nor
+by sign-off's electrical check, which reads the same views; on R25's ECO
+they stood at up to 504 ps (``u_rx1/scan_in[1]``). Each of them drives
+the partition's standard cells, so this stage sets the cells' 320 ps as
+the limit of every pin with ``set_max_transition`` on the design. The
+views now carry that limit on every input that drives a cell (section 14).
 
 The top's ECO, these slew rounds and the partition's skew rounds route
 in the same way, with the procedures of ``flow/eco_common.tcl``. The

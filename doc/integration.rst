@@ -265,7 +265,7 @@ File                      Content                          Corner
                           occupied layers as obstructions  session
 ``<design>_SS.lib``,      timing model of ``func``, clock  SS, TT and FF, one
 ``_TT.lib``, ``_FF.lib``  tree propagated, no source       session each
-                          latency
+                          latency, input slew limits
 ``<design>.v``            final netlist without fillers    all
 ``<design>_SS.spef``,     extracted parasitics             one extraction
 ``_TT.spef``,
@@ -284,11 +284,54 @@ the SRAM macros, so they are empty cells in both GDS files, named like
 the macros and with their LEF outlines.
 
 The timing models carry no power, and their ``area`` is the sum of the
-cells' Liberty areas, not the outline, which is the LEF's ``SIZE``. Their
-``min_clock_tree_path`` and ``max_clock_tree_path`` should not be used to
-balance the SoC's tree (section 8), and the register arrivals of
-section 2 take their place. ASAP7 has one set of extraction rules, so the
-three SPEF files of a level are the same.
+cells' Liberty areas, not the outline, which is the LEF's ``SIZE``. ASAP7
+has one set of extraction rules, so the three SPEF files of a level are
+the same.
+
+Each model's ``min_clock_tree_path`` and ``max_clock_tree_path`` give the
+earliest and the latest arrival of the clock at any register or SRAM
+clock pin of the level at that corner, without derates. At the top they
+count the partitions' registers, each as the arrival at the partition's
+pin plus the partition's own path. The paths can be used to balance the
+SoC's tree. Every input pin carries as its ``max_transition`` the
+smallest limit of the cell inputs that its net drives, from the Liberty
+of that corner, which is 320 ps on every such pin. The inputs that drive
+no cell have no limit: ``test_mode`` of the partition, and ``haddr[31:14]``,
+``hburst``, ``hmastlock``, ``hprot`` and ``htrans[0]`` of the top, which
+the AHB-Lite slave does not use. A comment at the head of each model
+states both rules, and ``make handoff`` checks that the three models of
+each level keep the corner order (checks document, section 7).
+
+The clock tree paths of the rising edge in the models written from
+R30's final databases (commit 510c978) are given in the following table.
+For the top they stand beside the earliest and the latest register
+arrival that flat timing of the top with all eight partition netlists
+reads in ``sta``, without derates.
+
+================= ============ ====== =============== =============== ==================
+Level             Clock        Corner ``min_clock_``  ``max_clock_``  Registers, flat
+                                      ``tree_path``   ``tree_path``
+================= ============ ====== =============== =============== ==================
+``goshenite_cor`` ``core_clk`` SS     773.1 ps        929.6 ps        783.9 to 932.9 ps
+``goshenite_cor`` ``core_clk`` TT     598.1 ps        729.6 ps        598.1 to 730.3 ps
+``goshenite_cor`` ``core_clk`` FF     476.1 ps        619.1 ps        476.1 to 618.8 ps
+``goshenite_cor`` ``fab_clk``  SS     148.1 ps        179.5 ps        148.1 to 179.5 ps
+``goshenite_cor`` ``fab_clk``  TT     110.8 ps        137.7 ps        110.8 to 137.7 ps
+``goshenite_cor`` ``fab_clk``  FF     89.6 ps         114.1 ps        89.6 to 114.1 ps
+``cor_rx``        ``core_clk`` SS     400.0 ps        487.5 ps
+``cor_rx``        ``core_clk`` TT     298.7 ps        365.8 ps
+``cor_rx``        ``core_clk`` FF     237.2 ps        300.1 ps
+================= ============ ====== =============== =============== ==================
+
+The partition's paths are measured in its own session, where the clock
+pin sees an ideal edge, and the model keeps them as single values, which
+do not follow the slew at the pin. At SS the top drives ``u_rx0``,
+``u_rx3`` and ``u_rx4`` with 126 to 138 ps of slew, against 42 to 46 ps
+at the other partitions, and a 138 ps edge at the pin clocks the
+partition's earliest register 12.1 ps later in its own session. Flat
+timing places that register 10.8 ps after the model's minimum. The
+top's registers alone have a mean arrival of 853.9 ps at SS and
+518.3 ps at FF on the same databases, inside both ranges.
 
 Each SDC is written by OpenSTA from the project's SDC on the final database
 with the SS and FF parasitics. Its port delays count from one named
@@ -458,8 +501,45 @@ so that no supply shape reaches beyond the die (a floorplan and grid of
 the top checked after its power grid stage, with none of its shapes
 outside the die; flow document, section 8). It comes with the next
 release. Items 5 and 6 were found in the hand-off views of R18 and stand
-on R26's.
-The cause of item 6 was not traced. The top's setup, hold and slew, open
-at R18 and R25, are met in the sign-off run of R26, and the flat timing of
-the top with all eight partitions passes at both corners (SS: setup
-+11.9 ps, hold +11.6 ps; FF: hold +2.5 ps, inside the partitions; R26).
+on R26's. The top's setup, hold and slew, open at R18 and R25, are met in
+the sign-off run of R26, and the flat timing of the top with all eight
+partitions passes at both corners (SS: setup +11.9 ps, hold +11.6 ps; FF:
+hold +2.5 ps, inside the partitions; R26).
+
+Items 6 and 7 are mended on main after the release commit, and the views
+of release 1.1 still carry them. The model writer (``write_timing_model``)
+picks the earliest and the latest sink of each clock by the whole
+latency, in which a macro's own clock tree path counts, but writes only
+the arrival at that sink's pin. At the top the partitions are macros. At
+SS both paths therefore gave the arrival at a partition's clock pin, and
+at TT and FF the earliest sink was a top register while the latest was a
+partition pin, whose registers sit a partition tree later. The figures
+on R30's databases (commit 510c978) are given in the following table,
+for the rising edge of ``core_clk``.
+
+====== ================ ================ ================ ================
+Corner Written minimum  Sink             Written maximum  Sink
+====== ================ ================ ================ ================
+SS     373.0 ps         ``u_rx3/clk``    442.1 ps         ``u_rx7/clk``
+                        (+400.0 inside)                   (+487.5 inside)
+TT     598.1 ps         top register     363.8 ps         ``u_rx7/clk``
+                                                          (+365.8 inside)
+FF     476.1 ps         top register     319.0 ps         ``u_rx7/clk``
+                                                          (+300.1 inside)
+====== ================ ================ ================ ================
+
+The minimum path of ``clk`` is the first ``cell_rise`` of the top's
+model, so the TT and FF models gave a larger first value than the SS
+model. Every view was written in a session of its own, with only its
+corner's Liberty and the partition's model of that corner, propagated
+clocks, no driving cell and that corner's SPEF, and no other table of the
+top's models breaks the corner order. Each clock tree path is now the
+whole latency of its sink (flow document, section 14), as given in
+section 7.
+
+The partition's models now give every input that drives a cell the
+cells' 320 ps, so the top's timing judges the slew at the partition pins.
+On R30's final top database (commit 510c978), read with the new models,
+the worst of them is ``u_rx1/cfg_data[3]`` at 283.8 ps at SS,
+36.2 ps inside the limit (195.5 ps at TT, and 170.5 ps at
+``u_rx6/cfg_data[24]`` at FF), and no pin of the top is over its limit.

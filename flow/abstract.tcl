@@ -2,6 +2,7 @@
 # abstract.tcl : partition abstract and timing model for one corner
 # ============================================================================
 source [file join [pwd] flow load.tcl]
+source [file join [pwd] flow finish_model.tcl]
 
 # One corner a session, so that no view takes another corner's delays. The
 # model is written without the port drivers, which it would otherwise count
@@ -31,6 +32,7 @@ if {$routed} {
 # The model carries no source latency; the top gives its own
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$process -cell_name $design $out/${design}_$process.lib
+finish_model $out/${design}_$process.lib $corner
 
 if {$process eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef

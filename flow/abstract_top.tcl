@@ -2,6 +2,7 @@
 # abstract_top.tcl : top abstract and timing model for one corner
 # ============================================================================
 source [file join [pwd] flow load.tcl]
+source [file join [pwd] flow finish_model.tcl]
 
 set process $::env(VIEW_PROCESS)
 set corner  [dict get {SS slow FF fast TT typ} $process]
@@ -38,6 +39,7 @@ set_propagated_clock [all_clocks]
 # No source latency, which the SoC gives
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$process -cell_name $design $views/${design}_$process.lib
+finish_model $views/${design}_$process.lib $corner
 
 if {$process eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
