@@ -198,7 +198,7 @@ FINAL_SOURCE ?= 9_eco
 cor_rx_FINAL_SOURCE        := $(if $(filter 9_eco,$(FINAL_SOURCE)),9_hold,$(FINAL_SOURCE))
 goshenite_cor_FINAL_SOURCE := $(if $(filter 9_eco,$(FINAL_SOURCE)),9_slew,$(FINAL_SOURCE))
 goshenite_cor_ECO          := flow/eco_top.tcl
-goshenite_cor_ECO_INPUTS   := flow/hold_cells.tcl flow/eco_route_session.tcl flow/eco_common.tcl
+goshenite_cor_ECO_INPUTS   := flow/hold_cells.tcl flow/eco_route_session.tcl flow/eco_common.tcl flow/clock_balance.tcl
 
 # The top's ECO routes at 3 threads, with propagated clocks on the
 # partition views of its tree stages

@@ -825,10 +825,13 @@ with ``flow/cts_top.tcl`` in place of ``flow/cts.tcl``.
 
 The partitions' flops are clocked some 300 to 500 ps after their clock pin
 at SS, so the top's registers, which send to and take from them, are
-clocked that much after the partitions' pins. The insertion is taken from
-each corner's view, as the midpoint of its ``min_clock_tree_path`` and
-``max_clock_tree_path`` (392, 298 and 245 ps at SS, TT and FF). The tree
-of ``core_clk`` is built in the following steps.
+clocked that much after the partitions' pins. The insertion is the mean
+register clock arrival that each corner's view states in its header
+(``flow/abstract.tcl``), 463.3, 348.5 and 282.3 ps at SS, TT and FF for
+R32's partition. Up to release 1.1 it was the midpoint of the view's
+``min_clock_tree_path`` and ``max_clock_tree_path``, which for R32's
+partition reads 445.5, 333.7 and 270.3 ps, 12 to 18 ps short. The tree of
+``core_clk`` is built in the following steps.
 
 - The partitions' clock pins are taken off the clock net, and so are the
   ungated ``core_clk`` registers of the south strip, which hold all 280
@@ -1182,3 +1185,25 @@ read at both corners by ``read_routed``, which stops the stage on any
 line that is not read. The route files carry the checkpoint's name, so
 the top's ECO writes ``logs/9_eco_detailed_route_N.log``,
 ``reports/9_eco_drc.rpt`` and ``reports/9_eco_freed_nets.txt``.
+
+16.7 Input register clocks
+--------------------------
+
+Port delays count from the mean clock arrival of the top's registers
+(section 4). The tree stage puts the registers that capture
+``m_axis_tready`` at that mean and repairs their hold there, on placement
+estimates, with a 15 ps margin. Routed, the strip clocked them about
+20 ps before the mean at both SS and FF (run R30), so the two hold cells
+on that input gave 17 to 30 ps more delay at FF than the margin asked,
+and setup at SS lost 40 to 75 ps with them. The ECO therefore reads,
+on the routed parasitics and before any repair, every register that
+captures from a data input (``scan_en`` and ``test_mode`` aside, which
+case analysis holds in sign-off) with less than 50 ps of setup at SS.
+Each one that arrives before the mean gets the ``BUFx4`` delay buffers
+that best meet the mean at every corner (``chain_length``, as in the tree
+stage), but only as many as leave ``eco_hold_margin`` (15 ps) of hold at
+FF on its data pin. The buffers are placed and routed with the ECO's
+other cells. In R34 three registers (``read_slot`` and both
+``slot_valid``) got one buffer each, and their inputs' setup at SS went
+from -4.3 to +12.0 ps on the routed database before the ECO to +21.5 to
++39.9 ps after it.

@@ -10,8 +10,8 @@ Goshenite-COR integration notes
 =========
 
 Goshenite-COR is delivered as one hard block, ``goshenite_cor``, of
-707.076 x 453.87 um in ASAP7 (run R26). It holds eight copies of the
-hardened partition ``cor_rx`` (347.544 x 105.3 um, run R24) in two columns
+707.076 x 453.87 um in ASAP7. It holds eight copies of the
+hardened partition ``cor_rx`` (347.544 x 105.3 um) in two columns
 either side of a spine, and its own interface logic in a strip along the
 south edge. All 456 signal pins are on the south edge, centred on the foot
 of the spine, and the supply enters at bumps on M9. The block uses M1 to
@@ -24,18 +24,13 @@ utilization gives. The figures of this document name the run that gave
 them, and a figure that rests on the typical-only SRAM models is marked as
 an estimate.
 
-Release 1.1 is commit 99e7d22, from its release run R29 (run record
-"R29 Release run for release 1.1"): it carries the mends of items 1, 2
-and 5 below, and its own hand-off views. The figures below name release
-1.0's runs unless they say otherwise.
-
-Release 1.0 is commit 244f77d. Its hand-off views are those that
-``make handoff`` wrote in its release run, R27, from an empty build
-folder; R27 rebuilt both levels to the same final databases as R24 (the
-partition) and R26 (the top), bit for bit, and its views equal theirs but
-for the time stamps in the GDS and SPEF headers. The figures below name
-R24 and R26, where they were first measured; R27's sign-off runs and own
-checks repeat them.
+These notes describe release 1.1, commit 99e7d22, whose views come from
+its release run R29 (run record "R29 Release run for release 1.1"). R30
+rebuilt the same commit's flow from an empty build folder to the same
+stage figures and to hand-off views with the same SHA-256 where compared
+(the partition's abstract, netlist and three timing models), and figures
+that R29 did not record are R30's. Release 1.0 (commit 244f77d, run R27)
+is replaced by release 1.1.
 
 2. Clocks
 =========
@@ -61,7 +56,7 @@ domains passes a two-flop synchronizer, the request and acknowledge
 handshake of the configuration transfer, or the Gray-coded pointers of the
 8-entry table FIFO. The SDC bounds each crossing by a maximum delay of
 1.0 ns that ignores clock latency, and removes hold between the two
-clocks. Sign-off's crossing check passes on all 14 crossings (R26).
+clocks. Sign-off's crossing check passes on all 14 crossings (R29).
 
 The arrival of each clock at the registers, counted from its pin, is given
 in the following table for the ``func`` mode at SS and FF. The figures
@@ -72,9 +67,9 @@ sessions, and the port delays of section 4 count from this mean.
 Level             Clock        Mean arrival, Mean arrival, Run
                                SS            FF
 ================= ============ ============= ============= =====
-``goshenite_cor`` ``core_clk`` 843.0 ps      516.5 ps      R26
-``goshenite_cor`` ``fab_clk``  178.2 ps      105.4 ps      R26
-``cor_rx``        ``core_clk`` 469.8 ps      283.4 ps      R24
+``goshenite_cor`` ``core_clk`` 853.9 ps      518.3 ps      R30
+``goshenite_cor`` ``fab_clk``  179.0 ps      106.2 ps      R30
+``cor_rx``        ``core_clk`` 480.6 ps      288.9 ps      R30
 ================= ============ ============= ============= =====
 
 3. Resets
@@ -171,12 +166,16 @@ The SoC must keep the following rules, which no timing view shows.
 4.3 Measured
 ------------
 
-In the sign-off run of R26 every port path meets its budget at every
+In the sign-off run of R29 every port path meets its budget at every
 corner, in ``func`` and ``shift``. The closest is ``m_axis_tready`` into
-the output slots' read select, +11.9 ps of setup at SS, which is also the
-block's worst setup path; the worst output, ``m_axis_tdata[45]``, keeps
-+74.8 ps at SS. Hold is met at every port at every corner, least
-+25.8 ps at FF on the outputs.
+``u_out_fifo.slot_valid[0]_reg``, +0.7 ps of setup at SS, which is also
+the block's worst setup path; the hand-off SDC read alone gives it
+-0.5 ps (section 7). The worst output, ``m_axis_tdata[1]``, keeps
++69.8 ps at SS in the flat timing of R30. The ``m_axis_tready`` path is
+tight because the 5% derates on about 850 ps of clock latency give the
+port's reference a late arrival and the capturing register an early one,
+with no reconvergence credit between the two, and because two hold cells
+of the tree stage stand on the input (run record R30).
 
 5. Power
 ========
@@ -213,16 +212,16 @@ shares and the measured drops are given in the following table.
 ================= ======= ============================================= =====
 Level             Share   Measured                                      Run
 ================= ======= ============================================= =====
-``cor_rx``        1.0%    0.33% (2.28 mV on VSS), sign-off              R24
-``goshenite_cor`` 2.0%    0.97% on VDD and 1.43% on VSS, the project's  R26
+``cor_rx``        1.0%    0.33% (2.28 mV on VSS), sign-off              R29
+``goshenite_cor`` 2.0%    0.97% on VDD and 1.42% on VSS, the project's  R29
                           solve with each partition's load spread over
-                          its M6 pins (9.56% and 7.72% in sign-off,
+                          its M6 pins (9.55% and 7.70% in sign-off,
                           section 8)
 Total             3.0%
 ================= ======= ============================================= =====
 
-The block draws 987.1 mW on the workload in sign-off (R26), of which each
-partition draws 122.5 mW (R24). Most of a partition's power is the SRAMs'
+The block draws 987.2 mW on the workload in sign-off (R29), of which each
+partition draws 122.5 mW (R29). Most of a partition's power is the SRAMs'
 Liberty power, so both figures are estimates.
 
 6. Scan
@@ -231,7 +230,7 @@ Liberty power, so both figures are estimates.
 The block has full scan with 34 chains. Chain ``4N + c`` is chain ``c`` of
 ``u_rxN`` between two pipeline flops of the top, chain 32 holds the top's
 ``core_clk`` flops and chain 33 its ``fab_clk`` flops. No chain mixes
-clock domains. The chains of R26 are given in the following table.
+clock domains. The chains of R29 are given in the following table.
 
 ======== ======== ========== ============ =========================
 Chains   Clock    Flops      Inverters    Output against input
@@ -245,8 +244,8 @@ Every scan flop (``SDFHx1``) has only an inverting output, so a chain's
 output is inverted when its flops and inverters together are odd in
 number. Shift runs both clocks at 10 ns with ``scan_en`` and
 ``test_mode`` high. The flush through all 34 chains of the final database
-passed (80,641 flops, 10,142 cycles, R26), as did the partition's alone
-(4 chains, 9,356 flops, 4,742 cycles, R24).
+passed (80,641 flops, 10,142 cycles, R29), as did the partition's alone
+(4 chains, 9,356 flops, 4,742 cycles, R29).
 
 7. Hand-off views
 =================
@@ -340,10 +339,10 @@ project's scripts. The register is the one whose clock arrival lies
 nearest the mean arrival of its clock at SS and FF together, and the mean
 is taken over the level's own registers, without the partitions and the
 SRAMs. That register differs between the modes and changes with each
-build. In the ``func`` SDC of R26 it is
-``u_out_fifo.g_entry[1].word[73]_reg`` for ``core_clk`` and
-``u_table_fifo.g_entry[6].word[9]_reg`` for ``fab_clk``, and in the
-partition's of R24 it is ``u_lanes.g_lane[14].u_lane.acc_i[7]_reg``. The
+build. In the ``func`` SDC of R30 it is
+``u_out_fifo.g_entry[6].word[52]_reg`` for ``core_clk`` and
+``u_cfg_handshake.u_sync_ack.meta_reg`` for ``fab_clk``, and in the
+partition's it is ``u_back.u_canceller.held_sum[92]_reg``. The
 timing models and the abstracts are written by ``flow/abstract.tcl``
 (partition) and ``flow/abstract_top.tcl`` (top), and the SDC by
 ``flow/mode_sdc.tcl``.
@@ -455,58 +454,46 @@ gates' Liberty without that condition, or most registers go untimed.
 8. Open items
 =============
 
-The partition reads SIGNOFF PASS (runs R24 and R27) and the top SIGNOFF
-OPEN (runs R26 and R27, 28 checks passing), with its ir check the only
-open item, in a ``tool:`` row. The items still open at
-hand-off are given in the following table, with the run that measured
-each figure. Items 1 to 3 stand in the pending list of the sign-off
+The partition reads SIGNOFF PASS (run R29, 29 checks, the lock
+compared) and the top SIGNOFF OPEN (run R29, 27 checks passing), with its
+ir check the only open item, in a ``tool:`` row. The items open in
+release 1.1 are given in the following table, with the run that measured
+each figure. Item 1 stands in the pending list of the sign-off
 configuration.
 
 === ================================================== ============================================ =====
 No. Item                                               Figure                                       Run
 === ================================================== ============================================ =====
-1   Partition register skew (project check)            76.0 ps at SS and 45.7 ps at FF against 43   R24
-                                                       and 27 ps; the twin leaf buffers that mend
-                                                       the clock slew at TT clock 9 registers late;
-                                                       three attempts (R13, R19, R22) have not
-                                                       closed it
-2   Partition SRAM clock leads (project check)         3 of 25 outside 40 +- 20 ps (up to 73.2 ps)  R24
-3   Top static drop, sign-off's analysis              9.56% on VDD and 7.72% on VSS, with each     R26
+1   Top static drop, sign-off's analysis               9.55% on VDD and 7.70% on VSS, with each     R29
                                                        partition's load at one node per pin, a
-                                                       limit of the analysis (0.97% and 1.43% with
+                                                       limit of the analysis (0.97% and 1.42% with
                                                        the load spread, the project's solve)
-4   SRAM layout                                        none in the kit, the macros are empty        R24,
-                                                       cells in the GDS                             R26
-5   Top's M9 supply straps and pins                    end at y = 453.879 um, 9 nm above the north  R26
-                                                       edge
-6   Clock tree paths of the top's timing models        at FF ``min_clock_tree_path`` of ``clk``     R26
-                                                       (466.7 ps) exceeds ``max_clock_tree_path``
-                                                       (336.1 ps), and at SS both (386.2 and
-                                                       460.4 ps) lie below the registers' mean
-                                                       arrival (843.0 ps)
-7   Partition input slew in the views                  the partition's timing model gives its       R26
+2   SRAM layout                                        none in the kit, the macros are empty        R29
+                                                       cells in the GDS
+3   Clock tree paths of the top's timing models        at FF ``min_clock_tree_path`` of ``clk``     R30
+                                                       (476.1 ps) exceeds ``max_clock_tree_path``
+                                                       (319.0 ps), and at SS both (373.0 and
+                                                       442.1 ps) lie below the registers' mean
+                                                       arrival (853.9 ps); mended on main
+4   Partition input slew in the views                  the partition's timing model gives its       R30
                                                        input pins no slew limit, so sign-off does
                                                        not judge the slew at them; the top's slew
-                                                       stage holds them to the cells' 320 ps
+                                                       stage holds them to the cells' 320 ps;
+                                                       mended on main
+5   Top's setup margin                                 +0.7 ps at SS on ``m_axis_tready``           R29
+                                                       (section 4.3); -0.5 ps with the hand-off
+                                                       SDC read alone (section 7)
 === ================================================== ============================================ =====
 
-Items 1 and 2 are mended on main after the release commit by the
-partition's skew rounds and hold pass (run R28: 37.4 ps at SS and 24.4 ps
-at FF, every SRAM lead between 31.3 and 51.9 ps, sign-off passing with
-setup at +3.9 ps), which change the partition's views; the hand-off views
-described here do not carry them, and the top has not been built on them.
-Item 5 is mended on main after the release commit as well: the top's core
-ends a row below the north edge, and the south strip is 0.192 um lower,
-so that no supply shape reaches beyond the die (a floorplan and grid of
-the top checked after its power grid stage, with none of its shapes
-outside the die; flow document, section 8). It comes with the next
-release. Items 5 and 6 were found in the hand-off views of R18 and stand
-on R26's. The top's setup, hold and slew, open at R18 and R25, are met in
-the sign-off run of R26, and the flat timing of the top with all eight
-partitions passes at both corners (SS: setup +11.9 ps, hold +11.6 ps; FF:
-hold +2.5 ps, inside the partitions; R26).
+Three items of release 1.0 are closed in release 1.1. The partition's
+register skew (76.0 and 45.7 ps at SS and FF in release 1.0) and its SRAM
+clock leads were closed by the skew rounds and hold pass of run R28, and
+read 37.4 and 24.4 ps with every lead between 31.3 and 51.9 ps in R29.
+The top's M9 supply straps and pins, which stood 9 nm above the north
+edge in release 1.0, were closed by the lowered core of commit 6639db0,
+and R29's final top has no supply shape or pin outside the die.
 
-Items 6 and 7 are mended on main after the release commit, and the views
+Items 3 and 4 are mended on main after the release commit, and the views
 of release 1.1 still carry them. The model writer (``write_timing_model``)
 picks the earliest and the latest sink of each clock by the whole
 latency, in which a macro's own clock tree path counts, but writes only

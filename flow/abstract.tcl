@@ -32,6 +32,25 @@ if {$routed} {
 # The model carries no source latency; the top gives its own
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$process -cell_name $design $out/${design}_$process.lib
+
+# The top's tree meets the registers' mean clock arrival, for which the
+# model has no attribute, so the model's header states it
+if {$routed} {
+  set model $out/${design}_$process.lib
+  set handle [open $model]
+  set text [read $handle]
+  close $handle
+  set lines {}
+  foreach clock [all_clocks] {
+    lappend lines [format "/* mean register clock arrival of %s: %.1f ps */" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+  }
+  if {![regsub {\n} $text "\n[join $lines "\n"]\n" text]} {
+    error "abstract: $model has no line break"
+  }
+  set handle [open $model w]
+  puts -nonewline $handle $text
+  close $handle
+}
 finish_model $out/${design}_$process.lib $corner
 
 if {$process eq "SS"} {

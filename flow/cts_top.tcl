@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [pwd] flow load.tcl]
 source [file join [pwd] flow post_cts.tcl]
+source [file join [pwd] flow clock_balance.tcl]
 
 load_checkpoint 5_place {slow typ fast}
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
@@ -50,15 +51,6 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Midpoint of the early and late arrival by corner, in ps
-proc pin_arrivals {iterm} {
-  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  foreach clock [dict keys $times] {
-    return [dict map {corner time} [dict get $times $clock] {expr {1e12 * $time}}]
-  }
-  return {}
-}
 
 proc main_registers {} {
   global strip_pins
@@ -86,66 +78,9 @@ proc sinks_below {net} {
   return $sinks
 }
 
-proc mean_arrivals {iterms} {
-  sta::worst_slack_cmd max
-  set sums {}
-  foreach iterm $iterms {
-    dict for {corner time} [pin_arrivals $iterm] {
-      dict set sums $corner [expr {[dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time}]
-    }
-  }
-  return [dict map {corner sum} $sums {expr {$sum / [llength $iterms]}}]
-}
 
-# Delay buffers that best make up a gap given in ps by corner, the worst
-# corner's miss being the measure. A negative count means that the other
-# side is the earlier one.
-proc chain_length {gaps} {
-  global delay_buffer_ps max_chain
-  set best      0
-  set best_miss 1e9
-  for {set count -$max_chain} {$count <= $max_chain} {incr count} {
-    set miss 0.0
-    dict for {corner gap} $gaps {
-      set miss [expr {max($miss, abs($gap - $count * [dict get $delay_buffer_ps $corner]))}]
-    }
-    if {$miss < $best_miss || ($miss == $best_miss && abs($count) < abs($best))} {
-      set best      $count
-      set best_miss $miss
-    }
-  }
-  return $best
-}
 
-proc format_corners {times} {
-  set words {}
-  dict for {corner time} $times {
-    lappend words [format "%s %.1f" $corner $time]
-  }
-  return [join $words ", "]
-}
 
-# Count delay buffers between a load and its net, beside the load
-set delay_master [[ord::get_db] findMaster $delay_buffer]
-set delay_count  0
-proc delay_ahead {iterm count} {
-  global block delay_master delay_count
-  set net [$iterm getNet]
-  set box [$iterm getBBox]
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $delay_master clock_delay_$delay_count]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clock_delay_$delay_count]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    set net $output
-    incr delay_count
-  }
-  $iterm disconnect
-  $iterm connect $net
-}
 
 # Every load of a net but the kept ones moves behind a new buffer
 proc buffer_loads {net keep master name x y} {
@@ -302,44 +237,15 @@ for {set round 0} {$round < $delay_rounds} {incr round} {
 # Partition latency match
 # ----------------------------------------------------------------------------
 # The registers' mean must sit the partitions' own insertion after their
-# clock pins at each corner, taken as the midpoint of the view's min and
-# max clock tree path. The earlier side gets a chain of delay buffers at
-# its root.
-proc view_insertion {} {
-  global macro_libs
-  set insertion {}
-  foreach {corner process} {slow SS typ TT fast FF} {
-    set handle [open [string map [list %PROCESS% $process] [lindex $macro_libs 0]]]
-    set text [read $handle]
-    close $handle
-    set times {}
-    foreach side {min max} {
-      regexp "timing_type : ${side}_clock_tree_path;\[^\"\]*\"(\[0-9.\]+)" $text -> time
-      lappend times $time
-    }
-    dict set insertion $corner [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
-  }
-  return $insertion
-}
-
-proc register_means {} {
-  return [dict map {corner figures} [register_latency core_clk] {lindex $figures 0}]
-}
-
-set partition_insertion [view_insertion]
-puts "partition insertion: [format_corners $partition_insertion] ps"
-for {set round 0} {$round < $delay_rounds} {incr round} {
-  set partitions [mean_arrivals $partition_pins]
-  set registers  [register_means]
-  set gaps [dict map {corner time} $partitions \
-    {expr {$time + [dict get $partition_insertion $corner] - [dict get $registers $corner]}}]
-  puts "partition clock: round $round, registers short by [format_corners $gaps] ps"
-  set count [chain_length $gaps]
-  if {$count == 0} break
-  delay_ahead [expr {$count > 0 ? $register_input : $partition_input}] [expr {abs($count)}]
+# clock pins at each corner. The insertion is the mean register arrival
+# that the partition's view states; the midpoint of the view's clock tree
+# paths, taken before, read 445.5 ps at SS against a mean of 463.3 ps (R32).
+proc place_on_estimates {iterm count} {
+  delay_ahead $iterm $count
   detailed_placement
   estimate_parasitics -placement
 }
+match_partitions $partition_pins $register_input $partition_input place_on_estimates
 detailed_placement
 estimate_parasitics -placement
 

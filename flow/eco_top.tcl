@@ -8,6 +8,7 @@ source [file join [pwd] flow hold_cells.tcl]
 source [file join [pwd] flow vt_swap.tcl]
 source [file join [pwd] flow eco_access.tcl]
 source [file join [pwd] flow eco_common.tcl]
+source [file join [pwd] flow clock_balance.tcl]
 
 # The extraction session (ECO_EXTRACT) may read another checkpoint
 load_clocked_checkpoint [expr {[info exists ::env(ECO_EXTRACT_FROM)] ? $::env(ECO_EXTRACT_FROM) : "8_droute"}]
@@ -161,6 +162,47 @@ dict for {name pin} $inner_pins {
 puts "eco_top: [dict size $inner_targets] of the top's own endpoints below $eco_skip_hold ps of hold"
 
 # ----------------------------------------------------------------------------
+# Input register clocks
+# ----------------------------------------------------------------------------
+# Port delays count from the registers' mean clock arrival. The tree stage
+# puts the registers that capture m_axis_tready at the mean and repairs
+# their hold there, on placement estimates; routed, the strip clocked them
+# about 20 ps before the mean at SS and FF (R30), so their input kept hold
+# cells beyond its need and lost that much setup. Each register that
+# captures from a data input with less than input_setup_window of setup
+# at SS, and arrives before the mean, gets delay buffers towards the mean
+# at every corner, as many as keep eco_hold_margin of hold at FF.
+set input_setup_window 50.0
+set input_ports {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {scan_en test_mode}} { lappend input_ports $port }
+}
+set means [register_means]
+set input_moves {}
+foreach cell [get_fanout -from $input_ports -endpoints_only -flat -only_cells] {
+  set clock_pin [$cell find_pin CLK]
+  set data_pin  [$cell find_pin D]
+  if {$clock_pin eq "NULL" || $clock_pin eq "" || $data_pin eq "NULL" || $data_pin eq ""} continue
+  set times [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+  if {![dict exists $times core_clk]} continue
+  set setup [endpoint_slack $data_pin max slow]
+  if {$setup >= $input_setup_window} continue
+  set arrivals [dict map {corner time} [dict get $times core_clk] {expr {1e12 * $time}}]
+  set count [chain_length [dict map {corner mean} $means {expr {$mean - [dict get $arrivals $corner]}}]]
+  set hold [endpoint_slack $data_pin min fast]
+  while {$count > 0 && $hold - $count * [dict get $delay_buffer_ps fast] < $eco_hold_margin} {
+    incr count -1
+  }
+  if {$count <= 0} continue
+  lappend input_moves [list [get_full_name $cell] $count $setup $hold [format_corners $arrivals] \
+    [sta::sta_to_db_pin $clock_pin]]
+}
+puts "eco_top: [llength $input_moves] input registers before the mean ([format_corners $means] ps)"
+foreach move $input_moves {
+  puts [format "  %s: %d delay buffers, setup ss %.1f ps, hold ff %.1f ps, clock %s ps" {*}[lrange $move 0 4]]
+}
+
+# ----------------------------------------------------------------------------
 # Slew targets
 # ----------------------------------------------------------------------------
 set slew_nets [slew_nets]
@@ -173,7 +215,8 @@ if {[llength $slew_nets] == 0 && $slew_before > 0} {
 # ----------------------------------------------------------------------------
 # Any repair sends the detailed router over the whole top again, so a
 # database without targets passes unchanged.
-if {![dict size $targets] && ![dict size $inner_targets] && ![llength $slew_nets] && $setup_before >= 0} {
+if {![dict size $targets] && ![dict size $inner_targets] && ![llength $slew_nets] && ![llength $input_moves] &&
+    $setup_before >= 0} {
   puts "eco_top: nothing to repair, the routed database passes unchanged"
   write_checkpoint 9_eco
   write_def $out/9_eco.def
@@ -187,6 +230,11 @@ if {![dict size $targets] && ![dict size $inner_targets] && ![llength $slew_nets
 # Repair
 # ----------------------------------------------------------------------------
 global_route -start_incremental
+
+set delay_prefix eco_clock_delay
+foreach move $input_moves {
+  delay_ahead [lindex $move 5] [lindex $move 1]
+}
 
 # Setup: the delay cells on the worst path of each setup miss at SS are
 # made smaller while the endpoints they drive keep their hold margins

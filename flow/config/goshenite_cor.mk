@@ -22,6 +22,7 @@ goshenite_cor_IMAGE_LEFS       := $(BUILD)/cor_rx/cor_rx.lef
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 goshenite_cor_CTS        := flow/cts_top.tcl
+goshenite_cor_CTS_SCRIPTS := flow/clock_balance.tcl
 goshenite_cor_CTS_INPUTS := $(foreach process,SS FF TT,$(BUILD)/goshenite_cor/views/cor_rx_$(process).lib)
 
 # Partition clock latency by process, for views written with ideal clocks:

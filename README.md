@@ -19,7 +19,8 @@ output. Every partition holds 25 SRAM macros of the new release (24
 
 ![Routed partition cor_rx](runs/images/cor_rx_route.png)
 
-The routed partition (run R24, the same database as release 1.0's R27): 24 SRAMs in two rows along the north and
+The routed partition of release 1.1 (run R29, drawn from its hold pass before
+filling): 24 SRAMs in two rows along the north and
 south edges, the code SRAM and the ports at the east end facing the spine,
 and the logic in the band between the rows. Flip-flops are coloured by unit
 as in the following table, and every other cell is grey.
@@ -37,93 +38,70 @@ as in the following table, and every other cell is grey.
 | crimson | canceller (`u_back.u_canceller`) |
 | coral | the rest of the back end (`u_back`) |
 
-**Release 1.1 is commit 99e7d22. Its release run, R29 (`make -k -j3
-signoff SIGNOFF_FLAGS=--record` in a clean clone with no build folder, run
-record "R29 Release run for release 1.1"), built both levels with the
-partition's skew rounds and the top's lowered core: the partition reads
-SIGNOFF PASS (29 checks, the lock compared; setup +3.9 ps at SS, hold
-+5.8 ps at FF); the top reads SIGNOFF OPEN with its ir check the only
-open item, in a `tool:` row (setup +0.7 ps at SS, hold +5.6 ps at FF,
-drc 0 violations on 654 of 3,266 windows, 320,921 um2); every own check
-passes, the clock tree check included (register skew 37.4 ps at SS and
-24.4 ps at FF, every SRAM lead in its band), with both scan flushes and
-the IR map (0.97% and 1.42% with the load spread). The top's setup margin
-is small and its cause unread (run record). The targets table below
-still gives release 1.0's figures (R27) where R29 does not replace them
-in this paragraph.**
+## Release
 
-**Release 1.0 is commit 244f77d. Its figures come from its release run,
-R27: the partition `cor_rx` is signed off; the top `goshenite_cor` reads
-SIGNOFF OPEN, with its ir check the only open item, in a `tool:` row.**
-R27 is `make -k -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with
-no build folder, begun on commit 62d9e98 and brought to 244f77d, whose
-one change (to the scan flush's build) changes no stage's inputs. It
-rebuilt both levels to the same final databases as runs R24 and R26 (equal
-SHA-256 sums), and both levels' sign-off runs and own checks were made at
-244f77d. The partition's sign-off run reads **SIGNOFF PASS** (28 checks,
-the lock compared; setup +23.0 ps at SS, hold +2.5 ps at FF). The top's
-reads **SIGNOFF OPEN** (28 checks pass, drc on 654 of 3,266 windows, 0 violations, LVS traced, setup
-+11.9 ps at SS, hold +3.9 ps at FF, 320,921 um2 within the die goal), with
-only the ir check open. The sign-off command's ir check takes each
-partition's whole load from one node per supply pin (9.56% on VDD and
-7.72% on VSS against 2%), and the project's own solve of the same grid with
-each partition's load spread over its pins stands in: 0.97% on VDD and 1.43% on VSS
-(`make ir-map-goshenite_cor`). Of the own checks, every one passes on R27's
-databases except the partition's clock tree check: register skew 76.0 ps
-at SS and 45.7 ps at FF against the specification's budget of 43 and
-27 ps, and 3 of 25 SRAM clock leads outside 40 +- 20 ps, which three
-different attempts (R13, R19, R22) have not closed (`signoff/pending`).
-Both scan flushes pass. `make handoff` in R27 wrote the hand-off views,
-the same as R26's but for the time stamps in the GDS and SPEF headers.
+**Release 1.1 is commit 99e7d22, and its release run is R29** (`make -k
+-j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with no build folder,
+run record "R29 Release run for release 1.1"). The partition `cor_rx` is
+signed off: **SIGNOFF PASS**, 29 checks, with the specification lock
+compared. The top `goshenite_cor` reads **SIGNOFF OPEN**, with its ir check
+the only open item, in a `tool:` row of `signoff/pending`, so the block is
+not signed off. The sign-off command's ir check takes each partition's
+whole load from one node per supply pin (9.55% on VDD and 7.70% on VSS
+against 2%), and the project's own solve of the same grid with the load
+spread over the pins stands in (0.97% and 1.42%, `make check-ir-map`).
+Every own check passes on R29's final databases. The top's sign-off run
+in R29 compared no lock, since none lay beside the clone.
 
-After the release commit, main adds skew rounds on the routed partition
-and a hold pass after them (run R28, flow document, section 12.7), which
-bring the partition's register skew to 37.4 ps at SS and 24.4 ps at FF
-with every SRAM lead in its band: the clock tree check passes on R28's
-final partition, and so does the partition's sign-off (SIGNOFF PASS,
-setup +3.9 ps, hold +5.8 ps). Main also ends the top's core a row below
-its north edge, so that no supply shape of the top reaches beyond the die
-(integration notes, open item 5). Both change the views, and both come with
-release 1.1 (R29), whose final top has no supply shape or pin outside the die.
+Earlier releases are given in the following table.
+
+| Release | Commit | Release run | Change |
+|---|---|---|---|
+| 1.1 | 99e7d22 | R29 | partition skew rounds and hold pass (register skew 37.4 and 24.4 ps at SS and FF, SRAM leads in band); the top's core a row below its north edge, so no supply shape stands beyond the die |
+| 1.0 | 244f77d | R27 | first release: partition signed off, top open only on ir; partition register skew 76.0 and 45.7 ps, over its budget |
+
+Main has changed since release 1.1: synthesis keeps an RTL name on every
+register, the partition's skew rounds hold a setup floor, the top's ECO
+clocks its input registers at the mean, and the hand-off gains a check of
+its timing models. These changes come with the next release run.
 
 ## Targets and results
 
-The targets of the specification are compared with the measured results in
-the following table. Each figure names the run that gave it (the run table
-under runs/ lists the runs). The figures are those of release 1.0's
-release run, R27, whose final databases are those of R24 (partition) and
-R26 (top) bit for bit, where they were first measured; a row that names
-another source says so. Flow figures are the flow's own timing with
-extracted parasitics, sign-off figures are the sign-off command's.
+The targets of the specification are compared with the measured results of
+release 1.1's release run, R29, in the following table. Flow figures are
+the flow's own timing with extracted parasitics, sign-off figures are the
+sign-off command's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, slack not negative | +23.0 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R27 |
-| Hold at FF | slack not negative | +2.5 ps at FF (sign-off), +20.9 ps at SS (flow, extracted), in `func` and `shift` | R27 |
-| Top, setup and hold | not negative | setup +11.9 ps at SS, hold +3.9 ps at FF in the full sign-off run, every setup and hold item met in `func` and `shift` at SS, TT and FF | R27 |
-| Fabric clock | 2.500 ns | met at every corner in sign-off | R27 |
-| Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), the same on the synthesized and final netlists, with each packet at one word per cycle | R27 (bench and gate-level runs of its sign-off) |
-| Partition cells, planned | about 25,000 | 56,308 at synthesis, 56,899 placed, 63,385 routed | R27 |
-| Top's own cells, planned | about 12,000 | 17,783 at synthesis, 18,666 placed, 24,288 final (before fill; ceiling 24,000 judged on the synthesized netlist) | R27 |
-| Cells in all, as placed | about 212,000 | 473,858 (8 x 56,899 + 18,666) | R27 |
-| SRAM macros | 25 per partition, 200 in all | 25 per partition, 200 | R27 |
-| `fakeram_256x64` instances | none | none (synthesis asserts it; own check on the routed partition) | R27 |
-| SLVT share | at most 32% of cells | 0.01% (7 of 63,385 cells) in the partition, 0.05% (12 of 24,288) in the final top | R27 |
-| Partition utilization, routed | 52% | 51.7% (cells, taps and macros over the core) at 347.544 x 105.3 um, 36,596 um2 against the goal of 36,600 | R27 |
-| Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2 (347.544 x 105.3 um), top 320,921 um2 (707.076 x 453.87 um), both goals met in sign-off | R27 |
-| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk, 5,039) and 33 (fab_clk, 690); flush SCAN PASS on the final partition (4 chains, 9,356 flops, 4,742 cycles) and on the final top (34 chains, 80,641 flops, 10,142 cycles) | R11, R27 |
-| Power | none given | partition 122.5 mW on the workload, most of it the SRAMs' Liberty power (an estimate); top 987.1 mW, each partition at its own run's figure | R27 |
-| IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV, sign-off); top: sign-off's analysis, with each partition's 122.5 mW taken from one node per M6 pin, 9.56% on VDD and 7.72% on VSS (a `tool:` row), the project's solve of the same grid with the load spread over the pins 0.97% and 1.43% (`make ir-map-goshenite_cor`) | R27 |
-| DRC, LVS | pass | partition drc pass (0 violations, 258 rules), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations in 654 of 3,266 windows, sampled), LVS pass (traced), detailed router 0 violations | R27 |
-| Own checks | pass | all pass on the final databases except the partition's clock tree: four-state reset simulation at both levels, bench conditions, mutant proofs and canceller latency, utilization (51.7%), SLVT share, no 256x64, channels at both levels, flat timing of the top with all eight partitions at both corners (SS: setup +11.9 ps, hold +11.6 ps; FF: setup +187.4 ps, hold +2.5 ps), scan flush of both levels, the IR map of the top (0.97% and 1.43% with the load spread); clock tree fails: register skew 76.0 ps at SS and 45.7 ps at FF against 43 and 27 ps, 3 SRAM leads outside 40 +- 20 ps (R19: 46.9 and 39.8 ps; R13: 149.5 ps, 10 outside) | R27 |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | R27 (sign-off), make ci |
-| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses, so no run at the top's ports shows them; the three conditions their reasons rest on are checked in every top bench run (testbench document, section 4.3) | R27 (sign-off), make ci |
-| Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.1% and 90.9% | R27 (sign-off), make ci |
+| Core clock, setup at SS | 1.000 ns, slack not negative | partition +3.9 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R29 |
+| Hold at FF | slack not negative | partition +5.8 ps at FF (sign-off), +14.6 ps at SS (flow, extracted), in `func` and `shift` | R29 |
+| Top, setup and hold | not negative | setup +0.7 ps at SS, hold +5.6 ps at FF, every setup and hold item met in `func` and `shift` at SS, TT and FF (sign-off, 30 of 30) | R29 |
+| Fabric clock | 2.500 ns | met at every corner in sign-off | R29 |
+| Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), with each packet at one word per cycle | R29 (sign-off bench) |
+| Partition cells, planned | about 25,000 | 56,308 at synthesis, 56,899 placed, 63,511 final (before fill) | R29 |
+| Top's own cells, planned | about 12,000 | 17,783 at synthesis, 18,659 placed, 24,263 final (before fill) | R29 |
+| Cells in all, as placed | about 212,000 | 473,851 (8 x 56,899 + 18,659) | R29 |
+| SRAM macros | 25 per partition, 200 in all | 25 per partition, 200 | R29 |
+| `fakeram_256x64` instances | none | none (synthesis asserts it; own check on the final partition and both netlists) | R29 |
+| SLVT share | at most 32% of cells | 0.01% (7 of 63,511 cells) in the partition, 0.05% (12 of 24,263) in the top | R29 |
+| Partition utilization, routed | 52% | 51.7% (cells, taps and macros over the core) at 347.544 x 105.3 um | R29 |
+| Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2, top 320,921 um2 (707.076 x 453.87 um), both goals met in sign-off | R29 |
+| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk) and 33 (fab_clk); flush SCAN PASS on the final partition (4 chains, 9,356 flops, 4,742 cycles) and on the final top (34 chains, 80,641 flops, 10,142 cycles) | R29 |
+| Power | none given | partition 122.5 mW on the workload, most of it the SRAMs' Liberty power (an estimate); top 987.2 mW | R29 (sign-off) |
+| IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV, sign-off); top: sign-off's analysis 9.55% on VDD and 7.70% on VSS (a `tool:` row), the project's solve with the load spread 0.97% and 1.42% | R29 |
+| DRC, LVS | pass | partition drc pass (0 violations on 77 of 385 windows), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations on 654 of 3,266 windows, sampled), LVS pass (traced) | R29 |
+| Clock skew and SRAM leads (own check) | 43 ps at SS, 27 ps at FF; leads 40 +- 20 ps | 37.4 ps at SS, 24.4 ps at FF; leads 31.3 to 51.9 ps over 25 SRAMs | R29 |
+| Own checks | pass | all pass on the final databases: four-state reset simulation at both levels, bench conditions, mutant proofs and canceller latency, clock tree, utilization, SLVT share, no 256x64, channels at both levels, flat timing of the top with all eight partitions (SS: setup +0.7 ps, hold +14.6 ps; FF: setup +185.4 ps, hold +5.6 ps), scan flush of both levels, IR map of the top | R29 |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | R29 (sign-off) |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses (testbench document, section 4.3) | R29 (sign-off) |
+| Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.1% and 90.9% | R29 (sign-off) |
 | Macro area per partition | rebanked | 9,018.8 um2 (old banking 8,778.0 um2) | memory map, from LEF sizes |
 
 ![Final top goshenite_cor](runs/images/goshenite_cor_route.png)
 
-The final top of R26 (the same database as release 1.0's R27) before filling: eight partitions (dark blue), the
+The final top of release 1.1 (run R29, drawn from its slew rounds before
+filling): eight partitions (dark blue), the
 spine between the columns, and the south strip with the interface logic
 and its port registers at the spine's foot.
 
