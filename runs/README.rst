@@ -105,6 +105,10 @@ R30 2026-12-22 23:58 top final      +0.6       0.0        +5.5 FF  0        0   
 R31 2026-12-22 22:45 cor_rx skew    +28.3      0.0        -4.5 FF  0        0   floor 20 ps; skew 45.3/31.8, over
 R32 2026-12-22 23:19 cor_rx skew    +10.4      0.0        -4.5 FF  0        0   floor 10 ps; skew 36.3/24.8 ps
 R32 2026-12-22 23:36 cor_rx final   +10.4      0.0        +6.0 FF  0        0   74 hold cells; clock tree PASS
+R33 2026-12-22 23:56 top groute     +2.7       0.0        +13.6 FF 0        n/a second match; 567 hold cells, stopped
+R34 2026-12-23 00:33 top groute     +4.6       0.0        +3.5 FF  0        n/a on R32's views; 164 hold cells
+R34 2026-12-23 01:07 top eco        +5.5       0.0        +4.5 FF  0        0   3 input registers one buffer later
+R34 2026-12-23 01:22 top final      +21.5      0.0        +4.2 FF  0        0   24,411 cells; flat +9.7 / +4.2 ps
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -141,6 +145,8 @@ Each run has a record of its own, titled by its run number:
 - R29 Release run for release 1.1, from an empty build folder
 - R30 Release 1.1's flow rebuilt as a reference, and its worst paths read
 - R31 and R32 Partition skew rounds with a setup floor (one record)
+- R33 and R34 Top on R32's partition, with its input registers at the mean
+  (one record)
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own
 

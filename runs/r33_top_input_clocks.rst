@@ -1,0 +1,133 @@
+.. ============================================================================
+.. r33_top_input_clocks.rst : the top on R32's partition, input register clocks
+.. ============================================================================
+
+======================================================================
+R33 and R34 Top on R32's partition, with its input registers at the mean
+======================================================================
+
+R30 traced the top's +0.6 ps of setup to the path from ``m_axis_tready``
+into the output slots: the 5% derates on about 850 ps of clock latency
+without reconvergence credit for a ``-reference_pin`` delay, a strip that
+clocked the capturing registers 20 ps before the mean after routing, and
+two hold cells that the tree stage had sized for the registers at the
+mean. R33 and R34 built the top from synthesis to its final stage on
+R32's partition (the skew rounds with a setup floor), each in a clone of
+its own with the synthesis that keeps every register's RTL name, on
+2026-12-22 and 23.
+
+Views and tree
+--------------
+
+The partition's views now state its mean register clock arrival, which
+the top's tree stage meets at the partition pins. On R32's partition the
+views state 463.3, 348.5 and 282.3 ps at SS, TT and FF, where the
+midpoints of their clock tree paths, which the stage took before, read
+445.5, 333.7 and 270.3 ps. The tree stage's last round leaves the
+registers' mean 14.6 ps after the target at SS and 23.4 ps before it at
+FF: a chain of one kind of buffer cannot meet both corners, since the
+partitions' clock wires slow less from FF to SS than the top's buffers do.
+
+R33, a second match on global-route parasitics
+----------------------------------------------
+
+R33 added the same match after global routing, before hold repair, on
+global-route parasitics. The rounds swung between the corners and ended
+where the tree stage had:
+
+.. code-block:: text
+
+   partition clock: round 0, registers short by slow -37.4, fast 3.8 ps
+   partition clock: round 1, registers short by slow 6.7, fast 38.7 ps
+   partition clock: round 2, registers short by slow -18.6, fast 24.2 ps
+   groute: round 0, 567 hold endpoints under their margin
+
+The global route then took 567 hold cells, against 157 and 120 in R30.
+The run was stopped after global routing and the match was dropped.
+
+R34, input register clocks in the ECO
+-------------------------------------
+
+R34 has the tree stage's match and, in the ECO on the routed parasitics,
+the input register clocks of the flow document, section 16.7:
+
+.. code-block:: text
+
+   eco_top: 3 input registers before the mean (slow 866.6, fast 526.0 ps)
+     u_out_fifo.read_slot_reg: 1 delay buffers, setup ss 15.4 ps, hold ff 39.9 ps, clock slow 850.3, fast 506.1 ps
+     u_out_fifo.slot_valid[0]_reg: 1 delay buffers, setup ss -4.3 ps, hold ff 41.8 ps, clock slow 849.9, fast 505.7 ps
+     u_out_fifo.slot_valid[1]_reg: 1 delay buffers, setup ss 12.0 ps, hold ff 35.3 ps, clock slow 850.3, fast 505.9 ps
+   eco_top: 0 delay cells made smaller, setup ss 15.95 ps
+
+The ten worst setup endpoints of ``core_clk`` at SS after the ECO, in the
+top's own session on its extraction:
+
+.. code-block:: text
+
+   g_align[3].u_align.smp_q[6]_reg/D    +5.5   from u_sequencer.frame_delay[9]_reg, a 127 ps slew buffer on the way
+   u_out_fifo.slot_valid[0]_reg/D      +21.5   from m_axis_tready
+   g_align[3].u_align.smp_q[1]_reg/D   +32.0
+   g_align[3].u_align.smp_i[5]_reg/D   +33.8
+   u_out_fifo.slot_valid[1]_reg/D      +37.8   from m_axis_tready
+   u_out_fifo.read_slot_reg/D          +39.9   from m_axis_tready
+   g_align[3].u_align.smp_i[6]_reg/D   +43.1
+   g_align[3].u_align.smp_q[5]_reg/D   +53.7
+   m_axis_tdata[100]                   +56.2   output
+   m_axis_tdata[45]                    +60.8   output
+
+The slew rounds' buffers then shortened the alignment path, and the final
+top reads +21.5 ps of setup at SS in the flow. Flat, with all eight
+partition netlists and their extraction, the ten worst at SS are the
+partitions' clock gates and the output slots:
+
+.. code-block:: text
+
+   u_rx3/u_back.u_targets.u_list_icg.u_icg/ENA    +9.7
+   u_rx0, u_rx4 (same endpoint)                   +9.8
+   u_rx7, u_rx1, u_rx2, u_rx5, u_rx6              +10.3
+   u_out_fifo.slot_valid[0]_reg/D                +14.7   from m_axis_tready
+   g_align[3].u_align.smp_q[6]_reg/D             +27.8
+
+The project's flat timing check on R34's final databases:
+
+.. code-block:: text
+
+   flat_timing slow: setup WNS 9.7 TNS 0.0 ps, hold WNS 12.4 TNS 0.0 ps, crossing setup 117.0 hold 12.4 ps PASS
+   flat_timing fast: setup WNS 195.3 TNS 0.0 ps, hold WNS 4.2 TNS 0.0 ps, crossing setup 412.1 hold 8.1 ps PASS
+
+The worst path across a partition pin keeps 117.0 ps of setup at SS,
+against 208.8 ps in R29, as the top's registers now sit later against
+the partitions. The flat reading of the output slots is 6.8 ps below the top's own,
+since the flat session chooses another reference register
+(``u_sequencer.frame_delay[17]_reg``) nearest the same mean. The four
+``m_axis_tready`` endpoints keep +30.6 to +33.3 ps of hold at FF, so the
+tree stage's hold cells still give more than the 15 ps margin; the ECO
+moves a clock only by whole buffers, and one buffer (16.5 ps at FF) was
+the most that the mean allowed.
+
+================================= ============ ============
+Figure                            R30          R34
+================================= ============ ============
+Setup at SS, final, flow          +0.6 ps      +21.5 ps
+Hold at SS and FF, final, flow    +22.6, +5.5  +6.5, +4.2
+Setup at SS, flat                 +0.7 ps      +9.7 ps
+Hold at FF, flat                  +5.6 ps      +4.2 ps
+``m_axis_tready`` worst, flat     +0.7 ps      +14.7 ps
+Hold cells at global route        277          164
+Cells, final (before fill)        24,263       24,411
+================================= ============ ============
+
+The top's flat margin is now set by the partitions' clock gate (R32),
+read flat 0.1 to 0.7 ps below the partition's own session (+10.4 ps).
+The partition's margin rises from +3.9 to +10.4 ps and the top's flat
+margin from +0.7 to +9.7 ps, with the skew budget held.
+
+Not run
+-------
+
+R34 read the views that R32's partition wrote before the views gained
+their input slew limits and whole-latency clock tree paths (checks
+document, section 7), so the top's slew and timing with those views, the
+GDS, the scan flush, the other own checks and both sign-off runs were not
+made on R34. R34 ran at the commit's flow but for a comment in the tree
+stage.
