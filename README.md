@@ -60,10 +60,16 @@ Earlier releases are given in the following table.
 | 1.1 | 99e7d22 | R29 | partition skew rounds and hold pass (register skew 37.4 and 24.4 ps at SS and FF, SRAM leads in band); the top's core a row below its north edge, so no supply shape stands beyond the die |
 | 1.0 | 244f77d | R27 | first release: partition signed off, top open only on ir; partition register skew 76.0 and 45.7 ps, over its budget |
 
-Main has changed since release 1.1: synthesis keeps an RTL name on every
-register, the partition's skew rounds hold a setup floor, the top's ECO
-clocks its input registers at the mean, and the hand-off gains a check of
-its timing models. These changes come with the next release run.
+Main has changed since release 1.1, and the changes come with the next
+release run. Synthesis keeps an RTL name on every register. The
+partition's skew rounds hold a setup floor (runs R31 and R32: setup +10.4
+against +3.9 ps, skew within its budget). The top's tree meets the
+partitions' stated mean clock arrival, and its ECO clocks its input
+registers at the mean (runs R33 and R34: flat setup +9.7 against +0.7 ps).
+The hand-off's timing models give true clock tree paths and input slew
+limits, and `make handoff` checks the models' corner order and reads each
+hand-off SDC alone at every corner. Flow stamps are taken as each stage
+starts, and the shared flow procedures stand in one file each.
 
 ## Targets and results
 
