@@ -178,8 +178,8 @@ both levels, each followed by the bench runs with the bound condition checks
 holds it to the floorplan and scan targets with `flow/check_floorplan.tcl`,
 and runs `signoff run --early` on the placed partition and on the top's
 synthesized netlist. `.ci/run` installs what it uses and calls it. A clean
-clone took 24.8 minutes with an empty `HOME` (commit 0e7bcf5, with the
-top's sign-off drc of R27 running beside it).
+clone of commit c9d2a86 took 10.8 minutes with an empty `HOME`, beside a
+build of the top.
 
 ## Sign-off and own checks
 
