@@ -93,8 +93,9 @@ Hold at FF, final  +5.8 ps      not run      +6.0 ps      not negative
 Not run
 -------
 
-The partition's sign-off on R32 and the top on R32's views with the
-flow of release 1.1. The rounds in R32 ran the skew script before its
-procedures moved to ``flow/clock_common.tcl``; the script as committed
-reads the same slacks in the same order, and its databases were not
-compared with R32's.
+The partition's sign-off on R32, its hold pass and final stage with the
+committed script, and the top on R32's views with the flow of release
+1.1. The rounds in R32 ran the skew script before its procedures moved
+to ``flow/clock_common.tcl``. The committed script (commit faaf0c2), run
+from R30's ECO database in a clone of its own, gave a ``9_skew.odb`` and
+``9_skew.def`` with the same SHA-256 as R32's.

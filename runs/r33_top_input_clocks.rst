@@ -2,9 +2,9 @@
 .. r33_top_input_clocks.rst : the top on R32's partition, input register clocks
 .. ============================================================================
 
-======================================================================
-R33 and R34 Top on R32's partition, with its input registers at the mean
-======================================================================
+=======================================================================
+R33 to R35 Top on R32's partition, with its input registers at the mean
+=======================================================================
 
 R30 traced the top's +0.6 ps of setup to the path from ``m_axis_tready``
 into the output slots: the 5% derates on about 850 ps of clock latency
@@ -121,6 +121,22 @@ The top's flat margin is now set by the partitions' clock gate (R32),
 read flat 0.1 to 0.7 ps below the partition's own session (+10.4 ps).
 The partition's margin rises from +3.9 to +10.4 ps and the top's flat
 margin from +0.7 to +9.7 ps, with the skew budget held.
+
+R35, the committed flow
+-----------------------
+
+R35 ran ``make -j2 handoff`` at commit faaf0c2 on R32's partition, whose
+views the committed ``flow/abstract.tcl`` wrote again (with the stated
+mean, whole-latency clock tree paths and input slew limits), from the
+top's synthesis on. Its ECO found no input register before the mean
+(861.1 ps at SS), and its final stage reads +11.9 ps of setup at SS but
+-2.8 ps of hold at FF, on ``u_loader.cfg_data[21]_reg`` into
+``u_spine.cfg_data_line[21]_reg``, whose clock arrives 121 ps later;
+the register spread at SS grew to 86.1 ps from 56.6 ps in R34. The ECO
+had read hold at -25.3 ps at FF before its repair and mended 42 of the
+top's own endpoints, and the routed result still misses on two. This
+hold miss of the committed flow is open, and the next work before the
+release run. R35's hand-off and checks were not read.
 
 Not run
 -------

@@ -66,6 +66,9 @@ partition's skew rounds hold a setup floor (runs R31 and R32: setup +10.4
 against +3.9 ps, skew within its budget). The top's tree meets the
 partitions' stated mean clock arrival, and its ECO clocks its input
 registers at the mean (runs R33 and R34: flat setup +9.7 against +0.7 ps).
+The committed flow's top on the new partition views (run R35) misses
+hold at FF by 2.8 ps on one loader-to-spine path, which stays open
+before the next release run.
 The hand-off's timing models give true clock tree paths and input slew
 limits, and `make handoff` checks the models' corner order and reads each
 hand-off SDC alone at every corner. Flow stamps are taken as each stage
