@@ -1160,12 +1160,30 @@ a 20 ps margin for the change in wiring), splits it with the same halfway
 buffer as section 16.3, places the new cells with two free sites on either
 side (checked), routes them in sessions of their own
 (``flow/eco_route_session.tcl``, restarted on DRT-1231), extracts, and
-counts the pins over the limit again. The rounds stop when no pin is over
-320 ps. The stage fails when one still is after three rounds, on a routing
-violation, or when setup or hold at either corner falls below zero. Its
-first line of figures counts the pins over the limit before the round and
-prints FAIL when there are any, so each run shows the count failing on the
-unrepaired database.
+counts the pins over the limit again.
+
+Each round also mends hold. The ECO gives delay cells only to endpoints
+under 5 ps of hold (``eco_skip_hold``), and its detailed route redraws
+the whole top: in R35 three endpoints at +5.2 to +5.6 ps at FF before the
+ECO read -3.6 to -0.05 ps on its extraction, and the final top kept
+-2.8 ps (``u_spine.cfg_data_line[21]_reg``, whose input wire lost 6.6 ps
+when it was drawn again). A round gives every endpoint under zero at FF or
+SS on its source extraction, other than a port, delay cells to its margin
+with the ECO's table (section 16.2): 15 ps for the top's registers, 30 ps
+for partition inputs, the SS shortfall counted 1.8 times less. The nets of
+every new cell lose their wiring and are routed with the split nets. Its
+targets and their hold after the round are listed in
+``reports/9_slew_rN_hold.txt``. R36 ran the stage on R35's ECO database:
+one round, 4 buffers and 3 delay cells (HB3), the three endpoints at
++35.8 to +64.6 ps, hold at FF from -3.56 to +2.13 ps and setup at SS
++11.9 ps.
+
+The rounds stop when no pin is over 320 ps and no endpoint misses hold.
+The stage fails when either is left after three rounds, on a routing
+violation, or when setup or hold at either corner falls below its figure
+before the round and below zero. Its first line of figures counts the
+pins over the limit before the round and prints FAIL when there are any,
+so each run shows the count failing on the unrepaired database.
 
 The ECO's own count (section 16.3) reads the Liberty limits. The
 partition's timing views of R29 and earlier gave their input pins none,

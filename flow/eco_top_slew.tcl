@@ -16,15 +16,29 @@
 # each net that is over slew_target in the same way as the ECO, so that a
 # net split before is split again nearer its driver, routes the change and
 # extracts it. slew_target stands slew_margin under the limit, because a
-# net's slew moves once the router has drawn the new wires. The rounds stop
-# when no pin is over the limit; the stage fails when one still is after
-# max_rounds, or when a round leaves a routing violation or lowers setup or
-# hold below zero.
+# net's slew moves once the router has drawn the new wires.
+#
+# Each round also mends hold misses. The ECO gives delay cells only to
+# endpoints under eco_skip_hold, and its detailed route redraws the whole
+# top: in R35 three endpoints at 5.2 to 5.6 ps of hold at FF before the ECO
+# fell to -3.6 to -0.05 ps on the ECO's extraction (a loader-to-spine net's
+# wire delay went from 40.9 to 34.3 ps), and the final top kept -2.8 ps.
+# Every endpoint under zero at FF or SS on the round's source extraction
+# gets delay cells to its margin, as in the ECO (flow/hold_cells.tcl):
+# eco_hold_margin for the top's own registers and eco_boundary_hold_margin
+# for partition inputs. These files are read by the ECO stage too, so a
+# change to them reruns the ECO and this stage after it.
+#
+# The rounds stop when no pin is over the limit and no endpoint misses
+# hold; the stage fails when either is left after max_rounds, or when a
+# round leaves a routing violation or lowers setup or hold below zero.
 source [file join [pwd] flow load.tcl]
 source [file join [pwd] flow post_cts.tcl]
 source [file join [pwd] flow eco_slew.tcl]
 source [file join [pwd] flow eco_access.tcl]
 source [file join [pwd] flow eco_common.tcl]
+source [file join [pwd] flow hold_cells.tcl]
+source [file join [pwd] flow vt_swap.tcl]
 
 set slew_limit_ps     320
 set slew_margin_ps    20
@@ -48,10 +62,13 @@ if {![info exists ::env(ECO_SLEW_ROUND)]} {
     if {![regexp -line {^slew_pins_after\s+([0-9]+)} $text -> left]} {
       error "eco slew: no slew_pins_after in reports/slew_r$round.txt"
     }
-    if {$left == 0} break
+    if {![regexp -line {^hold_misses_after\s+([0-9]+)} $text -> misses]} {
+      error "eco slew: no hold_misses_after in reports/slew_r$round.txt"
+    }
+    if {$left == 0 && $misses == 0} break
   }
-  if {$left > 0} {
-    error "eco slew: $left pins over $slew_limit_ps ps after $max_rounds rounds"
+  if {$left > 0 || $misses > 0} {
+    error "eco slew: $left pins over $slew_limit_ps ps and $misses endpoints under zero hold after $max_rounds rounds"
   }
   foreach suffix {odb def spef} {
     file copy -force $out/$from.$suffix $out/9_slew.$suffix
@@ -111,14 +128,55 @@ set nets [slew_nets]
 puts "eco slew: [dict size $target_pins] pins on [llength $nets] nets over the target of $slew_target_ps ps;\
   setup ss $setup_before ps, hold ss $hold_slow_before ps, hold ff $hold_fast_before ps"
 
-set report $out/reports/${stage}_nets.txt
-if {![llength $nets]} {
-  if {[dict size $target_pins]} {
-    error "eco slew: [dict size $target_pins] pins over the target, but no net found for them"
+if {[dict size $target_pins] && ![llength $nets]} {
+  error "eco slew: [dict size $target_pins] pins over the target, but no net found for them"
+}
+
+# Hold misses: endpoints under zero at FF or SS, other than ports, each
+# with its shortfall to its margin (FF, or SS counted eco_slow_factor times
+# less). The pins are read from each list of path ends before any slack
+# query, since a query frees the path ends of the one before.
+proc hold_misses {} {
+  set pins [dict create]
+  foreach corner {fast slow} {
+    foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 5000 \
+                   -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+      set pin [$end pin]
+      if {[$pin is_top_level_port]} continue
+      dict set pins [get_full_name $pin] $pin
+    }
   }
+  return $pins
+}
+proc hold_margin_of {pin} {
+  global eco_hold_margin eco_boundary_hold_margin
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+    return $eco_boundary_hold_margin
+  }
+  return $eco_hold_margin
+}
+set hold_targets [dict create]
+set hold_now     [dict create]
+set hold_setup   [dict create]
+dict for {name pin} [hold_misses] {
+  set fast [endpoint_slack $pin min fast]
+  set slow [endpoint_slack $pin min slow]
+  set margin [hold_margin_of $pin]
+  dict set hold_targets $name [expr {max($margin - $fast, ($margin - $slow) / $eco_slow_factor)}]
+  dict set hold_now     $name [expr {min($fast, $slow)}]
+  dict set hold_setup   $name [endpoint_slack $pin max slow]
+}
+puts "eco slew: [dict size $hold_targets] endpoints under zero hold at FF or SS"
+
+set report $out/reports/${stage}_nets.txt
+if {![llength $nets] && ![dict size $hold_targets]} {
   puts "eco slew: nothing to repair, the routed database passes unchanged"
   set handle [open $report w]
   puts $handle "no net over $slew_target_ps ps"
+  close $handle
+  set handle [open $out/reports/${stage}_hold.txt w]
+  puts $handle "no endpoint under zero hold"
   close $handle
   write_checkpoint $stage
   write_def $out/$stage.def
@@ -126,6 +184,7 @@ if {![llength $nets]} {
   report_stage slew_r$round
   set handle [open $out/reports/slew_r$round.txt a]
   puts $handle [format "%-18s %s" slew_pins_after 0]
+  puts $handle [format "%-18s %s" hold_misses_after 0]
   close $handle
   exit
 }
@@ -142,6 +201,12 @@ set net_names [lmap net $nets {$net getName}]
 global_route -start_incremental
 set count [split_slew_nets $nets $eco_slew_buffer eco_slew_r$round $report]
 puts "eco slew: $count buffers on [llength $nets] nets"
+lassign [insert_hold_cells $hold_targets $hold_setup $hold_now eco_hold_r$round $out/reports/${stage}_hold.txt] \
+  hold_count hold_skipped
+puts "eco slew: $hold_count delay cells on [expr {[dict size $hold_targets] - [llength $hold_skipped]}] endpoints under zero hold"
+if {[llength $hold_skipped]} {
+  puts "eco slew: no delay cell on [join $hold_skipped {, }], setup too short"
+}
 
 # New cells are placed with access_sites free sites on either side, every
 # other cell locked, as in the ECO (flow/eco_top.tcl).
@@ -164,22 +229,27 @@ foreach inst $locked {
 check_placement -verbose
 eco_check_access $added $access_sites
 
-# The split nets lose their wiring; the new buffers' output nets have none
-set rerouted 0
+# The split nets and every net of a new cell lose their wiring (a delay
+# cell's input net lost the target pin); the new cells' output nets have
+# none
+set rerouted_nets [dict create]
 foreach name $net_names {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
+  dict set rerouted_nets $name 1
 }
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getName] ni $net_names} { incr rerouted }
+    dict set rerouted_nets [$net getName] 1
   }
 }
+foreach name [dict keys $rerouted_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set rerouted [dict size $rerouted_nets]
 puts "eco slew: [llength $added] cells added, $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion.rpt -verbose
 
@@ -213,6 +283,15 @@ set hold_fast_after [corner_slack fast min]
 set hold_slow_after [corner_slack slow min]
 set after_pins [slew_pins $slew_limit_ps]
 print_slew_check "after the round" $after_pins $slew_limit_ps
+set misses_after [hold_misses]
+puts "eco slew: after the round, [dict size $misses_after] endpoints under zero hold at FF or SS"
+set handle [open $out/reports/${stage}_hold.txt a]
+puts $handle [format "%-48s %9s" "after the round" hold_ps]
+foreach name [dict keys $hold_targets] {
+  set pin [get_pins $name]
+  puts $handle [format "%-48s %9.1f" $name [expr {min([endpoint_slack $pin min fast], [endpoint_slack $pin min slow])}]]
+}
+close $handle
 set target_after [slew_pins $slew_target_ps]
 puts "eco slew: after the round, [dict size $target_after] pins over the target of $slew_target_ps ps;\
   setup ss $setup_after ps, hold ss $hold_slow_after ps, hold ff $hold_fast_after ps, $drc_count routing violations, $wire_length um"
@@ -221,6 +300,7 @@ report_stage slew_r$round
 set handle [open $out/reports/slew_r$round.txt a]
 foreach {key value} [list buffers $count nets [llength $nets] rerouted $rerouted drc $drc_count wire_um $wire_length \
     slew_pins_before [dict size $target_pins] slew_pins_after [dict size $after_pins] \
+    hold_targets [dict size $hold_targets] hold_cells $hold_count hold_misses_after [dict size $misses_after] \
     setup_ss_before_ps $setup_before setup_ss_after_ps $setup_after \
     hold_ff_before_ps $hold_fast_before hold_ff_after_ps $hold_fast_after \
     hold_ss_before_ps $hold_slow_before hold_ss_after_ps $hold_slow_after] {

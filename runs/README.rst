@@ -109,7 +109,8 @@ R33 2026-12-22 23:56 top groute     +2.7       0.0        +13.6 FF 0        n/a 
 R34 2026-12-23 00:33 top groute     +4.6       0.0        +3.5 FF  0        n/a on R32's views; 164 hold cells
 R34 2026-12-23 01:07 top eco        +5.5       0.0        +4.5 FF  0        0   3 input registers one buffer later
 R34 2026-12-23 01:22 top final      +21.5      0.0        +4.2 FF  0        0   24,411 cells; flat +9.7 / +4.2 ps
-R35 2026-12-23 02:30 top final      +11.9      0.0        -2.8 FF  0        0   committed flow; hold miss open
+R35 2026-12-23 02:30 top final      +11.9      0.0        -2.8 FF  0        0   committed flow; hold miss
+R36 2026-12-23 03:20 top slew_r0    +11.9      0.0        +2.1 FF  0        0   hold in the rounds; 3 cells
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -146,8 +147,8 @@ Each run has a record of its own, titled by its run number:
 - R29 Release run for release 1.1, from an empty build folder
 - R30 Release 1.1's flow rebuilt as a reference, and its worst paths read
 - R31 and R32 Partition skew rounds with a setup floor (one record)
-- R33 to R35 Top on R32's partition, with its input registers at the mean
-  (one record)
+- R33 to R36 Top on R32's partition, with its input registers at the mean,
+  and hold in the slew rounds (one record)
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own
 

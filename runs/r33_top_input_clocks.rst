@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =======================================================================
-R33 to R35 Top on R32's partition, with its input registers at the mean
+R33 to R36 Top on R32's partition, with its input registers at the mean
 =======================================================================
 
 R30 traced the top's +0.6 ps of setup to the path from ``m_axis_tready``
@@ -135,8 +135,45 @@ top's synthesis on. Its ECO found no input register before the mean
 the register spread at SS grew to 86.1 ps from 56.6 ps in R34. The ECO
 had read hold at -25.3 ps at FF before its repair and mended 42 of the
 top's own endpoints, and the routed result still misses on two. This
-hold miss of the committed flow is open, and the next work before the
-release run. R35's hand-off and checks were not read.
+hold miss of the committed flow was open after R35. R35's hand-off and
+checks were not read.
+
+Read on R35's databases in sessions of the flow's own loading (both
+corners, the ECO's net renaming, its extraction), the miss was not in the
+ECO's targets: before the ECO the endpoint had +5.51 ps at FF, above the
+ECO's 5 ps threshold, and ``u_spine.cfg_data_line[20]_reg`` (+5.56 ps)
+and ``scan_pipe_in[22]_reg`` (+5.23 ps) likewise. The ECO's detailed
+route draws the whole top again; the net from ``place2939`` to the spine
+register went from 32.1 to 27.0 fF, its wire delay from 40.9 to 34.3 ps,
+and the three endpoints read -3.56, -0.05 and -0.6 ps after it.
+
+R36, hold in the slew rounds
+----------------------------
+
+The top's slew rounds now mend every endpoint under zero hold at FF or
+SS on their source extraction as the ECO does (flow document, section
+16.6). R36 ran the changed ``flow/eco_top_slew.tcl`` at 8 threads on
+R35's ``9_eco`` database and views, in place of R35's slew stage:
+
+.. code-block:: text
+
+   eco slew: before the round, 5 pins over 320 ps, worst 691.4 ps FAIL
+   eco slew: 7 pins on 4 nets over the target of 300 ps; setup ss 11.85 ps, hold ss 5.33 ps, hold ff -3.56 ps
+   eco slew: 3 endpoints under zero hold at FF or SS
+   eco slew: 3 delay cells on 3 endpoints under zero hold
+   eco slew: after the round, 0 pins over 320 ps, worst 0.0 ps PASS
+   eco slew: after the round, 0 endpoints under zero hold at FF or SS
+   eco slew: after the round, 0 pins over the target of 300 ps; setup ss 11.91 ps, hold ss 5.49 ps, hold ff 2.13 ps, 0 routing violations, 305097 um
+
+   pin                              hold_ps  setup_ps  cells          after
+   u_spine.cfg_data_line[21]_reg/D     -3.6     723.0  HB3xp67          64.6
+   scan_pipe_in[22]_reg/D              -0.6     158.5  HB3xp67          35.8
+   u_spine.cfg_data_line[20]_reg/D     -0.1     723.6  HB3xp67          46.9
+
+One round in 5.7 minutes; the worst hold at FF is now +2.13 ps on an
+endpoint that the round did not touch. R36's final stage, hand-off and
+sign-off were not run; the release run builds the whole flow with this
+stage.
 
 Not run
 -------

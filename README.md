@@ -66,9 +66,10 @@ partition's skew rounds hold a setup floor (runs R31 and R32: setup +10.4
 against +3.9 ps, skew within its budget). The top's tree meets the
 partitions' stated mean clock arrival, and its ECO clocks its input
 registers at the mean (runs R33 and R34: flat setup +9.7 against +0.7 ps).
-The committed flow's top on the new partition views (run R35) misses
-hold at FF by 2.8 ps on one loader-to-spine path, which stays open
-before the next release run.
+The committed flow's top on the new partition views (run R35) missed
+hold at FF by 2.8 ps on one loader-to-spine path that the ECO's reroute
+had moved; the top's slew rounds now mend hold misses too (run R36 on
+R35's ECO: hold at FF +2.1 ps, setup at SS +11.9 ps).
 The hand-off's timing models give true clock tree paths and input slew
 limits, and `make handoff` checks the models' corner order and reads each
 hand-off SDC alone at every corner. Flow stamps are taken as each stage
