@@ -370,12 +370,14 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $$(HANDOFF_FROM_$(1))/10_final.odb $(STAMPS)/handof
 	mkdir -p $$(@D)
 	cp $$(HANDOFF_FROM_$(1))/10_final_$$*.spef $$@
 
+# An SDC for each mode and corner, <design>.<mode>_<corner>.sdc, one
+# session each (flow/mode_sdc.tcl)
 $(HANDOFF)/$(1)/$(1).%.sdc: $$(HANDOFF_FROM_$(1))/10_final.odb $(HANDOFF_PARTITION_VIEWS) \
                             $(STAMPS)/handoff_views $(STAMPS)/handoff_from
-	$$(call run_handoff,$(1),flow/mode_sdc.tcl,$(1)_sdc_$$*,SDC_MODE=$$*)
+	$$(call run_handoff,$(1),flow/mode_sdc.tcl,$(1)_sdc_$$*,SDC_MODE=$$(word 1,$$(subst _, ,$$*)) VIEW_PROCESS=$$(word 2,$$(subst _, ,$$*)))
 
 # Timing of each mode and corner, a row each
-$(HANDOFF)/logs/$(1)_timing_%.row: $(HANDOFF)/$(1)/$(1).v $$(addprefix $(HANDOFF)/$(1)/,$$(foreach mode,$(HANDOFF_MODES),$(1).$$(mode).sdc)) \
+$(HANDOFF)/logs/$(1)_timing_%.row: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).%.sdc \
                                    $$(foreach process,$(HANDOFF_PROCESSES),$(HANDOFF)/$(1)/$(1)_$$(process).spef \
                                      $$(subst %PROCESS%,$$(process),$$(HANDOFF_MACRO_LIBS_$(1)))) $(STAMPS)/handoff_timing
 	$$(read_stamps)
@@ -390,7 +392,7 @@ $(HANDOFF)/$(1)/timing.txt: $$(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF)/lo
 
 HANDOFF_FILES_$(1) := $(1).gds $(1).lef $(1).v \
                       $$(foreach process,$(HANDOFF_PROCESSES),$(1)_$$(process).lib $(1)_$$(process).spef) \
-                      $$(foreach mode,$(HANDOFF_MODES),$(1).$$(mode).sdc) timing.txt
+                      $$(foreach session,$(HANDOFF_SESSIONS),$(1).$$(session).sdc) timing.txt
 
 $(HANDOFF)/$(1)/manifest.txt: $$(addprefix $(HANDOFF)/$(1)/,$$(HANDOFF_FILES_$(1)))
 	{ echo "# $(1) hand-off views written by make handoff from $$(abspath $$(HANDOFF_FROM_$(1)))"; \
@@ -745,7 +747,7 @@ HANDOFF_TIMING_BAD  = DESIGN=cor_rx KIT=$(KIT) VIEWS=$(HANDOFF_BAD) MACRO_LIBS="
 .PHONY: check-handoff-timing-bad
 check-handoff-timing-bad:
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
-	cp $(HANDOFF)/cor_rx/cor_rx.v $(HANDOFF)/cor_rx/cor_rx.func.sdc $(HANDOFF_BAD)/
+	cp $(HANDOFF)/cor_rx/cor_rx.v $(HANDOFF)/cor_rx/cor_rx.func_SS.sdc $(HANDOFF_BAD)/
 	! $(HANDOFF_TIMING_BAD) > $(HANDOFF_BAD)/missing.log 2>&1
 	grep "^handoff_timing.*cor_rx_SS.spef is missing FAIL" $(HANDOFF_BAD)/missing.log
 	awk '/^\*D_NET/ && !cut { skip = 1 } skip && /^\*END/ { skip = 0; cut = 1; next } !skip' \

@@ -29,9 +29,36 @@
 # for partition inputs. These files are read by the ECO stage too, so a
 # change to them reruns the ECO and this stage after it.
 #
-# The rounds stop when no pin is over the limit and no endpoint misses
-# hold; the stage fails when either is left after max_rounds, or when a
-# round leaves a routing violation or lowers setup or hold below zero.
+# Each round also holds the registers' clock slew at TT to the
+# specification's 60 ps, which the ECO's sessions (SS and FF) do not load.
+# A session of its own at TT (flow/eco_clock_slew.tcl) lists the clock nets
+# with a register clock pin over 55 ps, and each gets a twin of its buffer
+# on the same input net, halfway to its far loads, which it then drives,
+# as the partition's ECO does. In R35 one spine register stood 68 um from
+# its leaf buffer (u_spine.g_rx[3].sample_line[29]_reg, 66.5 ps at TT),
+# which sign-off failed.
+#
+# Port paths: the flow's sessions load SS and FF together, and the SDC
+# then counts each port delay from the register nearest the clock's mean
+# arrival at both corners, while sign-off chooses it at each corner alone.
+# In R35 sign-off's reference at SS was clocked 12.5 ps later (late
+# arrival) than the flow's, so m_axis_tready into
+# u_out_fifo.slot_valid[0]_reg read +11.9 ps of setup in the flow and
+# -0.6 ps in sign-off, through two delay cells (HB4 and HB3, 158.6 ps at
+# SS) that the tree stage's hold repair had put on the input while its
+# endpoints kept 38 to 73 ps of hold at FF. Each round finds sign-off's
+# reference at each corner (the register whose clock arrival, midway
+# between early and late, lies nearest the mean at that corner alone),
+# corrects the port paths' setup at SS and hold at FF by the difference of
+# the two references' arrivals, and makes the delay cells on each input
+# path under port_setup_target of corrected setup one size smaller at a
+# time while every endpoint that the cell drives keeps its corrected hold
+# at the margin, or its figure before where that is lower.
+#
+# The rounds stop when no pin is over the slew limit, no endpoint misses
+# hold and no register clock pin is over 60 ps at TT; the stage fails when
+# any is left after max_rounds, or when a round leaves a routing violation
+# or lowers setup or hold below zero.
 source [file join [pwd] flow load.tcl]
 source [file join [pwd] flow post_cts.tcl]
 source [file join [pwd] flow eco_slew.tcl]
@@ -46,6 +73,10 @@ set slew_target_ps    [expr {$slew_limit_ps - $slew_margin_ps}]
 set access_sites      2
 set route_retries     2
 set max_rounds        3
+set clock_slew_limit  60.0
+set clock_slew_target 55.0
+set port_setup_target 10.0
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 
 # ----------------------------------------------------------------------------
 # Rounds, each in a session of its own
@@ -65,10 +96,13 @@ if {![info exists ::env(ECO_SLEW_ROUND)]} {
     if {![regexp -line {^hold_misses_after\s+([0-9]+)} $text -> misses]} {
       error "eco slew: no hold_misses_after in reports/slew_r$round.txt"
     }
-    if {$left == 0 && $misses == 0} break
+    if {![regexp -line {^clock_slew_after\s+([0-9]+)} $text -> clock_left]} {
+      error "eco slew: no clock_slew_after in reports/slew_r$round.txt"
+    }
+    if {$left == 0 && $misses == 0 && $clock_left == 0} break
   }
-  if {$left > 0 || $misses > 0} {
-    error "eco slew: $left pins over $slew_limit_ps ps and $misses endpoints under zero hold after $max_rounds rounds"
+  if {$left > 0 || $misses > 0 || $clock_left > 0} {
+    error "eco slew: $left pins over $slew_limit_ps ps, $misses endpoints under zero hold and $clock_left register clock pins over $clock_slew_limit ps at TT after $max_rounds rounds"
   }
   foreach suffix {odb def spef} {
     file copy -force $out/$from.$suffix $out/9_slew.$suffix
@@ -113,6 +147,174 @@ proc print_slew_check {when pins limit_ps} {
   dict for {pin slew} $pins {
     puts [format "  %-48s %7.1f ps" $pin $slew]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Register clock slew at TT, in a session of its own
+# ----------------------------------------------------------------------------
+# Returns the clock nets with a register clock pin over clock_slew_target
+# and the number of register clock pins over clock_slew_limit, from the
+# list that flow/eco_clock_slew.tcl writes. That list also holds the
+# partitions' clock pins, whose slew the partition views bound and whose
+# arrival the tree stage balanced; they are left out here, as sign-off
+# leaves them out of the registers' clock slew.
+proc clock_slew_session {checkpoint list_file} {
+  global openroad root out clock_slew_target clock_slew_limit
+  exec env CLOCK_SLEW_CHECKPOINT=$checkpoint CLOCK_SLEW_SPEF=$out/$checkpoint.spef \
+    CLOCK_SLEW_TARGET=$clock_slew_target CLOCK_SLEW_LIST=$list_file \
+    $openroad -no_init -no_splash -exit [file join $root flow eco_clock_slew.tcl] >@ stdout 2>@ stderr
+  set nets {}
+  set over 0
+  set net ""
+  set handle [open $list_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^net (\S+)$} $line -> net]} continue
+    if {[regexp {^\s+(\S+) ([0-9.]+)$} $line -> name slew]} {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      if {$net ni $nets} { lappend nets $net }
+      if {$slew > $clock_slew_limit} { incr over }
+    } elseif {[string trim $line] ne ""} {
+      error "eco slew: unread line in $list_file: $line"
+    }
+  }
+  close $handle
+  return [list $nets $over]
+}
+
+# Each listed clock net gets a twin of its buffer on the buffer's input
+# net, halfway between the buffer and the centroid of the loads in the far
+# half of the net's reach, and the twin drives those loads.
+proc split_clock_leaves {nets prefix report} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set count 0
+  set log   [open $report w]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "clock slew: $name is not a net of the routed database" }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+      if {[$iterm isInputSignal]}  { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+      error "clock slew: $name has no cell driver or fewer than two loads"
+    }
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match BUF* [$master getName]]} {
+      error "clock slew: $name is driven by [$buffer getName] ([$master getName]), not by a clock buffer"
+    }
+    set input_net ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+    }
+    if {$input_net eq "" || $input_net eq "NULL"} { error "clock slew: [$buffer getName] has no input net" }
+    lassign [pin_xy $driver] driver_x driver_y
+    set reach 0
+    foreach load $loads {
+      lassign [pin_xy $load] x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [pin_xy $load] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) < $reach / 2} continue
+      lappend far $load
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {round(($sum_x / double([llength $far]) + $driver_x) / 2.0)}]
+    set y [expr {round(($sum_y / double([llength $far]) + $driver_y) / 2.0)}]
+    set twin [odb::dbInst_create $block $master ${prefix}_$count]
+    set twin_net [odb::dbNet_create $block ${prefix}_net_$count]
+    $twin_net setSigType CLOCK
+    foreach iterm [$twin getITerms] {
+      if {[$iterm isInputSignal]}  { $iterm connect $input_net }
+      if {[$iterm isOutputSignal]} { $iterm connect $twin_net }
+    }
+    foreach load $far {
+      $load disconnect
+      $load connect $twin_net
+    }
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    puts $log [format "%-40s %8.1f um  %d of %d loads  %s_%d (%s, twin of %s) at %.1f %.1f" \
+      $name [expr {$reach / double($units)}] [llength $far] [llength $loads] $prefix $count \
+      [$master getName] [$buffer getName] [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    incr count
+  }
+  close $log
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Port references as sign-off chooses them
+# ----------------------------------------------------------------------------
+# Late or early arrival in ps of the rising edge of clock at a clock pin at
+# one corner
+proc pin_arrival {pin clock corner side} {
+  set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side]
+  set key [list $clock $corner rise]
+  if {![dict exists $times $key]} { error "eco slew: no $side arrival of $clock at [get_full_name $pin] at $corner" }
+  return [expr {1e12 * [dict get $times $key]}]
+}
+
+# For core_clk: the flow's reference pin, sign-off's at SS and at FF, and
+# the offsets by which sign-off's port paths read worse than the flow's:
+# setup at SS (the late arrivals' difference) and hold at FF (the early
+# arrivals')
+proc reference_offsets {clock} {
+  set flow_pin ""
+  foreach key [array names ::clock_arrival::chosen $clock,*] {
+    set flow_pin $::clock_arrival::chosen($key)
+  }
+  if {$flow_pin eq ""} { error "eco slew: the SDC chose no reference pin for $clock" }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set chosen [dict create]
+  foreach corner {slow fast} {
+    set best ""
+    set best_off 1e9
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $clock $corner]} continue
+      set off [expr {abs([dict get $rising $clock $corner] - [dict get $means $corner])}]
+      if {$off < $best_off || ($off == $best_off && [get_full_name $pin] < [get_full_name $best])} {
+        set best $pin
+        set best_off $off
+      }
+    }
+    if {$best eq ""} { error "eco slew: no register of $clock at $corner" }
+    dict set chosen $corner $best
+  }
+  set setup_off [expr {[pin_arrival [dict get $chosen slow] $clock slow max] - [pin_arrival $flow_pin $clock slow max]}]
+  set hold_off  [expr {[pin_arrival $flow_pin $clock fast min] - [pin_arrival [dict get $chosen fast] $clock fast min]}]
+  return [list $flow_pin [dict get $chosen slow] [dict get $chosen fast] $setup_off $hold_off]
+}
+
+# Setup at SS of the worst path from a data input port to each endpoint, as
+# sign-off reads it: endpoint pin name -> {slack path}
+proc port_setup {ports offset} {
+  set found [dict create]
+  foreach end [find_timing_paths -path_delay max -scenes slow -from $ports -group_path_count 2000 \
+                 -endpoint_path_count 1 -slack_max 1e6 -sort_by_slack] {
+    set name [get_full_name [$end pin]]
+    if {[dict exists $found $name]} continue
+    dict set found $name [list [expr {1e12 * [$end slack] - $offset}] $end]
+  }
+  return $found
+}
+
+# Hold of a load at FF and SS, the FF figure lowered by the offset where a
+# port launches one of its paths (both corners' worst, as loads_hold)
+proc corrected_hold {load hold_off} {
+  set fast [endpoint_slack $load min fast]
+  set slow [endpoint_slack $load min slow]
+  return [expr {min($fast - max(0.0, $hold_off), $slow)}]
 }
 
 # ----------------------------------------------------------------------------
@@ -169,8 +371,29 @@ dict for {name pin} [hold_misses] {
 }
 puts "eco slew: [dict size $hold_targets] endpoints under zero hold at FF or SS"
 
+lassign [clock_slew_session $source_checkpoint $out/reports/${stage}_clock_slew_before.txt] clock_nets clock_over
+puts "eco slew: [llength $clock_nets] clock nets with a register clock pin over $clock_slew_target ps at TT, $clock_over pins over $clock_slew_limit ps"
+
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {scan_en test_mode}} { lappend data_inputs $port }
+}
+lassign [reference_offsets core_clk] flow_reference slow_reference fast_reference setup_offset hold_offset
+puts [format "eco slew: core_clk port reference %s in the flow; sign-off's %s at SS (late arrival %+.1f ps against the flow's) and %s at FF (early arrival %+.1f ps)" \
+  [get_full_name $flow_reference] [get_full_name $slow_reference] $setup_offset [get_full_name $fast_reference] [expr {-$hold_offset}]]
+set port_short [dict create]
+dict for {name entry} [port_setup $data_inputs $setup_offset] {
+  if {[lindex $entry 0] < $port_setup_target} { dict set port_short $name [lindex $entry 0] }
+}
+set port_worst_before 1e9
+dict for {name entry} [port_setup $data_inputs $setup_offset] {
+  set port_worst_before [expr {min($port_worst_before, [lindex $entry 0])}]
+}
+puts [format "eco slew: %d port endpoints under %.1f ps of setup at SS as sign-off reads it, worst %.1f ps" \
+  [dict size $port_short] $port_setup_target $port_worst_before]
+
 set report $out/reports/${stage}_nets.txt
-if {![llength $nets] && ![dict size $hold_targets]} {
+if {![llength $nets] && ![dict size $hold_targets] && ![llength $clock_nets] && ![dict size $port_short]} {
   puts "eco slew: nothing to repair, the routed database passes unchanged"
   set handle [open $report w]
   puts $handle "no net over $slew_target_ps ps"
@@ -185,6 +408,8 @@ if {![llength $nets] && ![dict size $hold_targets]} {
   set handle [open $out/reports/slew_r$round.txt a]
   puts $handle [format "%-18s %s" slew_pins_after 0]
   puts $handle [format "%-18s %s" hold_misses_after 0]
+  puts $handle [format "%-18s %s" clock_slew_after 0]
+  puts $handle [format "%-18s %.2f" port_setup_ss_ps $port_worst_before]
   close $handle
   exit
 }
@@ -207,6 +432,69 @@ puts "eco slew: $hold_count delay cells on [expr {[dict size $hold_targets] - [l
 if {[llength $hold_skipped]} {
   puts "eco slew: no delay cell on [join $hold_skipped {, }], setup too short"
 }
+set clock_count [split_clock_leaves $clock_nets eco_clk_r$round $out/reports/${stage}_clock_leaves.txt]
+puts "eco slew: $clock_count clock leaves split by a twin buffer"
+
+# Port paths: delay cells one size smaller, largest first, on the worst
+# path of each endpoint under the target, while every endpoint that the
+# cell drives keeps its corrected hold at the margin or at its figure
+# before where that is lower
+proc setup_now {endpoint} {
+  global data_inputs setup_offset
+  set ends [find_timing_paths -path_delay max -scenes slow -from $data_inputs -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+  return [expr {1e12 * [[lindex $ends 0] slack] - $setup_offset}]
+}
+set relaxed_cells {}
+set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+unset_dont_use $delay_cells
+set relax_log [open $out/reports/${stage}_port_cells.txt w]
+puts $relax_log [format "port reference: flow %s, sign-off SS %s (late arrival %+.1f ps), FF %s (early arrival %+.1f ps)" [get_full_name $flow_reference] \
+  [get_full_name $slow_reference] $setup_offset [get_full_name $fast_reference] [expr {-$hold_offset}]]
+puts $relax_log [format "%-40s %-24s %-24s %9s %9s" cell before after setup_ps hold_ps]
+foreach name [dict keys $port_short] {
+  set endpoint [get_pins $name]
+  set ends [find_timing_paths -path_delay max -scenes slow -from $data_inputs -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} continue
+  set cells {}
+  foreach inst [vt_swap::path_instances [lindex $ends 0]] {
+    set index [lsearch -exact $hold_cell_sizes [vt_swap::master_of $inst]]
+    if {$index > 0} { lappend cells [list $index $inst] }
+  }
+  puts $relax_log "endpoint $name setup [format %.1f [setup_now $endpoint]] ps, [llength $cells] delay cells on its path"
+  foreach item [lsort -integer -decreasing -index 0 $cells] {
+    lassign $item index inst
+    if {[setup_now $endpoint] >= $port_setup_target} break
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set loads  [get_fanout -from $output -endpoints_only -flat]
+    set floors [dict create]
+    foreach load $loads {
+      dict set floors [get_full_name $load] [expr {min([corrected_hold $load $hold_offset], $eco_hold_margin)}]
+    }
+    while {$index > 0} {
+      set before [lindex $hold_cell_sizes $index]
+      set after  [lindex $hold_cell_sizes [expr {$index - 1}]]
+      replace_cell $inst [lindex [get_lib_cells */$after] 0]
+      set short 0
+      set worst 1e9
+      foreach load $loads {
+        set hold [corrected_hold $load $hold_offset]
+        set worst [expr {min($worst, $hold)}]
+        if {$hold < [dict get $floors [get_full_name $load]]} { set short 1 }
+      }
+      if {$short} {
+        replace_cell $inst [lindex [get_lib_cells */$before] 0]
+        break
+      }
+      incr index -1
+      if {[get_full_name $inst] ni $relaxed_cells} { lappend relaxed_cells [get_full_name $inst] }
+      puts $relax_log [format "%-40s %-24s %-24s %9.1f %9.1f" [get_full_name $inst] $before $after [setup_now $endpoint] $worst]
+      if {[setup_now $endpoint] >= $port_setup_target} break
+    }
+  }
+}
+close $relax_log
+set_dont_use $delay_cells
+puts "eco slew: [llength $relaxed_cells] delay cells on port paths made smaller"
 
 # New cells are placed with access_sites free sites on either side, every
 # other cell locked, as in the ECO (flow/eco_top.tcl).
@@ -238,6 +526,18 @@ foreach name $net_names {
 }
 foreach inst $added {
   foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set rerouted_nets [$net getName] 1
+  }
+}
+# The split clock leaves lost their far loads, and a smaller delay cell
+# has its pins elsewhere
+foreach name $clock_nets {
+  dict set rerouted_nets $name 1
+}
+foreach name $relaxed_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set rerouted_nets [$net getName] 1
@@ -285,6 +585,15 @@ set after_pins [slew_pins $slew_limit_ps]
 print_slew_check "after the round" $after_pins $slew_limit_ps
 set misses_after [hold_misses]
 puts "eco slew: after the round, [dict size $misses_after] endpoints under zero hold at FF or SS"
+lassign [clock_slew_session $stage $out/reports/${stage}_clock_slew_after.txt] clock_nets_after clock_over_after
+puts "eco slew: after the round, $clock_over_after register clock pins over $clock_slew_limit ps at TT"
+lassign [reference_offsets core_clk] flow_reference slow_reference fast_reference setup_offset hold_offset
+set port_worst_after 1e9
+dict for {name entry} [port_setup $data_inputs $setup_offset] {
+  set port_worst_after [expr {min($port_worst_after, [lindex $entry 0])}]
+}
+puts [format "eco slew: after the round, worst port setup at SS as sign-off reads it %.1f ps (before %.1f ps)" \
+  $port_worst_after $port_worst_before]
 set handle [open $out/reports/${stage}_hold.txt a]
 puts $handle [format "%-48s %9s" "after the round" hold_ps]
 foreach name [dict keys $hold_targets] {
@@ -301,6 +610,9 @@ set handle [open $out/reports/slew_r$round.txt a]
 foreach {key value} [list buffers $count nets [llength $nets] rerouted $rerouted drc $drc_count wire_um $wire_length \
     slew_pins_before [dict size $target_pins] slew_pins_after [dict size $after_pins] \
     hold_targets [dict size $hold_targets] hold_cells $hold_count hold_misses_after [dict size $misses_after] \
+    clock_leaves $clock_count clock_slew_before $clock_over clock_slew_after $clock_over_after \
+    port_cells [llength $relaxed_cells] port_setup_ss_before_ps [format %.2f $port_worst_before] \
+    port_setup_ss_ps [format %.2f $port_worst_after] \
     setup_ss_before_ps $setup_before setup_ss_after_ps $setup_after \
     hold_ff_before_ps $hold_fast_before hold_ff_after_ps $hold_fast_after \
     hold_ss_before_ps $hold_slow_before hold_ss_after_ps $hold_slow_after] {

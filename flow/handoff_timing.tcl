@@ -48,7 +48,7 @@ foreach macro $::env(MACRO_LIBS) {
 }
 set netlist $views/$design.v
 set spef    $views/${design}_$process.spef
-set sdc     $views/$design.$mode.sdc
+set sdc     $views/$design.${mode}_$process.sdc
 foreach file [concat $libs [list $netlist $spef $sdc]] {
   if {![file exists $file]} { stop "$file is missing" }
 }

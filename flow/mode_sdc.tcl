@@ -1,13 +1,23 @@
 # ============================================================================
-# mode_sdc.tcl : self-contained SDC of one mode from the final database
+# mode_sdc.tcl : self-contained SDC of one mode at one corner from the final database
 # ============================================================================
+# One session for each mode and corner, with that corner alone loaded, so
+# that each port delay counts from the register nearest the clock's mean
+# arrival at that corner, as sign-off chooses it in its session of that
+# corner. R30's single SDC of each mode kept the register chosen at SS and
+# FF together for all three corners, 1.2 ps later than the mean at SS, and
+# R35's 10.4 ps later, where the hand-off SDC read -0.8 ps of setup at SS
+# against the flow's +11.9 ps.
 source [file join [pwd] flow load.tcl]
 
-set mode   $::env(SDC_MODE)
-set source $::env(VIEW_SOURCE)
-set views  $::env(VIEWS)
+set mode    $::env(SDC_MODE)
+set process $::env(VIEW_PROCESS)
+set corner  [dict get {SS slow FF fast TT typ} $process]
+set source  $::env(VIEW_SOURCE)
+set views   $::env(VIEWS)
+set sdc     $views/$design.${mode}_$process.sdc
 
-foreach file [list $source/10_final.odb $source/10_final_SS.spef $source/10_final_FF.spef] {
+foreach file [list $source/10_final.odb $source/10_final_$process.spef] {
   if {![file exists $file]} {
     error "sdc: $file is missing"
   }
@@ -20,29 +30,27 @@ file mkdir $views
 set ::clock_tree_built 1
 
 read_db $source/10_final.odb
-read_libraries {slow fast}
+read_libraries [list $corner]
 set_parasitic_layers
-read_spef -corner slow $source/10_final_SS.spef
-read_spef -corner fast $source/10_final_FF.spef
+read_spef -corner $corner $source/10_final_$process.spef
 
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 # The project's SDC places each port delay against the register nearest the
-# clock's mean arrival at both corners. Written back out, that becomes a
-# plain -reference_pin on the named register, and the SDC needs no helper.
+# clock's mean arrival at the loaded corner. Written back out, that becomes
+# a plain -reference_pin on the named register, and the SDC needs no helper.
 read_constraints $mode
-write_sdc -no_timestamp -digits 3 $views/$design.$mode.sdc
+write_sdc -no_timestamp -digits 3 $sdc
 
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  puts [format "sdc: %s, registers' mean clock arrival %.1f ps at slow and %.1f ps at fast" \
-    $name [mean_clock_arrival $name slow] [mean_clock_arrival $name fast]]
+  puts [format "sdc: %s, registers' mean clock arrival %.1f ps at %s" $name [mean_clock_arrival $name] $corner]
 }
 
-set handle [open $views/$design.$mode.sdc r]
+set handle [open $sdc r]
 set text [read $handle]
 close $handle
 if {![regexp -- {-reference_pin} $text]} {
-  error "sdc: $design.$mode.sdc has no port delay against a register"
+  error "sdc: [file tail $sdc] has no port delay against a register"
 }
