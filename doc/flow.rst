@@ -1178,10 +1178,49 @@ one round, 4 buffers and 3 delay cells (HB3), the three endpoints at
 +35.8 to +64.6 ps, hold at FF from -3.56 to +2.13 ps and setup at SS
 +11.9 ps.
 
-The rounds stop when no pin is over 320 ps and no endpoint misses hold.
-The stage fails when either is left after three rounds, on a routing
-violation, or when setup or hold at either corner falls below its figure
-before the round and below zero. Its first line of figures counts the
+Each round also holds the registers' clock slew at TT to the
+specification's 60 ps, which the ECO's sessions (SS and FF) do not load.
+A session of its own at TT (``flow/eco_clock_slew.tcl``, as in the
+partition's ECO, section 12.6) lists the clock nets with a register clock
+pin over 55 ps; the partitions' clock pins in that list are left out, as
+sign-off leaves them out of the registers' clock slew, since the tree
+stage balanced their arrival. Each listed net gets a twin of its buffer on
+the same input net, halfway to the centroid of its far loads, which the
+twin then drives. On R35's final top one spine register stood 68 um from
+its leaf buffer (``u_spine.g_rx[3].sample_line[29]_reg``, 66.5 ps at TT),
+and sign-off's clock check failed on it.
+
+Port paths are read as sign-off reads them. The flow's sessions load SS
+and FF together, and the SDC then counts each port delay from the
+register nearest the clock's mean arrival at both corners; sign-off
+chooses that register at each corner alone. On R35's final top sign-off's
+reference at SS arrived 12.4 ps later (late arrival) than the flow's, so
+``m_axis_tready`` into ``u_out_fifo.slot_valid[0]_reg`` read +11.9 ps of
+setup in the flow and -0.6 ps in sign-off. The path passes two delay cells
+(HB4 and HB3, 158.6 ps at SS) from the tree stage's hold repair, while its
+three endpoints kept 38 to 73 ps of hold at FF. Each round finds sign-off's
+reference at SS and at FF (the register whose clock arrival, midway
+between early and late, lies nearest the mean at that corner), corrects
+the setup at SS of every path from a data input by the difference of the
+two references' late arrivals, and lowers the corrected hold at FF by the
+difference of their early arrivals where sign-off's is earlier. On the
+worst path of each endpoint under 10 ps of corrected setup it makes the
+delay cells one size smaller at a time, largest first, while every
+endpoint that the cell drives keeps its corrected hold at 15 ps or at its
+figure before where that is lower, and the cells' nets are routed again.
+The choice and each step are listed in ``reports/9_slew_rN_port_cells.txt``.
+
+R37 ran the stage so on R35's ECO database (8 threads): one round, 4 slew
+buffers, 3 delay cells for hold, one twin clock buffer and one delay cell
+made smaller (``hold3772``, HB4 to HB3). After it no pin was over 320 ps,
+no endpoint under zero hold (worst +2.04 ps at FF), no register clock pin
+over 60 ps at TT, and the worst port setup at SS as sign-off reads it was
++21.2 ps (-0.5 ps before); the flow's own setup at SS read +25.3 ps.
+
+The rounds stop when no pin is over 320 ps, no endpoint misses hold and no
+register clock pin is over 60 ps at TT. The stage fails when any is left
+after three rounds, on a routing violation, or when setup or hold at
+either corner falls below its figure before the round and below zero. Its first line of figures counts the
 pins over the limit before the round and prints FAIL when there are any,
 so each run shows the count failing on the unrepaired database.
 

@@ -110,7 +110,10 @@ R34 2026-12-23 00:33 top groute     +4.6       0.0        +3.5 FF  0        n/a 
 R34 2026-12-23 01:07 top eco        +5.5       0.0        +4.5 FF  0        0   3 input registers one buffer later
 R34 2026-12-23 01:22 top final      +21.5      0.0        +4.2 FF  0        0   24,411 cells; flat +9.7 / +4.2 ps
 R35 2026-12-23 02:30 top final      +11.9      0.0        -2.8 FF  0        0   committed flow; hold miss
+R35 2026-12-23 04:05 top signoff    -0.6       n/a        -2.8 FF  0        n/a timing only: slack, clocks fail
 R36 2026-12-23 03:20 top slew_r0    +11.9      0.0        +2.1 FF  0        0   hold in the rounds; 3 cells
+R37 2026-12-23 04:32 top slew_r0    +25.3      0.0        +2.0 FF  0        0   clock slew TT, port paths
+R37 2026-12-23 04:44 top signoff    +21.2      n/a        +2.0 FF  0        n/a timing only: PASS, clocks PASS
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -147,8 +150,8 @@ Each run has a record of its own, titled by its run number:
 - R29 Release run for release 1.1, from an empty build folder
 - R30 Release 1.1's flow rebuilt as a reference, and its worst paths read
 - R31 and R32 Partition skew rounds with a setup floor (one record)
-- R33 to R36 Top on R32's partition, with its input registers at the mean,
-  and hold in the slew rounds (one record)
+- R33 to R37 Top on R32's partition, with its input registers at the mean,
+  and hold, clock slew and port paths in the slew rounds (one record)
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own
 

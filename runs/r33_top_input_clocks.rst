@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =======================================================================
-R33 to R36 Top on R32's partition, with its input registers at the mean
+R33 to R37 Top on R32's partition, with its input registers at the mean
 =======================================================================
 
 R30 traced the top's +0.6 ps of setup to the path from ``m_axis_tready``
@@ -172,8 +172,67 @@ R35's ``9_eco`` database and views, in place of R35's slew stage:
 
 One round in 5.7 minutes; the worst hold at FF is now +2.13 ps on an
 endpoint that the round did not touch. R36's final stage, hand-off and
-sign-off were not run; the release run builds the whole flow with this
-stage.
+sign-off were not run.
+
+R35 read by sign-off
+--------------------
+
+The sign-off command's timing groups alone (``--only timing``, 4 jobs) on
+R35's final top read what the flow had not shown:
+
+.. code-block:: text
+
+   FAIL  slack   fail setup/func/SS: -0.000597 ns, m_axis_tready to u_out_fifo.slot_valid[0]_reg/D
+                 fail hold/func/FF: -0.002842 ns, u_loader.cfg_data[21]_reg/QN to u_spine.cfg_data_line[21]_reg/D
+   FAIL  clocks  fail slew/func/TT: 66.513 ps (at most 60), u_spine.g_rx[3].sample_line[29]_reg/CLK; 1 of 5792 pins over
+
+The hold miss is R35's own. The setup miss is on a port path that the
+flow read at +11.9 ps: the flow's sessions load SS and FF together, and
+the SDC's helper then counts the port delays from the register nearest the
+mean arrival at both corners (``u_cfg_handshake.core_config[0]_reg``),
+while sign-off chooses it at each corner alone; at SS sign-off's arrives
+12.4 ps later (late arrival). The hand-off SDC of ``func``, written in one
+session with both corners, read -0.8 ps at SS; written in a session of SS
+alone it reads -0.6 ps, as sign-off does. The input carries two delay
+cells of the tree stage's hold repair (HB4 at the port, HB3 after its
+buffer, 158.6 ps at SS), while its three endpoints keep +38.0 to
++73.3 ps of hold at FF in that session. The clock slew miss is one spine
+register placed 68 um from its leaf buffer (``clkbuf_leaf_48_clk_regs``,
+whose other 13 registers lie within 26 um); the ECO's sessions load SS
+and FF only. Sign-off's clock check leaves the partitions' clock pins
+out (5,792 of 5,800 pins), among them ``u_rx3/clk`` at 176.9 ps at TT.
+
+R37, clock slew and port paths in the slew rounds
+-------------------------------------------------
+
+The slew rounds now also split clock leaves with a register clock pin
+over 55 ps at TT, and read the port paths against sign-off's reference at
+each corner (flow document, section 16.6). R37 ran the stage at 8 threads
+on R35's ``9_eco`` database, the final stage after it, and the sign-off
+command's timing groups on that final top (4 jobs):
+
+.. code-block:: text
+
+   eco slew: 1 clock nets with a register clock pin over 55.0 ps at TT, 1 pins over 60.0 ps
+   eco slew: core_clk port reference u_cfg_handshake.core_config[0]_reg/CLK in the flow; sign-off's
+             u_out_fifo.g_entry[10].word[123]_reg/CLK at SS (late arrival +12.4 ps against the flow's) and
+             u_out_fifo.g_entry[3].word[94]_reg/CLK at FF (early arrival +7.3 ps)
+   eco slew: 1 port endpoints under 10.0 ps of setup at SS as sign-off reads it, worst -0.5 ps
+   hold3772   HB4xp67_ASAP7_75t_L -> HB3xp67_ASAP7_75t_L   setup +21.4 ps, loads' hold +23.1 ps
+   eco slew: after the round, 0 endpoints under zero hold at FF or SS
+   eco slew: after the round, 0 register clock pins over 60.0 ps at TT
+   eco slew: after the round, worst port setup at SS as sign-off reads it 21.2 ps (before -0.5 ps)
+   eco slew: after the round, 0 pins over the target of 300 ps; setup ss 25.34 ps, hold ss 5.47 ps,
+             hold ff 2.04 ps, 0 routing violations, 305089 um
+
+   PASS  slack    30 of 30 items passed
+   PASS  clocks   16 of 16 items passed
+   figures: setup_slack_ns=0.021209 hold_slack_ns=0.002041
+
+The corrected figure (-0.5 ps) was within 0.1 ps of sign-off's (-0.6 ps),
+and sign-off's setup after the round (+21.2 ps) equals the round's
+corrected reading. Sign-off's worst hold, +2.04 ps at FF, is the flow's.
+The release run builds the whole flow with this stage.
 
 Not run
 -------

@@ -68,8 +68,15 @@ partitions' stated mean clock arrival, and its ECO clocks its input
 registers at the mean (runs R33 and R34: flat setup +9.7 against +0.7 ps).
 The committed flow's top on the new partition views (run R35) missed
 hold at FF by 2.8 ps on one loader-to-spine path that the ECO's reroute
-had moved; the top's slew rounds now mend hold misses too (run R36 on
-R35's ECO: hold at FF +2.1 ps, setup at SS +11.9 ps).
+had moved, and the sign-off command's timing on it read -0.6 ps of setup
+on `m_axis_tready` (the flow, whose sessions choose the port reference at
+SS and FF together, read +11.9 ps) and one register clock pin at 66.5 ps
+at TT. The top's slew rounds now mend hold misses, split clock leaves
+over the slew limit at TT and read the port paths against sign-off's
+reference at each corner (run R37 on R35's ECO: the sign-off command's
+timing groups pass, setup +21.2 ps at SS, hold +2.0 ps at FF). The
+hand-off SDC is written for each mode and corner, with its reference
+chosen at that corner as sign-off chooses it.
 The hand-off's timing models give true clock tree paths and input slew
 limits, and `make handoff` checks the models' corner order and reads each
 hand-off SDC alone at every corner. Flow stamps are taken as each stage
@@ -234,7 +241,7 @@ RTL and netlists").
 
 `make handoff` writes the views of both levels for chip integration into
 `build/handoff/<design>/`: GDS, LEF abstract, Liberty at SS, TT and FF, the
-final netlist, SPEF by corner and the SDC of each mode, from the final
+final netlist, SPEF by corner and an SDC for each mode and corner, from the final
 databases or from the folders named by `HANDOFF_FROM_cor_rx` and
 `HANDOFF_FROM_goshenite_cor`. Each SDC is then read alone in OpenSTA on
 those views at every corner, and `timing.txt` beside them gives each mode's
