@@ -110,10 +110,10 @@ R34 2026-12-23 00:33 top groute     +4.6       0.0        +3.5 FF  0        n/a 
 R34 2026-12-23 01:07 top eco        +5.5       0.0        +4.5 FF  0        0   3 input registers one buffer later
 R34 2026-12-23 01:22 top final      +21.5      0.0        +4.2 FF  0        0   24,411 cells; flat +9.7 / +4.2 ps
 R35 2026-12-23 02:30 top final      +11.9      0.0        -2.8 FF  0        0   committed flow; hold miss
-R35 2026-12-23 04:05 top signoff    -0.6       n/a        -2.8 FF  0        n/a timing only: slack, clocks fail
-R36 2026-12-23 03:20 top slew_r0    +11.9      0.0        +2.1 FF  0        0   hold in the rounds; 3 cells
-R37 2026-12-23 04:32 top slew_r0    +25.3      0.0        +2.0 FF  0        0   clock slew TT, port paths
-R37 2026-12-23 04:44 top signoff    +21.2      n/a        +2.0 FF  0        n/a timing only: PASS, clocks PASS
+R35 2026-12-23 03:19 top signoff    -0.6       n/a        -2.8 FF  0        n/a timing only: slack, clocks fail
+R36 2026-12-23 03:02 top slew_r0    +11.9      0.0        +2.1 FF  0        0   hold in the rounds; 3 cells
+R37 2026-12-23 03:37 top slew_r0    +25.3      0.0        +2.0 FF  0        0   clock slew TT, port paths
+R37 2026-12-23 03:47 top signoff    +21.2      n/a        +2.0 FF  0        n/a timing only: PASS, clocks PASS
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
