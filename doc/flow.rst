@@ -1178,6 +1178,16 @@ one round, 4 buffers and 3 delay cells (HB3), the three endpoints at
 +35.8 to +64.6 ps, hold at FF from -3.56 to +2.13 ps and setup at SS
 +11.9 ps.
 
+The top's registers that capture from a partition output read their hold
+about 10 ps worse in flat timing of both netlists (checks document,
+section 4) than on the partition views: on R37's final top
+``u_spine.chain_data[39]_reg`` read +5.5 ps at SS in the flow and -4.3 ps
+flat, ``u_spine.chain_data[236]_reg`` +8.8 ps at FF and -1.1 ps flat, and
+``scan_pipe_out[16]_reg`` +8.4 ps at SS and -2.2 ps flat, so the flat
+check failed. Each round therefore also gives every top endpoint whose
+hold path at FF or SS runs through a partition output, and whose hold is
+under 20 ps, delay cells to 20 ps.
+
 Each round also holds the registers' clock slew at TT to the
 specification's 60 ps, which the ECO's sessions (SS and FF) do not load.
 A session of its own at TT (``flow/eco_clock_slew.tcl``, as in the
@@ -1210,12 +1220,20 @@ endpoint that the cell drives keeps its corrected hold at 15 ps or at its
 figure before where that is lower, and the cells' nets are routed again.
 The choice and each step are listed in ``reports/9_slew_rN_port_cells.txt``.
 
-R37 ran the stage so on R35's ECO database (8 threads): one round, 4 slew
-buffers, 3 delay cells for hold, one twin clock buffer and one delay cell
-made smaller (``hold3772``, HB4 to HB3). After it no pin was over 320 ps,
-no endpoint under zero hold (worst +2.04 ps at FF), no register clock pin
-over 60 ps at TT, and the worst port setup at SS as sign-off reads it was
-+21.2 ps (-0.5 ps before); the flow's own setup at SS read +25.3 ps.
+R37 ran the stage so, without the partition-launched margin, on R35's
+ECO database (8 threads): one round, 4 slew buffers, 3 delay cells for
+hold, one twin clock buffer and one delay cell made smaller
+(``hold3772``, HB4 to HB3). After it no pin was over 320 ps, no endpoint
+under zero hold (worst +2.04 ps at FF), no register clock pin over 60 ps
+at TT, and the worst port setup at SS as sign-off reads it was +21.2 ps
+(-0.5 ps before); the flow's own setup at SS read +25.3 ps. The sign-off
+command's timing and clock groups passed on its final top, and the flat
+check failed on the partition-launched hold. R38 ran the stage with that
+margin on the same database: one round, 51 delay cells (3 for misses, 48
+for partition-launched endpoints under 20 ps), hold at SS +21.3 ps in the
+flow; on its final top the sign-off command's timing and clock groups
+pass (setup +21.2 ps, hold +2.04 ps) and so do both flat checks (crossing
+hold +8.4 ps at FF and +11.9 ps at SS).
 
 The rounds stop when no pin is over 320 ps, no endpoint misses hold and no
 register clock pin is over 60 ps at TT. The stage fails when any is left

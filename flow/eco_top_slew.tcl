@@ -38,6 +38,10 @@
 # its leaf buffer (u_spine.g_rx[3].sample_line[29]_reg, 66.5 ps at TT),
 # which sign-off failed.
 #
+# Registers that capture from a partition output read their hold about
+# 10 ps worse in flat timing than on the partition views (R37), so each
+# round also holds them to partition_launch_margin at FF and SS.
+#
 # Port paths: the flow's sessions load SS and FF together, and the SDC
 # then counts each port delay from the register nearest the clock's mean
 # arrival at both corners, while sign-off chooses it at each corner alone.
@@ -361,15 +365,55 @@ proc hold_margin_of {pin} {
 set hold_targets [dict create]
 set hold_now     [dict create]
 set hold_setup   [dict create]
-dict for {name pin} [hold_misses] {
+proc add_hold_target {name pin margin} {
+  global hold_targets hold_now hold_setup eco_slow_factor
   set fast [endpoint_slack $pin min fast]
   set slow [endpoint_slack $pin min slow]
-  set margin [hold_margin_of $pin]
-  dict set hold_targets $name [expr {max($margin - $fast, ($margin - $slow) / $eco_slow_factor)}]
+  set shortfall [expr {max($margin - $fast, ($margin - $slow) / $eco_slow_factor)}]
+  if {$shortfall <= 0} return
+  dict set hold_targets $name $shortfall
   dict set hold_now     $name [expr {min($fast, $slow)}]
   dict set hold_setup   $name [endpoint_slack $pin max slow]
 }
+dict for {name pin} [hold_misses] {
+  add_hold_target $name $pin [hold_margin_of $pin]
+}
 puts "eco slew: [dict size $hold_targets] endpoints under zero hold at FF or SS"
+
+# The top's registers that capture from a partition output read their hold
+# about 10 ps worse in flat timing of both netlists than on the partition
+# views: on R37's final top, u_spine.chain_data[39]_reg read +5.5 ps at SS
+# here and -4.3 ps flat, u_spine.chain_data[236]_reg +8.8 ps at FF and
+# -1.1 ps flat, scan_pipe_out[16]_reg +8.4 ps at SS and -2.2 ps flat. Each
+# such endpoint under partition_launch_margin at FF or SS gets delay cells
+# to that margin.
+set partition_launch_margin 20.0
+set partition_outputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lappend partition_outputs [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+  }
+}
+set launched [dict create]
+foreach corner {fast slow} {
+  foreach end [find_timing_paths -path_delay min -scenes $corner -through $partition_outputs -group_path_count 5000 \
+                 -endpoint_path_count 1 -slack_max $partition_launch_margin -sort_by_slack] {
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} continue
+    dict set launched [get_full_name $pin] $pin
+  }
+}
+set launched_count 0
+dict for {name pin} $launched {
+  set known [dict exists $hold_targets $name]
+  add_hold_target $name $pin $partition_launch_margin
+  if {!$known && [dict exists $hold_targets $name]} { incr launched_count }
+}
+puts "eco slew: $launched_count endpoints launched by a partition under $partition_launch_margin ps of hold at FF or SS"
 
 lassign [clock_slew_session $source_checkpoint $out/reports/${stage}_clock_slew_before.txt] clock_nets clock_over
 puts "eco slew: [llength $clock_nets] clock nets with a register clock pin over $clock_slew_target ps at TT, $clock_over pins over $clock_slew_limit ps"
@@ -428,7 +472,7 @@ set count [split_slew_nets $nets $eco_slew_buffer eco_slew_r$round $report]
 puts "eco slew: $count buffers on [llength $nets] nets"
 lassign [insert_hold_cells $hold_targets $hold_setup $hold_now eco_hold_r$round $out/reports/${stage}_hold.txt] \
   hold_count hold_skipped
-puts "eco slew: $hold_count delay cells on [expr {[dict size $hold_targets] - [llength $hold_skipped]}] endpoints under zero hold"
+puts "eco slew: $hold_count delay cells on [expr {[dict size $hold_targets] - [llength $hold_skipped]}] hold targets"
 if {[llength $hold_skipped]} {
   puts "eco slew: no delay cell on [join $hold_skipped {, }], setup too short"
 }

@@ -114,6 +114,9 @@ R35 2026-12-23 03:19 top signoff    -0.6       n/a        -2.8 FF  0        n/a 
 R36 2026-12-23 03:02 top slew_r0    +11.9      0.0        +2.1 FF  0        0   hold in the rounds; 3 cells
 R37 2026-12-23 03:37 top slew_r0    +25.3      0.0        +2.0 FF  0        0   clock slew TT, port paths
 R37 2026-12-23 03:47 top signoff    +21.2      n/a        +2.0 FF  0        n/a timing only: PASS, clocks PASS
+R37 2026-12-23 03:58 checks         +9.6       n/a        -4.3 SS  n/a      n/a flat check FAIL, partition-launched hold
+R38 2026-12-23 04:18 top slew_r0    +25.1      0.0        +2.0 FF  0        0   partition-launched hold; 51 cells
+R38 2026-12-23 04:29 top signoff    +21.2      n/a        +2.0 FF  0        n/a timing only: PASS; flat PASS
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -150,7 +153,7 @@ Each run has a record of its own, titled by its run number:
 - R29 Release run for release 1.1, from an empty build folder
 - R30 Release 1.1's flow rebuilt as a reference, and its worst paths read
 - R31 and R32 Partition skew rounds with a setup floor (one record)
-- R33 to R37 Top on R32's partition, with its input registers at the mean,
+- R33 to R38 Top on R32's partition, with its input registers at the mean,
   and hold, clock slew and port paths in the slew rounds (one record)
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own

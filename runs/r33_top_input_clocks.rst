@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =======================================================================
-R33 to R37 Top on R32's partition, with its input registers at the mean
+R33 to R38 Top on R32's partition, with its input registers at the mean
 =======================================================================
 
 R30 traced the top's +0.6 ps of setup to the path from ``m_axis_tready``
@@ -232,6 +232,45 @@ command's timing groups on that final top (4 jobs):
 The corrected figure (-0.5 ps) was within 0.1 ps of sign-off's (-0.6 ps),
 and sign-off's setup after the round (+21.2 ps) equals the round's
 corrected reading. Sign-off's worst hold, +2.04 ps at FF, is the flow's.
+
+The flat timing check (``make check-flat-timing-slow`` and ``-fast`` with
+R32's partition) failed on R37's final top, across the partition
+boundary, on top registers that capture from a partition output:
+
+.. code-block:: text
+
+   flat_timing fast: setup WNS 189.6 TNS 0.0 ps, hold WNS -1.1 TNS -1.1 ps, crossing setup 442.4 hold -1.1 ps FAIL
+   flat_timing slow: setup WNS 9.6 TNS 0.0 ps, hold WNS -4.3 TNS -12.3 ps, crossing setup 106.7 hold -4.3 ps FAIL
+
+   endpoint                              flow (views)      flat
+   u_spine.chain_data[39]_reg/D          +5.5 ps at SS     -4.3 ps
+   u_spine.chain_data[236]_reg/D         +8.8 ps at FF     -1.1 ps
+   scan_pipe_out[16]_reg/D               +8.4 ps at SS     -2.2 ps
+
+Flat timing reads these about 10 ps worse than the partition views do;
+the cause inside the views was not traced. On R37's top, 50 such
+endpoints were under 20 ps at FF and 27 at SS.
+
+R38, partition-launched hold in the slew rounds
+-----------------------------------------------
+
+The rounds now also hold every top endpoint whose hold path runs through
+a partition output to 20 ps at FF and SS (flow document, section 16.6).
+R38 ran the stage on R35's ``9_eco`` database again, the final stage, the
+sign-off command's timing groups and both flat checks:
+
+.. code-block:: text
+
+   eco slew: 3 endpoints under zero hold at FF or SS
+   eco slew: 48 endpoints launched by a partition under 20.0 ps of hold at FF or SS
+   eco slew: 51 delay cells on 51 endpoints ...; 1 clock leaves split; 1 delay cells on port paths made smaller
+   eco slew: after the round, 0 pins over the target of 300 ps; setup ss 25.07 ps, hold ss 21.31 ps,
+             hold ff 2.04 ps, 0 routing violations, 305110 um
+
+   PASS  slack 30 of 30, clocks 16 of 16; setup_slack_ns=0.021209 hold_slack_ns=0.002041
+   flat_timing fast: setup WNS 189.6 TNS 0.0 ps, hold WNS 2.0 TNS 0.0 ps, crossing setup 442.4 hold 8.4 ps PASS
+   flat_timing slow: setup WNS 9.6 TNS 0.0 ps, hold WNS 11.9 TNS 0.0 ps, crossing setup 106.9 hold 11.9 ps PASS
+
 The release run builds the whole flow with this stage.
 
 Not run

@@ -73,8 +73,10 @@ on `m_axis_tready` (the flow, whose sessions choose the port reference at
 SS and FF together, read +11.9 ps) and one register clock pin at 66.5 ps
 at TT. The top's slew rounds now mend hold misses, split clock leaves
 over the slew limit at TT and read the port paths against sign-off's
-reference at each corner (run R37 on R35's ECO: the sign-off command's
-timing groups pass, setup +21.2 ps at SS, hold +2.0 ps at FF). The
+reference at each corner, and hold the top registers that capture from a
+partition to 20 ps, since flat timing reads them about 10 ps worse (runs
+R37 and R38 on R35's ECO: the sign-off command's timing groups pass,
+setup +21.2 ps at SS, hold +2.0 ps at FF, and both flat checks pass). The
 hand-off SDC is written for each mode and corner, with its reference
 chosen at that corner as sign-off chooses it.
 The hand-off's timing models give true clock tree paths and input slew
