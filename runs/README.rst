@@ -114,9 +114,9 @@ R35 2026-12-23 03:19 top signoff    -0.6       n/a        -2.8 FF  0        n/a 
 R36 2026-12-23 03:02 top slew_r0    +11.9      0.0        +2.1 FF  0        0   hold in the rounds; 3 cells
 R37 2026-12-23 03:37 top slew_r0    +25.3      0.0        +2.0 FF  0        0   clock slew TT, port paths
 R37 2026-12-23 03:47 top signoff    +21.2      n/a        +2.0 FF  0        n/a timing only: PASS, clocks PASS
-R37 2026-12-23 03:58 checks         +9.6       n/a        -4.3 SS  n/a      n/a flat check FAIL, partition-launched hold
-R38 2026-12-23 04:18 top slew_r0    +25.1      0.0        +2.0 FF  0        0   partition-launched hold; 51 cells
-R38 2026-12-23 04:29 top signoff    +21.2      n/a        +2.0 FF  0        n/a timing only: PASS; flat PASS
+R37 2026-12-23 03:56 checks         +9.6       n/a        -4.3 SS  n/a      n/a flat check FAIL, partition-launched hold
+R38 2026-12-23 04:08 top slew_r0    +25.1      0.0        +2.0 FF  0        0   partition-launched hold; 51 cells
+R38 2026-12-23 04:19 top signoff    +21.2      n/a        +2.0 FF  0        n/a timing only: PASS; flat PASS
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
