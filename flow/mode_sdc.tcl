@@ -30,7 +30,57 @@ file mkdir $views
 set ::clock_tree_built 1
 
 read_db $source/10_final.odb
-read_libraries [list $corner]
+
+# The kit's clock gates (ICGx*) time their gated clock's rising edge only
+# under the condition "(ENA) + (!ENA * SE)" beside an unconditional arc;
+# with scan_en held at 1 in shift, OpenSTA keeps the conditional arc alone
+# and no rising edge passes a gate. The mean arrival and its register would
+# then come from the ungated registers alone: R38's shift SDC at FF so read
+# -0.2 ps of hold at m_axis_tdata[78], where sign-off, which reads the
+# gates without that condition, read +2.0 ps. In shift the session
+# therefore reads run-time copies of the sequential Liberty files whose
+# clock gate arcs carry no condition, as sign-off does; the written SDC
+# is the same text either way but for the reference pins.
+proc unconditioned_copy {lib dir} {
+  set handle [open $lib r]
+  set text [read $handle]
+  close $handle
+  set lines {}
+  set in_gate 0
+  set dropped 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*cell\s*\(\s*"?(\S+?)"?\s*\)} $line -> cell]} {
+      set in_gate [string match ICG* $cell]
+    }
+    if {$in_gate && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;} $line]} {
+      incr dropped
+      continue
+    }
+    lappend lines $line
+  }
+  set copy [file join $dir [file tail $lib]]
+  set handle [open $copy w]
+  puts -nonewline $handle [join $lines "\n"]
+  close $handle
+  return [list $copy $dropped]
+}
+
+define_corners $corner
+set dropped 0
+foreach lib [corner_libs $corner] {
+  if {$mode eq "shift" && [string match *_SEQ_* [file tail $lib]]} {
+    file mkdir $out/unconditioned_$process
+    lassign [unconditioned_copy $lib $out/unconditioned_$process] lib count
+    incr dropped $count
+  }
+  read_liberty -corner $corner $lib
+}
+if {$mode eq "shift"} {
+  if {$dropped == 0} {
+    error "sdc: no clock gate condition found in the sequential Liberty files"
+  }
+  puts "sdc: $dropped clock gate conditions left out of the run-time Liberty copies"
+}
 set_parasitic_layers
 read_spef -corner $corner $source/10_final_$process.spef
 
