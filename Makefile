@@ -317,7 +317,7 @@ $(STAMPS)/handoff_from: FORCE
 	  echo "$(abspath $(HANDOFF_FROM_cor_rx)) $(abspath $(HANDOFF_FROM_goshenite_cor))" > $@
 
 $(STAMPS)/handoff_views: FORCE
-	@bash flow/stamp.sh $@ flow/abstract_top.tcl flow/finish_model.tcl flow/finish_model.py flow/mode_sdc.tcl flow/load.tcl \
+	@bash flow/stamp.sh $@ flow/abstract_top.tcl flow/finish_model.tcl flow/finish_model.py flow/mode_sdc.tcl flow/gate_liberty.tcl flow/load.tcl \
 	  flow/config/cor_rx.tcl flow/config/goshenite_cor.tcl $(wildcard constraints/*.sdc)
 
 # Each mode's SDC is read alone at each corner on the level's own views,
@@ -329,7 +329,7 @@ HANDOFF_MACRO_LIBS_cor_rx        := $(KIT)/lib/fakeram7_128x64.lib $(KIT)/lib/fa
 HANDOFF_MACRO_LIBS_goshenite_cor := $(HANDOFF)/cor_rx/cor_rx_%PROCESS%.lib
 
 $(STAMPS)/handoff_timing: FORCE
-	@bash flow/stamp.sh $@ flow/handoff_timing.tcl
+	@bash flow/stamp.sh $@ flow/handoff_timing.tcl flow/gate_liberty.tcl
 
 # run_handoff DESIGN SCRIPT LOG SETTINGS
 define run_handoff

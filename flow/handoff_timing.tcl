@@ -53,6 +53,27 @@ foreach file [concat $libs [list $netlist $spef $sdc]] {
   if {![file exists $file]} { stop "$file is missing" }
 }
 
+# In shift the clock gates are read without their arc condition, as
+# sign-off reads them and as the integration notes ask of an integrator
+# (flow/gate_liberty.tcl); with the kit's files as shipped no rising edge
+# passes a gate there.
+source [file join [file dirname [info script]] gate_liberty.tcl]
+if {$mode eq "shift"} {
+  set copies [file join [file dirname $row] unconditioned_$process]
+  file mkdir $copies
+  set dropped 0
+  set kept {}
+  foreach lib $libs {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      lassign [unconditioned_copy $lib $copies] lib count
+      incr dropped $count
+    }
+    lappend kept $lib
+  }
+  set libs $kept
+  if {$dropped == 0} { stop "no clock gate condition found in the sequential Liberty files" }
+}
+
 # The kit's full and half adders time one output from the other, an arc
 # that OpenSTA drops with a warning each time it reads them.
 foreach lib $libs {

@@ -39,32 +39,10 @@ read_db $source/10_final.odb
 # -0.2 ps of hold at m_axis_tdata[78], where sign-off, which reads the
 # gates without that condition, read +2.0 ps. In shift the session
 # therefore reads run-time copies of the sequential Liberty files whose
-# clock gate arcs carry no condition, as sign-off does; the written SDC
-# is the same text either way but for the reference pins.
-proc unconditioned_copy {lib dir} {
-  set handle [open $lib r]
-  set text [read $handle]
-  close $handle
-  set lines {}
-  set in_gate 0
-  set dropped 0
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*cell\s*\(\s*"?(\S+?)"?\s*\)} $line -> cell]} {
-      set in_gate [string match ICG* $cell]
-    }
-    if {$in_gate && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;} $line]} {
-      incr dropped
-      continue
-    }
-    lappend lines $line
-  }
-  set copy [file join $dir [file tail $lib]]
-  set handle [open $copy w]
-  puts -nonewline $handle [join $lines "\n"]
-  close $handle
-  return [list $copy $dropped]
-}
-
+# clock gate arcs carry no condition, as sign-off does
+# (flow/gate_liberty.tcl); the written SDC is the same text either way but
+# for the reference pins.
+source [file join [pwd] flow gate_liberty.tcl]
 define_corners $corner
 set dropped 0
 foreach lib [corner_libs $corner] {
