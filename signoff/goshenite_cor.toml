@@ -280,9 +280,9 @@ reason = "the AHB-Lite bus interface (address phase capture, hreadyout, hresp) i
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_out_fifo.slot_valid[*]_reg", "u_out_fifo.read_slot_reg", "u_out_fifo.write_slot_reg", "_27449_"]
+to     = ["u_out_fifo.slot_valid[*]_reg", "u_out_fifo.read_slot_reg", "u_out_fifo.write_slot_reg"]
 modes  = ["func"]
-reason = "m_axis_tvalid is low from the first edge of a core reset (Goshenite-COR interface specification, section 1.2), so the pin clears the output slots' valid bits and their ring pointers directly; an assertion inside the setup window clears them one edge later, and the synchronized reset holds them low from then on. Synthesis duplicated read_slot_reg, which selects all 129 output bits, and the copy (_27449_, same D) kept no name"
+reason = "m_axis_tvalid is low from the first edge of a core reset (Goshenite-COR interface specification, section 1.2), so the pin clears the output slots' valid bits and their ring pointers directly; an assertion inside the setup window clears them one edge later, and the synchronized reset holds them low from then on"
 
 # ----------------------------------------------------------------------------
 # Crossings: reset link between the domains
