@@ -36,8 +36,8 @@ Target (script)           Limit                                    Source
 (``cancel_latency.sh``)   written back exactly 3 cycles later
 ``check-clock-tree``      register skew at most 43 ps at SS and    Goshenite-COR specification, section 9
 (``clock_tree.tcl``)      27 ps at FF, each SRAM clocked 40 +- 20
-                          ps ahead of the flip-flops that drive its
-                          inputs
+                          ps ahead of the flip-flops that drive
+                          its inputs
 ``check-utilization``     at most 52% on the routed database       Goshenite-COR specification, section 7.1
 (``utilization.tcl``)
 ``check-slvt-share``      at most 32% of cells                     Goshenite-COR specification, section 10
@@ -272,8 +272,8 @@ Static drop, spread     the routed top of R16, whose M8 and M9 pairs stood
 IR map                  the final top's grid with each partition drawing
                         three times its 122.5 mW (``check-ir-map-bad``)
 Hand-off timing         the partition's hand-off netlist and ``func`` SDC
-                        without the SS SPEF, then with the first net of
-                        the SPEF cut (``check-handoff-timing-bad``)
+                        of SS without the SS SPEF, then with the first net
+                        of the SPEF cut (``check-handoff-timing-bad``)
 Model corners           copies of the partition's timing models, the FF
                         one with the first value of its first output
                         ``cell_rise`` table raised by 1,000 ps

@@ -24,13 +24,10 @@ utilization gives. The figures of this document name the run that gave
 them, and a figure that rests on the typical-only SRAM models is marked as
 an estimate.
 
-These notes describe release 1.1, commit 99e7d22, whose views come from
-its release run R29 (run record "R29 Release run for release 1.1"). R30
-rebuilt the same commit's flow from an empty build folder to the same
-stage figures and to hand-off views with the same SHA-256 where compared
-(the partition's abstract, netlist and three timing models), and figures
-that R29 did not record are R30's. Release 1.0 (commit 244f77d, run R27)
-is replaced by release 1.1.
+These notes describe release 1.2, commit 61bef2a, whose views and
+figures come from its release run R39 (run record "R39 Release run for
+release 1.2"). Release 1.1 (commit 99e7d22, run R29) is replaced by
+release 1.2.
 
 2. Clocks
 =========
@@ -56,21 +53,22 @@ domains passes a two-flop synchronizer, the request and acknowledge
 handshake of the configuration transfer, or the Gray-coded pointers of the
 8-entry table FIFO. The SDC bounds each crossing by a maximum delay of
 1.0 ns that ignores clock latency, and removes hold between the two
-clocks. Sign-off's crossing check passes on all 14 crossings (R29).
+clocks. Sign-off's crossing check passes on all 14 of its items (R39).
 
 The arrival of each clock at the registers, counted from its pin, is given
-in the following table for the ``func`` mode at SS and FF. The figures
-are the mean over each domain's registers, read in the hand-off SDC
-sessions, and the port delays of section 4 count from this mean.
+in the following table for the ``func`` mode at SS, TT and FF. The
+figures are the mean over each domain's registers, read in the hand-off
+SDC sessions, and the port delays of section 4 count from the register
+nearest this mean at each corner (section 7).
 
-================= ============ ============= ============= =====
-Level             Clock        Mean arrival, Mean arrival, Run
-                               SS            FF
-================= ============ ============= ============= =====
-``goshenite_cor`` ``core_clk`` 853.9 ps      518.3 ps      R30
-``goshenite_cor`` ``fab_clk``  179.0 ps      106.2 ps      R30
-``cor_rx``        ``core_clk`` 480.6 ps      288.9 ps      R30
-================= ============ ============= ============= =====
+================= ============ ============= ============= ============= =====
+Level             Clock        Mean arrival, Mean arrival, Mean arrival, Run
+                               SS            TT            FF
+================= ============ ============= ============= ============= =====
+``goshenite_cor`` ``core_clk`` 862.7 ps      649.5 ps      525.3 ps      R39
+``goshenite_cor`` ``fab_clk``  195.0 ps      144.0 ps      115.0 ps      R39
+``cor_rx``        ``core_clk`` 482.9 ps      360.3 ps      290.1 ps      R39
+================= ============ ============= ============= ============= =====
 
 3. Resets
 =========
@@ -166,16 +164,21 @@ The SoC must keep the following rules, which no timing view shows.
 4.3 Measured
 ------------
 
-In the sign-off run of R29 every port path meets its budget at every
+In the sign-off run of R39 every port path meets its budget at every
 corner, in ``func`` and ``shift``. The closest is ``m_axis_tready`` into
-``u_out_fifo.slot_valid[0]_reg``, +0.7 ps of setup at SS, which is also
-the block's worst setup path; the hand-off SDC read alone gives it
--0.5 ps (section 7). The worst output, ``m_axis_tdata[1]``, keeps
-+69.8 ps at SS in the flat timing of R30. The ``m_axis_tready`` path is
-tight because the 5% derates on about 850 ps of clock latency give the
-port's reference a late arrival and the capturing register an early one,
-with no reconvergence credit between the two, and because two hold cells
-of the tree stage stand on the input (run record R30).
+``u_out_fifo.slot_valid[0]_reg``, +21.2 ps of setup at SS, which is also
+the block's worst setup path; the hand-off SDC of ``func`` at SS read
+alone gives the same (section 7). The next inputs are the other two
+output slot registers on ``m_axis_tready`` (+36.4 and +38.7 ps) and
+``scan_in[23]`` (+45.4 ps). The worst output, ``m_axis_tdata[44]``, keeps
++68.9 ps at SS, and the least output hold is +82.4 ps at FF
+(``m_axis_tdata[78]``), both read in the hand-off SDC sessions. The
+``m_axis_tready`` path counts its 550 ps from a late reference arrival
+and captures at an early one, with the 5% derates on about 860 ps of
+clock latency and no reconvergence credit between the two. Two hold
+cells of the tree stage stand on the input, both HB3 since the slew
+rounds made the first one size smaller, and its endpoints keep +30.8 ps
+of hold at FF or more (run record "R33 to R38").
 
 5. Power
 ========
@@ -212,16 +215,16 @@ shares and the measured drops are given in the following table.
 ================= ======= ============================================= =====
 Level             Share   Measured                                      Run
 ================= ======= ============================================= =====
-``cor_rx``        1.0%    0.33% (2.28 mV on VSS), sign-off              R29
-``goshenite_cor`` 2.0%    0.97% on VDD and 1.42% on VSS, the project's  R29
+``cor_rx``        1.0%    0.33% (2.28 mV on VSS), sign-off              R39
+``goshenite_cor`` 2.0%    0.97% on VDD and 1.42% on VSS, the project's  R39
                           solve with each partition's load spread over
                           its M6 pins (9.55% and 7.70% in sign-off,
                           section 8)
 Total             3.0%
 ================= ======= ============================================= =====
 
-The block draws 987.2 mW on the workload in sign-off (R29), of which each
-partition draws 122.5 mW (R29). Most of a partition's power is the SRAMs'
+The block draws 987.3 mW on the workload in sign-off (R39), of which
+each partition draws 122.5 mW (R39). Most of a partition's power is the SRAMs'
 Liberty power, so both figures are estimates.
 
 6. Scan
@@ -230,13 +233,13 @@ Liberty power, so both figures are estimates.
 The block has full scan with 34 chains. Chain ``4N + c`` is chain ``c`` of
 ``u_rxN`` between two pipeline flops of the top, chain 32 holds the top's
 ``core_clk`` flops and chain 33 its ``fab_clk`` flops. No chain mixes
-clock domains. The chains of R29 are given in the following table.
+clock domains. The chains of R39 are given in the following table.
 
 ======== ======== ========== ============ =========================
 Chains   Clock    Flops      Inverters    Output against input
 ======== ======== ========== ============ =========================
 0 to 31  ``clk``  2,341 each 2 each       inverted
-32       ``clk``  5,039      0            inverted
+32       ``clk``  5,038      0            inverted
 33       ``hclk`` 690        0            not inverted
 ======== ======== ========== ============ =========================
 
@@ -244,8 +247,8 @@ Every scan flop (``SDFHx1``) has only an inverting output, so a chain's
 output is inverted when its flops and inverters together are odd in
 number. Shift runs both clocks at 10 ns with ``scan_en`` and
 ``test_mode`` high. The flush through all 34 chains of the final database
-passed (80,641 flops, 10,142 cycles, R29), as did the partition's alone
-(4 chains, 9,356 flops, 4,742 cycles, R29).
+passed (80,640 flops, 10,140 cycles, R39), as did the partition's alone
+(4 chains, 9,356 flops, 4,742 cycles, R39).
 
 7. Hand-off views
 =================
@@ -269,10 +272,13 @@ File                      Content                          Corner
 ``<design>_SS.spef``,     extracted parasitics             one extraction
 ``_TT.spef``,
 ``_FF.spef``
-``<design>.func.sdc``,    constraints of each mode         reference pins chosen
-``<design>.shift.sdc``                                     at SS and FF
+``<design>.func_SS.sdc``  constraints of each mode at each  one session each,
+and the other five        corner                           reference pins chosen
+mode and corner pairs                                      at that corner
 ``timing.txt``            worst setup and hold slack of    SS, TT and FF, one
-                          each SDC read alone              session each
+                          each SDC read alone              session each, shift
+                                                           with ungated clock
+                                                           gates
 ========================= ================================ ========================
 
 The SRAMs have only a typical Liberty view, which stands in at every
@@ -301,232 +307,149 @@ the AHB-Lite slave does not use. A comment at the head of each model
 states both rules, and ``make handoff`` checks that the three models of
 each level keep the corner order (checks document, section 7).
 
-The clock tree paths of the rising edge in the models written from
-R30's final databases (commit 510c978) are given in the following table.
-For the top they stand beside the earliest and the latest register
-arrival that flat timing of the top with all eight partition netlists
-reads in ``sta``, without derates.
+The clock tree paths of the rising edge in the models of R39 are given in
+the following table.
 
-================= ============ ====== =============== =============== ==================
-Level             Clock        Corner ``min_clock_``  ``max_clock_``  Registers, flat
+================= ============ ====== =============== ===============
+Level             Clock        Corner ``min_clock_``  ``max_clock_``
                                       ``tree_path``   ``tree_path``
-================= ============ ====== =============== =============== ==================
-``goshenite_cor`` ``core_clk`` SS     773.1 ps        929.6 ps        783.9 to 932.9 ps
-``goshenite_cor`` ``core_clk`` TT     598.1 ps        729.6 ps        598.1 to 730.3 ps
-``goshenite_cor`` ``core_clk`` FF     476.1 ps        619.1 ps        476.1 to 618.8 ps
-``goshenite_cor`` ``fab_clk``  SS     148.1 ps        179.5 ps        148.1 to 179.5 ps
-``goshenite_cor`` ``fab_clk``  TT     110.8 ps        137.7 ps        110.8 to 137.7 ps
-``goshenite_cor`` ``fab_clk``  FF     89.6 ps         114.1 ps        89.6 to 114.1 ps
-``cor_rx``        ``core_clk`` SS     400.0 ps        487.5 ps
-``cor_rx``        ``core_clk`` TT     298.7 ps        365.8 ps
-``cor_rx``        ``core_clk`` FF     237.2 ps        300.1 ps
-================= ============ ====== =============== =============== ==================
+================= ============ ====== =============== ===============
+``goshenite_cor`` ``core_clk`` SS     770.6 ps        943.9 ps
+``goshenite_cor`` ``core_clk`` TT     600.3 ps        742.2 ps
+``goshenite_cor`` ``core_clk`` FF     477.7 ps        630.4 ps
+``goshenite_cor`` ``fab_clk``  SS     155.8 ps        182.6 ps
+``goshenite_cor`` ``fab_clk``  TT     118.6 ps        140.6 ps
+``goshenite_cor`` ``fab_clk``  FF     97.3 ps         117.2 ps
+``cor_rx``        ``core_clk`` SS     401.9 ps        489.0 ps
+``cor_rx``        ``core_clk`` TT     300.8 ps        366.5 ps
+``cor_rx``        ``core_clk`` FF     239.6 ps        301.1 ps
+================= ============ ====== =============== ===============
 
-The partition's paths are measured in its own session, where the clock
-pin sees an ideal edge, and the model keeps them as single values, which
-do not follow the slew at the pin. At SS the top drives ``u_rx0``,
-``u_rx3`` and ``u_rx4`` with 126 to 138 ps of slew, against 42 to 46 ps
-at the other partitions, and a 138 ps edge at the pin clocks the
-partition's earliest register 12.1 ps later in its own session. Flat
-timing places that register 10.8 ps after the model's minimum. The
-top's registers alone have a mean arrival of 853.9 ps at SS and
-518.3 ps at FF on the same databases, inside both ranges.
+The top's registers alone have a mean arrival of 862.7 ps at SS and
+525.3 ps at FF (section 2), inside both ranges. The partition's paths
+are measured in its own session, where the clock pin sees an ideal edge,
+and the model keeps them as single values, which do not follow the slew
+at the pin. At TT the top drives ``u_rx3``'s clock pin with 176.9 ps of
+slew and ``u_rx0`` and ``u_rx4`` with 131.5 and 125.8 ps, and the other
+partitions with under 50 ps (R39), so those three partitions' registers
+are clocked later than the model's paths by an amount that the model
+does not state; the views' input limit (320 ps) holds. A comparison of
+the models' paths with flat timing of both netlists was made on R30's
+databases (release 1.1's flow) and not repeated in R39.
 
 Each SDC is written by OpenSTA from the project's SDC on the final database
-with the SS and FF parasitics. Its port delays count from one named
-register's clock pin (``-reference_pin``), so the SDC reads without the
-project's scripts. The register is the one whose clock arrival lies
-nearest the mean arrival of its clock at SS and FF together, and the mean
-is taken over the level's own registers, without the partitions and the
-SRAMs. That register differs between the modes and changes with each
-build. In the ``func`` SDC of R30 it is
-``u_out_fifo.g_entry[6].word[52]_reg`` for ``core_clk`` and
-``u_cfg_handshake.u_sync_ack.meta_reg`` for ``fab_clk``, and in the
-partition's it is ``u_back.u_canceller.held_sum[92]_reg``. The
-timing models and the abstracts are written by ``flow/abstract.tcl``
-(partition) and ``flow/abstract_top.tcl`` (top), and the SDC by
-``flow/mode_sdc.tcl``.
+with the parasitics of its corner, one session for each mode and corner,
+with that corner alone loaded (``flow/mode_sdc.tcl``). Its port delays
+count from one named register's clock pin (``-reference_pin``), so the
+SDC reads without the project's scripts. The register is the one whose
+clock arrival, midway between early and late, lies nearest the mean
+arrival of its clock at that corner, and the mean is taken over the
+level's own registers, without the partitions and the SRAMs; sign-off
+chooses it in the same way in its session of each corner. Release 1.1
+gave one SDC for each mode, whose register was chosen at SS and FF
+together; on R35's databases (the top of the present flow before its
+slew rounds were mended) that register was clocked 10.4 ps later than
+the mean at SS, and the hand-off SDC of ``func`` read -0.8 ps of setup at
+SS where an SDC written at SS alone read -0.6 ps, as sign-off did (run
+record "R33 to R38"). The register differs between the corners and
+changes with each build. In the ``func`` SDC of R39 at SS it is
+``u_out_fifo.g_entry[0].word[118]_reg`` for ``core_clk`` and
+``u_table_fifo.g_entry[6].word[41]_reg`` for ``fab_clk``, and in the
+partition's it is ``u_lanes.g_lane[5].u_lane.sum_q[7]_reg``. The timing
+models and the abstracts are written by ``flow/abstract.tcl`` (partition)
+and ``flow/abstract_top.tcl`` (top).
 
-``make handoff`` then reads each SDC alone in OpenSTA at SS, TT and FF,
-one session for each mode and corner (``flow/handoff_timing.tcl``). A
-session reads the hand-off netlist, the SPEF of its corner, the kit's LVT
-and SLVT Liberty of that corner, the SRAMs' typical Liberty and, at the
-top, the partition's timing model of that corner. Any message while the
-files are read and linked stops the session, and so do a driven net
-without parasitics and a missing file. Two kinds of message are let
-through, those on the kit's full and half adders, whose Liberty times one
-output from the other, and those on the taps and decaps, which have no
-Liberty. ``timing.txt`` gives each mode's worst setup and hold slack by
-corner, with their endpoints and the number of register clock pins that
-no rising clock edge reaches.
+Clock gates in ``shift``. The kit's Liberty of the clock gates
+(``ICGx*``) gives the gated clock a falling arc under the condition
+``(ENA) + (!ENA * SE)``, beside its unconditional arc. With ``scan_en``
+held at 1 that condition is always true, and OpenSTA then keeps the
+conditional arc alone, so no rising edge passes a clock gate: read so,
+6,415 of the partition's 9,381 register clock pins and 3,738 of the top's
+5,800 get no clock in ``shift`` (R39's hand-off views), and a reference
+register behind a gate leaves its port delays without a clock edge.
+Sign-off reads a copy of that Liberty without the condition, and so do
+the ``shift`` sessions of ``make handoff``, both the one that writes the
+SDC and the one that times it (``flow/gate_liberty.tcl`` leaves out every
+such line of an ICG cell in run-time copies of the kit's sequential
+Liberty files). An integrator who times the ``shift`` SDC must read the
+clock gates in the same way, or most registers go untimed. ``func`` is
+not affected, since ``scan_en`` is held at 0 there.
 
-The slacks of the build of commit 510c978 (R30) are given in the
-following table, beside those of the sign-off command's timing on the
-same final databases. A letter marks a difference of more than 1 ps and
-names its cause, which is explained below.
+``make handoff`` then reads each SDC alone in OpenSTA at its corner, one
+session for each mode and corner (``flow/handoff_timing.tcl``). A session
+reads the hand-off netlist, the SPEF of its corner, the kit's LVT and SLVT
+Liberty of that corner (in ``shift`` with the clock gates as above), the
+SRAMs' typical Liberty and, at the top, the partition's timing model of
+that corner. Any message while the files are read and linked stops the
+session, and so do a driven net without parasitics and a missing file.
+Two kinds of message are let through, those on the kit's full and half
+adders, whose Liberty times one output from the other, and those on the
+taps and decaps, which have no Liberty. ``timing.txt`` gives each mode's
+worst setup and hold slack by corner, with their endpoints and the number
+of register clock pins that no rising clock edge reaches.
 
-================= ========= ====== ========== ========== ========== ========== =====
-Level             Mode      Corner Setup,     Setup,     Hold,      Hold,      Cause
+The slacks of the release run R39 are given in the following table,
+beside those of the sign-off command's timing on the same final
+databases.
+
+================= ========= ====== ========== ========== ========== ==========
+Level             Mode      Corner Setup,     Setup,     Hold,      Hold,
                                    hand-off   sign-off   hand-off   sign-off
                                    SDC (ps)   (ps)       SDC (ps)   (ps)
-================= ========= ====== ========== ========== ========== ========== =====
-``cor_rx``        ``func``  SS     +3.9       +3.9       +14.6      +14.6
-``cor_rx``        ``func``  TT     +150.8     +150.3     +11.6      +11.6
-``cor_rx``        ``func``  FF     +206.5     +206.6     +5.8       +5.8
-``cor_rx``        ``shift`` SS     +6,656.4   +6,655.0   +27.0      +14.6      A, B
-``cor_rx``        ``shift`` TT     +6,752.6   +6,750.3   +14.3      +11.6      A, B
-``cor_rx``        ``shift`` FF     +6,808.5   +6,806.6   +6.2       +5.8       A
-``goshenite_cor`` ``func``  SS     -0.5       +0.7       +25.3      +26.0      A
-``goshenite_cor`` ``func``  TT     +120.4     +119.8     +18.5      +18.5
-``goshenite_cor`` ``func``  FF     +184.9     +185.4     +5.6       +5.6
-``goshenite_cor`` ``shift`` SS     +845.7     +615.3     +23.8      +26.0      A, B
-``goshenite_cor`` ``shift`` TT     +894.3     +736.1     +22.4      +18.5      B
-``goshenite_cor`` ``shift`` FF     +919.9     +801.2     +6.6       +5.6       B
-================= ========= ====== ========== ========== ========== ========== =====
+================= ========= ====== ========== ========== ========== ==========
+``cor_rx``        ``func``  SS     +10.4      +10.4      +15.8      +15.8
+``cor_rx``        ``func``  TT     +150.6     +150.6     +11.1      +11.1
+``cor_rx``        ``func``  FF     +206.7     +206.7     +5.9       +5.9
+``cor_rx``        ``shift`` SS     +6,655.2   +6,655.2   +15.8      +15.8
+``cor_rx``        ``shift`` TT     +6,750.6   +6,750.6   +11.1      +11.1
+``cor_rx``        ``shift`` FF     +6,806.7   +6,806.7   +5.9       +5.9
+``goshenite_cor`` ``func``  SS     +21.2      +21.2      +21.3      +21.3
+``goshenite_cor`` ``func``  TT     +129.5     +129.5     +12.5      +12.5
+``goshenite_cor`` ``func``  FF     +189.6     +189.6     +2.0       +2.0
+``goshenite_cor`` ``shift`` SS     +700.5     +700.5     +21.3      +21.3
+``goshenite_cor`` ``shift`` TT     +794.6     +794.6     +12.5      +12.5
+``goshenite_cor`` ``shift`` FF     +845.4     +845.4     +2.0       +2.0
+================= ========= ====== ========== ========== ========== ==========
 
-Two causes account for every marked difference. With the clock gates'
-Liberty read as sign-off reads it and the reference pins replaced by
-those that sign-off chose, the hand-off SDC gives sign-off's slack in
-every mode at every corner of both levels, to 0.1 ps. The extraction, the
-derates and the views are the same in both. Sign-off's own extraction
-equals the hand-off SPEF of each level but for the date in its header,
-both apply the SDC's 5% derates and the 10% on the SRAMs inside the
-partition, and sign-off also times the top with the partition's timing
-model of each corner, not with the partition's netlist.
-
-A, reference pin. Sign-off chooses the reference register in each of its
-sessions, at that session's one corner, while the hand-off SDC keeps the
-register chosen at SS and FF together for all three corners. Both take
-the mean over the level's own registers. At the top it is 853.9 ps at SS
-over the 5,103 ``core_clk`` registers in both, since sign-off also leaves
-the partitions' clock pins out. Sign-off then counts the ``core_clk``
-ports from ``u_readout_ctrl.receiver[2]_reg``, and the hand-off SDC from
-``u_out_fifo.g_entry[6].word[52]_reg``, whose clock arrives 1.2 ps later
-at SS. The block's worst setup path in ``func`` at SS is given in the
-following table as each of them reads it.
-
-======================== ======================================== ====================================
-Item                     Hand-off SDC                             Sign-off
-======================== ======================================== ====================================
-Startpoint               ``m_axis_tready``, 550 ps after the      ``m_axis_tready``, 550 ps after the
-                         reference                                reference
-Reference pin            ``u_out_fifo.g_entry[6].word[52]_reg``   ``u_readout_ctrl.receiver[2]_reg``
-Reference clock arrival  906.4 ps                                 905.2 ps
-Endpoint                 ``u_out_fifo.slot_valid[0]_reg``         ``u_out_fifo.slot_valid[0]_reg``
-Capture clock arrival    787.4 ps                                 787.4 ps
-Derates                  0.95 early, 1.05 late                    0.95 early, 1.05 late
-Setup slack              -0.5 ps                                  +0.7 ps
-======================== ======================================== ====================================
-
-The clock arrivals are late ones, counted from the launching and the
-capturing edge. In the partition the same cause moves the ``shift`` setup
-by 1.4 to 2.3 ps, on the path from ``cfg_addr[2]`` into
-``in_cfg_addr[2]_reg``. At SS the hand-off SDC counts that port from
-``u_lanes.g_lane[24].u_lane.acc_i[4]_reg`` at 512.3 ps, and sign-off from
-``u_back.u_canceller.g_pair[1].g_component[0].pick[2]_reg`` at 513.7 ps.
-
-B, clock gates in ``shift``. The kit's Liberty of the clock gates
-(``ICGx*``) gives the gated clock a falling arc under the condition
-``ENA + !ENA * SE``, beside its unconditional arc. With ``scan_en`` held
-at 1 that condition is always true, and OpenSTA then keeps the
-conditional arc alone, so no rising edge passes a clock gate. In the
-hand-off sessions of ``shift``, 6,415 of the partition's 9,381 register
-clock pins and 3,738 of the top's 5,801 get no clock, and no path to or
-from them is timed. Sign-off reads a copy of that Liberty without the
-condition. Its worst ``shift`` paths lie behind clock gates, which the
-hand-off sessions miss. At the top the worst setup path is the table FIFO
-word ``u_table_fifo.g_entry[4].word[42]_reg`` into
-``u_loader.cfg_valid_reg``, +615.3 ps at SS in sign-off. In the partition
-the worst hold path runs from ``u_back.u_power.pair_index[1]_reg`` into
-``peak_index[1]_reg``, +14.6 ps at SS in sign-off, and its launch clock
-passes ``u_back.u_power.u_pipe_icg``. The hand-off sessions find no path
-from either startpoint. The same arc also narrows the mean from which
-the ``shift`` reference is chosen to the ungated registers (479.7 ps at
-SS in the partition, against 480.6 ps over all 9,356), which adds to
-cause A in ``shift``.
-
-An integrator who times the ``shift`` SDC must therefore read the clock
-gates' Liberty without that condition, or most registers go untimed.
-``func`` is not affected, since ``scan_en`` is held at 0 there. Release
-1.0's ``func`` SDC read +13.3 ps of setup at SS against sign-off's
-+11.9 ps (R26), and its views were not timed again.
+The two agree to 0.1 ps in every mode at every corner of both levels, on
+the same endpoints. Sign-off's own extraction equals the hand-off SPEF of
+each level but for the date in its header, both apply the SDC's 5%
+derates and the 10% on the SRAMs inside the partition, and sign-off also
+times the top with the partition's timing model of each corner, not with
+the partition's netlist. The worst hold of the top at FF, +2.0 ps, is a
+scan link into ``u_spine.g_rx[6].sample_line[29]_reg``; the worst
+``shift`` setup of the top is the table FIFO into
+``u_loader.cfg_valid_reg``, a 1.0 ns crossing bound. Flat timing of the
+top with all eight partition netlists reads its hold across the
+partition boundary at +8.4 ps at FF and +11.9 ps at SS, and its worst
+hold at FF at +2.0 ps (R39, checks document, section 4).
 
 8. Open items
 =============
 
-The partition reads SIGNOFF PASS (run R29, 29 checks, the lock
-compared) and the top SIGNOFF OPEN (run R29, 27 checks passing), with its
-ir check the only open item, in a ``tool:`` row. The items open in
-release 1.1 are given in the following table, with the run that measured
-each figure. Item 1 stands in the pending list of the sign-off
-configuration.
+The partition reads SIGNOFF PASS (run R39, 28 checks, the lock compared)
+and the top SIGNOFF OPEN (run R39, 28 checks passing, the lock
+compared), with its ir check the only open item, in a ``tool:`` row. The
+items open in release 1.2 are given in the
+following table, with the run that measured each figure. Item 1 stands in
+the pending list of the sign-off configuration.
 
 === ================================================== ============================================ =====
 No. Item                                               Figure                                       Run
 === ================================================== ============================================ =====
-1   Top static drop, sign-off's analysis               9.55% on VDD and 7.70% on VSS, with each     R29
+1   Top static drop, sign-off's analysis               9.55% on VDD and 7.70% on VSS, with each     R39
                                                        partition's load at one node per pin, a
                                                        limit of the analysis (0.97% and 1.42% with
                                                        the load spread, the project's solve)
-2   SRAM layout                                        none in the kit, the macros are empty        R29
+2   SRAM layout                                        none in the kit, the macros are empty        R39
                                                        cells in the GDS
-3   Clock tree paths of the top's timing models        at FF ``min_clock_tree_path`` of ``clk``     R30
-                                                       (476.1 ps) exceeds ``max_clock_tree_path``
-                                                       (319.0 ps), and at SS both (373.0 and
-                                                       442.1 ps) lie below the registers' mean
-                                                       arrival (853.9 ps); mended on main
-4   Partition input slew in the views                  the partition's timing model gives its       R30
-                                                       input pins no slew limit, so sign-off does
-                                                       not judge the slew at them; the top's slew
-                                                       stage holds them to the cells' 320 ps;
-                                                       mended on main
-5   Top's setup margin                                 +0.7 ps at SS on ``m_axis_tready``           R29
-                                                       (section 4.3); -0.5 ps with the hand-off
-                                                       SDC read alone (section 7)
 === ================================================== ============================================ =====
 
-Three items of release 1.0 are closed in release 1.1. The partition's
-register skew (76.0 and 45.7 ps at SS and FF in release 1.0) and its SRAM
-clock leads were closed by the skew rounds and hold pass of run R28, and
-read 37.4 and 24.4 ps with every lead between 31.3 and 51.9 ps in R29.
-The top's M9 supply straps and pins, which stood 9 nm above the north
-edge in release 1.0, were closed by the lowered core of commit 6639db0,
-and R29's final top has no supply shape or pin outside the die.
-
-Items 3 and 4 are mended on main after the release commit, and the views
-of release 1.1 still carry them. The model writer (``write_timing_model``)
-picks the earliest and the latest sink of each clock by the whole
-latency, in which a macro's own clock tree path counts, but writes only
-the arrival at that sink's pin. At the top the partitions are macros. At
-SS both paths therefore gave the arrival at a partition's clock pin, and
-at TT and FF the earliest sink was a top register while the latest was a
-partition pin, whose registers sit a partition tree later. The figures
-on R30's databases (commit 510c978) are given in the following table,
-for the rising edge of ``core_clk``.
-
-====== ================ ================ ================ ================
-Corner Written minimum  Sink             Written maximum  Sink
-====== ================ ================ ================ ================
-SS     373.0 ps         ``u_rx3/clk``    442.1 ps         ``u_rx7/clk``
-                        (+400.0 inside)                   (+487.5 inside)
-TT     598.1 ps         top register     363.8 ps         ``u_rx7/clk``
-                                                          (+365.8 inside)
-FF     476.1 ps         top register     319.0 ps         ``u_rx7/clk``
-                                                          (+300.1 inside)
-====== ================ ================ ================ ================
-
-The minimum path of ``clk`` is the first ``cell_rise`` of the top's
-model, so the TT and FF models gave a larger first value than the SS
-model. Every view was written in a session of its own, with only its
-corner's Liberty and the partition's model of that corner, propagated
-clocks, no driving cell and that corner's SPEF, and no other table of the
-top's models breaks the corner order. Each clock tree path is now the
-whole latency of its sink (flow document, section 14), as given in
-section 7.
-
-The partition's models now give every input that drives a cell the
-cells' 320 ps, so the top's timing judges the slew at the partition pins.
-On R30's final top database (commit 510c978), read with the new models,
-the worst of them is ``u_rx1/cfg_data[3]`` at 283.8 ps at SS,
-36.2 ps inside the limit (195.5 ps at TT, and 170.5 ps at
-``u_rx6/cfg_data[24]`` at FF), and no pin of the top is over its limit.
+Three items of release 1.1 are closed in release 1.2, each by R39. The
+top's timing models gave clock tree paths below the registers' mean at
+SS, and at FF a minimum above the maximum; each path is now the whole
+latency of its sink (section 7). The partition's timing models gave
+their input pins no slew limit; every input that drives a cell now
+carries the cells' 320 ps, so the top's sign-off judges the slew at the
+partition pins. The top's setup margin at SS was +0.7 ps; it is
++21.2 ps in R39, on the same path (section 4.3).

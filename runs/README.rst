@@ -117,6 +117,12 @@ R37 2026-12-23 03:47 top signoff    +21.2      n/a        +2.0 FF  0        n/a 
 R37 2026-12-23 03:56 checks         +9.6       n/a        -4.3 SS  n/a      n/a flat check FAIL, partition-launched hold
 R38 2026-12-23 04:08 top slew_r0    +25.1      0.0        +2.0 FF  0        0   partition-launched hold; 51 cells
 R38 2026-12-23 04:19 top signoff    +21.2      n/a        +2.0 FF  0        n/a timing only: PASS; flat PASS
+R39 2026-12-23 04:33 cor_rx final   +10.4      0.0        +6.0 FF  0        0   from empty; figures as R32
+R39 2026-12-23 05:03 cor_rx signoff +10.4      n/a        +5.9 FF  0        0   SIGNOFF PASS, 28 checks, lock compared
+R39 2026-12-23 05:31 top final      +25.1      0.0        +2.0 FF  0        0   24,433 cells; one slew round
+R39 2026-12-23 05:57 handoff        +21.2      n/a        +2.0 FF  n/a      n/a SDC = sign-off, models PASS
+R39 2026-12-23 06:52 top signoff    +21.2      n/a        +2.0 FF  0        n/a SIGNOFF FAIL: crossings config entry
+R39 2026-12-23 07:41 top signoff    +21.2      n/a        +2.0 FF  0        n/a SIGNOFF OPEN, 28 pass; release 1.2
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -155,6 +161,7 @@ Each run has a record of its own, titled by its run number:
 - R31 and R32 Partition skew rounds with a setup floor (one record)
 - R33 to R38 Top on R32's partition, with its input registers at the mean,
   and hold, clock slew and port paths in the slew rounds (one record)
+- R39 Release run for release 1.2, from an empty build folder
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own
 

@@ -10,15 +10,15 @@ The routed partition of R08 (no scan flops, RTL before the review fixes of
 the second design review) was taken through the new back-end stages, four
 threads each, and then through a whole ``signoff run`` with four jobs.
 
-============ ================================== ========= ===========
-Stage        Script and output                  Run time  Peak memory
-============ ================================== ========= ===========
-ECO          ``flow/eco.tcl``, ``9_eco.odb``    54.3 min  13.8 GB
-Final        ``flow/final.tcl``, ``10_final``   7.6 min   4.0 GB
-GDS          ``flow/gds.py``, ``10_final.gds``  25 s      0.75 GB
-Views        ``flow/abstract.tcl``, per corner  1.1 to 1.4 min each  1.6 GB
+============ ================================== =================== ===========
+Stage        Script and output                  Run time            Peak memory
+============ ================================== =================== ===========
+ECO          ``flow/eco.tcl``, ``9_eco.odb``    54.3 min            13.8 GB
+Final        ``flow/final.tcl``, ``10_final``   7.6 min             4.0 GB
+GDS          ``flow/gds.py``, ``10_final.gds``  25 s                0.75 GB
+Views        ``flow/abstract.tcl``, per corner  1.1 to 1.4 min each 1.6 GB
 Sign-off     ``signoff run``                    about 46 min
-============ ================================== ========= ===========
+============ ================================== =================== ===========
 
 The ECO repaired hold at FF with a 15 ps margin on extracted parasitics. It
 added 888 hold buffers (the repair's own summary printed 91), destroyed the

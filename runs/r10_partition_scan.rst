@@ -2,9 +2,9 @@
 .. r10_partition_scan.rst : partition with scan chains, placement to route
 .. ============================================================================
 
-==============================================
+===============================================
 R10 Partition with scan chains, placed to route
-==============================================
+===============================================
 
 The partition was rebuilt from synthesis on the RTL that answers the second
 design review (sidelobe read-modify-write, sidelobe writes kept until the

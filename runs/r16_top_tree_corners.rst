@@ -2,9 +2,9 @@
 .. r16_top_tree_corners.rst : top tree by corner, routed on final views
 .. ============================================================================
 
-===================================================
+=====================================================
 R16 Top tree matched by corner, routed on final views
-===================================================
+=====================================================
 
 R15 showed the old tree running away on the routed partition's views and
 the scan port nets losing time on M2 and M3. This run rebuilt the top

@@ -2,9 +2,9 @@
 .. r17_top_ecos.rst : top with three RTL changes, placed and globally routed
 .. ============================================================================
 
-=========================================================
+==========================================================
 R17 Top with three RTL changes, placed and globally routed
-=========================================================
+==========================================================
 
 R16 left the top's scan ports 190 ps short at SS, ``m_axis_tready`` 30 ps
 short into the output register's enables, and ``TABLE_LOCK`` entering its

@@ -2,9 +2,9 @@
 .. r18_top_pins_grid.rst : top with RTL changes, new pins and grid, to GDS
 .. ============================================================================
 
-=====================================================================
+=======================================================================
 R18 Top with three RTL changes, south pins and denser M8 and M9, to GDS
-=====================================================================
+=======================================================================
 
 R17 took the three RTL changes through global route. Two layout findings of R16
 were mended before this run. The south pins are 0.432 um long, since 15

@@ -188,7 +188,7 @@ R35's final top read what the flow had not shown:
 
 The hold miss is R35's own. The setup miss is on a port path that the
 flow read at +11.9 ps: the flow's sessions load SS and FF together, and
-the SDC's helper then counts the port delays from the register nearest the
+the SDC's port-budget procedure then counts the port delays from the register nearest the
 mean arrival at both corners (``u_cfg_handshake.core_config[0]_reg``),
 while sign-off chooses it at each corner alone; at SS sign-off's arrives
 12.4 ps later (late arrival). The hand-off SDC of ``func``, written in one

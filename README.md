@@ -19,7 +19,7 @@ output. Every partition holds 25 SRAM macros of the new release (24
 
 ![Routed partition cor_rx](runs/images/cor_rx_route.png)
 
-The routed partition of release 1.1 (run R29, drawn from its hold pass before
+The routed partition of release 1.2 (run R39, drawn from its hold pass before
 filling): 24 SRAMs in two rows along the north and
 south edges, the code SRAM and the ports at the east end facing the spine,
 and the logic in the band between the rows. Flip-flops are coloured by unit
@@ -40,86 +40,70 @@ as in the following table, and every other cell is grey.
 
 ## Release
 
-**Release 1.1 is commit 99e7d22, and its release run is R29** (`make -k
--j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with no build folder,
-run record "R29 Release run for release 1.1"). The partition `cor_rx` is
-signed off: **SIGNOFF PASS**, 29 checks, with the specification lock
-compared. The top `goshenite_cor` reads **SIGNOFF OPEN**, with its ir check
-the only open item, in a `tool:` row of `signoff/pending`, so the block is
-not signed off. The sign-off command's ir check takes each partition's
-whole load from one node per supply pin (9.55% on VDD and 7.70% on VSS
-against 2%), and the project's own solve of the same grid with the load
-spread over the pins stands in (0.97% and 1.42%, `make check-ir-map`).
-Every own check passes on R29's final databases. The top's sign-off run
-in R29 compared no lock, since none lay beside the clone.
+**Release 1.2 is commit 61bef2a, and its release run is R39** (`make -k
+-j3 signoff SIGNOFF_FLAGS=--record`, then `make handoff`, in a clean
+clone with no build folder and the specification lock beside it; run
+record "R39 Release run for release 1.2"). The partition `cor_rx` is
+signed off: **SIGNOFF PASS**, 28 checks, with the specification lock
+compared. The top `goshenite_cor` reads **SIGNOFF OPEN**: 28 checks pass
+with the lock compared, and its ir check is the only open item, in a
+`tool:` row of `signoff/pending`, so the block is not signed off. The
+top's first sign-off run in the make run failed its crossing check on a
+configuration entry that still named a register synthesis no longer makes
+(`_27449_`); 61bef2a mends the entry, and the top's sign-off ran again on
+the same databases. The sign-off command's ir check takes each
+partition's whole load from one node per supply pin (9.55% on VDD and
+7.70% on VSS against 2%), and the project's own solve of the same grid
+with the load spread over the pins stands in (0.97% and 1.42%, `make
+check-ir-map`). Every own check and the hand-off's model check pass on
+R39's final databases and views.
 
 Earlier releases are given in the following table.
 
 | Release | Commit | Release run | Change |
 |---|---|---|---|
+| 1.2 | 61bef2a | R39 | every register keeps an RTL name; partition skew rounds with a setup floor (setup +3.9 to +10.4 ps, skew 36.3 and 24.8 ps); the top's tree meets the partitions' stated mean arrival, its ECO clocks input registers towards it and its slew rounds mend hold, clock slew at TT and port paths as sign-off reads them (top setup +0.7 to +21.2 ps); true clock tree paths and input slew limits in the models, a hand-off SDC per mode and corner, and the models' corner order checked |
 | 1.1 | 99e7d22 | R29 | partition skew rounds and hold pass (register skew 37.4 and 24.4 ps at SS and FF, SRAM leads in band); the top's core a row below its north edge, so no supply shape stands beyond the die |
 | 1.0 | 244f77d | R27 | first release: partition signed off, top open only on ir; partition register skew 76.0 and 45.7 ps, over its budget |
-
-Main has changed since release 1.1, and the changes come with the next
-release run. Synthesis keeps an RTL name on every register. The
-partition's skew rounds hold a setup floor (runs R31 and R32: setup +10.4
-against +3.9 ps, skew within its budget). The top's tree meets the
-partitions' stated mean clock arrival, and its ECO clocks its input
-registers at the mean (runs R33 and R34: flat setup +9.7 against +0.7 ps).
-The committed flow's top on the new partition views (run R35) missed
-hold at FF by 2.8 ps on one loader-to-spine path that the ECO's reroute
-had moved, and the sign-off command's timing on it read -0.6 ps of setup
-on `m_axis_tready` (the flow, whose sessions choose the port reference at
-SS and FF together, read +11.9 ps) and one register clock pin at 66.5 ps
-at TT. The top's slew rounds now mend hold misses, split clock leaves
-over the slew limit at TT and read the port paths against sign-off's
-reference at each corner, and hold the top registers that capture from a
-partition to 20 ps, since flat timing reads them about 10 ps worse (runs
-R37 and R38 on R35's ECO: the sign-off command's timing groups pass,
-setup +21.2 ps at SS, hold +2.0 ps at FF, and both flat checks pass). The
-hand-off SDC is written for each mode and corner, with its reference
-chosen at that corner as sign-off chooses it.
-The hand-off's timing models give true clock tree paths and input slew
-limits, and `make handoff` checks the models' corner order and reads each
-hand-off SDC alone at every corner. Flow stamps are taken as each stage
-starts, and the shared flow procedures stand in one file each.
 
 ## Targets and results
 
 The targets of the specification are compared with the measured results of
-release 1.1's release run, R29, in the following table. Flow figures are
+release 1.2's release run, R39, in the following table. Flow figures are
 the flow's own timing with extracted parasitics, sign-off figures are the
 sign-off command's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, slack not negative | partition +3.9 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R29 |
-| Hold at FF | slack not negative | partition +5.8 ps at FF (sign-off), +14.6 ps at SS (flow, extracted), in `func` and `shift` | R29 |
-| Top, setup and hold | not negative | setup +0.7 ps at SS, hold +5.6 ps at FF, every setup and hold item met in `func` and `shift` at SS, TT and FF (sign-off, 30 of 30) | R29 |
-| Fabric clock | 2.500 ns | met at every corner in sign-off | R29 |
-| Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), with each packet at one word per cycle | R29 (sign-off bench) |
-| Partition cells, planned | about 25,000 | 56,308 at synthesis, 56,899 placed, 63,511 final (before fill) | R29 |
-| Top's own cells, planned | about 12,000 | 17,783 at synthesis, 18,659 placed, 24,263 final (before fill) | R29 |
-| Cells in all, as placed | about 212,000 | 473,851 (8 x 56,899 + 18,659) | R29 |
-| SRAM macros | 25 per partition, 200 in all | 25 per partition, 200 | R29 |
-| `fakeram_256x64` instances | none | none (synthesis asserts it; own check on the final partition and both netlists) | R29 |
-| SLVT share | at most 32% of cells | 0.01% (7 of 63,511 cells) in the partition, 0.05% (12 of 24,263) in the top | R29 |
-| Partition utilization, routed | 52% | 51.7% (cells, taps and macros over the core) at 347.544 x 105.3 um | R29 |
-| Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2, top 320,921 um2 (707.076 x 453.87 um), both goals met in sign-off | R29 |
-| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk) and 33 (fab_clk); flush SCAN PASS on the final partition (4 chains, 9,356 flops, 4,742 cycles) and on the final top (34 chains, 80,641 flops, 10,142 cycles) | R29 |
-| Power | none given | partition 122.5 mW on the workload, most of it the SRAMs' Liberty power (an estimate); top 987.2 mW | R29 (sign-off) |
-| IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV, sign-off); top: sign-off's analysis 9.55% on VDD and 7.70% on VSS (a `tool:` row), the project's solve with the load spread 0.97% and 1.42% | R29 |
-| DRC, LVS | pass | partition drc pass (0 violations on 77 of 385 windows), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations on 654 of 3,266 windows, sampled), LVS pass (traced) | R29 |
-| Clock skew and SRAM leads (own check) | 43 ps at SS, 27 ps at FF; leads 40 +- 20 ps | 37.4 ps at SS, 24.4 ps at FF; leads 31.3 to 51.9 ps over 25 SRAMs | R29 |
-| Own checks | pass | all pass on the final databases: four-state reset simulation at both levels, bench conditions, mutant proofs and canceller latency, clock tree, utilization, SLVT share, no 256x64, channels at both levels, flat timing of the top with all eight partitions (SS: setup +0.7 ps, hold +14.6 ps; FF: setup +185.4 ps, hold +5.6 ps), scan flush of both levels, IR map of the top | R29 |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | R29 (sign-off) |
-| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses (testbench document, section 4.3) | R29 (sign-off) |
-| Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.1% and 90.9% | R29 (sign-off) |
+| Core clock, setup at SS | 1.000 ns, slack not negative | partition +10.4 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R39 |
+| Hold at FF | slack not negative | partition +5.9 ps at FF and +15.8 ps at SS (sign-off), in `func` and `shift` | R39 |
+| Top, setup and hold | not negative | setup +21.2 ps at SS, hold +2.0 ps at FF, every setup and hold item met in `func` and `shift` at SS, TT and FF (sign-off, 30 of 30); the hand-off SDC read alone gives the same figures | R39 |
+| Fabric clock | 2.500 ns | met at every corner in sign-off | R39 |
+| Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), with each packet at one word per cycle | R39 (sign-off bench) |
+| Partition cells, planned | about 25,000 | 56,308 at synthesis, 56,899 placed, 63,512 final (before fill) | R39 |
+| Top's own cells, planned | about 12,000 | 17,761 at synthesis, 18,770 placed, 24,433 final (before fill) | R39 |
+| Cells in all, as placed | about 212,000 | 473,962 (8 x 56,899 + 18,770) | R39 |
+| SRAM macros | 25 per partition, 200 in all | 25 per partition, 200 | R39 |
+| `fakeram_256x64` instances | none | none (synthesis asserts it; own check on the final partition and both netlists) | R39 |
+| SLVT share | at most 32% of cells | 0.01% (7 of 63,512 cells) in the partition, 0.03% (7 of 24,433) in the top | R39 |
+| Partition utilization, routed | 52% | 51.7% (cells, taps and macros over the core) at 347.544 x 105.3 um | R39 |
+| Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2, top 320,921 um2 (707.076 x 453.87 um), both goals met in sign-off | R39 |
+| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk, 5,038 flops) and 33 (fab_clk, 690); flush SCAN PASS on the final partition (4 chains, 9,356 flops, 4,742 cycles) and on the final top (34 chains, 80,640 flops, 10,140 cycles) | R39 |
+| Power | none given | partition 122.5 mW on the workload, most of it the SRAMs' Liberty power (an estimate); top 987.3 mW | R39 (sign-off) |
+| IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV, sign-off); top: sign-off's analysis 9.55% on VDD and 7.70% on VSS (a `tool:` row), the project's solve with the load spread 0.97% and 1.42% | R39 |
+| DRC, LVS | pass | partition drc pass (0 violations on 77 of 385 windows), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations on 654 of 3,266 windows, sampled), LVS pass (traced) | R39 |
+| Clock skew and SRAM leads (own check) | 43 ps at SS, 27 ps at FF; leads 40 +- 20 ps | 36.3 ps at SS, 24.8 ps at FF; leads 31.4 to 51.7 ps over 25 SRAMs | R39 |
+| Registers' clock slew at TT | 60 ps | partition 46.4 ps, top 43.9 ps (sign-off) | R39 |
+| Own checks | pass | all pass on the final databases: four-state reset simulation at both levels, bench conditions, mutant proofs and canceller latency, clock tree, utilization, SLVT share, no 256x64, channels at both levels, flat timing of the top with all eight partitions (SS: setup +9.6 ps, hold +11.9 ps; FF: setup +189.6 ps, hold +2.0 ps), scan flush of both levels, IR map of the top; each fails on its bad input (`make checks-bad-inputs`) | R39 |
+| Hand-off views | models in corner order | both levels' timing models pass the corner check (`make handoff`) | R39 |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | R39 (sign-off) |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses (testbench document, section 4.3) | R39 (sign-off) |
+| Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.1% and 90.9% | R39 (sign-off) |
 | Macro area per partition | rebanked | 9,018.8 um2 (old banking 8,778.0 um2) | memory map, from LEF sizes |
 
 ![Final top goshenite_cor](runs/images/goshenite_cor_route.png)
 
-The final top of release 1.1 (run R29, drawn from its slew rounds before
+The final top of release 1.2 (run R39, drawn from its slew rounds before
 filling): eight partitions (dark blue), the
 spine between the columns, and the south strip with the interface logic
 and its port registers at the spine's foot.
@@ -191,8 +175,8 @@ both levels, each followed by the bench runs with the bound condition checks
 holds it to the floorplan and scan targets with `flow/check_floorplan.tcl`,
 and runs `signoff run --early` on the placed partition and on the top's
 synthesized netlist. `.ci/run` installs what it uses and calls it. A clean
-clone of commit c9d2a86 took 10.8 minutes with an empty `HOME`, beside a
-build of the top.
+clone of commit 61bef2a took 14.3 minutes with an empty `HOME`, beside the
+top's sign-off run of R39.
 
 ## Sign-off and own checks
 
@@ -204,12 +188,10 @@ clock skew and SRAM leads, routed utilization,
 SLVT share, the absence of `fakeram_256x64`, channel widths, flat timing of
 the top with all eight partitions, the scan flush through every chain
 of both final databases, and the IR map of the final top
-(`make check-ir-map`, which needs ngspice). It takes hours: the top's sign-off run of R26
-took 2 h 20 min at 10 jobs, most of it drc, and the partition's 28 min;
-in R27, at 8 jobs beside another build, the top's took 2 h 48 min (drc
-alone 2 h 46 min). The IR map of the top took about 55 minutes in R27
-and 7.5 minutes in R29 (on another machine), and was run apart from
-`make signoff` up to R29. The partition's final stage starts
+(`make check-ir-map`, which needs ngspice). It takes hours: in R39,
+from an empty build folder, the make run took 4 h (02:52 to 06:52), the
+partition's sign-off run 15 minutes at 8 jobs beside the top's build and
+the top's 1 h 19 min at 8 jobs (drc alone 77 minutes). The partition's final stage starts
 from its hold pass after the skew rounds (from its ECO stage up to release
 1.0), the top's from its slew rounds. `make -k -j3 signoff` builds the
 partition with the checks that read only sources beside it, runs the
