@@ -171,7 +171,7 @@ the block's worst setup path; the hand-off SDC of ``func`` at SS read
 alone gives the same (section 7). The next inputs are the other two
 output slot registers on ``m_axis_tready`` (+36.4 and +38.7 ps) and
 ``scan_in[23]`` (+45.4 ps). The worst output, ``m_axis_tdata[44]``, keeps
-+68.9 ps at SS, and the least output hold is +82.4 ps at FF
++68.9 ps at SS, and the least output hold is +21.5 ps at FF
 (``m_axis_tdata[78]``), both read in the hand-off SDC sessions. The
 ``m_axis_tready`` path counts its 550 ps from a late reference arrival
 and captures at an early one, with the 5% derates on about 860 ps of
