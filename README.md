@@ -175,8 +175,9 @@ both levels, each followed by the bench runs with the bound condition checks
 holds it to the floorplan and scan targets with `flow/check_floorplan.tcl`,
 and runs `signoff run --early` on the placed partition and on the top's
 synthesized netlist. `.ci/run` installs what it uses and calls it. A clean
-clone of commit 61bef2a took 14.3 minutes with an empty `HOME`, beside the
-top's sign-off run of R39.
+clone of commit 89f590f (release 1.2's documents) took 11.9 minutes with
+an empty `HOME`, and one of 61bef2a 14.3 minutes beside the top's
+sign-off run of R39.
 
 ## Sign-off and own checks
 
