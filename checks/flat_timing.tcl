@@ -130,6 +130,7 @@ unset_disable_timing $cut
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeram7_*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_*]
 
 # Every port delay must count from a top register
 set constraints $out/flat_constraints_$corner.sdc

@@ -24,11 +24,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The SRAMs have a typical view only, so they carry twice the derate. Their
-# checks are derated late only, since an early check derate would shrink
-# the hold they need.
+# The SRAMs have a typical view only, so they carry twice the derate, and
+# their setup and hold checks grow by 10% both ways (50 ps to 55 ps).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeram7_*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_*]
 
 # ----------------------------------------------------------------------------
 # Port environment

@@ -17,7 +17,7 @@ set dbu   [$tech getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core starts 2.16 um up and spans 332 rows, so that the SRAM pins of
+# The core starts 2.16 um up and spans 380 rows, so that the SRAM pins of
 # both macro rows, flush with the core edges, fall on M4 tracks.
 lassign $core_margins margin_bottom margin_top margin_left margin_right
 set core_llx $margin_left
