@@ -280,9 +280,9 @@ reason = "the AHB-Lite bus interface (address phase capture, hreadyout, hresp) i
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_out_fifo.slot_valid[*]_reg", "u_out_fifo.read_slot_reg", "u_out_fifo.write_slot_reg"]
+to     = ["u_out_fifo.slot_valid[*]_reg"]
 modes  = ["func"]
-reason = "m_axis_tvalid is low from the first edge of a core reset (Goshenite-COR interface specification, section 1.2), so the pin clears the output slots' valid bits and their ring pointers directly; an assertion inside the setup window clears them one edge later, and the synchronized reset holds them low from then on"
+reason = "m_axis_tvalid is low from the first edge of a core reset (Goshenite-COR interface specification, section 1.2), so the pin clears the output slots' two valid bits directly, and the ring pointers take only the synchronized reset; an assertion inside the setup window may clear one valid bit an edge after the other, and m_axis_tvalid then shows 0 or the next word in order, never a word out of order (Goshenite-COR interface specification, section 3.6); the synchronized reset holds both low from then on"
 
 # ----------------------------------------------------------------------------
 # Crossings: reset link between the domains
@@ -336,4 +336,4 @@ reason = "CFG_VALID: status bits from the core domain are synchronized into fab_
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_sequencer.overrun_gray[*]_reg", "u_sequencer.overrun_count[7]_reg"]
-reason = "OVERRUNS, the count of ignored frame syncs (Goshenite-COR interface specification, sections 2.3 and 3.2), crosses as an 8-bit Gray count, each bit through a two-flop cor_sync, and is decoded in the fabric; the Gray count's top bit equals the binary count's, so synthesis kept one flop, overrun_count[7], for both"
+reason = "OVERRUNS, the count of ignored frame syncs (Goshenite-COR interface specification, sections 2.3 and 3.2), crosses as an 8-bit Gray count, each bit through a two-flop cor_sync, and is decoded in the fabric; between resets one bit changes per step; a core reset clears several bits at one edge, at which the core's link request also rises, and the fabric holds OVERRUNS at 0 from the first cycle in which core_down can show that request until the link is back, while the Gray bits take one stage more than the request (u_status_sync.gray_held), so a read returns the old count or 0; the Gray count's top bit equals the binary count's, so synthesis kept one flop, overrun_count[7], for both"

@@ -89,22 +89,33 @@ module cor_out_fifo (
   // Output slots
   // ---------------------------------------------------------------------------
   // Two slots in a ring: write_slot is loaded next, read_slot drives the
-  // stream. A slot's valid bit is also cleared straight from the pin, so
-  // TVALID falls at the first edge of a core reset rather than after the
-  // synchronizer.
+  // stream. The pin clears the two valid bits directly, so TVALID falls at
+  // the first edge of a core reset. The ring pointers wait for the
+  // synchronized reset, because a pointer that took an asynchronous
+  // assertion one edge before a valid bit would present the wrong slot.
   always_ff @(posedge clk) begin
     if (!rst_n || !pin_rst_n) begin
       slot_valid <= 2'b00;
+    end else begin
+      if (load) begin
+        slot_valid[write_slot] <= 1'b1;
+      end
+      if (transfer) begin
+        slot_valid[read_slot] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       read_slot  <= 1'b0;
       write_slot <= 1'b0;
     end else begin
       if (load) begin
-        slot_valid[write_slot] <= 1'b1;
-        write_slot             <= !write_slot;
+        write_slot <= !write_slot;
       end
       if (transfer) begin
-        slot_valid[read_slot] <= 1'b0;
-        read_slot             <= !read_slot;
+        read_slot <= !read_slot;
       end
     end
   end

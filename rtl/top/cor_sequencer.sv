@@ -21,7 +21,6 @@ module cor_sequencer (
 
   // running frame
   output logic        frame_starting,
-  output logic        frame_running,
   output logic        table_lock,
   output logic        running_set,
   output logic [23:0] frame_delay,
@@ -34,6 +33,7 @@ module cor_sequencer (
   logic       slot;
   logic       start_pending;
   logic       start_unseen;
+  logic       frame_running;
   logic [7:0] overrun_count;
   logic [7:0] overrun_next;
   logic [5:0] settle;

@@ -20,7 +20,7 @@ module cor_table_loader (
 
   // frame state
   input  logic         frame_starting,
-  input  logic         frame_running,
+  input  logic         table_lock,
   input  logic         running_set,
   output logic         broadcasting,
   output logic         config_valid,
@@ -72,12 +72,15 @@ module cor_table_loader (
   // ---------------------------------------------------------------------------
   // Table write filter
   // ---------------------------------------------------------------------------
+  // A code write to the running frame's set is dropped only while the
+  // table lock holds. Once every cancellation has ended the write is
+  // stored, even while the packets still wait for the stream.
   assign head_addr    = fifo_head[43:32];
   assign head_data    = fifo_head[31:0];
   assign head_is_code = head_addr[11:8] == 4'h0;
   assign head_set     = head_addr[7];
 
-  assign drop = head_is_code && frame_running && head_set == running_set;
+  assign drop = head_is_code && table_lock && head_set == running_set;
 
   // ---------------------------------------------------------------------------
   // Configuration broadcast

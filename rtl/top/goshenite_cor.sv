@@ -244,6 +244,8 @@ module goshenite_cor (
   cor_status_sync u_status_sync (
     .clk               (hclk),
     .rst_n             (fab_rst_n),
+    .core_ready        (fab_ready),
+    .core_down         (core_down),
     .core_config_valid (config_valid),
     .core_table_lock   (table_lock_q),
     .core_overrun_gray (overrun_gray),
@@ -257,7 +259,6 @@ module goshenite_cor (
   // ===========================================================================
   logic              broadcasting;
   logic              frame_starting;
-  logic              frame_running;
   logic              running_set;
   logic [23:0]       frame_delay;
   logic              smp_valid;
@@ -283,7 +284,7 @@ module goshenite_cor (
     .applied         (applied),
     .core_config     (core_config),
     .frame_starting  (frame_starting),
-    .frame_running   (frame_running),
+    .table_lock      (table_lock),
     .running_set     (running_set),
     .broadcasting    (broadcasting),
     .config_valid    (config_valid),
@@ -305,7 +306,6 @@ module goshenite_cor (
     .smp_valid      (smp_valid),
     .frm_start      (frm_start),
     .frame_starting (frame_starting),
-    .frame_running  (frame_running),
     .table_lock     (table_lock),
     .running_set    (running_set),
     .frame_delay    (frame_delay),
