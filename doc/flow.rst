@@ -149,8 +149,8 @@ table (``flow/config/cor_rx.tcl``).
 ======================== ==============================================
 Setting                  Value
 ======================== ==============================================
-Die                      356.562 x 105.3 um
-Core                     354.402 x 102.6 um (380 rows), 36,362 um2
+Die                      347.544 x 105.3 um
+Core                     345.384 x 102.6 um (380 rows), 35,436 um2
 Core margins             2.16 south, 0.54 north and west, 1.62 east
 Pin channel              14.0 um between the pin edges of a pair
 Spine end                40.0 um for the code macro, control and ports
@@ -286,7 +286,7 @@ run's power on the workload, R13), and the top's cells draw their power at
 OpenSTA's default activity.
 
 The analysis ties a partition's whole load to one node, which it links to
-the middle of each of the partition's 19 M6 supply pins. Each 354 um pin
+the middle of each of the partition's 19 M6 supply pins. Each 345 um pin
 then carries its share from one point, and the partitions' 175 mA each
 flow through one column of the grid. On R16's grid that gave 90 mV at the
 partition nodes, of which 45 mV fell along the abstract's M6 pins and

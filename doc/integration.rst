@@ -77,11 +77,12 @@ Both resets are active low and belong to their own clock, ``rst_n`` to
 ``core_clk`` and ``hresetn`` to ``fab_clk``. Each may be asserted
 asynchronously and is released through a two-flop synchronizer in its own
 domain, so the logic leaves reset on the second rising edge after the pin
-rises. The AHB-Lite bus interface also samples ``hresetn`` directly on
-``hclk``, as AHB-Lite requires, so ``hresetn`` must meet the input budget
-of the AHB-Lite ports. Every flip-flop has a synchronous reset or none, and
-the SRAMs are not reset, so the code and sidelobe tables keep their
-contents through either reset.
+rises. ``rst_n`` may be asserted and released at any time (section 4.1). The
+AHB-Lite bus interface also samples ``hresetn`` directly on ``hclk``, as
+AHB-Lite requires, so ``hresetn`` must meet the input budget of the AHB-Lite
+ports. Every flip-flop has a synchronous reset or none, and the SRAMs are
+not reset, so the code and sidelobe tables keep their contents through
+either reset.
 
 Either domain may be reset alone. The effect of each reset alone is given
 in the following table, and in full in the Goshenite-COR interface
@@ -96,6 +97,9 @@ Reset asserted alone        Effect
                             leaves it. The core's copy of the configuration,
                             the overrun count and the output FIFO are
                             cleared. The fabric registers keep their values.
+                            ``OVERRUNS`` reads 0 from when the fabric sees
+                            the core reset until ``CORE_READY`` is 1 again,
+                            and then the count as it counts up.
 ``hresetn``                 The fabric registers return to their reset
                             values, and queued table writes and a commit in
                             flight are discarded. A frame already running
@@ -136,6 +140,14 @@ Core reset and test   ``rst_n``, ``scan_en``,       ``core_clk`` 500 ps    500 p
 Fabric scan chain     ``scan_in[33]``,              ``fab_clk``  1,250 ps  1,250 ps
                       ``scan_out[33]``
 ===================== ============================= ============ ========= =========
+
+The SoC need not meet the 500 ps on ``rst_n``. Besides its synchronizer,
+the pin reaches only the valid bits of the two output slots, which it clears
+directly so that ``m_axis_tvalid`` falls at the first edge of the reset. A
+late capture there delays that fall by one edge and can lose, repeat or
+reorder no word, and release is taken only through the synchronizer. The
+budget is the figure with which the timing analysis times the pin's paths
+into those two flops.
 
 The minimum input and output delays are 0, inputs are driven by
 ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF. In ``shift`` every port has

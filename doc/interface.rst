@@ -58,7 +58,11 @@ Reset asserted alone        Effect
                             cleared, and ``STATUS.CFG_VALID`` falls.
                             Table writes still in the crossing FIFO and a
                             commit in flight are discarded. The fabric
-                            registers keep their values.
+                            registers keep their values. ``OVERRUNS`` reads
+                            0 from when the fabric sees the core reset until
+                            ``CORE_READY`` is 1 again, and then the count as
+                            it counts up. A read never returns a value that
+                            the count did not hold.
 ``hresetn``                 The fabric registers return to their reset
                             values. Table writes still in the crossing FIFO
                             and a commit in flight are discarded, and a
@@ -67,7 +71,9 @@ Reset asserted alone        Effect
                             reset, at most 3 ``hclk`` and 5 ``clk`` cycles
                             after ``hresetn`` falls. A frame accepted
                             before then, or already running, completes with
-                            the configuration it latched at its start.
+                            the configuration it latched at its start. The
+                            overrun count is kept, and ``OVERRUNS`` shows it
+                            again once ``CORE_READY`` is 1.
 =========================== ================================================
 
 After a reset of either domain alone, ``STATUS.CFG_VALID`` reads 0 and every
@@ -156,6 +162,11 @@ strobe, whose first slot is cycle ``c + 8``, and that slot carries sample 0
 of period 0 of the frame. Slots then follow every eight cycles. A sync that
 is not accepted is ignored and increments ``OVERRUNS``.
 
+A sync in the cycle in which the previous frame's last word is transferred
+on ``m_axis``, or in any later cycle, finds every partition idle. The
+partitions can be idle sooner, from two cycles before that transfer with
+``m_axis_tready`` high, and earlier with the stream stalled.
+
 Only accepted syncs set the phase of the slot strobe. Its phase after a
 reset is not defined and affects no frame. The wait after a core reset lets
 every receiver's history fill with samples taken after the reset, so the
@@ -202,18 +213,19 @@ effect. The following cases receive ERROR:
 - an access to ``COMMIT`` or a table while the core domain is in reset
 
 Every NONSEQ or SEQ transfer takes one wait state, so that ``hrdata``,
-``hresp`` and ``hreadyout`` come straight from flip-flops. A table write
-also waits with ``hreadyout`` low while the crossing FIFO (8 entries) is
-full or a commit is in flight, so table writes and commits reach the
-partitions in the order of the bus. A write to ``COMMIT`` waits until the
-table writes before it have left the FIFO and the previous commit has been
-broadcast, and the core broadcasts the commit only after those writes, so a
-frame started after the commit uses tables that hold every write made before
-it. ``COMMIT`` reads 0. Transfers in the first cycles after
-``hresetn`` rises wait until the logic behind the bus interface has left
-reset, and an access to ``COMMIT`` or a table then waits until the crossing
-is in use again (``CORE_READY``). A wait ends with ERROR if the core domain
-is in reset or enters it.
+``hresp`` and ``hreadyout`` come straight from flip-flops. A transfer that
+receives ERROR takes its wait state and then the two cycles of the ERROR
+response. A table write also waits with ``hreadyout`` low while the crossing
+FIFO (8 entries) is full or a commit is in flight, so table writes and
+commits reach the partitions in the order of the bus. A write to ``COMMIT``
+waits until the table writes before it have left the FIFO and the previous
+commit has been broadcast, and the core broadcasts the commit only after
+those writes, so a frame started after the commit uses tables that hold
+every write made before it. ``COMMIT`` reads 0. Transfers in the first
+cycles after ``hresetn`` rises wait until the logic behind the bus interface
+has left reset, and an access to ``COMMIT`` or a table then waits until the
+crossing is in use again (``CORE_READY``). A wait ends with ERROR if the
+core domain is in reset or enters it.
 
 3.2 Register map
 ----------------
@@ -262,6 +274,8 @@ CFG_VALID      the core holds a configuration committed since the last
 TABLE_PENDING  the crossing FIFO or the table loader holds a table write
 ============== =============================================================
 
+``TABLE_LOCK`` is defined only while ``CORE_READY`` is 1.
+
 3.3 Configuration transfer
 --------------------------
 
@@ -288,9 +302,12 @@ frame is the ``CODE_SET`` value of the commit in force when the frame
 starts. A write to ``CODE_SET`` alone changes only the fabric register.
 
 The slave answers ERROR to a write to the set that ``CODE_SET`` names at the
-time of the write. A partition also drops, without a response, a code write
-that reaches it for the set of its running frame. To change codes, software
-writes the other set, then writes ``CODE_SET`` and ``COMMIT``. After a reset
+time of the write. The top also drops, without an error, a code write to the
+set of the running frame, from the accepted frame sync until the frame's
+cancellation has ended in every partition (the interval that ``TABLE_LOCK``
+shows). A code write after that is stored and used, even while the frame's
+packets still wait for ``m_axis_tready``. To change codes, software writes
+the other set, then writes ``CODE_SET`` and ``COMMIT``. After a reset
 ``CODE_SET`` is 0, so set 1 can be loaded at once, and set 0 is loaded by
 writing ``CODE_SET`` to 1 first.
 
@@ -337,8 +354,11 @@ frame                                    the next, on either set, are exact.
 ``CODE_SET`` and ``COMMIT`` written      The commit waits for the queued
 while code writes wait in the crossing   writes. A frame on the new set uses
 FIFO                                     every one of them.
-Code write to the set of the running     Dropped by the partitions, even
-frame after ``CODE_SET`` has changed     when ``CODE_SET`` no longer names it.
+Code write to the set of the running     Dropped until the frame's
+frame after ``CODE_SET`` has changed     cancellation has ended in every
+                                         partition, even when ``CODE_SET`` no
+                                         longer names the set. Stored and
+                                         used after that.
 Sidelobe write while ``TABLE_LOCK`` = 1  ERROR, no effect.
 Sidelobe write that leaves the crossing  Stored before the frame's
 after a frame has started                cancellation starts, and used by it.
@@ -404,12 +424,13 @@ Port                 Dir   Function
 ----------------------
 
 ``smp_valid`` is high in one cycle of every eight. ``frm_start`` is high
-together with the ``smp_valid`` that carries sample 0 of period 0 and is
-ignored while ``sts_busy`` is 1. Sample ``n`` of period ``p`` is the
-``(1024 p + n)``-th sample from that one. ``smp_valid`` must keep its
-eight-cycle rhythm for the whole frame, and may change its phase between
-frames. Outside a frame the samples are not used. ``sts_busy`` and
-``sts_lock`` rise within three cycles of ``frm_start``.
+together with the ``smp_valid`` that carries sample 0 of period 0. It is
+ignored while ``sts_busy`` is 1, except in the last two such cycles (the
+cycle of ``ro_last`` and the one before it), where it is taken. Sample ``n``
+of period ``p`` is the ``(1024 p + n)``-th sample from that one.
+``smp_valid`` must keep its eight-cycle rhythm for the whole frame, and may
+change its phase between frames. Outside a frame the samples are not used.
+``sts_busy`` and ``sts_lock`` rise within three cycles of ``frm_start``.
 
 4.2 Configuration bus
 ---------------------
@@ -433,8 +454,12 @@ one every four cycles. The address map is given in the following table.
 
 The configuration registers have the fields and reset values of section 3.2
 and are latched at ``frm_start``. A register written in the cycle of
-``frm_start`` takes effect from the next frame. A code write for the set of
-the running frame is dropped. A sidelobe write is stored by a
+``frm_start`` takes effect from the next frame. A code write in the cycle of
+``frm_start`` is stored and used by that frame. A later code write for the
+set of the running frame is dropped while the frame's passes read the codes
+(``N + 1`` periods from ``frm_start`` for a frame of ``N`` periods), and is
+stored after the frame's last plane write. The top's boundary for such
+writes is given in section 3.4. A sidelobe write is stored by a
 read-modify-write of its 64-bit memory word, which ends three cycles after
 the write and needs the four-cycle spacing of the bus. It is dropped only
 while the cancellation runs, from the last plane write of the frame until
@@ -570,7 +595,8 @@ Bits      Field
 others    0
 ========= ==================================================================
 
-Plane words follow for ``d`` from 0 to 3, then ``r`` from 0 to
-``2 LANES - 1``, then the transmitter pair ``e`` from 0 to 1. Word
-``(d, r, e)`` holds ``P_d[2e][r]`` I in bits 31:0 and Q in bits 63:32, and
-``P_d[2e+1][r]`` I in bits 95:64 and Q in bits 127:96.
+Plane word ``(d, r, e)``, for plane ``d`` from 0 to 3, range ``r`` from 0 to
+``2 LANES - 1`` and transmitter pair ``e`` from 0 to 1, is word
+``9 + 4 LANES d + 2 r + e`` of the packet. It holds ``P_d[2e][r]`` I in bits
+31:0 and Q in bits 63:32, and ``P_d[2e+1][r]`` I in bits 95:64 and Q in bits
+127:96.

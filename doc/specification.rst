@@ -130,7 +130,7 @@ Samples of a frame                    ``1,024 N`` samples x 8 cycles      ``N``
 Replay of the last period             8 passes x 1,024 cycles             1.000
 Unload of its last pass               64 bins x 16 cycles = 1,024         0.125
 Last plane write after first sample   sum of the above and the pipeline   ``N + 1.13``
-Cancellation, 8 steps                 8 x 1,066 = 8,528 cycles            1.04
+Cancellation, 8 steps                 8 x 1,080 = 8,640 cycles            1.05
 Readout of 8 packets                  8 x 1,033 = 8,264 cycles, plus 8    1.02
                                       credit round trips of about 13
                                       cycles
@@ -171,13 +171,14 @@ request of the same bin, with the sidelobe table read issued 3 cycles ahead
 of the plane read. One plane takes ``4 LANES + 8`` cycles (``2 LANES``
 ranges, each read and written, and the pipeline), and one step takes
 ``4 (4 LANES + 8)`` cycles plus the drain of the pipeline and an 18-cycle
-threshold test, about 830 cycles at ``LANES = 48``. The plan's latency of 5
-cycles was cut to 3 when the multiplier and the write-back add were
-pipelined, because the sidelobe read moved ahead of the plane read instead. The next step
-starts only after the last written value has passed the peak search and the
-threshold test. Its reads of the plane values may hit a bin written in the
-last cycles of the previous step, which the SRAM returns new because the
-write comes first. A test must place the peak at the last bin written.
+threshold test, ``16 LANES + 56`` cycles in all (824 at ``LANES = 48``).
+The plan's latency of 5 cycles was cut to 3 when the multiplier and the
+write-back add were pipelined, because the sidelobe read moved ahead of the
+plane read instead. The next step starts only after the last written value
+has passed the peak search and the threshold test. Its reads of the plane
+values may hit a bin written in the last cycles of the previous step, which
+the SRAM returns new because the write comes first. A test must place the
+peak at the last bin written.
 
 2.4 Bit widths and rounding
 ---------------------------
@@ -290,8 +291,8 @@ Figure                                48        56        64
 ===================================== ========= ========= =========
 Range bins per transmitter            96        112       128
 Unload of a pass (cycles)             768       896       1,024
-Cancellation step (cycles)            810       938       1,066
-Eight steps (periods)                 0.79      0.92      1.04
+Cancellation step (cycles)            824       952       1,080
+Eight steps (periods)                 0.80      0.93      1.05
 Packet words ``9 + 16 LANES``         777       905       1,033
 Readout of 8 packets (periods)        0.76      0.88      1.01
 ===================================== ========= ========= =========
@@ -470,8 +471,8 @@ alone is given in the Goshenite-COR interface specification, section 1.2.
 
 After a reset of either domain alone, ``CODE_SET`` in the fabric and the
 code set in force in the core can differ, and the core drops, without an
-error, a code write to its set in force. Once ``CORE_READY`` is 1, software
-must therefore write ``CODE_SET`` and ``COMMIT``, wait for
+error, a code write to the set of its running frame. Once ``CORE_READY`` is
+1, software must therefore write ``CODE_SET`` and ``COMMIT``, wait for
 ``CFG_PENDING = 0`` and then, in a read at least four ``hclk`` cycles later,
 for ``TABLE_LOCK = 0``, before it loads the set that ``CODE_SET`` does not
 name.
