@@ -502,6 +502,7 @@ ci-model:
 ci-function-cor_rx ci-function-goshenite_cor:
 	$(SIGNOFF) run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/$@
 	$(PYTHON) checks/conditions.py $(@:ci-function-%=%) --jobs $(CI_CORES) --out $(BUILD)/checks/ci_conditions_$(@:ci-function-%=%)
+	$(if $(filter ci-function-goshenite_cor,$@),$(MAKE) check-skewed-sampling)
 
 ci-layout: gplace-cor_rx synth-goshenite_cor
 	$(MAKE) check-floorplan-cor_rx ODB=$(BUILD)/cor_rx/4_gplace.odb
@@ -600,10 +601,11 @@ endef
         check-conditions-cor_rx check-conditions-goshenite_cor check-mutant-proofs \
         check-clock-tree check-utilization check-slvt-share check-withdrawn-macro \
         check-channels-cor_rx check-channels-goshenite_cor check-flat-timing-slow check-flat-timing-fast \
-        check-cancel-latency checks-bad-inputs checks-conditions-bad
+        check-cancel-latency check-skewed-sampling checks-bad-inputs checks-conditions-bad \
+        check-skewed-sampling-bad
 
 checks: check-reset-x-cor_rx check-reset-x-goshenite_cor check-conditions-cor_rx check-conditions-goshenite_cor \
-        check-mutant-proofs check-cancel-latency checks-layout checks-flat
+        check-mutant-proofs check-cancel-latency check-skewed-sampling checks-layout checks-flat
 checks-layout: check-clock-tree check-utilization check-slvt-share check-withdrawn-macro \
                check-channels-cor_rx check-channels-goshenite_cor
 checks-flat: check-flat-timing-slow check-flat-timing-fast
@@ -641,6 +643,13 @@ check-mutant-proofs:
 # beside the partition bench and never on a netlist.
 check-cancel-latency:
 	VERILATOR=$(VERILATOR) checks/cancel_latency.sh $(CHECKS)/cancel_latency $(CELL_MODELS) $(SRAM_MODELS) $(PARTITION_RTL)
+
+# Top bench runs in which the flops of one stage take an asynchronous change
+# one edge apart (the output slots at rst_n, the fabric's first stages of
+# the overrun count and link request). The bench forces those flops, which
+# the sign-off bench may not do, so these run on the RTL alone.
+check-skewed-sampling:
+	VERILATOR=$(VERILATOR) checks/skewed_sampling.sh $(CHECKS)/skewed_sampling $(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL)
 
 # Partition layout
 check-clock-tree:
@@ -683,7 +692,7 @@ check-flat-timing-slow check-flat-timing-fast:
 BAD := $(CHECKS)/bad_inputs
 
 checks-bad-inputs: checks-conditions-bad check-ir-map-bad check-register-names-bad check-handoff-timing-bad \
-                   check-models-bad
+                   check-models-bad check-skewed-sampling-bad
 	mkdir -p $(BAD)
 	! $(PYTHON) checks/reset_x.py cor_rx --skip-reset --out $(BAD)/reset_x
 	! $(call run_check,clock_tree.tcl,DESIGN=cor_rx KIT=$(CHECK_KIT) OUT=$(BAD)/clock_tree THREADS=$(CHECK_THREADS) \
@@ -755,6 +764,20 @@ check-handoff-timing-bad:
 	! $(HANDOFF_TIMING_BAD) > $(HANDOFF_BAD)/cut.log 2>&1
 	grep "^handoff_timing.*no parasitics on 1 driven nets" $(HANDOFF_BAD)/cut.log
 	@echo "check-handoff-timing-bad: the hand-off timing failed without its SPEF and with a net cut from it"
+# The top's RTL of release 1.2 (commit 61bef2a), which has all three faults
+# that the skewed sampling runs look for, must fail each of them.
+SKEW_BAD_COMMIT := 61bef2a
+
+.PHONY: check-skewed-sampling-bad
+check-skewed-sampling-bad:
+	rm -rf $(BAD)/skewed_rtl && mkdir -p $(BAD)/skewed_rtl
+	git archive $(SKEW_BAD_COMMIT) rtl/top | tar -x -C $(BAD)/skewed_rtl
+	! VERILATOR=$(VERILATOR) checks/skewed_sampling.sh $(BAD)/skewed_sampling $(CELL_MODELS) $(SRAM_MODELS) \
+	  $(PARTITION_RTL) $(BAD)/skewed_rtl/rtl/top/*.sv > $(BAD)/skewed_sampling.log
+	cat $(BAD)/skewed_sampling.log
+	test $$(grep -c "BENCH FAIL.* FAIL$$" $(BAD)/skewed_sampling.log) -eq 3
+	@echo "check-skewed-sampling-bad: the release 1.2 top failed all three runs as it must"
+
 # Copies of the partition's timing models, the FF one with the first value
 # of its first output cell_rise table raised by 1,000 ps, which must fail
 # the corner order

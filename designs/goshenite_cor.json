@@ -77,7 +77,8 @@
       "+test=stall_boundary +case=top_basic",
       "+test=table_race +case=top_table_race",
       "+test=reset_config +case=top_basic",
-      "+test=reset_phase +case=top_basic"
+      "+test=reset_phase +case=top_basic",
+      "+test=code_reload +case=top_code_swap"
     ]
   },
   "spec": "doc/specification.rst",

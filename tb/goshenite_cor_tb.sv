@@ -296,6 +296,7 @@ module goshenite_cor_tb;
   int           ahb_next_id      = 0;
   int           ahb_status [int];
   logic [31:0]  ahb_rdata  [int];
+  longint       ahb_done_at [int];
   bit           bus_reset_request = 1'b0;
   bit           bus_release       = 1'b0;
   ahb_request_t address_request;
@@ -312,8 +313,9 @@ module goshenite_cor_tb;
       $display("%0d: AHB %s 0x%05h size %0d: %s 0x%08h", cycle, request.write ? "write" : "read", request.addr,
                request.size, response == ERROR ? "ERROR" : "OKAY", data);
     end
-    ahb_status[request.id] = response;
-    ahb_rdata[request.id]  = data;
+    ahb_status[request.id]  = response;
+    ahb_rdata[request.id]   = data;
+    ahb_done_at[request.id] = hcycle;
     if (request.expect_response != EITHER && response != request.expect_response) begin
       fail($sformatf("AHB %s 0x%05h size %0d: %s where %s was due", request.write ? "write" : "read",
                      request.addr, request.size, response == ERROR ? "ERROR" : "OKAY",
@@ -708,6 +710,9 @@ module goshenite_cor_tb;
   int           ready_run      = 0;
   bit           ready_level    = 1'b1;
   bit           trigger_fired [32];
+  bit           ready_hold     = 1'b0;
+  int           stall_index    = -1;
+  string        stream_context = "";
 
   function automatic string word_name(input int index);
     int plane;
@@ -724,12 +729,12 @@ module goshenite_cor_tb;
     want = expected[out_receiver * MAX_FRAMES * MAX_WORDS + packet.frame * words + out_index][127:0];
     if (out_index == 0) want[15:0] = 16'(packet.number);
     if (m_axis_tdata !== want) begin
-      fail($sformatf("frame %0d receiver %0d word %0d (%s): expected %032h got %032h",
+      fail($sformatf("%sframe %0d receiver %0d word %0d (%s): expected %032h got %032h", stream_context,
                      packet.frame, out_receiver, out_index, word_name(out_index), want, m_axis_tdata));
     end
     if (m_axis_tlast !== (out_index == words - 1)) begin
-      fail($sformatf("frame %0d receiver %0d word %0d: m_axis_tlast %0b", packet.frame, out_receiver,
-                     out_index, m_axis_tlast));
+      fail($sformatf("%sframe %0d receiver %0d word %0d: m_axis_tlast %0b", stream_context, packet.frame,
+                     out_receiver, out_index, m_axis_tlast));
     end
   endtask
 
@@ -775,6 +780,11 @@ module goshenite_cor_tb;
   function automatic bit next_ready();
     int stall;
     int slot;
+    if (ready_hold) return 1'b0;
+    if (stall_index >= 0 && out_receiver == 0 && out_index == stall_index && frame_queue.size() > 0) begin
+      ready_hold = 1'b1;
+      return 1'b0;
+    end
     if (ready_mode == 0) return 1'b1;
     if (ready_low > 0) begin
       ready_low--;
@@ -1438,6 +1448,403 @@ module goshenite_cor_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Code set reloaded while the packets of its frame wait
+  // --------------------------------------------------------------------------
+  localparam int CODES     = 0;
+  localparam int SIDELOBES = 1;
+  localparam int REGISTERS = 2;
+
+  // One kind of write from a case list. Code words go to the set given,
+  // whatever set the list names.
+  task automatic issue_part(input int list, input int kind, input bit set);
+    logic [11:0] addr;
+    logic [31:0] data;
+    for (int n = 0; n < list_length[list]; n++) begin
+      addr = lists[list * MAX_WRITES + n][43:32];
+      data = lists[list * MAX_WRITES + n][31:0];
+      if (addr < 12'h100) begin
+        if (kind == CODES) case_write({4'h0, set, addr[6:0]}, data);
+      end else if (addr < 12'h800) begin
+        if (kind == SIDELOBES) case_write(addr, data);
+      end else if (kind == REGISTERS) begin
+        case_write(addr, data);
+      end
+      if (ahb_queue.size() > 16) begin
+        while (ahb_queue.size() > 4) @(posedge hclk);
+      end
+    end
+  endtask
+
+  task automatic expect_stalled(input string when);
+    if (frames_done != 0 || out_receiver != 0 || out_index != 0) begin
+      fail($sformatf("code_reload: a word left the stalled stream %s (receiver %0d word %0d)", when,
+                     out_receiver, out_index));
+    end
+  endtask
+
+  // Case frame 1 runs on set 1 with the stream stalled from its sync on.
+  // Inside it CODE_SET moves to 0, and software follows the specification's
+  // order: COMMIT, CFG_PENDING low, then TABLE_LOCK low in a read at least
+  // four fabric cycles later. Set 1 then receives the codes of case frame
+  // 0 while the packets still wait, and case frame 0 runs on set 1.
+  task automatic run_code_reload();
+    longint target;
+    if (frames != 2 || !has_code_writes(0) || !has_code_writes(1) || has_code_writes(2)) begin
+      fail("code_reload needs a case of two frames with its codes in writes_0 and mid_0 only");
+    end
+
+    // Frame 1's configuration with its codes in set 1
+    issue_part(1, CODES, 1'b1);
+    issue_part(2, SIDELOBES, 1'b0);
+    issue_part(0, REGISTERS, 1'b0);
+    commit_config();
+    settle_config();
+
+    // CODE_SET moved to 0 inside the frame
+    ready_hold = 1'b1;
+    target = cycle + 128;
+    plan_sync(1, target);
+    wait_cycle(target + 64);
+    lock_expected = 1'b1;
+    register_write(CODE_SET_ADDR, 32'h0);
+    ahb_write(COMMIT_ADDR, $urandom, OKAY);
+    wait_status(CFG_PENDING, 32'h0, "CFG_PENDING low after the commit inside the frame");
+    repeat (4) @(posedge hclk);
+    wait_status(TABLE_LOCK, 32'h0, "TABLE_LOCK low with the packets waiting");
+    lock_expected = 1'b0;
+
+    // Set 1 loaded while the packets wait
+    expect_stalled("before the code load");
+    issue_part(0, CODES, 1'b1);
+    ahb_drain();
+    wait_status(TABLE_PENDING, 32'h0, "the code load taken");
+    expect_stalled("during the code load");
+    ready_hold = 1'b0;
+    wait_frames(1);
+
+    // Frame 0 on the reloaded set
+    issue_part(0, SIDELOBES, 1'b0);
+    issue_part(0, REGISTERS, 1'b0);
+    commit_config();
+    settle_config();
+    stream_context = "codes loaded after TABLE_LOCK fell, stream stalled: ";
+    plan_sync(0, cycle + 128);
+    wait_frames(2);
+  endtask
+
+`ifdef SKEWED_SAMPLING
+  // ==========================================================================
+  // Asynchronous inputs sampled apart
+  // ==========================================================================
+  // These tests force flops inside the design to model an asynchronous
+  // change that flops of one stage take one edge apart. The sign-off bench
+  // may not reach inside the design, so they are built only with
+  // SKEWED_SAMPLING defined and run on the RTL alone, never on a netlist.
+  localparam real FABRIC_PERIOD = 2.5;
+
+  // --------------------------------------------------------------------------
+  // Core reset inside the setup window of the output slots
+  // --------------------------------------------------------------------------
+  // Flops that may sample the rst_n pin, bit 0 to 3: slot_valid[0],
+  // slot_valid[1], read_slot and write_slot of u_out_fifo.
+  logic [3:0]   slot_value;
+  bit           slot_watch = 1'b0;
+  logic [127:0] slot_want;
+  longint       slot_edge;
+  string        slot_mix_name;
+
+  function automatic logic [3:0] slot_flops();
+    return {dut.u_out_fifo.write_slot, dut.u_out_fifo.read_slot, dut.u_out_fifo.slot_valid[1],
+            dut.u_out_fifo.slot_valid[0]};
+  endfunction
+
+  task automatic force_slots(input logic [3:0] mask);
+    if (mask[0]) force dut.u_out_fifo.slot_valid[0] = slot_value[0];
+    if (mask[1]) force dut.u_out_fifo.slot_valid[1] = slot_value[1];
+    if (mask[2]) force dut.u_out_fifo.read_slot = slot_value[2];
+    if (mask[3]) force dut.u_out_fifo.write_slot = slot_value[3];
+  endtask
+
+  task automatic release_slots(input logic [3:0] mask);
+    if (mask[0]) release dut.u_out_fifo.slot_valid[0];
+    if (mask[1]) release dut.u_out_fifo.slot_valid[1];
+    if (mask[2]) release dut.u_out_fifo.read_slot;
+    if (mask[3]) release dut.u_out_fifo.write_slot;
+  endtask
+
+  function automatic string slot_mix(input logic [3:0] taken);
+    string names [4] = '{"slot_valid[0]", "slot_valid[1]", "read_slot", "write_slot"};
+    string text;
+    text = "";
+    for (int f = 0; f < 4; f++) text = {text, f > 0 ? ", " : "", names[f], taken[f] ? " taken" : " missed"};
+    return text;
+  endfunction
+
+  // Between the stall and the end of the reset the port may show only the
+  // word that it showed before, or m_axis_tvalid low.
+  always @(posedge clk) begin
+    if (slot_watch && m_axis_tvalid && (m_axis_tdata !== slot_want || m_axis_tlast !== 1'b0)) begin
+      fail($sformatf("reset_slots, rst_n in the setup window of the edge that ends cycle %0d (%s): m_axis_tvalid 1 with %032h m_axis_tlast %0b where word %0d of receiver 0, %032h with m_axis_tlast 0, or no word, was due",
+                     slot_edge, slot_mix_name, m_axis_tdata, m_axis_tlast, words - 2, slot_want));
+    end
+  end
+
+  // Receiver 0's packet is stalled with its last two words in the slots,
+  // word words - 2 presented from slot 1. rst_n then falls at the next
+  // edge, and each flop takes or misses it. The first run records the
+  // values after an edge that every flop misses (rst_n just after it), the
+  // second after an edge that every flop takes (rst_n just before it), and
+  // the other fourteen start from the first and force the taken value into
+  // the flops of their mix for that one edge.
+  task automatic run_reset_slots();
+    logic [3:0] missed;
+    logic [3:0] taken;
+    logic [3:0] held;
+    logic [3:0] first_held;
+    logic [3:0] mix;
+    issue_list(0, 0);
+    commit_config();
+    settle_config();
+    for (int n = 0; n < 20; n++) fabric_frame[0][n] = fabric[n];
+
+    for (int run = 0; run < 16; run++) begin
+      mix = (run == 0) ? 4'b0000 : (run == 1) ? 4'b1111 : 4'(run - 1);
+      slot_mix_name = slot_mix(mix);
+      if (run > 0) begin
+        ahb_write(COMMIT_ADDR, $urandom, OKAY);
+        settle_config();
+      end
+
+      // Stall with both slots full
+      stall_index = words - 2;
+      plan_sync(0, cycle + 128);
+      while (!(frame_queue.size() > 0 && out_receiver == 0 && out_index == words - 2)) @(posedge clk);
+      repeat (8) @(posedge clk);
+      slot_want = expected[frame_queue[0].frame * words + words - 2][127:0];
+      held = slot_flops();
+      if (run == 0) first_held = held;
+      if (held[1:0] !== 2'b11 || held[2] !== 1'b1 || held !== first_held || !m_axis_tvalid || m_axis_tready) begin
+        fail($sformatf("reset_slots: the stall did not fill both slots with slot 1 read (flops %04b)", held));
+      end
+
+      // The edge
+      slot_watch = 1'b1;
+      if (mix == 4'b1111) rst_n <= #(period_ns * 0.75) 1'b0;
+      @(posedge clk);
+      slot_edge = cycle;
+      if (mix != 4'b1111) rst_n <= #(period_ns / 4.0) 1'b0;
+      #(period_ns / 8.0);
+      if (mix == 4'b0000) missed = slot_flops();
+      if (mix == 4'b1111) begin
+        taken = slot_flops();
+        if (taken === missed) fail("reset_slots: the flops took the same values with rst_n before and after the edge");
+      end
+      if (mix != 4'b0000 && mix != 4'b1111) begin
+        slot_value = taken;
+        force_slots(mix);
+        #(period_ns / 4.0);
+        release_slots(mix);
+      end
+      if (verbose) $display("%0d: reset_slots %s", cycle, slot_mix_name);
+
+      // The reset
+      repeat (20) @(posedge clk);
+      slot_watch  = 1'b0;
+      stall_index = -1;
+      ready_hold  = 1'b0;
+      frames_since_reset = 0;
+      sync_queue.delete();
+      plans.delete();
+      overruns_expected = 0;
+      core_reset_release();
+      wait_status(CORE_READY, CORE_READY, "CORE_READY after rst_n in the stall");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset seen by the fabric's first stages one edge apart
+  // --------------------------------------------------------------------------
+  // First stages, bit b < 8 for Gray bit b of the overrun count and bit 8
+  // for the link request, which the core's reset changes at one core edge.
+  logic [8:0] stage_value;
+  bit         ready_watch = 1'b0;
+  longint     ready_edge;
+
+  function automatic logic [8:0] first_stages();
+    return {dut.u_fab_link.u_sync_request.meta,
+            dut.u_status_sync.g_overrun_sync[7].u_sync.meta, dut.u_status_sync.g_overrun_sync[6].u_sync.meta,
+            dut.u_status_sync.g_overrun_sync[5].u_sync.meta, dut.u_status_sync.g_overrun_sync[4].u_sync.meta,
+            dut.u_status_sync.g_overrun_sync[3].u_sync.meta, dut.u_status_sync.g_overrun_sync[2].u_sync.meta,
+            dut.u_status_sync.g_overrun_sync[1].u_sync.meta, dut.u_status_sync.g_overrun_sync[0].u_sync.meta};
+  endfunction
+
+  task automatic force_stages(input logic [8:0] mask);
+    if (mask[0]) force dut.u_status_sync.g_overrun_sync[0].u_sync.meta = stage_value[0];
+    if (mask[1]) force dut.u_status_sync.g_overrun_sync[1].u_sync.meta = stage_value[1];
+    if (mask[2]) force dut.u_status_sync.g_overrun_sync[2].u_sync.meta = stage_value[2];
+    if (mask[3]) force dut.u_status_sync.g_overrun_sync[3].u_sync.meta = stage_value[3];
+    if (mask[4]) force dut.u_status_sync.g_overrun_sync[4].u_sync.meta = stage_value[4];
+    if (mask[5]) force dut.u_status_sync.g_overrun_sync[5].u_sync.meta = stage_value[5];
+    if (mask[6]) force dut.u_status_sync.g_overrun_sync[6].u_sync.meta = stage_value[6];
+    if (mask[7]) force dut.u_status_sync.g_overrun_sync[7].u_sync.meta = stage_value[7];
+    if (mask[8]) force dut.u_fab_link.u_sync_request.meta = stage_value[8];
+  endtask
+
+  task automatic release_stages(input logic [8:0] mask);
+    if (mask[0]) release dut.u_status_sync.g_overrun_sync[0].u_sync.meta;
+    if (mask[1]) release dut.u_status_sync.g_overrun_sync[1].u_sync.meta;
+    if (mask[2]) release dut.u_status_sync.g_overrun_sync[2].u_sync.meta;
+    if (mask[3]) release dut.u_status_sync.g_overrun_sync[3].u_sync.meta;
+    if (mask[4]) release dut.u_status_sync.g_overrun_sync[4].u_sync.meta;
+    if (mask[5]) release dut.u_status_sync.g_overrun_sync[5].u_sync.meta;
+    if (mask[6]) release dut.u_status_sync.g_overrun_sync[6].u_sync.meta;
+    if (mask[7]) release dut.u_status_sync.g_overrun_sync[7].u_sync.meta;
+    if (mask[8]) release dut.u_fab_link.u_sync_request.meta;
+  endtask
+
+  // First fabric edge after which the register file may see CORE_READY again
+  always @(posedge hclk) begin
+    if (ready_watch && dut.u_regs.core_ready !== 1'b1) ready_edge = hcycle + 1;
+  end
+
+  function automatic string stage_mix(input logic [8:0] late, input logic [8:0] changed);
+    string text;
+    text = "";
+    for (int b = 8; b >= 0; b--) begin
+      if (changed[b]) text = {text, text == "" ? "" : ", ", b == 8 ? "request" : $sformatf("gray[%0d]", b),
+                              late[b] ? " late" : " early"};
+    end
+    return text;
+  endfunction
+
+  // The count is raised to count by refused syncs, OVERRUNS is read back to
+  // back, and rst_n is timed so that the core edge that clears the Gray
+  // count and raises the link request falls between two fabric edges. At
+  // the later one the stages of late hold their old value for that edge.
+  // A read completes every two fabric cycles, so each mix runs twice with
+  // the reads one fabric cycle apart, and between them the reads see the
+  // register after every fabric edge. Each read must give the old count or
+  // 0, and 0 from the first 0 on.
+  task automatic reset_overruns_once(input logic [7:0] count, input logic [8:0] late, input int parity);
+    localparam int READS = 24;
+    logic [8:0]  changed;
+    logic [8:0]  old_stages;
+    logic [31:0] data;
+    int          first_id;
+    longint      first_edge;
+    realtime     first_time;
+    longint      forced_edge;
+    realtime     forced_time;
+    realtime     core_edge;
+    realtime     fall_time;
+    longint      observed;
+    bit          cleared;
+    string       mix_name;
+
+    changed  = {1'b1, count ^ (count >> 1)};
+    mix_name = $sformatf("count %0d, %s, reads after %0s fabric edges", count, stage_mix(late, changed),
+                         parity == 0 ? "even" : "odd");
+
+    // Count
+    for (int k = 0; k < int'(count); k++) extra_sync(cycle + 16 + 2 * k);
+    wait_cycle(cycle + 16 + 2 * int'(count) + 8);
+    for (int n = 0; n < 16; n++) begin
+      ahb_read(OVERRUNS_ADDR, data, OKAY);
+      if (data == 32'(count)) break;
+      if (n == 15) fail($sformatf("reset_overruns: OVERRUNS reads 0x%02h after %0d refused syncs", data, count));
+    end
+
+    // Reads, and the core reset timed from the first of them
+    first_id = ahb_next_id;
+    for (int n = 0; n < READS; n++) begin
+      int id;
+      ahb_post(1'b0, OVERRUNS_ADDR, '0, OKAY, 3'd2, 1'b1, 0, id);
+    end
+    ahb_wait(first_id);
+    @(posedge hclk);
+    first_edge  = ahb_done_at[first_id];
+    first_time  = $realtime - FABRIC_PERIOD * real'(hcycle - first_edge);
+    forced_edge = first_edge + 8 + parity;
+    forced_time = first_time + FABRIC_PERIOD * real'(forced_edge - first_edge);
+    core_edge   = ($floor((forced_time - FABRIC_PERIOD - period_ns / 2.0) / period_ns) + 1.0) * period_ns + period_ns / 2.0;
+    fall_time   = core_edge - 2.0 * period_ns + period_ns / 4.0;
+    if (core_edge >= forced_time || fall_time <= $realtime) fail("reset_overruns: no core edge between the fabric edges");
+    #(fall_time - $realtime);
+    rst_n = 1'b0;
+    ready_watch = 1'b1;
+    ready_edge  = -1;
+    #(forced_time - 0.2 - $realtime);
+    old_stages = first_stages();
+    if (old_stages !== {1'b0, count ^ (count >> 1)} || dut.u_sequencer.overrun_gray !== 8'h00
+        || dut.u_core_link.request !== 1'b1) begin
+      fail($sformatf("reset_overruns: the core edge did not fall before fabric edge %0d (stages %09b)", forced_edge, old_stages));
+    end
+    stage_value = old_stages;
+    force_stages(late);
+    #(0.4);
+    release_stages(late);
+    if (verbose) $display("%0d: reset_overruns %s, fabric edge %0d", cycle, mix_name, forced_edge);
+
+    // Release, and every read judged
+    repeat (12) @(posedge clk);
+    rst_n <= #(period_ns / 4.0) 1'b1;
+    sync_queue.delete();
+    plans.delete();
+    overruns_expected = 0;
+    ahb_wait(first_id + READS - 1);
+    ready_watch = 1'b0;
+    cleared = 1'b0;
+    for (int n = 0; n < READS; n++) begin
+      if (ahb_done_at[first_id + n] != first_edge + 2 * n) fail("reset_overruns: the reads were not back to back");
+      observed = ahb_done_at[first_id + n] - 2;
+      data = ahb_rdata[first_id + n];
+      if (data != 32'(count) && data != 32'h0 || cleared && data != 32'h0) begin
+        fail($sformatf("reset_overruns, %s: OVERRUNS reads 0x%02h after fabric edge %0d, %0d edges after the one at which the first stages may take the core reset, where only %0s0 may be read",
+                       mix_name, data, observed, observed - forced_edge, cleared ? "" : $sformatf("0x%02h or ", count)));
+      end
+      if (data == 32'h0) cleared = 1'b1;
+    end
+    if (ready_edge < 0 || ready_edge > first_edge - 2 + 2 * (READS - 1)) begin
+      fail($sformatf("reset_overruns: the reads ended before CORE_READY rose (fabric edge %0d)", ready_edge));
+    end
+    if (verbose) begin
+      $display("%0d: reset_overruns reads from fabric edge %0d to %0d, CORE_READY from %0d", cycle,
+               first_edge - 2 - forced_edge, first_edge + 2 * READS - 4 - forced_edge, ready_edge - forced_edge);
+    end
+    wait_status(CORE_READY | CFG_VALID, CORE_READY, "CORE_READY after the core reset");
+    read_check(OVERRUNS_ADDR, 32'h0, "OVERRUNS after the core reset");
+  endtask
+
+  task automatic run_reset_overruns();
+    logic [8:0] changed;
+    logic [8:0] late;
+    logic [7:0] counts [3] = '{8'd5, 8'd26, 8'd170};
+    foreach (counts[c]) begin
+      changed = {1'b1, counts[c] ^ (counts[c] >> 1)};
+      // Every mix for 5 and 26, for 170 each stage alone late and alone early
+      for (int m = 0; m < 1024; m++) begin
+        if (counts[c] == 8'd170) begin
+          if (m >= 18) break;
+          late = (m < 9) ? 9'(1 << m) : ~9'(1 << (m - 9));
+        end else begin
+          int k;
+          if (m >= (1 << $countones(changed))) break;
+          late = '0;
+          k = 0;
+          for (int b = 0; b < 9; b++) begin
+            if (changed[b]) begin
+              late[b] = m[k];
+              k++;
+            end
+          end
+        end
+        for (int parity = 0; parity < 2; parity++) reset_overruns_once(counts[c], late, parity);
+      end
+    end
+  endtask
+`endif
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1477,6 +1884,13 @@ module goshenite_cor_tb;
       "table_race":   run_table_race();
       "reset_config": run_reset_config();
       "reset_phase":  run_reset_phase();
+      "code_reload":  run_code_reload();
+`ifdef SKEWED_SAMPLING
+      "reset_slots":    run_reset_slots();
+      "reset_overruns": run_reset_overruns();
+`else
+      "reset_slots", "reset_overruns": fail({test_name, " forces flops of the design and needs the bench built with SKEWED_SAMPLING"});
+`endif
       "errors":  run_errors();
       "overrun": run_overrun();
       "resets":  run_resets();
