@@ -210,7 +210,7 @@ $(BUILD)/goshenite_cor/9_eco.odb: private export CLOCKED_VIEWS := 1
 goshenite_cor_9_slew_THREADS ?= 8
 $(STAMPS)/goshenite_cor_slew: FORCE
 	@bash flow/stamp.sh $@ flow/eco_top_slew.tcl flow/eco_route_session.tcl flow/eco_common.tcl flow/eco_slew.tcl \
-	  flow/eco_access.tcl flow/post_cts.tcl flow/load.tcl flow/config/goshenite_cor.tcl
+	  flow/eco_access.tcl flow/post_cts.tcl flow/load.tcl flow/hold_cells.tcl flow/vt_swap.tcl flow/config/goshenite_cor.tcl
 
 $(BUILD)/goshenite_cor/9_slew.odb: private export CLOCKED_VIEWS := 1
 $(BUILD)/goshenite_cor/9_slew.odb: $(BUILD)/goshenite_cor/9_eco.odb $(STAMPS)/goshenite_cor_slew

@@ -436,8 +436,13 @@ dict for {name entry} [port_setup $data_inputs $setup_offset] {
 puts [format "eco slew: %d port endpoints under %.1f ps of setup at SS as sign-off reads it, worst %.1f ps" \
   [dict size $port_short] $port_setup_target $port_worst_before]
 
+# Setup misses anywhere, the stream's outputs behind read_slot's select
+# tree among them, read before any change
+set setup_short [llength [vt_swap::ends max slow $port_setup_target 2000]]
+puts [format "eco slew: %d endpoints under %.1f ps of setup at SS" $setup_short $port_setup_target]
+
 set report $out/reports/${stage}_nets.txt
-if {![llength $nets] && ![dict size $hold_targets] && ![llength $clock_nets] && ![dict size $port_short]} {
+if {![llength $nets] && ![dict size $hold_targets] && ![llength $clock_nets] && ![dict size $port_short] && !$setup_short} {
   puts "eco slew: nothing to repair, the routed database passes unchanged"
   set handle [open $report w]
   puts $handle "no net over $slew_target_ps ps"
@@ -539,6 +544,13 @@ foreach name [dict keys $port_short] {
 close $relax_log
 set_dont_use $delay_cells
 puts "eco slew: [llength $relaxed_cells] delay cells on port paths made smaller"
+
+# Endpoints under the setup target take SLVT twins on their worst paths.
+# A twin has the LVT cell's footprint and pins, so nothing moves and no
+# net is rerouted.
+set setup_swaps [vt_swap::setup $port_setup_target [expr {min(0.0, $hold_fast_before)}] 4]
+vt_swap::write_log $out/reports/${stage}_vt_swaps.txt
+puts "eco slew: $setup_swaps cells swapped to SLVT on paths under $port_setup_target ps of setup at SS"
 
 # New cells are placed with access_sites free sites on either side, every
 # other cell locked, as in the ECO (flow/eco_top.tcl).
@@ -655,7 +667,7 @@ foreach {key value} [list buffers $count nets [llength $nets] rerouted $rerouted
     slew_pins_before [dict size $target_pins] slew_pins_after [dict size $after_pins] \
     hold_targets [dict size $hold_targets] hold_cells $hold_count hold_misses_after [dict size $misses_after] \
     clock_leaves $clock_count clock_slew_before $clock_over clock_slew_after $clock_over_after \
-    port_cells [llength $relaxed_cells] port_setup_ss_before_ps [format %.2f $port_worst_before] \
+    port_cells [llength $relaxed_cells] setup_swaps $setup_swaps port_setup_ss_before_ps [format %.2f $port_worst_before] \
     port_setup_ss_ps [format %.2f $port_worst_after] \
     setup_ss_before_ps $setup_before setup_ss_after_ps $setup_after \
     hold_ff_before_ps $hold_fast_before hold_ff_after_ps $hold_fast_after \
