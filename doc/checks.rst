@@ -34,6 +34,9 @@ Target (script)           Limit                                    Source
                           enabled table macro (partition)
 ``check-cancel-latency``  every plane read of a cancellation step  Goshenite-COR specification, section 2.3
 (``cancel_latency.sh``)   written back exactly 3 cycles later
+``check-skewed-sampling`` the top bench's ``reset_slots``,         Goshenite-COR interface specification,
+(``skewed_sampling.sh``)  ``reset_overruns`` and ``code_reload``   sections 1.2, 3.2, 3.4 and 3.6
+                          runs pass on the RTL
 ``check-clock-tree``      register skew at most 43 ps at SS and    Goshenite-COR specification, section 9
 (``clock_tree.tcl``)      27 ps at FF, each SRAM clocked 40 +- 20
                           ps ahead of the flip-flops that drive
@@ -238,6 +241,12 @@ check runs on the RTL only, since the canceller's nets do not keep their
 names through synthesis, and the gate-level runs of the sign-off command
 simulate only the bench.
 
+The top bench's ``reset_slots`` and ``reset_overruns`` runs force flops of
+the design so that flops of one stage take an asynchronous change one
+edge apart (testbench document, section 2). ``skewed_sampling.sh``
+builds the bench with ``SKEWED_SAMPLING`` defined and runs them on the RTL
+with ``code_reload``, for the same reason as above.
+
 6. Bad inputs
 =============
 
@@ -254,6 +263,9 @@ Bench conditions        copies of both benches, each with one fault for
                         which the target runs first)
 Canceller latency       a copy of ``cor_canceller.sv`` whose first
                         transmitter pair writes back at stage 5, not 4
+Skewed sampling         the top's RTL of release 1.2 (commit 61bef2a),
+                        which must fail all three runs
+                        (``check-skewed-sampling-bad``)
 Clock tree              the placed partition, which has no tree
 Clock tree, skew        a copy of the partition after the tree with the
                         lane leaf buffer nearest the latest register fed

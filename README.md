@@ -171,7 +171,9 @@ make ci
 `make ci` runs the model's self-checks and confirms that the generated cases
 are current, runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, each followed by the bench runs with the bound condition checks
-(`checks/conditions.py`, testbench document, section 4.3), builds `cor_rx` through global placement with its scan chains,
+(`checks/conditions.py`, testbench document, section 4.3), runs the top
+bench's runs with skewed sampling on the RTL (`make check-skewed-sampling`),
+builds `cor_rx` through global placement with its scan chains,
 holds it to the floorplan and scan targets with `flow/check_floorplan.tcl`,
 and runs `signoff run --early` on the placed partition and on the top's
 synthesized netlist. `.ci/run` installs what it uses and calls it. A clean
@@ -185,6 +187,7 @@ sign-off run of R39.
 sign-off command on each (partition first, since the top's `levels` check
 reads its run) and then the project's own checks (`doc/checks.rst`): the
 four-state reset simulation, the canceller's read to write-back latency,
+the top bench's runs with skewed sampling,
 clock skew and SRAM leads, routed utilization,
 SLVT share, the absence of `fakeram_256x64`, channel widths, flat timing of
 the top with all eight partitions, the scan flush through every chain
