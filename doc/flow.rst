@@ -1235,6 +1235,17 @@ flow; on its final top the sign-off command's timing and clock groups
 pass (setup +21.2 ps, hold +2.04 ps) and so do both flat checks (crossing
 hold +8.4 ps at FF and +11.9 ps at SS).
 
+Each round also gives SLVT twins to the cells on the worst path of every
+endpoint under 10 ps of setup at SS (``vt_swap::setup``, section 12.1),
+undoing a swap where the endpoint does not gain or where the worst hold at
+FF falls below both zero and its figure before. A twin has the LVT cell's footprint and pins,
+so nothing moves and no net is rerouted; the swaps are written to
+``reports/9_slew_rN_vt_swaps.txt``. In R40 the top's ECO left the stream's
+data outputs 4.6 ps short, behind the output slots' read select and an
+ECO slew buffer driving 43 of its output muxes. The round swapped 24
+cells (the muxes and output buffers of 17 endpoints) and ended at +10.7
+ps of setup and +4.2 ps of hold at FF.
+
 The rounds stop when no pin is over 320 ps, no endpoint misses hold and no
 register clock pin is over 60 ps at TT. The stage fails when any is left
 after three rounds, on a routing violation, or when setup or hold at

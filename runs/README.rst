@@ -123,6 +123,12 @@ R39 2026-12-23 05:31 top final      +25.1      0.0        +2.0 FF  0        0   
 R39 2026-12-23 05:57 handoff        +21.2      n/a        +2.0 FF  n/a      n/a SDC = sign-off, models PASS
 R39 2026-12-23 06:52 top signoff    +21.2      n/a        +2.0 FF  0        n/a SIGNOFF FAIL: crossings config entry
 R39 2026-12-23 07:41 top signoff    +21.2      n/a        +2.0 FF  0        n/a SIGNOFF OPEN, 28 pass; release 1.2
+R40 2026-12-23 19:03 cor_rx final   +13.2      0.0        +6.0 FF  0        0   SRAM hold 55 ps; skew 45.3 ps
+R40 2026-12-23 19:30 cor_rx signoff +13.2      n/a        +6.0 FF  0        0   SIGNOFF PASS, 28 checks, lock compared
+R40 2026-12-23 20:05 top slew_r0    -4.6       -12.7      +4.3 FF  0        0   stopped: stream outputs' setup
+R40 2026-12-23 20:45 top final      +10.7      0.0        +4.2 FF  0        0   24,413 cells; 24 SLVT swaps
+R40 2026-12-23 21:20 handoff        +10.8      n/a        +4.2 FF  n/a      n/a models PASS
+R40 2026-12-23 22:18 top signoff    +10.8      n/a        +4.2 FF  0        n/a SIGNOFF OPEN, 28 pass; release 1.3
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -162,6 +168,7 @@ Each run has a record of its own, titled by its run number:
 - R33 to R38 Top on R32's partition, with its input registers at the mean,
   and hold, clock slew and port paths in the slew rounds (one record)
 - R39 Release run for release 1.2, from an empty build folder
+- R40 Release run for release 1.3, from an empty build folder
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own
 
@@ -174,4 +181,6 @@ called for three changes to the top's RTL after the freeze (a registered
 ``TABLE_LOCK``, two output slots behind ``m_axis_tready``, a scan pipeline
 flop at each end of every partition chain), which R17 and R18 carry. They
 are RTL changes that make rebuilds from synthesis on, not ECOs, and the
-RTL is frozen again at commit 3efa301. The partition's RTL is unchanged.
+RTL is frozen again at commit 3efa301. Release 1.3 changes the top's RTL
+for three faults against the interface specification (R40), and the RTL
+is frozen at commit ed16593. The partition's RTL is unchanged.

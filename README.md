@@ -19,7 +19,7 @@ output. Every partition holds 25 SRAM macros of the new release (24
 
 ![Routed partition cor_rx](runs/images/cor_rx_route.png)
 
-The routed partition of release 1.2 (run R39, drawn from its hold pass before
+The routed partition of release 1.3 (run R40, drawn from its hold pass before
 filling): 24 SRAMs in two rows along the north and
 south edges, the code SRAM and the ports at the east end facing the spine,
 and the logic in the band between the rows. Flip-flops are coloured by unit
@@ -40,28 +40,43 @@ as in the following table, and every other cell is grey.
 
 ## Release
 
-**Release 1.2 is commit 61bef2a, and its release run is R39** (`make -k
+**Release 1.3 is commit b7062fe, and its release run is R40** (`make -k
 -j3 signoff SIGNOFF_FLAGS=--record`, then `make handoff`, in a clean
 clone with no build folder and the specification lock beside it; run
-record "R39 Release run for release 1.2"). The partition `cor_rx` is
+record "R40 Release run for release 1.3"). It mends three faults of the
+top's RTL against the Goshenite-COR interface specification and checks the
+SRAMs' hold at 55 ps, as specification 9 asks. The partition `cor_rx` is
 signed off: **SIGNOFF PASS**, 28 checks, with the specification lock
 compared. The top `goshenite_cor` reads **SIGNOFF OPEN**: 28 checks pass
 with the lock compared, and its ir check is the only open item, in a
-`tool:` row of `signoff/pending`, so the block is not signed off. The
-top's first sign-off run in the make run failed its crossing check on a
-configuration entry that still named a register synthesis no longer makes
-(`_27449_`); 61bef2a mends the entry, and the top's sign-off ran again on
-the same databases. The sign-off command's ir check takes each
-partition's whole load from one node per supply pin (9.55% on VDD and
-7.70% on VSS against 2%), and the project's own solve of the same grid
+`tool:` row of `signoff/pending`, so the block is not signed off. The sign-off command's ir check takes each
+partition's whole load from one node per supply pin (9.56% on VDD and
+7.71% on VSS against 2%), and the project's own solve of the same grid
 with the load spread over the pins stands in (0.97% and 1.42%, `make
-check-ir-map`). Every own check and the hand-off's model check pass on
-R39's final databases and views.
+check-ir-map`).
+
+One own check fails in this release: the partition's register clock skew
+is 45.3 ps at SS and 30.0 ps at FF against the specification's 43 and 27
+ps (`make check-clock-tree`). The skew rounds were held by their setup
+floor on the canceller's clock gating path (run record R40), and the
+miss is listed in the integration notes. Every other own check and the
+hand-off's model check pass on R40's final databases and views.
+
+The three RTL mends are these. A code write to the running frame's set
+is dropped only until every partition's cancellation has ended
+(`TABLE_LOCK`), no longer until the last packet has left. The output
+slots' ring pointers take only the synchronized reset, so an `rst_n`
+assertion inside a setup window can no longer present a word out of
+order. The fabric holds `OVERRUNS` at 0 from a core reset until the link
+is back, so a read never returns a count that never was. Each has a test
+that fails on release 1.2's RTL (`code_reload` in the sign-off bench,
+`reset_slots` and `reset_overruns` in `make check-skewed-sampling`).
 
 Earlier releases are given in the following table.
 
 | Release | Commit | Release run | Change |
 |---|---|---|---|
+| 1.3 | b7062fe | R40 | code writes dropped only while `TABLE_LOCK` holds, output slot pointers on the synchronized reset, `OVERRUNS` held at 0 across a core reset; SRAM hold checked at 55 ps in both modes and in the flat check; SLVT swaps for setup in the top's slew round (top setup +10.8 ps); partition register skew 45.3 and 30.0 ps, over its budget |
 | 1.2 | 61bef2a | R39 | every register keeps an RTL name; partition skew rounds with a setup floor (setup +3.9 to +10.4 ps, skew 36.3 and 24.8 ps); the top's tree meets the partitions' stated mean arrival, its ECO clocks input registers towards it and its slew rounds mend hold, clock slew at TT and port paths as sign-off reads them (top setup +0.7 to +21.2 ps); true clock tree paths and input slew limits in the models, a hand-off SDC per mode and corner, and the models' corner order checked |
 | 1.1 | 99e7d22 | R29 | partition skew rounds and hold pass (register skew 37.4 and 24.4 ps at SS and FF, SRAM leads in band); the top's core a row below its north edge, so no supply shape stands beyond the die |
 | 1.0 | 244f77d | R27 | first release: partition signed off, top open only on ir; partition register skew 76.0 and 45.7 ps, over its budget |
@@ -69,46 +84,46 @@ Earlier releases are given in the following table.
 ## Targets and results
 
 The targets of the specification are compared with the measured results of
-release 1.2's release run, R39, in the following table. Flow figures are
+release 1.3's release run, R40, in the following table. Flow figures are
 the flow's own timing with extracted parasitics, sign-off figures are the
 sign-off command's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, slack not negative | partition +10.4 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R39 |
-| Hold at FF | slack not negative | partition +5.9 ps at FF and +15.8 ps at SS (sign-off), in `func` and `shift` | R39 |
-| Top, setup and hold | not negative | setup +21.2 ps at SS, hold +2.0 ps at FF, every setup and hold item met in `func` and `shift` at SS, TT and FF (sign-off, 30 of 30); the hand-off SDC read alone gives the same figures | R39 |
-| Fabric clock | 2.500 ns | met at every corner in sign-off | R39 |
-| Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), with each packet at one word per cycle | R39 (sign-off bench) |
-| Partition cells, planned | about 25,000 | 56,308 at synthesis, 56,899 placed, 63,512 final (before fill) | R39 |
-| Top's own cells, planned | about 12,000 | 17,761 at synthesis, 18,770 placed, 24,433 final (before fill) | R39 |
-| Cells in all, as placed | about 212,000 | 473,962 (8 x 56,899 + 18,770) | R39 |
-| SRAM macros | 25 per partition, 200 in all | 25 per partition, 200 | R39 |
-| `fakeram_256x64` instances | none | none (synthesis asserts it; own check on the final partition and both netlists) | R39 |
-| SLVT share | at most 32% of cells | 0.01% (7 of 63,512 cells) in the partition, 0.03% (7 of 24,433) in the top | R39 |
-| Partition utilization, routed | 52% | 51.7% (cells, taps and macros over the core) at 347.544 x 105.3 um | R39 |
-| Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2, top 320,921 um2 (707.076 x 453.87 um), both goals met in sign-off | R39 |
-| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; top chains 32 (core_clk, 5,038 flops) and 33 (fab_clk, 690); flush SCAN PASS on the final partition (4 chains, 9,356 flops, 4,742 cycles) and on the final top (34 chains, 80,640 flops, 10,140 cycles) | R39 |
-| Power | none given | partition 122.5 mW on the workload, most of it the SRAMs' Liberty power (an estimate); top 987.3 mW | R39 (sign-off) |
-| IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV, sign-off); top: sign-off's analysis 9.55% on VDD and 7.70% on VSS (a `tool:` row), the project's solve with the load spread 0.97% and 1.42% | R39 |
-| DRC, LVS | pass | partition drc pass (0 violations on 77 of 385 windows), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations on 654 of 3,266 windows, sampled), LVS pass (traced) | R39 |
-| Clock skew and SRAM leads (own check) | 43 ps at SS, 27 ps at FF; leads 40 +- 20 ps | 36.3 ps at SS, 24.8 ps at FF; leads 31.4 to 51.7 ps over 25 SRAMs | R39 |
-| Registers' clock slew at TT | 60 ps | partition 46.4 ps, top 43.9 ps (sign-off) | R39 |
-| Own checks | pass | all pass on the final databases: four-state reset simulation at both levels, bench conditions, mutant proofs and canceller latency, clock tree, utilization, SLVT share, no 256x64, channels at both levels, flat timing of the top with all eight partitions (SS: setup +9.6 ps, hold +11.9 ps; FF: setup +189.6 ps, hold +2.0 ps), scan flush of both levels, IR map of the top; each fails on its bad input (`make checks-bad-inputs`) | R39 |
-| Hand-off views | models in corner order | both levels' timing models pass the corner check (`make handoff`) | R39 |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | R39 (sign-off) |
-| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses (testbench document, section 4.3) | R39 (sign-off) |
-| Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.1% and 90.9% | R39 (sign-off) |
-| Macro area per partition | rebanked | 9,018.8 um2 (old banking 8,778.0 um2) | memory map, from LEF sizes |
+| Core clock, setup at SS | 1.000 ns, slack not negative | partition +13.2 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R40 |
+| Hold at FF | slack not negative | partition +6.0 ps at FF and +8.2 ps at SS (sign-off), in `func` and `shift` | R40 |
+| SRAM setup and hold | 50 ps, 55 ps with the derate | checked at 55 ps in both modes and in the flat check; worst SRAM input +6.1 ps of hold at FF | R40 (sign-off) |
+| Top, setup and hold | not negative | setup +10.8 ps at SS, hold +4.2 ps at FF, every setup and hold item met in `func` and `shift` at SS, TT and FF (sign-off, 30 of 30); the hand-off SDC read alone gives the same figures | R40 |
+| Fabric clock | 2.500 ns | met at every corner in sign-off | R40 |
+| Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), with each packet at one word per cycle | R40 (sign-off bench) |
+| Partition cells, planned | about 25,000 | 56,308 at synthesis, 56,899 placed, 63,817 final (before fill) | R40 |
+| Top's own cells, planned | about 12,000 | 17,727 at synthesis, 18,628 placed, 24,413 final (before fill) | R40 |
+| Cells in all, as placed | about 212,000 | 473,820 (8 x 56,899 + 18,628) | R40 |
+| SRAM macros | 25 per partition, 200 in all | 25 per partition, 200 | R40 |
+| `fakeram_256x64` instances | none | none (synthesis asserts it; own check on the final partition and both netlists) | R40 |
+| SLVT share | at most 32% of cells | 0.0% (3 of 63,817 cells) in the partition, 0.14% (34 of 24,413) in the top | R40 |
+| Partition utilization, routed | 52% | 51.8% (cells, taps and macros over the core) at 347.544 x 105.3 um | R40 |
+| Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2, top 320,921 um2 (707.076 x 453.87 um), both goals met in sign-off | R40 |
+| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; flush SCAN PASS on the final partition (4 chains, 9,356 flops, 4,742 cycles) and on the final top (34 chains, 80,648 flops, 10,140 cycles) | R40 |
+| Power | none given | partition 122.6 mW on the workload, most of it the SRAMs' Liberty power (an estimate); top 987.6 mW | R40 (sign-off) |
+| IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV, sign-off); top: sign-off's analysis 9.56% on VDD and 7.71% on VSS (a `tool:` row), the project's solve with the load spread 0.97% and 1.42% | R40 |
+| DRC, LVS | pass | partition drc pass (0 violations on 77 of 385 windows), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations on 654 of 3,266 windows, sampled), LVS pass (traced) | R40 |
+| Clock skew and SRAM leads (own check) | 43 ps at SS, 27 ps at FF; leads 40 +- 20 ps | **missed**: 45.3 ps at SS, 30.0 ps at FF; leads 35.2 to 54.1 ps over 25 SRAMs (in band) | R40 |
+| Registers' clock slew at TT | 60 ps | partition 48.4 ps, top 48.9 ps (sign-off) | R40 |
+| Own checks | pass | all pass on the final databases except the clock tree check above: four-state reset simulation at both levels, bench conditions, mutant proofs and canceller latency, skewed sampling runs, utilization, SLVT share, no 256x64, channels at both levels, flat timing of the top with all eight partitions (SS: setup +10.8 ps, hold +7.7 ps; FF: setup +180.1 ps, hold +4.2 ps), scan flush of both levels, IR map of the top; each fails on its bad input (`make checks-bad-inputs`) | R40 |
+| Hand-off views | models in corner order | both levels' timing models pass the corner check (`make handoff`) | R40 |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | R40 (sign-off) |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses (testbench document, section 4.3) | R40 (sign-off) |
+| Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.2% and 91.1% | R40 (sign-off) |
 
 ![Final top goshenite_cor](runs/images/goshenite_cor_route.png)
 
-The final top of release 1.2 (run R39, drawn from its slew rounds before
+The final top of release 1.3 (run R40, drawn from its slew round before
 filling): eight partitions (dark blue), the
 spine between the columns, and the south strip with the interface logic
 and its port registers at the spine's foot.
 
-**RTL freeze.** The RTL is frozen at commit 3efa301. The freeze was first
+**RTL freeze.** The RTL is frozen at commit ed16593 (release 1.3). The freeze was first
 declared at the commit that records run R11, after the last changes that
 answered the second design review (sidelobe read-modify-write, sidelobe
 writes kept until the cancellation, `CFG_VALID` cleared by either reset, no
@@ -125,6 +140,18 @@ project's sense (a script on the frozen database with its RTL patch under
 | `TABLE_LOCK` registered in the core domain (`table_lock_q`) ahead of its synchronizer | the crossing check found the synchronizer sampling logic of two core flops (`u_sequencer.start_unseen_reg` among them) |
 | The output register made two slots in a ring (`cor_out_fifo`), a slot loaded only when it is empty, which registered state decides | `m_axis_tready` reached the 128 data enables of the output register, and 121 of the 142 setup misses at SS were those registers (worst -30.2 ps) |
 | A pipeline flop at the top at each end of every partition scan chain (`scan_pipe_in`, `scan_pipe_out`), so the partition chains at the top are two flops longer (2,341) | the scan ports' wires of up to 450 um between the south pins and the upper partition rows missed setup by up to 190.4 ps at SS (`scan_in[31]` to `u_rx7/scan_in[3]`) and output setup by 84 ps |
+
+The RTL was frozen again at 3efa301 after those changes, and release 1.3
+changes the top's RTL once more at ed16593, for three faults against the
+Goshenite-COR interface specification (sections 1.2, 3.2, 3.4 and 3.6).
+They are rebuilt from synthesis on as well, and the partition's RTL is
+still unchanged:
+
+| Change | Reason |
+|---|---|
+| The table loader drops a code write to the running frame's set while `table_lock` holds (`cor_table_loader`), not while any partition is busy | code writes made after `TABLE_LOCK` fell were dropped until the last packet had left, without bound under back-pressure |
+| The output slots' ring pointers take only the synchronized reset, and the pin clears the two valid bits alone (`cor_out_fifo`) | a pointer that took an `rst_n` assertion one edge before a valid bit presented the younger slot's word |
+| The fabric holds `OVERRUNS` at 0 from `core_down` until the link is back, with one more stage on the Gray bits than on the link request (`cor_status_sync`) | a core reset clears several Gray bits at one edge, and a read could decode a count that was never held |
 
 The cell counts are far above the plan's estimates (partition 56,308 at
 synthesis and 63,385 routed, against about 25,000; top 17,783 at
@@ -177,9 +204,8 @@ builds `cor_rx` through global placement with its scan chains,
 holds it to the floorplan and scan targets with `flow/check_floorplan.tcl`,
 and runs `signoff run --early` on the placed partition and on the top's
 synthesized netlist. `.ci/run` installs what it uses and calls it. A clean
-clone of commit 89f590f (release 1.2's documents) took 11.9 minutes with
-an empty `HOME`, and one of 61bef2a 14.3 minutes beside the top's
-sign-off run of R39.
+clone of commit b7062fe (release 1.3) took 16.1 minutes with an empty
+`HOME`, beside the top's sign-off run of R40.
 
 ## Sign-off and own checks
 
@@ -192,12 +218,14 @@ clock skew and SRAM leads, routed utilization,
 SLVT share, the absence of `fakeram_256x64`, channel widths, flat timing of
 the top with all eight partitions, the scan flush through every chain
 of both final databases, and the IR map of the final top
-(`make check-ir-map`, which needs ngspice). It takes hours: in R39,
-from an empty build folder, the make run took 4 h (02:52 to 06:52), the
-partition's sign-off run 15 minutes at 8 jobs beside the top's build and
-the top's 1 h 19 min at 8 jobs (drc alone 77 minutes). The partition's final stage starts
-from its hold pass after the skew rounds (from its ECO stage up to release
-1.0), the top's from its slew rounds. `make -k -j3 signoff` builds the
+(`make check-ir-map`, which needs ngspice). It takes hours: in R40,
+from an empty build folder, the partition took 2 h to its final database
+and views (17:11 to 19:10), its sign-off run 19 minutes at 8 jobs beside
+the top's build, the top 1 h 31 min from synthesis to its final database
+(19:14 to 20:45, with one rerun of its slew round) and its sign-off 1 h 32 min
+at 8 jobs (drc alone 82 minutes). The partition's final stage starts from its hold pass after
+the skew rounds (from its ECO stage up to release 1.0), the top's from its
+slew rounds. `make -k -j3 signoff` builds the
 partition with the checks that read only sources beside it, runs the
 partition's sign-off beside the top's build, and the layout and flat
 checks and the scan flushes once both final databases stand (R27, from an
@@ -212,7 +240,9 @@ routed database unchanged when nothing fails. The top's
 and buffers the nets over the slew limit, and the top's slew rounds
 (`flow/eco_top_slew.tcl`, `make slew-goshenite_cor`) then split again, on
 the routed database, every net with a pin over 300 ps, partition inputs
-included, until no pin is over 320 ps. `make -k signoff` runs the rest after a miss.
+included, until no pin is over 320 ps, and give SLVT twins to the cells
+on the worst path of each endpoint under 10 ps of setup at SS. `make -k
+signoff` runs the rest after a miss.
 The sign-off command is the
 project's sign-off, and only its SIGNOFF PASS counts: no own check repeats
 one of its checks. Its ir check cannot serve the top and stands open in
