@@ -153,7 +153,8 @@ final stage's extraction of each level for the corner
 ``TOP_SPEF`` and ``BLOCK_SPEF``. A full sign-off run keeps no SPEF, so
 these come from the flow. The
 top's functional SDC is read with the tree built and clocks propagated,
-with its 5% derate, and the SRAMs inside the partitions keep their 10%.
+with its 5% derate, and the SRAMs inside the partitions keep their 10% on
+delays and checks, so their hold is checked at 55 ps.
 ``TOP_SPEF=none`` runs the top without extracted wires and marks the
 figure so.
 

@@ -120,7 +120,8 @@ Clock        Port      ``func``   ``shift``   Setup uncertainty Hold
 ============ ========= ========== =========== ================= ======
 
 ``fab_clk`` exists at the top only. Cells and nets carry a 5% derate early
-and late, and the SRAMs 10%, since they have a typical view only. Inputs
+and late, and the SRAMs 10% on their delays and on their setup and hold
+checks both ways (hold 55 ps), since they have a typical view only. Inputs
 are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF. Port delays
 count from the mean clock arrival at the registers (``at_mean_arrival``),
 which is the clock edge itself until the clock tree is built. In ``func``
