@@ -40,8 +40,9 @@ Between ed16593 and a638865 only documents, the top bench, the
 reads. 4f850d5 changes ``flow/eco_top_slew.tcl`` and the slew stage's
 stamp, and b7062fe adds a cell model for the scan flush and changes
 documents. Release 1.3 is therefore commit b7062fe: its partition stages
-are those of ed16593, its top stages from the slew round on those of
-4f850d5, and no later commit changes a file that they read.
+are those of ed16593, its top stages up to the ECO those of a638865 and
+from the slew round on those of 4f850d5, and no later commit changes a
+file that they read.
 
 Stages
 ------
