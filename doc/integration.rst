@@ -458,11 +458,10 @@ No. Item                                               Figure                   
 === ================================================== ============================================ =====
 
 Item 3 is new in release 1.3: release 1.2 met the budget (36.3 and 24.8
-ps, R39). The partition's skew rounds are held by their setup floor on
-the canceller's clock gating path, which read +4.5 ps after the ECO in
-R40 against +23.3 ps in R39 (run record R40). The skew is within the
-tree's hold and setup margins, so the views and slacks of this document
-include it.
+ps, R39). The partition's skew rounds started from a wider tree in R40
+and ended over the budget, and the cause is not traced (run record
+R40). The views and slacks of this document include the skew, and setup
+and hold are met with it.
 
 Release 1.3 mends three faults of the top against the Goshenite-COR
 interface specification. Code writes made once ``TABLE_LOCK`` has fallen

@@ -219,11 +219,13 @@ corners.
 The top holds 8 flops more than in R39 (80,648), the fabric's extra stage
 of the overrun count (``u_status_sync.gray_held``).
 
-The skew rounds were held by their setup floor. Before the first round
-the whole register tree lay 13.4 ps below the window, and the chain that
-would have moved it was refused because the tree's root carries the
-canceller's state register, whose path to the target list's clock gate
-had +4.5 ps of setup against the floor of 10 ps:
+The rounds started from a wider tree than R39's (58.0 and 41.5 ps
+against 53.3 and 39.8 ps), and each round raised the latest register as
+well as the earliest, from 532.2 to 554.6 ps at SS over the three rounds.
+Round 0 listed 14 tree cells held by the 10 ps setup floor, the register
+tree's root among them, under which the canceller's state register
+launches its path to the target list's clock gate (+4.5 ps after the
+ECO, against +23.3 ps in R39):
 
 .. code-block:: text
 
@@ -231,12 +233,16 @@ had +4.5 ps of setup against the floor of 10 ps:
      clkbuf_0_clk_regs need 13.4 ps, setup room -5.5 ps
    eco skew: before round 3, SS 509.3 to 554.6 ps (45.3), FF 303.6 to 334.1 ps (30.5)
 
-In R39 that path had +23.3 ps after the ECO, and the rounds reached 36.3
-and 24.8 ps. The skew is a miss of this release. Sign-off's clock checks
-pass (its skew figure is 42.6 ps), and the partition's hold and setup are
-met at every corner, but the register skew budget of specification 9 is
-not. It was not mended in this run, since a mend would rebuild both levels
-from the partition's ECO on.
+The floor is not the cause. On a copy of this run's routed partition, the
+ECO was run again with its setup target raised from 2 to 25 ps (3 SLVT
+swaps, setup +24.9 ps before the rounds, the root's setup room 14.9 ps),
+and its first two skew rounds gave exactly the figures above (53.4 and
+34.0 ps, then 46.9 and 27.3 ps). The trial was stopped in its third
+round. The root's subtree holds the latest register, so no chain can go
+there in any case. The cause was not traced further, and the skew is a
+miss of this release. Sign-off's clock checks pass (its skew figure is
+42.6 ps), and the partition's hold and setup are met at every corner,
+but the register skew budget of specification 9 is not.
 
 Hand-off views
 --------------

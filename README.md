@@ -57,9 +57,9 @@ check-ir-map`).
 
 One own check fails in this release: the partition's register clock skew
 is 45.3 ps at SS and 30.0 ps at FF against the specification's 43 and 27
-ps (`make check-clock-tree`). The skew rounds were held by their setup
-floor on the canceller's clock gating path (run record R40), and the
-miss is listed in the integration notes. Every other own check and the
+ps (`make check-clock-tree`). The skew rounds started from a wider tree
+than in R39 and ended over the budget; the cause is not traced (run
+record R40), and the miss is listed in the integration notes. Every other own check and the
 hand-off's model check pass on R40's final databases and views.
 
 The three RTL mends are these. A code write to the running frame's set
