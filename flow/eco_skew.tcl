@@ -15,10 +15,22 @@
 # the latest register and the budget (less skew_margin) give, as high in
 # the tree as the subtree's latest register allows, so that few cells carry
 # it. The chain is chosen for both corners, since the delay cells slow down
-# more from FF to SS than the tree does. Each SRAM whose clock lead over the
+# more from FF to SS than the tree does.
+#
+# The window's top is the latest register that no chain of these rounds
+# delays, so that it stays where the tree put it. A chain's delay is taken
+# from a table, and its real delay differs with the cell it drives and the
+# place the legalizer gives it: in R40's first round the chains gave 11 ps
+# less to 12 ps more than the table at SS, the most (61.2 ps for 49.0) in
+# front of a lane's clock gate, whose registers became the latest and lifted
+# the window by 12 ps, and by 22 ps over three rounds. So each round first
+# measures every chain of the earlier rounds whose subtree now passes the
+# window's top, and replaces it by the chain that the table, scaled by that
+# chain's measured delay over its table delay, gives for the subtree's need
+# without passing the top. Each SRAM whose clock lead over the
 # flops that drive it has grown past lead_high then gets a chain in front
 # of its tap buffer. The round routes the change and extracts it. The rounds
-# stop when one adds no cell, or after max_rounds, and the last database
+# stop when one changes no cell, or after max_rounds, and the last database
 # becomes 9_skew; the hold pass (flow/eco.tcl from 9_skew to 9_hold) mends
 # the hold that the later clocks take.
 source [file join [pwd] flow load.tcl]
@@ -34,7 +46,7 @@ set lead_target    40.0
 set lead_high      52.0
 set access_sites   2
 set route_retries  2
-set max_rounds     3
+set max_rounds     4
 
 # A register made later takes that delay from the paths it launches, clock
 # gating checks included. A chain leaves setup_floor of slack on each of
@@ -166,10 +178,21 @@ proc choose_chain {need room} {
 
 # Each tree cell (pad_subtree) whose subtree still lies below the window's
 # floor gets the chain that brings it closest without passing the ceiling
-# or taking the subtree's launch paths below setup_floor at SS
+# or taking the subtree's launch paths below setup_floor at SS. A cell whose
+# chain was replaced this round keeps the replacement, which was chosen on
+# the chain's measured delay, and passes the delay it removed down.
 proc pad_to_window {iterm inst added} {
   global range window_low window_high skew_tolerance added_cells changed_nets round added_at
-  global slack_below setup_floor limited
+  global slack_below setup_floor limited fresh trimmed
+  if {[dict exists $fresh $inst]} {
+    dict set added_at $inst $added
+    return $added
+  }
+  if {[dict exists $trimmed $inst]} {
+    set added [lmap a $added t [dict get $trimmed $inst] {expr {$a - $t}}]
+    dict set added_at $inst $added
+    return $added
+  }
   lassign [dict get $range $inst] smin smax fmin fmax
   lassign $added as af
   set need [list [expr {[lindex $window_low 0] - $smin - $as}] [expr {[lindex $window_low 1] - $fmin - $af}]]
@@ -207,14 +230,41 @@ set slacks   [launch_slacks $arrivals]
 lassign [spread $arrivals] smin smax fmin fmax
 puts [format "eco skew: before round %d, SS %.1f to %.1f ps (%.1f), FF %.1f to %.1f ps (%.1f); setup ss %s, hold ss %s, hold ff %s" \
   $round $smin $smax [expr {$smax - $smin}] $fmin $fmax [expr {$fmax - $fmin}] $setup_before $hold_slow_before $hold_fast_before]
-set window_high [list $smax $fmax]
-set window_low  [lmap h $window_high b $skew_budget m $skew_margin {expr {$h - $b + $m}}]
-
 set clock_port_net [[$block findBTerm [get_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]] getNet]
 set range {}
 subtree_range $clock_port_net
 set slack_below {}
 subtree_slack $clock_port_net
+
+# The window's top: the latest register (SS and FF) that no chain of these
+# rounds delays
+proc round_chain_cell {inst} {
+  return [regexp {^skew_r[0-9]+_[0-9]+$} [$inst getName]]
+}
+proc free_latest {net} {
+  global arrivals
+  set result {-1e9 -1e9}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[tree_cell $inst]} {
+      if {[round_chain_cell $inst]} continue
+      set out [tree_output $inst]
+      if {$out eq "NULL"} continue
+      set r [free_latest $out]
+    } elseif {[dict exists $arrivals $iterm]} {
+      set r [dict get $arrivals $iterm]
+    } else {
+      continue
+    }
+    set result [lmap a $result b $r {expr {max($a, $b)}}]
+  }
+  return $result
+}
+set window_high [free_latest $clock_port_net]
+set window_low  [lmap h $window_high b $skew_budget m $skew_margin {expr {$h - $b + $m}}]
+puts [format "eco skew: round %d, window SS %.1f to %.1f ps, FF %.1f to %.1f ps (top: latest register without a chain)" \
+  $round [lindex $window_low 0] [lindex $window_high 0] [lindex $window_low 1] [lindex $window_high 1]]
 
 # SRAM clock leads at SS, measured before any change: the mean arrival at
 # the flops that drive the SRAM's inputs, less the SRAM's own
@@ -267,8 +317,172 @@ set added_at {}
 set limited {}
 set lead_cells 0
 set lead_report {}
+# Table delay (SS FF) of a list of delay cell instances or masters
+proc table_delay {masters} {
+  global clock_delay_cells
+  set delay {0.0 0.0}
+  foreach master $masters {
+    set delay [lmap d $delay c [dict get $clock_delay_cells $master] {expr {$d + $c}}]
+  }
+  return $delay
+}
+
+# Chains of the earlier rounds: each head (a round chain cell that no round
+# chain cell drives), as a dict of its cells in order and the tree cell
+# input that the last one drives
+proc chain_driver {inst} {
+  foreach term [[[$inst findITerm A] getNet] getITerms] {
+    if {[$term isOutputSignal]} { return [$term getInst] }
+  }
+  return ""
+}
+proc chain_head {inst} {
+  if {![round_chain_cell $inst]} { return 0 }
+  set driver [chain_driver $inst]
+  return [expr {$driver eq "" || ![round_chain_cell $driver]}]
+}
+proc round_chains {} {
+  global block
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![chain_head $inst]} continue
+    set cells [list $inst]
+    set cell $inst
+    while {1} {
+      set sinks {}
+      foreach term [[[$cell findITerm Y] getNet] getITerms] {
+        if {[$term isInputSignal]} { lappend sinks $term }
+      }
+      if {[llength $sinks] != 1} { error "eco skew: chain cell [$cell getName] drives [llength $sinks] pins" }
+      set sink [lindex $sinks 0]
+      if {![round_chain_cell [$sink getInst]]} break
+      set cell [$sink getInst]
+      lappend cells $cell
+    }
+    dict set chains $inst [list $cells $sink]
+  }
+  return $chains
+}
+
+proc iterm_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Each chain whose own registers (those that no further round chain
+# delays) pass the window's top by more than trim_slack at either corner,
+# less what a replaced chain above it has taken out, is replaced, top down. Its measured delay over its table delay scales the
+# table for the new chain, which is chosen for the subtree's need within
+# the room below the top; the delay it removes is recorded on the driven
+# tree cell for the padding pass. Every chain is measured before any change.
+set trim_slack  1.0
+set trimmed     {}
+set fresh       {}
+set trim_report {}
+proc measure_chains {} {
+  global chains measured owned
+  set chains [round_chains]
+  set measured {}
+  set owned {}
+  dict for {head chain} $chains {
+    lassign $chain cells sink
+    set start [pin_corner_latency [iterm_pin [$head findITerm A]]]
+    set end   [pin_corner_latency [iterm_pin $sink]]
+    dict set measured $head [list [expr {[dict get $end slow] - [dict get $start slow]}] \
+                                  [expr {[dict get $end fast] - [dict get $start fast]}]]
+    dict set owned $head [owned_latest [tree_output [$sink getInst]]]
+  }
+}
+
+# Latest register (SS FF) below a net that no further round chain delays:
+# the registers whose arrival a chain answers for alone
+proc owned_latest {net} {
+  global arrivals chains
+  set result {-1e9 -1e9}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[tree_cell $inst]} {
+      if {[chain_head $inst]} continue
+      set out [tree_output $inst]
+      if {$out eq "NULL"} continue
+      set r [owned_latest $out]
+    } elseif {[dict exists $arrivals $iterm]} {
+      set r [dict get $arrivals $iterm]
+    } else {
+      continue
+    }
+    set result [lmap a $result b $r {expr {max($a, $b)}}]
+  }
+  return $result
+}
+
+proc trim_walk {net above} {
+  global chains range
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![dict exists $range $inst]} continue
+    if {[dict exists $chains $inst]} {
+      set sink [lindex [dict get $chains $inst] 1]
+      set below [trim_chain $inst $above]
+      trim_walk [tree_output [$sink getInst]] $below
+    } else {
+      trim_walk [tree_output $inst] $above
+    }
+  }
+}
+
+proc trim_chain {head above} {
+  global chains measured owned range window_low window_high trim_slack trimmed fresh trim_report changed_nets added_cells round
+  lassign [dict get $chains $head] cells sink
+  lassign [dict get $range $head] smin smax fmin fmax
+  lassign [dict get $owned $head] osmax ofmax
+  set over [list [expr {$osmax - [lindex $above 0] - [lindex $window_high 0]}] \
+                 [expr {$ofmax - [lindex $above 1] - [lindex $window_high 1]}]]
+  if {max([lindex $over 0], [lindex $over 1]) <= $trim_slack} { return $above }
+  set measure [dict get $measured $head]
+  set masters [lmap cell $cells {[$cell getMaster] getName}]
+  set table [table_delay $masters]
+  set scale [lmap m $measure t $table {expr {$m / $t}}]
+  # In table units: the need and the room of the subtree without this chain
+  set need [list [expr {([lindex $window_low 0] - $smin + [lindex $above 0] + [lindex $measure 0]) / [lindex $scale 0]}] \
+                 [expr {([lindex $window_low 1] - $fmin + [lindex $above 1] + [lindex $measure 1]) / [lindex $scale 1]}]]
+  set room [list [expr {max(0.0, [lindex $measure 0] - [lindex $over 0]) / [lindex $scale 0]}] \
+                 [expr {max(0.0, [lindex $measure 1] - [lindex $over 1]) / [lindex $scale 1]}]]
+  lassign [choose_chain $need $room] chain delay
+  set expected [lmap d $delay k $scale {expr {$d * $k}}]
+  set removed  [lmap m $measure e $expected {expr {$m - $e}}]
+  # Take the old chain out and put the new one in front of the same pin
+  set input_net [[$head findITerm A] getNet]
+  lappend changed_nets [$input_net getName]
+  $sink disconnect
+  foreach cell $cells {
+    set net [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+  $sink connect $input_net
+  if {[llength $chain]} {
+    set new [insert_chain $sink $chain skew_r${round} {*}[[$sink getInst] getLocation]]
+    lappend added_cells {*}$new
+    foreach cell $new {
+      dict set fresh $cell 1
+      dict set range $cell [dict get $range [$sink getInst]]
+    }
+  }
+  dict set trimmed [$sink getInst] $removed
+  lappend trim_report [format "%s over %.1f/%.1f ps: measured %.1f/%.1f ps for %.1f/%.1f in the table, %s -> %s (%.1f/%.1f ps expected)" \
+    [[$sink getInst] getName] {*}$over {*}$measure {*}$table [join $masters +] \
+    [expr {[llength $chain] ? [join $chain +] : "none"}] {*}$expected]
+  return [lmap a $above r $removed {expr {$a + $r}}]
+}
+
 if {!$last} {
+  measure_chains
   global_route -start_incremental
+  trim_walk $clock_port_net {0.0 0.0}
+  puts "eco skew: round $round, [llength $trim_report] chains over the window's top replaced"
+  foreach line $trim_report { puts "  $line" }
   pad_subtree $clock_port_net {0.0 0.0} pad_to_window
   puts "eco skew: round $round, [llength $added_cells] delay cells in [llength $changed_nets] chains"
   puts "eco skew: round $round, [llength $limited] tree cells held by setup"
@@ -303,13 +517,13 @@ if {!$last} {
 }
 
 set handle [open $out/reports/skew_r$round.txt w]
-puts $handle [format "%-12s %s" cells [llength $added_cells]]
+puts $handle [format "%-12s %s" cells [expr {[llength $added_cells] + [llength $trim_report]}]]
 puts $handle [format "%-12s %s" lead_cells $lead_cells]
 puts $handle [format "%-12s %.1f %.1f %.1f %.1f" before $smin $smax $fmin $fmax]
 close $handle
 
-# A round without cells ends the stage: its source becomes 9_skew
-if {![llength $added_cells]} {
+# A round that changes no cell ends the stage: its source becomes 9_skew
+if {![llength $added_cells] && ![llength $trim_report]} {
   if {!$last} { global_route -end_incremental }
   foreach suffix {odb def spef} {
     file copy -force $out/$source.$suffix $out/9_skew.$suffix
