@@ -370,14 +370,20 @@ proc iterm_pin {iterm} {
 
 # Each chain whose own registers (those that no further round chain
 # delays) pass the window's top by more than trim_slack at either corner,
-# less what a replaced chain above it has taken out, is replaced, top down. Its measured delay over its table delay scales the
-# table for the new chain, which is chosen for the subtree's need within
-# the room below the top; the delay it removes is recorded on the driven
-# tree cell for the padding pass. Every chain is measured before any change.
+# less what a replaced chain above it has taken out, is weighed, top down.
+# Its measured delay over its table delay scales the table for the new
+# chain, which is chosen for the subtree's need within the room below the
+# top. The new chain is put in only where it lowers the worse of the
+# subtree's passing of the top and its shortfall under the floor (each
+# over its budget), since a chain a little over the top may hold the
+# other corner above the floor; the delay it removes is recorded on the
+# driven tree cell for the padding pass. Every chain is measured before
+# any change.
 set trim_slack  1.0
 set trimmed     {}
 set fresh       {}
 set trim_report {}
+set kept_chains 0
 proc measure_chains {} {
   global chains measured owned
   set chains [round_chains]
@@ -416,6 +422,17 @@ proc owned_latest {net} {
   return $result
 }
 
+# The worse of a subtree's passing of the top (over) and its shortfall
+# under the floor (under), at SS and FF, each over its budget
+proc window_miss {over under} {
+  global skew_budget
+  set worst 0.0
+  foreach o $over u $under b $skew_budget {
+    set worst [expr {max($worst, max(0.0, $o) / $b, max(0.0, $u) / $b)}]
+  }
+  return $worst
+}
+
 proc trim_walk {net above} {
   global chains range
   foreach iterm [$net getITerms] {
@@ -452,6 +469,19 @@ proc trim_chain {head above} {
   lassign [choose_chain $need $room] chain delay
   set expected [lmap d $delay k $scale {expr {$d * $k}}]
   set removed  [lmap m $measure e $expected {expr {$m - $e}}]
+  # Only a replacement that lowers the worse of the subtree's passing of
+  # the top and its shortfall under the floor is made
+  set under [list [expr {[lindex $window_low 0] - $smin + [lindex $above 0]}] \
+                  [expr {[lindex $window_low 1] - $fmin + [lindex $above 1]}]]
+  set now   [window_miss $over $under]
+  set after [window_miss [lmap o $over r $removed {expr {$o - $r}}] [lmap u $under r $removed {expr {$u + $r}}]]
+  if {$after >= $now - 1e-6} {
+    lappend trim_report [format "%s over %.1f/%.1f ps: kept, %s would leave it %.1f/%.1f ps under the floor" \
+      [[$sink getInst] getName] {*}$over [expr {[llength $chain] ? [join $chain +] : "no chain"}] \
+      {*}[lmap u $under r $removed {expr {$u + $r}}]]
+    incr ::kept_chains
+    return $above
+  }
   # Take the old chain out and put the new one in front of the same pin
   set input_net [[$head findITerm A] getNet]
   lappend changed_nets [$input_net getName]
@@ -481,7 +511,7 @@ if {!$last} {
   measure_chains
   global_route -start_incremental
   trim_walk $clock_port_net {0.0 0.0}
-  puts "eco skew: round $round, [llength $trim_report] chains over the window's top replaced"
+  puts "eco skew: round $round, [expr {[llength $trim_report] - $kept_chains}] chains over the window's top replaced, $kept_chains kept"
   foreach line $trim_report { puts "  $line" }
   pad_subtree $clock_port_net {0.0 0.0} pad_to_window
   puts "eco skew: round $round, [llength $added_cells] delay cells in [llength $changed_nets] chains"
@@ -517,13 +547,13 @@ if {!$last} {
 }
 
 set handle [open $out/reports/skew_r$round.txt w]
-puts $handle [format "%-12s %s" cells [expr {[llength $added_cells] + [llength $trim_report]}]]
+puts $handle [format "%-12s %s" cells [expr {[llength $added_cells] + [llength $trim_report] - $kept_chains}]]
 puts $handle [format "%-12s %s" lead_cells $lead_cells]
 puts $handle [format "%-12s %.1f %.1f %.1f %.1f" before $smin $smax $fmin $fmax]
 close $handle
 
 # A round that changes no cell ends the stage: its source becomes 9_skew
-if {![llength $added_cells] && ![llength $trim_report]} {
+if {![llength $added_cells] && [llength $trim_report] == $kept_chains} {
   if {!$last} { global_route -end_incremental }
   foreach suffix {odb def spef} {
     file copy -force $out/$source.$suffix $out/9_skew.$suffix
