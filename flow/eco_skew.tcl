@@ -176,6 +176,15 @@ proc choose_chain {need room} {
   return [list $chain $delay]
 }
 
+# The driven cell's delay before its first chain (a chain put in front of
+# a chain cell drives the same cell as that chain)
+proc record_sink {inst} {
+  global sink_delays cell_delays
+  set name [$inst getName]
+  if {[dict exists $sink_delays $name] || ![dict exists $cell_delays $name]} return
+  dict set sink_delays $name [dict get $cell_delays $name]
+}
+
 # Each tree cell (pad_subtree) whose subtree still lies below the window's
 # floor gets the chain that brings it closest without passing the ceiling
 # or taking the subtree's launch paths below setup_floor at SS. A cell whose
@@ -208,6 +217,7 @@ proc pad_to_window {iterm inst added} {
   if {max([lindex $need 0], [lindex $need 1]) >= $skew_tolerance} {
     lassign [choose_chain $need $room] chain delay
     if {[llength $chain]} {
+      record_sink $inst
       lappend changed_nets [[$iterm getNet] getName]
       set cells [insert_chain $iterm $chain skew_r${round} {*}[[$iterm getInst] getLocation]]
       lappend added_cells {*}$cells
@@ -235,6 +245,54 @@ set range {}
 subtree_range $clock_port_net
 set slack_below {}
 subtree_slack $clock_port_net
+
+# A chain also slows the tree cell that it drives, whose input edge it
+# makes slower: in R40's second round removing a BUFx2 measured at 16.8 ps
+# at FF (from its input to the pin it drove) moved the leaf's registers by
+# 21.6 ps. So the delay from each tree cell's clock input to its output is
+# read before any change, and kept (reports/skew_sinks.txt) for each cell
+# the first time a chain is put in front of it; a chain's delay is then
+# measured to the driven cell's output, less that cell's delay before the
+# chain.
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc corner_difference {to from} {
+  set a [pin_corner_latency [iterm_pin $to]]
+  set b [pin_corner_latency [iterm_pin $from]]
+  return [list [expr {[dict get $a slow] - [dict get $b slow]}] [expr {[dict get $a fast] - [dict get $b fast]}]]
+}
+proc iterm_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+set cell_delays {}
+foreach inst [dict keys $range] {
+  if {[regexp {^skew_r[0-9]+_[0-9]+$} [$inst getName]]} continue
+  set input [clock_input $inst]
+  set output [output_iterm $inst]
+  if {$input eq "NULL" || $output eq "NULL"} continue
+  dict set cell_delays [$inst getName] [corner_difference $output $input]
+}
+set sinks_file $out/reports/skew_sinks.txt
+set sink_delays {}
+if {$round > 0} {
+  set handle [open $sinks_file]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 3} { dict set sink_delays [lindex $line 0] [lrange $line 1 2] }
+  }
+  close $handle
+}
 
 # The window's top: the latest register (SS and FF) that no chain of these
 # rounds delays
@@ -364,10 +422,6 @@ proc round_chains {} {
   return $chains
 }
 
-proc iterm_pin {iterm} {
-  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
 # Each chain whose own registers (those that no further round chain
 # delays) pass the window's top by more than trim_slack at either corner,
 # less what a replaced chain above it has taken out, is weighed, top down.
@@ -385,16 +439,20 @@ set fresh       {}
 set trim_report {}
 set kept_chains 0
 proc measure_chains {} {
-  global chains measured owned
+  global chains measured owned sink_delays
   set chains [round_chains]
   set measured {}
   set owned {}
   dict for {head chain} $chains {
     lassign $chain cells sink
-    set start [pin_corner_latency [iterm_pin [$head findITerm A]]]
-    set end   [pin_corner_latency [iterm_pin $sink]]
-    dict set measured $head [list [expr {[dict get $end slow] - [dict get $start slow]}] \
-                                  [expr {[dict get $end fast] - [dict get $start fast]}]]
+    set name [[$sink getInst] getName]
+    if {[dict exists $sink_delays $name]} {
+      set delay [corner_difference [output_iterm [$sink getInst]] [$head findITerm A]]
+      set delay [lmap d $delay c [dict get $sink_delays $name] {expr {$d - $c}}]
+    } else {
+      set delay [corner_difference $sink [$head findITerm A]]
+    }
+    dict set measured $head $delay
     dict set owned $head [owned_latest [tree_output [$sink getInst]]]
   }
 }
@@ -545,6 +603,10 @@ if {!$last} {
   puts "eco skew: round $round, $lead_cells delay cells at SRAM taps"
   foreach line $lead_report { puts "  $line" }
 }
+
+set handle [open $sinks_file w]
+dict for {name delay} $sink_delays { puts $handle [list $name {*}$delay] }
+close $handle
 
 set handle [open $out/reports/skew_r$round.txt w]
 puts $handle [format "%-12s %s" cells [expr {[llength $added_cells] + [llength $trim_report] - $kept_chains}]]
