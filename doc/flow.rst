@@ -712,8 +712,35 @@ flops that drive it would, with the round's register delays, exceed
 towards 40 ps. The round places the new cells with two free sites on
 either side (checked), routes them in sessions of their own
 (``flow/eco_route_session.tcl``) and extracts. The rounds stop when one
-adds no cell (at most three), and the last routed round becomes
-``9_skew``.
+changes no cell (at most four change cells, and a fifth only measures),
+and the last routed round becomes ``9_skew``.
+
+The window's top is the latest register that no chain of the rounds
+delays, so it stays where the tree put it. A chain's real delay differs
+from its table value with the cell that it drives and the place that the
+legalizer gives it: in R40's first round the chains gave 11 ps less to
+12 ps more than the table at SS, and the most, 61.2 ps for 49.0, lay in
+front of lane 42's clock gate, whose registers became the latest. Each
+round therefore first walks the tree from the port down and measures
+every chain of the earlier rounds. A chain also slows the tree cell that
+it drives, through the slower input edge that it gives it: on a copy of
+R40's rounds, removing a ``BUFx2`` that measured 29.6 and 16.8 ps from its
+input to the leaf buffer's input moved the leaf's registers by 31.0 and
+21.6 ps at SS and FF. So the delay of each tree cell from its clock input
+to its output is read at the start of every round, and kept
+(``reports/skew_sinks.txt``) for each cell the first time a chain is put
+in front of it; a chain's delay is the arrival at the driven cell's output
+less the arrival at the chain's input, less that cell's kept delay. A chain whose own registers, those that no
+further round chain delays, pass the top by more than 1 ps at either
+corner, less what a replaced chain above it has taken out, is weighed
+against the chain that the table, scaled by the old chain's measured
+delay over its table delay, gives for the subtree's need without passing
+the top (an empty chain removes it). The new chain is put in only where
+it lowers the worse of the subtree's passing of the top and its
+shortfall under the floor, each over its corner's budget: a chain a
+little over the top at SS may be what holds the subtree above the floor
+at FF. The padding pass then leaves a replaced chain's cell alone and
+passes the removed delay down to its subtree.
 
 Delay on the capture side moves setup and hold, so the ECO runs a second
 time as the hold pass (``make hold-cor_rx``, ``flow/eco.tcl`` with

@@ -246,14 +246,16 @@ subtree_range $clock_port_net
 set slack_below {}
 subtree_slack $clock_port_net
 
-# A chain also slows the tree cell that it drives, whose input edge it
-# makes slower: in R40's second round removing a BUFx2 measured at 16.8 ps
-# at FF (from its input to the pin it drove) moved the leaf's registers by
-# 21.6 ps. So the delay from each tree cell's clock input to its output is
-# read before any change, and kept (reports/skew_sinks.txt) for each cell
-# the first time a chain is put in front of it; a chain's delay is then
-# measured to the driven cell's output, less that cell's delay before the
-# chain.
+# A chain also changes the wire from the driver to it and the delay of the
+# tree cell that it drives: on a copy of R40's rounds a BUFx2 in front of
+# clkbuf_leaf_123_clk_regs measured 29.7 ps at SS from its input to the
+# leaf's input, while the wire to it took 11.0 ps where the wire to the
+# leaf had taken 3.0, and the leaf, with a sharper input edge, 29.3 ps
+# where it had taken 36.0; removed, it moved the leaf's registers by
+# 30.6 ps. So the delay from the driver's output to each tree cell's
+# output is read before any change, and kept (reports/skew_sinks.txt) for
+# each cell the first time a chain is put in front of it; a chain's delay
+# is then the same span with the chain, less the kept delay.
 proc clock_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -276,13 +278,21 @@ proc corner_difference {to from} {
 proc iterm_pin {iterm} {
   return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
+# The output pin that drives an input pin's net, or the input pin itself
+# where a port drives it
+proc driver_output {iterm} {
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  return $iterm
+}
 set cell_delays {}
 foreach inst [dict keys $range] {
   if {[regexp {^skew_r[0-9]+_[0-9]+$} [$inst getName]]} continue
   set input [clock_input $inst]
   set output [output_iterm $inst]
   if {$input eq "NULL" || $output eq "NULL"} continue
-  dict set cell_delays [$inst getName] [corner_difference $output $input]
+  dict set cell_delays [$inst getName] [corner_difference $output [driver_output $input]]
 }
 set sinks_file $out/reports/skew_sinks.txt
 set sink_delays {}
@@ -447,7 +457,7 @@ proc measure_chains {} {
     lassign $chain cells sink
     set name [[$sink getInst] getName]
     if {[dict exists $sink_delays $name]} {
-      set delay [corner_difference [output_iterm [$sink getInst]] [$head findITerm A]]
+      set delay [corner_difference [output_iterm [$sink getInst]] [driver_output [$head findITerm A]]]
       set delay [lmap d $delay c [dict get $sink_delays $name] {expr {$d - $c}}]
     } else {
       set delay [corner_difference $sink [$head findITerm A]]
