@@ -716,7 +716,12 @@ changes no cell (at most four change cells, and a fifth only measures),
 and the last routed round becomes ``9_skew``.
 
 The window's top is the latest register that no chain of the rounds
-delays, so it stays where the tree put it. A chain's real delay differs
+delays, so it stays where the tree put it; where a corner's earliest
+register already lies above the floor, the top is instead that register
+plus the budget less the margin, if that is later. (In R41's trial rounds
+the SS skew was 35.6 ps while the leaf ``clkbuf_2_3_0`` of the preload
+chips lay 4.4 ps under the FF floor, and the smallest delay cell, 20 ps
+at SS, would have passed the SS top by 0.4 ps.) A chain's real delay differs
 from its table value with the cell that it drives and the place that the
 legalizer gives it: in R40's first round the chains gave 11 ps less to
 12 ps more than the table at SS, and the most, 61.2 ps for 49.0, lay in

@@ -329,10 +329,19 @@ proc free_latest {net} {
   }
   return $result
 }
-set window_high [free_latest $clock_port_net]
-set window_low  [lmap h $window_high b $skew_budget m $skew_margin {expr {$h - $b + $m}}]
-puts [format "eco skew: round %d, window SS %.1f to %.1f ps, FF %.1f to %.1f ps (top: latest register without a chain)" \
-  $round [lindex $window_low 0] [lindex $window_high 0] [lindex $window_low 1] [lindex $window_high 1]]
+set free_top    [free_latest $clock_port_net]
+set window_low  [lmap h $free_top b $skew_budget m $skew_margin {expr {$h - $b + $m}}]
+# Where a corner's earliest register already lies above the floor, the
+# budget leaves room over the top: there the top is the earliest register
+# plus the budget less the margin. In R41's trial rounds the SS skew was
+# 35.6 ps (budget 43) while the leaf clkbuf_2_3_0 of the preload chips lay
+# 4.4 ps under the FF floor, and the smallest delay cell (20 ps at SS)
+# would have passed the SS top by 0.4 ps.
+set window_high [lmap h $free_top e [list $smin $fmin] b $skew_budget m $skew_margin {
+  expr {max($h, $e + $b - $m)}
+}]
+puts [format "eco skew: round %d, window SS %.1f to %.1f ps, FF %.1f to %.1f ps (latest register without a chain %.1f and %.1f ps)" \
+  $round [lindex $window_low 0] [lindex $window_high 0] [lindex $window_low 1] [lindex $window_high 1] {*}$free_top]
 
 # SRAM clock leads at SS, measured before any change: the mean arrival at
 # the flops that drive the SRAM's inputs, less the SRAM's own
