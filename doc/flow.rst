@@ -728,14 +728,16 @@ legalizer gives it: in R40's first round the chains gave 11 ps less to
 front of lane 42's clock gate, whose registers became the latest. Each
 round therefore first walks the tree from the port down and measures
 every chain of the earlier rounds. A chain also slows the tree cell that
-it drives, through the slower input edge that it gives it: on a copy of
-R40's rounds, removing a ``BUFx2`` that measured 29.6 and 16.8 ps from its
-input to the leaf buffer's input moved the leaf's registers by 31.0 and
-21.6 ps at SS and FF. So the delay of each tree cell from its clock input
-to its output is read at the start of every round, and kept
-(``reports/skew_sinks.txt``) for each cell the first time a chain is put
-in front of it; a chain's delay is the arrival at the driven cell's output
-less the arrival at the chain's input, less that cell's kept delay. A chain whose own registers, those that no
+it drives and the wire from its driver: on a copy of R40's rounds, a
+``BUFx2`` in front of ``clkbuf_leaf_123_clk_regs`` took 29.6 and 16.8 ps
+at SS and FF from its input to the leaf's input, but delayed the leaf's
+output by 31.0 and 21.6 ps against the driver's output, since the wire to
+the chain took 11.0 ps at SS where the wire to the leaf had taken 3.0, and
+the leaf, with a sharper input edge, 29.3 ps where it had taken 36.0. So
+the delay from each tree cell's driver's output to the cell's output is
+read at the start of every round, and kept (``reports/skew_sinks.txt``)
+for each cell the first time a chain is put in front of it; a chain's
+delay is that span with the chain, less the kept one. A chain whose own registers, those that no
 further round chain delays, pass the top by more than 1 ps at either
 corner, less what a replaced chain above it has taken out, is weighed
 against the chain that the table, scaled by the old chain's measured
