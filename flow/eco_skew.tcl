@@ -251,8 +251,8 @@ subtree_slack $clock_port_net
 # clkbuf_leaf_123_clk_regs measured 29.7 ps at SS from its input to the
 # leaf's input, while the wire to it took 11.0 ps where the wire to the
 # leaf had taken 3.0, and the leaf, with a sharper input edge, 29.3 ps
-# where it had taken 36.0, and delayed the leaf's output by 31.0 ps
-# against the driver's output. So the delay from the driver's output to each tree cell's
+# where it had taken 36.0; removed, it moved the leaf's registers by
+# 30.6 ps. So the delay from the driver's output to each tree cell's
 # output is read before any change, and kept (reports/skew_sinks.txt) for
 # each cell the first time a chain is put in front of it; a chain's delay
 # is then the same span with the chain, less the kept delay.

@@ -472,8 +472,49 @@ foreach inst [$block getInsts] {
 }
 set net_names [lmap net $nets {$net getName}]
 
+# A net whose far half holds many loads needs drive more than reach: in
+# R43's first slew round the select net of the output slots' read (net3252,
+# 31.5 um, 82 loads) gave 66 of them to a BUFx4, which drove 62.3 fF at
+# 214.9 ps of slew in 94.0 ps, and the stream's outputs behind it fell from
+# over +10 to -25.3 ps of setup at SS. Such a net gets eco_slew_wide_buffer.
+set eco_slew_wide_loads  24
+set eco_slew_wide_buffer BUFx12_ASAP7_75t_L
+proc far_loads {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+    if {[$iterm isInputSignal]}  { lappend loads $iterm }
+  }
+  if {$driver eq ""} { return [llength $loads] }
+  lassign [pin_xy $driver] driver_x driver_y
+  set reach 0
+  foreach load $loads {
+    lassign [pin_xy $load] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  set far 0
+  foreach load $loads {
+    lassign [pin_xy $load] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) >= $reach / 2} { incr far }
+  }
+  return $far
+}
+
 global_route -start_incremental
-set count [split_slew_nets $nets $eco_slew_buffer eco_slew_r$round $report]
+set count 0
+set lines {}
+foreach net $nets {
+  set master [expr {[far_loads $net] > $eco_slew_wide_loads ? $eco_slew_wide_buffer : $eco_slew_buffer}]
+  set prefix eco_slew_r${round}_$count
+  incr count [split_slew_nets [list $net] $master $prefix $report]
+  set handle [open $report]
+  append lines [string map [list " ${prefix}_0 " " ${prefix}_0 $master "] [read $handle]]
+  close $handle
+}
+set handle [open $report w]
+puts -nonewline $handle $lines
+close $handle
 puts "eco slew: $count buffers on [llength $nets] nets"
 lassign [insert_hold_cells $hold_targets $hold_setup $hold_now eco_hold_r$round $out/reports/${stage}_hold.txt] \
   hold_count hold_skipped
