@@ -1195,7 +1195,13 @@ a 20 ps margin for the change in wiring), splits it with the same halfway
 buffer as section 16.3, places the new cells with two free sites on either
 side (checked), routes them in sessions of their own
 (``flow/eco_route_session.tcl``, restarted on DRT-1231), extracts, and
-counts the pins over the limit again.
+counts the pins over the limit again. A net whose far half holds more
+than 24 loads gets a ``BUFx12_ASAP7_75t_L`` there instead: in R43's first
+slew round the output slots' read select (``net3252``, 31.5 um, 82 loads)
+gave 66 loads to a ``BUFx4``, which drove 62.3 fF at 214.9 ps of slew in
+94.0 ps, and the top's setup at SS fell from +10.75 to -25.3 ps, on the
+stream's outputs behind it. The master of each buffer is listed in
+``reports/9_slew_rN_nets.txt``.
 
 Each round also mends hold. The ECO gives delay cells only to endpoints
 under 5 ps of hold (``eco_skip_hold``), and its detailed route redraws
