@@ -415,6 +415,25 @@ dict for {name pin} $launched {
 }
 puts "eco slew: $launched_count endpoints launched by a partition under $partition_launch_margin ps of hold at FF or SS"
 
+# The partition inputs keep the ECO's eco_boundary_hold_margin at FF here
+# too, since the views read their hold better than flat timing does and
+# the ECO's reroute moves them: on R43's first final top u_rx7/smp_q[7],
+# which the ECO had not listed, read +18.4 ps at FF on the views and
+# -4.2 ps in flat timing of both netlists.
+set boundary_count 0
+foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 \
+               -endpoint_path_count 1 -slack_max $eco_boundary_hold_margin -sort_by_slack] {
+  set pin [$end pin]
+  if {[$pin is_top_level_port]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+  set name [get_full_name $pin]
+  set known [dict exists $hold_targets $name]
+  add_hold_target $name $pin $eco_boundary_hold_margin
+  if {!$known && [dict exists $hold_targets $name]} { incr boundary_count }
+}
+puts "eco slew: $boundary_count partition inputs under $eco_boundary_hold_margin ps of hold at FF"
+
 lassign [clock_slew_session $source_checkpoint $out/reports/${stage}_clock_slew_before.txt] clock_nets clock_over
 puts "eco slew: [llength $clock_nets] clock nets with a register clock pin over $clock_slew_target ps at TT, $clock_over pins over $clock_slew_limit ps"
 
