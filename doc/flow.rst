@@ -1276,6 +1276,16 @@ flow; on its final top the sign-off command's timing and clock groups
 pass (setup +21.2 ps, hold +2.04 ps) and so do both flat checks (crossing
 hold +8.4 ps at FF and +11.9 ps at SS).
 
+The partition inputs keep the ECO's boundary margin (30 ps at FF on the
+views, section 16.2) in every round too: each input under it becomes a
+hold target. The ECO lists its inputs before its own reroute. On R43's
+ECO database ``u_rx7/smp_q[7]``, which the ECO had not listed, read
++29.9 ps, and a round without this margin took it to +18.4 ps on the
+views with its own changes and -4.2 ps in flat timing of both netlists,
+so the flat check failed; with the margin it took an ``HB1`` and read
++30.6 ps. The margin is tested before the round's changes, so a round can
+still take hold from an input that it did not list.
+
 Each round also gives SLVT twins to the cells on the worst path of every
 endpoint under 10 ps of setup at SS (``vt_swap::setup``, section 12.1),
 undoing a swap where the endpoint does not gain or where the worst hold at

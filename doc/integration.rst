@@ -24,10 +24,10 @@ utilization gives. The figures of this document name the run that gave
 them, and a figure that rests on the typical-only SRAM models is marked as
 an estimate.
 
-These notes describe release 1.3, commit b7062fe, whose views and
-figures come from its release run R40 (run record "R40 Release run for
-release 1.3"). Release 1.2 (commit 61bef2a, run R39) is replaced by
-release 1.3.
+These notes describe release 1.4, commit aea37a9, whose views and
+figures come from its release run R43 (run record "R43 Release run for
+release 1.4"). Release 1.3 (commit b7062fe, run R40) is replaced by
+release 1.4.
 
 2. Clocks
 =========
@@ -53,7 +53,7 @@ domains passes a two-flop synchronizer, the request and acknowledge
 handshake of the configuration transfer, or the Gray-coded pointers of the
 8-entry table FIFO. The SDC bounds each crossing by a maximum delay of
 1.0 ns that ignores clock latency, and removes hold between the two
-clocks. Sign-off's crossing check passes on all 14 of its items (R40).
+clocks. Sign-off's crossing check passes on all 14 of its items (R43).
 
 The arrival of each clock at the registers, counted from its pin, is given
 in the following table for the ``func`` mode at SS, TT and FF. The
@@ -65,9 +65,9 @@ nearest this mean at each corner (section 7).
 Level             Clock        Mean arrival, Mean arrival, Mean arrival, Run
                                SS            TT            FF
 ================= ============ ============= ============= ============= =====
-``goshenite_cor`` ``core_clk`` 872.8 ps      654.7 ps      527.4 ps      R40
-``goshenite_cor`` ``fab_clk``  177.9 ps      131.4 ps      105.2 ps      R40
-``cor_rx``        ``core_clk`` 496.0 ps      369.6 ps      297.3 ps      R40
+``goshenite_cor`` ``core_clk`` 871.5 ps      654.3 ps      527.2 ps      R43
+``goshenite_cor`` ``fab_clk``  185.0 ps      136.9 ps      109.8 ps      R43
+``cor_rx``        ``core_clk`` 486.0 ps      362.5 ps      291.9 ps      R43
 ================= ============ ============= ============= ============= =====
 
 3. Resets
@@ -176,16 +176,16 @@ The SoC must keep the following rules, which no timing view shows.
 4.3 Measured
 ------------
 
-In the sign-off run of R40 every port path meets its budget at every
-corner, in ``func`` and ``shift``. The closest are the stream's data
-outputs behind the output slots' read select, ``m_axis_tdata[117]`` and
-``m_axis_tdata[107]`` with +11.1 ps of setup at SS, next to the block's
-worst setup path, +10.8 ps into ``u_out_fifo.slot_data[0][8]_reg``. The
-closest input is ``m_axis_tready`` into ``u_out_fifo.slot_valid[1]_reg``
-(+17.4 ps), then ``scan_in[23]`` (+20.0 ps). The least output hold is
-+31.3 ps at FF (``m_axis_tdata[92]``). All are read in the hand-off SDC
-sessions (section 7). The output muxes and buffers of the data outputs
-are SLVT cells, swapped in by the top's slew round (run record R40).
+In the sign-off run of R43 every port path meets its budget at every
+corner, in ``func`` and ``shift``. The closest is the input
+``m_axis_tready`` into ``u_out_fifo.read_slot_reg``, with +29.9 ps of
+setup at SS, which is also the block's worst setup path; the closest
+outputs are the stream's data outputs behind the output slots' read
+select, ``m_axis_tdata[115]`` and ``m_axis_tdata[105]`` with +40.9 and
++42.5 ps. The least output hold is +23.7 ps at FF (``m_axis_tdata[78]``,
+read in the hand-off SDC session of ``func`` at FF, section 7). The read
+select's far loads are driven by a ``BUFx12`` that the top's slew round
+gave them (run record R43).
 
 5. Power
 ========
@@ -222,16 +222,16 @@ shares and the measured drops are given in the following table.
 ================= ======= ============================================= =====
 Level             Share   Measured                                      Run
 ================= ======= ============================================= =====
-``cor_rx``        1.0%    0.33% (2.28 mV on VSS), sign-off              R40
-``goshenite_cor`` 2.0%    0.97% on VDD and 1.42% on VSS, the project's  R40
+``cor_rx``        1.0%    0.33% (2.28 mV on VSS), sign-off              R43
+``goshenite_cor`` 2.0%    0.97% on VDD and 1.42% on VSS, the project's  R43
                           solve with each partition's load spread over
-                          its M6 pins (9.56% and 7.71% in sign-off,
+                          its M6 pins (9.56% and 7.70% in sign-off,
                           section 8)
 Total             3.0%
 ================= ======= ============================================= =====
 
-The block draws 987.6 mW on the workload in sign-off (R40), of which
-each partition draws 122.6 mW (R40). Most of a partition's power is the SRAMs'
+The block draws 987.4 mW on the workload in sign-off (R43), of which
+each partition draws 122.5 mW (R43). Most of a partition's power is the SRAMs'
 Liberty power, so both figures are estimates.
 
 6. Scan
@@ -240,7 +240,7 @@ Liberty power, so both figures are estimates.
 The block has full scan with 34 chains. Chain ``4N + c`` is chain ``c`` of
 ``u_rxN`` between two pipeline flops of the top, chain 32 holds the top's
 ``core_clk`` flops and chain 33 its ``fab_clk`` flops. No chain mixes
-clock domains. The chains of R40 are given in the following table.
+clock domains. The chains of R43 are given in the following table.
 
 ======== ======== ========== ============ =========================
 Chains   Clock    Flops      Inverters    Output against input
@@ -254,8 +254,8 @@ Every scan flop (``SDFHx1``) has only an inverting output, so a chain's
 output is inverted when its flops and inverters together are odd in
 number. Shift runs both clocks at 10 ns with ``scan_en`` and
 ``test_mode`` high. The flush through all 34 chains of the final database
-passed (80,648 flops, 10,140 cycles, R40), as did the partition's alone
-(4 chains, 9,356 flops, 4,742 cycles, R40).
+passed (80,648 flops, 10,140 cycles, R43), as did the partition's alone
+(4 chains, 9,356 flops, 4,742 cycles, R43).
 
 7. Hand-off views
 =================
@@ -314,34 +314,40 @@ the AHB-Lite slave does not use. A comment at the head of each model
 states both rules, and ``make handoff`` checks that the three models of
 each level keep the corner order (checks document, section 7).
 
-The clock tree paths of the rising edge in the models of R40 are given in
+The clock tree paths of the rising edge in the models of R43 are given in
 the following table.
 
 ================= ============ ====== =============== ===============
 Level             Clock        Corner ``min_clock_``  ``max_clock_``
                                       ``tree_path``   ``tree_path``
 ================= ============ ====== =============== ===============
-``goshenite_cor`` ``core_clk`` SS     794.6 ps        942.0 ps
-``goshenite_cor`` ``core_clk`` TT     606.4 ps        730.0 ps
-``goshenite_cor`` ``core_clk`` FF     481.6 ps        617.7 ps
-``goshenite_cor`` ``fab_clk``  SS     145.4 ps        177.5 ps
-``goshenite_cor`` ``fab_clk``  TT     108.6 ps        135.2 ps
-``goshenite_cor`` ``fab_clk``  FF     87.5 ps         111.3 ps
-``cor_rx``        ``core_clk`` SS     411.9 ps        507.3 ps
-``cor_rx``        ``core_clk`` TT     305.7 ps        381.8 ps
-``cor_rx``        ``core_clk`` FF     245.5 ps        309.6 ps
+``goshenite_cor`` ``core_clk`` SS     766.9 ps        917.5 ps
+``goshenite_cor`` ``core_clk`` TT     596.2 ps        700.7 ps
+``goshenite_cor`` ``core_clk`` FF     482.1 ps        600.5 ps
+``goshenite_cor`` ``fab_clk``  SS     151.1 ps        179.7 ps
+``goshenite_cor`` ``fab_clk``  TT     114.0 ps        137.4 ps
+``goshenite_cor`` ``fab_clk``  FF     92.6 ps         114.0 ps
+``cor_rx``        ``core_clk`` SS     409.9 ps        492.2 ps
+``cor_rx``        ``core_clk`` TT     302.1 ps        369.0 ps
+``cor_rx``        ``core_clk`` FF     240.1 ps        303.6 ps
 ================= ============ ====== =============== ===============
 
-The top's registers alone have a mean arrival of 872.8 ps at SS and
-527.4 ps at FF (section 2), inside both ranges. The partition's paths
+The top's registers alone have a mean arrival of 871.5 ps at SS and
+527.2 ps at FF (section 2), inside both ranges. The partition's paths
 are measured in its own session, where the clock pin sees an ideal edge,
 and the model keeps them as single values, which do not follow the slew
-at the pin. At TT the top drives ``u_rx3``'s clock pin with 176.9 ps of
-slew and ``u_rx0`` and ``u_rx4`` with 131.5 and 125.8 ps, and the other
-partitions with under 50 ps (R39, not measured again in R40), so those
-three partitions' registers are clocked later than the model's paths by an
-amount that the model does not state; the views' input limit (320 ps)
-holds, and sign-off's slew checks of R40 pass. A comparison of
+at the pin. At TT the top drives the clock pins of ``u_rx3`` and
+``u_rx7`` with 236.0 and 235.7 ps of slew and those of ``u_rx0`` and
+``u_rx4`` with 107.0 and 100.6 ps, and the other partitions' under 55 ps
+(R43, the top's slew round after its repair), so those four partitions'
+registers are clocked later than the model's paths by an amount that the
+model does not state; the views' input limit (320 ps) holds, and
+sign-off's slew checks of R43 pass. Flat timing reads the hold at the
+partition inputs worse than the views do: on R43's first final top
+``u_rx7/smp_q[7]`` read +18.4 ps of hold at FF on the views and -4.2 ps
+in flat timing of both netlists. The top keeps 30 ps of hold at every
+partition input on the views for this (flow document, sections 16.2 and
+16.6). A comparison of
 the models' paths with flat timing of both netlists was made on R30's
 databases (release 1.1's flow) and not repeated since.
 
@@ -360,10 +366,10 @@ slew rounds were mended) that register was clocked 10.4 ps later than
 the mean at SS, and the hand-off SDC of ``func`` read -0.8 ps of setup at
 SS where an SDC written at SS alone read -0.6 ps, as sign-off did (run
 record "R33 to R38"). The register differs between the corners and
-changes with each build. In the ``func`` SDC of R40 at SS it is
-``g_align[0].u_align.history[7][12]_reg`` for ``core_clk`` and
-``u_regs.dstep[15]_reg`` for ``fab_clk``, and in the partition's it is
-``u_sample_buf.g_copy[3].copy_sample[5]_reg``. The timing
+changes with each build. In the ``func`` SDC of R43 at SS it is
+``u_spine.g_rx[6].sample_line[27]_reg`` for ``core_clk`` and
+``u_table_fifo.g_entry[1].word[14]_reg`` for ``fab_clk``, and in the
+partition's it is ``u_lanes.g_lane[22].u_lane.acc_q[18]_reg``. The timing
 models and the abstracts are written by ``flow/abstract.tcl`` (partition)
 and ``flow/abstract_top.tcl`` (top).
 
@@ -396,7 +402,7 @@ taps and decaps, which have no Liberty. ``timing.txt`` gives each mode's
 worst setup and hold slack by corner, with their endpoints and the number
 of register clock pins that no rising clock edge reaches.
 
-The slacks of the release run R40 are given in the following table,
+The slacks of the release run R43 are given in the following table,
 beside those of the sign-off command's timing on the same final
 databases.
 
@@ -405,70 +411,68 @@ Level             Mode      Corner Setup,     Setup,     Hold,      Hold,
                                    hand-off   sign-off   hand-off   sign-off
                                    SDC (ps)   (ps)       SDC (ps)   (ps)
 ================= ========= ====== ========== ========== ========== ==========
-``cor_rx``        ``func``  SS     +13.2      +13.2      +8.2       +8.2
-``cor_rx``        ``func``  TT     +133.9     +133.9     +9.5       +9.5
-``cor_rx``        ``func``  FF     +193.4     +193.4     +6.0       +6.0
-``cor_rx``        ``shift`` SS     +6,632.5   +6,632.5   +8.2       +8.2
-``cor_rx``        ``shift`` TT     +6,733.9   +6,733.9   +9.5       +9.5
-``cor_rx``        ``shift`` FF     +6,793.4   +6,793.4   +6.0       +6.0
-``goshenite_cor`` ``func``  SS     +10.8      +10.8          +29.1      +29.1
-``goshenite_cor`` ``func``  TT     +122.5     +122.5         +18.4      +18.4
-``goshenite_cor`` ``func``  FF     +180.1     +180.1         +4.2       +4.2
-``goshenite_cor`` ``shift`` SS     +644.9     +644.9         +29.1      +29.1
-``goshenite_cor`` ``shift`` TT     +756.9     +756.9         +18.4      +18.4
-``goshenite_cor`` ``shift`` FF     +817.0     +817.0         +4.2       +4.2
+``cor_rx``        ``func``  SS     +14.5      +14.5      +10.1      +10.1
+``cor_rx``        ``func``  TT     +142.6     +142.6     +10.4      +10.4
+``cor_rx``        ``func``  FF     +199.4     +199.4     +6.0       +6.0
+``cor_rx``        ``shift`` SS     +6,640.7   +6,640.7   +10.1      +10.1
+``cor_rx``        ``shift`` TT     +6,742.6   +6,742.6   +10.4      +10.4
+``cor_rx``        ``shift`` FF     +6,799.4   +6,799.4   +6.0       +6.0
+``goshenite_cor`` ``func``  SS     +29.9      +29.9      +21.1      +21.1
+``goshenite_cor`` ``func``  TT     +141.7     +141.7     +19.3      +19.3
+``goshenite_cor`` ``func``  FF     +199.5     +199.5     +1.4       +1.4
+``goshenite_cor`` ``shift`` SS     +648.5     +648.5     +21.1      +21.1
+``goshenite_cor`` ``shift`` TT     +759.8     +759.8     +19.3      +19.3
+``goshenite_cor`` ``shift`` FF     +821.8     +821.8     +1.4       +1.4
 ================= ========= ====== ========== ========== ========== ==========
 
-The two agree to 0.1 ps in every mode at every corner of both levels, on
-the same endpoints. Sign-off's own extraction equals the hand-off SPEF of
-each level but for the date in its header, both apply the SDC's 5%
-derates and the 10% on the SRAMs' delays and checks inside the partition
-(their hold is checked at 55 ps), and sign-off also
-times the top with the partition's timing model of each corner, not with
-the partition's netlist. The worst hold of the top at FF, +4.2 ps, is into
-``u_spine.cfg_data_line[4]_reg``; the worst
-``shift`` setup of the top is the table FIFO into
+The two agree to 0.1 ps in every mode at every corner of both levels, and
+on the same endpoints where these were compared (the top's setup at SS and
+hold at FF). Sign-off's own extraction equals the hand-off SPEF of each
+level but for the date in its header, both apply the SDC's 5% derates and
+the 10% on the SRAMs' delays and checks inside the partition (their hold
+is checked at 55 ps), and sign-off also times the top with the
+partition's timing model of each corner, not with the partition's
+netlist. The worst hold of the top at FF, +1.4 ps, is into
+``u_out_fifo.g_entry[7].word[54]_reg`` from ``u_spine.chain_data[54]_reg``;
+the worst ``shift`` setup of the top is the table FIFO into
 ``u_loader.cfg_valid_reg``, a 1.0 ns crossing bound. Flat timing of the
 top with all eight partition netlists reads its hold across the
-partition boundary at +6.4 ps at FF and +21.9 ps at SS, and its worst
-hold at FF at +4.2 ps (R40, checks document, section 4).
+partition boundary at +6.3 ps at FF and +7.6 ps at SS, and its worst hold
+at FF at +1.4 ps (R43, checks document, section 4).
 
 8. Open items
 =============
 
-The partition reads SIGNOFF PASS (run R40, 28 checks, the lock compared)
-and the top SIGNOFF OPEN (run R40, 28 checks passing, the lock
+The partition reads SIGNOFF PASS (run R43, 28 checks, the lock compared)
+and the top SIGNOFF OPEN (run R43, 28 checks passing, the lock
 compared), with its ir check the only open item, in a ``tool:`` row. The
-items open in release 1.3 are given in
+items open in release 1.4 are given in
 the following table, with the run that measured each figure. Item 1 stands
 in the pending list of the sign-off configuration.
 
 === ================================================== ============================================ =====
 No. Item                                               Figure                                       Run
 === ================================================== ============================================ =====
-1   Top static drop, sign-off's analysis               9.56% on VDD and 7.71% on VSS, with each     R40
+1   Top static drop, sign-off's analysis               9.56% on VDD and 7.70% on VSS, with each     R43
                                                        partition's load at one node per pin, a
                                                        limit of the analysis (0.97% and 1.42% with
                                                        the load spread, the project's solve)
-2   SRAM layout                                        none in the kit, the macros are empty        R40
+2   SRAM layout                                        none in the kit, the macros are empty        R43
                                                        cells in the GDS
-3   Partition register clock skew (own check, budget   45.3 ps at SS and 30.0 ps at FF, a miss;     R40
-    43 ps at SS and 27 ps at FF)                       setup and hold are met at every corner and
-                                                       sign-off's clock checks pass
 === ================================================== ============================================ =====
 
-Item 3 is new in release 1.3: release 1.2 met the budget (36.3 and 24.8
-ps, R39). The partition's skew rounds started from a wider tree in R40
-and ended over the budget, and the cause is not traced (run record
-R40). The views and slacks of this document include the skew, and setup
-and hold are met with it.
+Release 1.4 meets the partition's register clock skew budget again
+(37.6 ps at SS and 25.3 ps at FF against 43 and 27 ps, R43), which
+release 1.3 missed (45.3 and 30.0 ps, R40). It changes no RTL and no SDC:
+the partition's skew rounds and the top's slew rounds changed (run record
+R43), and the partition's layout and views with them. The SRAMs' hold is
+checked at 55 ps in both modes and in the flat check, as specification 9
+gives it, and is met (+6.5 ps at FF on the worst SRAM input, R43).
 
-Release 1.3 mends three faults of the top against the Goshenite-COR
-interface specification. Code writes made once ``TABLE_LOCK`` has fallen
-are stored while the packets still wait for ``m_axis_tready`` (sections
-3.4 and 3.6 there), an ``rst_n`` assertion can no longer present an
-output word out of order (section 4.1 here), and ``OVERRUNS`` never
-shows a count that was not held across a core reset (section 3). The
-SRAMs' hold is checked at 55 ps in both modes and in the flat check, as
-specification 9 gives it, and is met (+6.1 ps at FF on the worst SRAM
-input, R40).
+The hold across the partition boundary is the thinnest margin of the
+block in flat timing: +6.3 ps at FF on R43's final databases. The top
+holds every partition input to 30 ps on the views, but its slew rounds
+test that margin before their own changes, and in R43 a round took 11.5 ps
+from one input that it had not listed (run record R43); an integrator who
+changes the top's clock tree or its partition inputs should time the
+boundary flat, as ``make checks-flat`` does.

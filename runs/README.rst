@@ -129,6 +129,16 @@ R40 2026-12-23 20:05 top slew_r0    -4.6       -12.7      +4.3 FF  0        0   
 R40 2026-12-23 20:45 top final      +10.7      0.0        +4.2 FF  0        0   24,413 cells; 24 SLVT swaps
 R40 2026-12-23 21:20 handoff        +10.8      n/a        +4.2 FF  n/a      n/a models PASS
 R40 2026-12-23 22:18 top signoff    +10.8      n/a        +4.2 FF  0        n/a SIGNOFF OPEN, 28 pass; release 1.3
+R41 2026-12-24 01:54 cor_rx final   +14.6      0.0        +6.0 FF  0        0   skew 35.1 and 27.4 ps, check FAIL
+R42 2026-12-24 02:22 cor_rx final   +14.6      0.0        +6.0 FF  0        0   skew 35.4 and 27.4 ps, check FAIL
+R42 2026-12-24 03:29 top final      -4.2       -17.0      +5.0 FF  0        0   top not signed off (stopped)
+R43 2026-12-24 03:18 cor_rx final   +14.5      0.0        +6.0 FF  0        0   skew 37.6 and 25.3 ps, check PASS
+R43 2026-12-24 03:47 cor_rx signoff +14.5      n/a        +6.0 FF  0        0   SIGNOFF PASS, 28 checks, lock compared
+R43 2026-12-24 04:26 top slew_r0    -25.3      -375.9     +1.4 FF  0        0   stopped: BUFx4 on the read select
+R43 2026-12-24 04:48 top final      +33.7      0.0        +1.4 FF  0        0   flat check FAIL: -4.2 ps hold
+R43 2026-12-24 05:12 top final      +33.7      0.0        +1.4 FF  0        0   24,618 cells; BUFx12, boundary hold
+R43 2026-12-24 05:32 handoff        +29.9      n/a        +1.4 FF  n/a      n/a models PASS
+R43 2026-12-24 06:12 top signoff    +29.9      n/a        +1.4 FF  0        n/a SIGNOFF OPEN, 28 pass; release 1.4
 === ================ ============== ========== ========== ======== ======== === =============================
 
 Each run has a record of its own, titled by its run number:
@@ -169,6 +179,8 @@ Each run has a record of its own, titled by its run number:
   and hold, clock slew and port paths in the slew rounds (one record)
 - R39 Release run for release 1.2, from an empty build folder
 - R40 Release run for release 1.3, from an empty build folder
+- R43 Release run for release 1.4, with the skew round attempts R41 and
+  R42 (one record)
 - Latency and throughput on the rebanked RTL and netlists, a bench run on
   the netlists of R13 and R18 without a run number of its own
 

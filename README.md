@@ -19,7 +19,7 @@ output. Every partition holds 25 SRAM macros of the new release (24
 
 ![Routed partition cor_rx](runs/images/cor_rx_route.png)
 
-The routed partition of release 1.3 (run R40, drawn from its hold pass before
+The routed partition of release 1.4 (run R43, drawn from its hold pass before
 filling): 24 SRAMs in two rows along the north and
 south edges, the code SRAM and the ports at the east end facing the spine,
 and the logic in the band between the rows. Flip-flops are coloured by unit
@@ -40,29 +40,35 @@ as in the following table, and every other cell is grey.
 
 ## Release
 
-**Release 1.3 is commit b7062fe, and its release run is R40** (`make -k
+**Release 1.4 is commit aea37a9, and its release run is R43** (`make -k
 -j3 signoff SIGNOFF_FLAGS=--record`, then `make handoff`, in a clean
-clone with no build folder and the specification lock beside it; run
-record "R40 Release run for release 1.3"). It mends three faults of the
-top's RTL against the Goshenite-COR interface specification and checks the
-SRAMs' hold at 55 ps, as specification 9 asks. The partition `cor_rx` is
-signed off: **SIGNOFF PASS**, 28 checks, with the specification lock
-compared. The top `goshenite_cor` reads **SIGNOFF OPEN**: 28 checks pass
-with the lock compared, and its ir check is the only open item, in a
-`tool:` row of `signoff/pending`, so the block is not signed off. The sign-off command's ir check takes each
-partition's whole load from one node per supply pin (9.56% on VDD and
-7.71% on VSS against 2%), and the project's own solve of the same grid
-with the load spread over the pins stands in (0.97% and 1.42%, `make
-check-ir-map`).
+clone of main that held release 1.3's release build, with the
+specification lock beside it; make reran the partition from its skew
+rounds on and the top from its floorplan on; run record "R43 Release run
+for release 1.4"). It meets the partition's register clock skew budget
+of specification 9 again: 37.6 ps at SS and 25.3 ps at FF against 43 and
+27 ps (`make check-clock-tree`; release 1.3: 45.3 and 30.0 ps). The skew
+rounds now keep the window's top where the tree put it (or, at a corner
+whose earliest register lies above the floor, at that register plus the
+budget less the margin), measure each
+chain of the earlier rounds from its driver's output to the output of the
+cell it drives, and replace a chain that passes the top where that lowers
+the worse of the two misses (flow document, section 12.7). The top's
+slew rounds now split a net whose far half holds over 24 loads with a
+`BUFx12` and hold the partition inputs to the ECO's 30 ps boundary margin
+of hold (section 16.6). The partition `cor_rx` is signed off: **SIGNOFF PASS**, 28 checks, with the
+specification lock compared. The top `goshenite_cor` reads **SIGNOFF OPEN**:
+28 checks pass with the lock compared, and its ir check is the only open
+item, in a `tool:` row of `signoff/pending`, so the block is not signed
+off. The sign-off command's ir check takes each partition's whole load
+from one node per supply pin (9.56% on VDD and 7.70% on VSS against 2%),
+and the project's own solve of the same grid with the load spread over
+the pins stands in (0.97% and 1.42%, `make check-ir-map`). Every own
+check and the hand-off's model check pass on R43's final databases and
+views.
 
-One own check fails in this release: the partition's register clock skew
-is 45.3 ps at SS and 30.0 ps at FF against the specification's 43 and 27
-ps (`make check-clock-tree`). The skew rounds started from a wider tree
-than in R39 and ended over the budget; the cause is not traced (run
-record R40), and the miss is listed in the integration notes. Every other own check and the
-hand-off's model check pass on R40's final databases and views.
-
-The three RTL mends are these. A code write to the running frame's set
+Release 1.4 changes no RTL and no SDC. Release 1.3's three RTL mends are
+these. A code write to the running frame's set
 is dropped only until every partition's cancellation has ended
 (`TABLE_LOCK`), no longer until the last packet has left. The output
 slots' ring pointers take only the synchronized reset, so an `rst_n`
@@ -72,10 +78,11 @@ is back, so a read never returns a count that never was. Each has a test
 that fails on release 1.2's RTL (`code_reload` in the sign-off bench,
 `reset_slots` and `reset_overruns` in `make check-skewed-sampling`).
 
-Earlier releases are given in the following table.
+Releases are given in the following table.
 
 | Release | Commit | Release run | Change |
 |---|---|---|---|
+| 1.4 | aea37a9 | R43 | partition register skew 37.6 and 25.3 ps, within its budget again (skew rounds hold the window's top and measure and replace their chains); the top's slew rounds split heavily loaded nets with a `BUFx12` and keep 30 ps of hold at the partition inputs (top setup +29.9 ps) |
 | 1.3 | b7062fe | R40 | code writes dropped only while `TABLE_LOCK` holds, output slot pointers on the synchronized reset, `OVERRUNS` held at 0 across a core reset; SRAM hold checked at 55 ps in both modes and in the flat check; SLVT swaps for setup in the top's slew round (top setup +10.8 ps); partition register skew 45.3 and 30.0 ps, over its budget |
 | 1.2 | 61bef2a | R39 | every register keeps an RTL name; partition skew rounds with a setup floor (setup +3.9 to +10.4 ps, skew 36.3 and 24.8 ps); the top's tree meets the partitions' stated mean arrival, its ECO clocks input registers towards it and its slew rounds mend hold, clock slew at TT and port paths as sign-off reads them (top setup +0.7 to +21.2 ps); true clock tree paths and input slew limits in the models, a hand-off SDC per mode and corner, and the models' corner order checked |
 | 1.1 | 99e7d22 | R29 | partition skew rounds and hold pass (register skew 37.4 and 24.4 ps at SS and FF, SRAM leads in band); the top's core a row below its north edge, so no supply shape stands beyond the die |
@@ -84,41 +91,41 @@ Earlier releases are given in the following table.
 ## Targets and results
 
 The targets of the specification are compared with the measured results of
-release 1.3's release run, R40, in the following table. Flow figures are
+release 1.4's release run, R43, in the following table. Flow figures are
 the flow's own timing with extracted parasitics, sign-off figures are the
 sign-off command's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, slack not negative | partition +13.2 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R40 |
-| Hold at FF | slack not negative | partition +6.0 ps at FF and +8.2 ps at SS (sign-off), in `func` and `shift` | R40 |
-| SRAM setup and hold | 50 ps, 55 ps with the derate | checked at 55 ps in both modes and in the flat check; worst SRAM input +6.1 ps of hold at FF | R40 (sign-off) |
-| Top, setup and hold | not negative | setup +10.8 ps at SS, hold +4.2 ps at FF, every setup and hold item met in `func` and `shift` at SS, TT and FF (sign-off, 30 of 30); the hand-off SDC read alone gives the same figures | R40 |
-| Fabric clock | 2.500 ns | met at every corner in sign-off | R40 |
-| Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), with each packet at one word per cycle | R40 (sign-off bench) |
-| Partition cells, planned | about 25,000 | 56,308 at synthesis, 56,899 placed, 63,817 final (before fill) | R40 |
-| Top's own cells, planned | about 12,000 | 17,727 at synthesis, 18,628 placed, 24,413 final (before fill) | R40 |
-| Cells in all, as placed | about 212,000 | 473,820 (8 x 56,899 + 18,628) | R40 |
-| SRAM macros | 25 per partition, 200 in all | 25 per partition, 200 | R40 |
-| `fakeram_256x64` instances | none | none (synthesis asserts it; own check on the final partition and both netlists) | R40 |
-| SLVT share | at most 32% of cells | 0.0% (3 of 63,817 cells) in the partition, 0.14% (34 of 24,413) in the top | R40 |
-| Partition utilization, routed | 52% | 51.8% (cells, taps and macros over the core) at 347.544 x 105.3 um | R40 |
-| Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2, top 320,921 um2 (707.076 x 453.87 um), both goals met in sign-off | R40 |
-| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; flush SCAN PASS on the final partition (4 chains, 9,356 flops, 4,742 cycles) and on the final top (34 chains, 80,648 flops, 10,140 cycles) | R40 |
-| Power | none given | partition 122.6 mW on the workload, most of it the SRAMs' Liberty power (an estimate); top 987.6 mW | R40 (sign-off) |
-| IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV, sign-off); top: sign-off's analysis 9.56% on VDD and 7.71% on VSS (a `tool:` row), the project's solve with the load spread 0.97% and 1.42% | R40 |
-| DRC, LVS | pass | partition drc pass (0 violations on 77 of 385 windows), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations on 654 of 3,266 windows, sampled), LVS pass (traced) | R40 |
-| Clock skew and SRAM leads (own check) | 43 ps at SS, 27 ps at FF; leads 40 +- 20 ps | **missed**: 45.3 ps at SS, 30.0 ps at FF; leads 35.2 to 54.1 ps over 25 SRAMs (in band) | R40 |
-| Registers' clock slew at TT | 60 ps | partition 48.4 ps, top 48.9 ps (sign-off) | R40 |
-| Own checks | pass | all pass on the final databases except the clock tree check above: four-state reset simulation at both levels, bench conditions, mutant proofs and canceller latency, skewed sampling runs, utilization, SLVT share, no 256x64, channels at both levels, flat timing of the top with all eight partitions (SS: setup +10.8 ps, hold +7.7 ps; FF: setup +180.1 ps, hold +4.2 ps), scan flush of both levels, IR map of the top; each fails on its bad input (`make checks-bad-inputs`) | R40 |
-| Hand-off views | models in corner order | both levels' timing models pass the corner check (`make handoff`) | R40 |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | R40 (sign-off) |
-| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses (testbench document, section 4.3) | R40 (sign-off) |
-| Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.2% and 91.1% | R40 (sign-off) |
+| Core clock, setup at SS | 1.000 ns, slack not negative | partition +14.5 ps at SS (sign-off, extracted, 5% derates), met in `func` and `shift` | R43 |
+| Hold at FF | slack not negative | partition +6.0 ps at FF and +10.1 ps at SS (sign-off), in `func` and `shift` | R43 |
+| SRAM setup and hold | 50 ps, 55 ps with the derate | checked at 55 ps in both modes and in the flat check; worst SRAM input +6.5 ps of hold at FF (hand-off SDC session) | R43 |
+| Top, setup and hold | not negative | setup +29.9 ps at SS, hold +1.4 ps at FF, every setup and hold item met in `func` and `shift` at SS, TT and FF (sign-off, 30 of 30); the hand-off SDC read alone gives the same figures | R43 |
+| Fabric clock | 2.500 ns | met at every corner in sign-off | R43 |
+| Throughput | at most 8 cycles per sample | 7.9995 (partition), 7.9999 (top), with each packet at one word per cycle | R43 (sign-off bench) |
+| Partition cells, planned | about 25,000 | 56,308 at synthesis, 56,899 placed, 63,662 final (before fill) | R43 |
+| Top's own cells, planned | about 12,000 | 17,727 at synthesis, 18,610 placed, 24,618 final (before fill) | R43 |
+| Cells in all, as placed | about 212,000 | 473,802 (8 x 56,899 + 18,610) | R43 |
+| SRAM macros | 25 per partition, 200 in all | 25 per partition, 200 | R43 |
+| `fakeram_256x64` instances | none | none (synthesis asserts it; own check on the final partition and both netlists) | R43 |
+| SLVT share | at most 32% of cells | 0.0% (3 of 63,662 cells) in the partition, 0.03% (8 of 24,618) in the top | R43 |
+| Partition utilization, routed | 52% | 51.7% (cells, taps and macros over the core) at 347.544 x 105.3 um | R43 |
+| Die area | partition at most 36,600 um2, top at most 321,000 um2 | partition 36,596 um2, top 320,921 um2 (707.076 x 453.87 um), both goals met in sign-off | R43 |
+| Scan | 4 chains per partition, 1 per top clock | 4 x 2,339 flops per partition, 2,341 at the top with the two pipeline flops; flush SCAN PASS on the final partition (4 chains, 9,356 flops, 4,742 cycles) and on the final top (34 chains, 80,648 flops, 10,140 cycles) | R43 |
+| Power | none given | partition 122.5 mW on the workload, most of it the SRAMs' Liberty power (an estimate); top 987.4 mW | R43 (sign-off) |
+| IR drop | partition 1%, top 2% | partition 0.33% (2.28 mV, sign-off); top: sign-off's analysis 9.56% on VDD and 7.70% on VSS (a `tool:` row), the project's solve with the load spread 0.97% and 1.42% | R43 |
+| DRC, LVS | pass | partition drc pass (0 violations on 77 of 385 windows), LVS pass (traced: the kit has no LVS deck); top drc pass (0 violations on 654 of 3,266 windows, sampled), LVS pass (traced) | R43 |
+| Clock skew and SRAM leads (own check) | 43 ps at SS, 27 ps at FF; leads 40 +- 20 ps | 37.6 ps at SS, 25.3 ps at FF; leads 29.5 to 50.4 ps over 25 SRAMs (in band) | R43 |
+| Registers' clock slew at TT | 60 ps | partition 48.5 ps, top 55.4 ps (sign-off) | R43 |
+| Own checks | pass | all pass on the final databases: four-state reset simulation at both levels, bench conditions, mutant proofs and canceller latency, skewed sampling runs, clock tree, utilization, SLVT share, no 256x64, channels at both levels, flat timing of the top with all eight partitions (SS: setup +14.0 ps, hold +7.6 ps; FF: setup +199.5 ps, hold +1.4 ps, across the partition boundary +6.3 ps), scan flush of both levels, IR map of the top; each fails on its bad input (`make checks-bad-inputs`) | R43 |
+| Hand-off views | models in corner order | both levels' timing models pass the corner check (`make handoff`) | R43 |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (101) and one of the two set aside (110) are proved to change no valid range token and no enabled macro's write strobe (`make check-mutant-proofs`, testbench document, section 4.1) | R43 (sign-off) |
+| Mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two control survivors in the partitions' cancellers change a register only in cycles whose value nothing uses (testbench document, section 4.3) | R43 (sign-off) |
+| Coverage, lines and branches | 90% | partition 97.1% and 92.6%, top 96.2% and 91.1% | R43 (sign-off) |
 
 ![Final top goshenite_cor](runs/images/goshenite_cor_route.png)
 
-The final top of release 1.3 (run R40, drawn from its slew round before
+The final top of release 1.4 (run R43, drawn from its slew round before
 filling): eight partitions (dark blue), the
 spine between the columns, and the south strip with the interface logic
 and its port registers at the spine's foot.
@@ -204,8 +211,9 @@ builds `cor_rx` through global placement with its scan chains,
 holds it to the floorplan and scan targets with `flow/check_floorplan.tcl`,
 and runs `signoff run --early` on the placed partition and on the top's
 synthesized netlist. `.ci/run` installs what it uses and calls it. A clean
-clone of commit b7062fe (release 1.3) took 16.1 minutes with an empty
-`HOME`, beside the top's sign-off run of R40.
+clone of commit aea37a9 (release 1.4) passed in 34 minutes with an empty
+`HOME`, run at the lowest priority beside the top's sign-off run of R43
+(b7062fe, release 1.3, took 16.1 minutes beside R40's).
 
 ## Sign-off and own checks
 
