@@ -16,7 +16,8 @@ specification lock beside it, brought forward by ``git pull``. No input
 of the partition's stages up to its ECO (``9_eco``) changed after R40, so
 make reran the partition from its skew rounds on, and the top from its
 floorplan on, which reads the partition's views. The RTL, the SDCs and
-every other stage script are those of release 1.3.
+every other stage script but the top's slew rounds (below) are those of
+release 1.3.
 
 Cause
 -----
