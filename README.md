@@ -211,9 +211,10 @@ builds `cor_rx` through global placement with its scan chains,
 holds it to the floorplan and scan targets with `flow/check_floorplan.tcl`,
 and runs `signoff run --early` on the placed partition and on the top's
 synthesized netlist. `.ci/run` installs what it uses and calls it. A clean
-clone of commit aea37a9 (release 1.4) passed in 34 minutes with an empty
-`HOME`, run at the lowest priority beside the top's sign-off run of R43
-(b7062fe, release 1.3, took 16.1 minutes beside R40's).
+clone of commit e4cbf3a (release 1.4's documents on aea37a9) passed in
+13.5 minutes with an empty `HOME` on an idle machine; aea37a9 itself
+passed in 34 minutes, run at the lowest priority beside the top's
+sign-off run of R43.
 
 ## Sign-off and own checks
 
